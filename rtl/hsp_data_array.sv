@@ -1,0 +1,63 @@
+module hsp_data_array (
+    input  logic         clk,
+    input  logic         reset_n,
+    input  logic         scan_en,
+
+    input  logic         write_valid,
+    input  logic [5:0]   write_set,
+    input  logic [1:0]   write_way,
+    input  logic [511:0] write_line,
+
+    input  logic         read_valid,
+    input  logic [5:0]   read_set,
+    input  logic [1:0]   read_way,
+    output logic [511:0] read_line
+);
+
+    logic         chip_enable;
+    logic [7:0]   address;
+    logic [511:0] macro_data;
+    logic         read_issued;
+    logic         read_clk;
+
+    // one port, shared by fill writes and release reads
+    assign chip_enable = write_valid | read_valid;
+    assign address = write_valid ? {write_set, write_way} : {read_set, read_way};
+
+    for (genvar part = 0; part < 4; part++) begin : g_macro
+        hsp_sram_256x128 u_sram (
+            .clk          (clk),
+            .chip_enable  (chip_enable),
+            .write_enable (write_valid),
+            .address      (address),
+            .write_data   (write_line[128*part +: 128]),
+            .read_data    (macro_data[128*part +: 128])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            read_issued <= 1'b0;
+        else
+            read_issued <= read_valid;
+    end
+
+    // read data register
+    hsp_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_line <= macro_data;
+    end
+
+    // fill and release never meet at the port
+    always @(posedge clk) begin
+        if (reset_n)
+            assert (!(write_valid && read_valid));
+    end
+
+endmodule

@@ -1,0 +1,128 @@
+module hsp_line_out #(
+  parameter int ENTRIES = 10
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_enable,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  input  logic [6:0]   in_slot,
+  input  logic         in_poison,
+  input  logic [511:0] in_line,
+
+  output logic         line_valid,
+  input  logic         line_ready,
+  output logic [511:0] line_data,
+  output logic [6:0]   line_slot,
+  output logic         line_poison,
+  output logic         taken
+);
+
+  // the output register is one of the entries, the rest queue behind it
+  localparam int QUEUE_DEPTH = ENTRIES - 1;
+  localparam int COUNT_BITS = $clog2(ENTRIES);
+
+  logic [QUEUE_DEPTH - 1:0]         write_q;
+  logic [QUEUE_DEPTH - 1:0]         read_q;
+  logic [COUNT_BITS - 1:0]          count_q;
+  logic                             queue_empty;
+  logic                             out_valid_q;
+  logic                             out_free;
+  logic                             out_load;
+  logic                             push;
+  logic                             pop;
+  logic [519:0]                     in_entry;
+  logic [QUEUE_DEPTH:0][519:0]      source;
+  logic [QUEUE_DEPTH:0]             select;
+  logic [519:0]                     out_next;
+
+  assign in_entry = {in_poison, in_slot, in_line};
+  assign queue_empty = count_q == '0;
+  assign taken = out_valid_q && line_ready && port_enable;
+  assign out_free = !out_valid_q || taken;
+  assign pop = out_free && !queue_empty;
+  assign push = in_valid && !(out_free && queue_empty);
+  assign out_load = pop || (out_free && in_valid);
+
+  // queue entries, write and read pointers one-hot
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
+    logic         write_enable;
+    logic         gated_clk_entry;
+    logic [519:0] stored_q;
+
+    assign write_enable = push && write_q[index];
+
+    hsp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk_entry)
+    );
+
+    always_ff @(posedge gated_clk_entry) begin
+      stored_q <= in_entry;
+    end
+
+    assign source[index] = stored_q;
+    assign select[index] = read_q[index] && !queue_empty;
+  end
+
+  // the release line goes straight to the output register when the queue is empty
+  assign source[QUEUE_DEPTH] = in_entry;
+  assign select[QUEUE_DEPTH] = queue_empty;
+
+  always_comb begin
+    out_next = '0;
+    for (int index = 0; index <= QUEUE_DEPTH; index++) begin
+      out_next = out_next | ({520{select[index]}} & source[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= QUEUE_DEPTH'(1);
+      read_q <= QUEUE_DEPTH'(1);
+      count_q <= '0;
+    end else begin
+      if (push)
+        write_q <= {write_q[QUEUE_DEPTH - 2:0], write_q[QUEUE_DEPTH - 1]};
+      if (pop)
+        read_q <= {read_q[QUEUE_DEPTH - 2:0], read_q[QUEUE_DEPTH - 1]};
+      count_q <= count_q + push - pop;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (!push || count_q != COUNT_BITS'(QUEUE_DEPTH) || pop);
+  end
+
+  // east output register
+  logic         gated_clk_out;
+  logic [519:0] out_q;
+
+  hsp_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk_out)
+  );
+
+  always_ff @(posedge gated_clk_out) begin
+    out_q <= out_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid_q <= 1'b0;
+    else if (out_free)
+      out_valid_q <= out_load;
+  end
+
+  assign line_valid = out_valid_q & port_enable;
+  assign line_poison = out_q[519];
+  assign line_slot = out_q[518:512];
+  assign line_data = out_q[511:0];
+
+endmodule
