@@ -1,0 +1,38 @@
+create_clock -name clk -period 4000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# fakeram views are typical only, so their own arcs get 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+set crossbar_inputs [get_ports -filter "direction == input" {look_* snp_* arrive_* fill_* rel_* fetch_credit rsp_credit rst_n}]
+set crossbar_outputs [get_ports -filter "direction == output" {fetch_* retry_* rsp_* ready_* rd_* look_credit snp_credit}]
+
+# spine drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 11 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# crossbar and reset
+set_input_delay {*}$outside -max 195 $crossbar_inputs
+set_input_delay {*}$outside -min 15 $crossbar_inputs
+set_output_delay {*}$outside -max 125 $crossbar_outputs
+set_output_delay {*}$outside -min -25 $crossbar_outputs
+
+# scan chains and enable
+set_input_delay {*}$outside -max 1300 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$outside -max 1300 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -1,0 +1,436 @@
+Implementation flow
+===================
+
+Both levels, the bank partition ``hsp_bank`` and the top ``akola_hsp``, are built by
+the same stage scripts: Yosys for synthesis and OpenROAD for the physical stages, one
+script per stage, each writing a database that the next stage reads. The scripts are
+common to the two levels. What differs between the levels is kept in the level's own
+directory under ``flow/`` and is read at fixed hook points. The ASAP7 platform files
+(technology and cell LEFs, NLDM Liberty, fakeram views, track and tap definitions,
+layer RC) are read from ``$FLOW_HOME/platforms/asap7`` and are never copied into the
+repository. Liberty files that a tool can't read compressed are unpacked under
+``build/``.
+
+Running the flow
+----------------
+
+The make rules are in ``flow/flow.mk``. Every stage of a level has its own target,
+and every target makes the stages before it.
+
+=================================  =======================================  ========================
+target                             output                                   log
+=================================  =======================================  ========================
+``make synth-hsp_bank``            ``build/flow/hsp_bank/1_synth.v``        ``logs/1_synth.log``
+``make floorplan-hsp_bank``        ``build/flow/hsp_bank/2_floorplan.odb``  ``logs/2_floorplan.log``
+``make place-hsp_bank``            ``build/flow/hsp_bank/3_place.odb``      ``logs/3_place.log``
+``make check-floorplan-hsp_bank``  pass or fail of the floorplan check      standard output
+=================================  =======================================  ========================
+
+The same targets exist for ``akola_hsp``. The RTL file list is taken from the
+``files`` entry of ``designs/LEVEL.json``, and ``RTL_FILES`` on the make command
+line replaces it. Reports are written to ``build/flow/LEVEL/reports``.
+
+A stage is redone when the content of its inputs changes, not their dates. Each
+stage has a stamp file under ``build/flow/LEVEL/stamps`` that holds the SHA-256 sums
+of its inputs (RTL, scripts, hooks, settings, constraints and the previous stage's
+output). The stamp is rewritten only when a sum differs, so that touching a file
+starts nothing and a synthesis that writes an identical netlist does not redo the
+floorplan.
+
+Every tool runs with ``NUM_THREADS`` threads (default 4), pinned to the CPUs in
+``FLOW_CPUS`` (default ``0-3``) by ``taskset``. ABC is given ``TMPDIR=/tmp``.
+
+Stages and hook points
+----------------------
+
+Each stage script reads the level from the environment variable ``LEVEL`` and its
+output directory from ``FLOW_OUT``, sources ``flow/LEVEL/settings.tcl`` and then
+the level's hooks at the points below.
+
+==============================  ==========================================================
+script                          work, in order
+==============================  ==========================================================
+``flow/scripts/synth.tcl``      read Liberty and RTL, cell count by module, flat mapping,
+                                ``1_synth.v``
+``flow/scripts/floorplan.tcl``  read netlist and constraints, remove the mapper's buffers,
+                                **hook** ``flow/LEVEL/floorplan.tcl``, taps,
+                                **hook** ``flow/LEVEL/pdn.tcl``, ``pdngen``, grid check,
+                                scan flop swap, ``2_floorplan.odb``
+``flow/scripts/place.tcl``      timing-driven global placement or **hook**
+                                ``flow/LEVEL/global_place.tcl``, scan stitching, port
+                                buffers, design repair, timing repair, detailed placement,
+                                reports, ``3_place.odb``
+==============================  ==========================================================
+
+A level may also have ``flow/LEVEL/global_place.tcl``. The placement stage then
+sources it in place of its own ``global_placement`` command, for example to set fences
+before placing.
+
+The floorplan hook must create the die and the rows (``initialize_floorplan``) and
+the routing tracks (the kit's ``make_tracks.tcl``), and then place the macros and the
+pins and create any blockages. The power grid hook defines the global connections,
+the voltage domain and the grids. The stage script runs ``pdngen`` after it and fails
+on a grid that is not connected.
+
+``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, Liberty of
+all three thresholds at SS) and gives the stages these procedures:
+``read_constraints`` (the level's SDC, the flow's free ports, layer RC, don't-use
+cells and the fanout limit), ``restrict_vt`` and ``release_vt`` (see Placement) and
+``report_vt_mix``. ``flow/scripts/kit.tcl`` names the kit's files.
+
+The settings of a level are plain Tcl variables.
+
+==============================  ================================  ===========================================
+variable                        ``hsp_bank``                      use
+==============================  ================================  ===========================================
+``top``                         hsp_bank                          top module
+``clock_period_ps``             889                               ABC delay target
+``macro_cells``                 fakeram_256x128, fakeram7_64x256  kit macros read as black boxes
+``extra_lefs``, ``extra_libs``  none                              other views, such as a hardened block
+``sdc_file``                    constraints/hsp_bank_func.sdc     constraints of the flow
+``flow_free_ports``             scan_en                           ports whose case analysis the flow removes
+``core_utilization``            0.54                              starting utilization of the core
+``core_margin_um``              2.16                              die edge to core edge
+``macro_halo_um``               2.0                               rows cut around every macro
+``tap_distance_um``             25                                tap cell distance
+``min_routing_layer``           M2                                lowest signal layer
+``max_routing_layer``           M5                                highest signal layer
+``scan_chains``                 4                                 chains stitched by location
+``place_density``               0.62                              global placement target density
+``max_fanout``                  24                                fanout limit of the flow (not of sign-off)
+``setup_margin_ps``             10                                setup margin of timing repair
+``hold_margin_ps``              6                                 hold margin of hold repair
+``synth_blackboxes``            not set                           modules kept as black boxes, such as a
+                                                                  hardened block (optional)
+``scan_first_port``             not set (0)                       index of the first scan port of the level's
+                                                                  own chains (optional)
+``keep_hierarchy``              not set                           modules left unflattened (optional)
+==============================  ================================  ===========================================
+
+Synthesis
+---------
+
+The RTL is read by ``read_slang`` with assertions ignored, against the kit's Liberty
+as black-box cells, so that the fakeram macros and ``ICGx1_ASAP7_75t_R`` in the
+wrappers stay instances. Synthesis maps to RVT at the SS corner only. The
+hierarchy is flattened inside the bank.
+
+A first mapping keeps the hierarchy and is used only for the cell count by module
+(``reports/synth_by_module.txt``). The netlist itself comes from the flat design:
+multi-bit registers are split and every register is named after the signal that it
+holds, with ``_reg`` appended (``u_line_state.line_reported[66]_reg``). Registers are
+mapped to ``DFFHQNx1`` (``DFFHQx4`` is not used because it has no scan twin), and ABC
+maps the logic for the 889 ps period with ``flow/scripts/abc_speed.script``. That
+script is the stock delay script without its fanout buffering, because the
+buffers were removed again at the floorplan and ``repair_design`` buffers every net
+once it has a place. Port-to-port connections get a ``BUFx2``, and constants get one
+tie cell each.
+
+The first synthesis of the bank RTL gave these counts (flat mapping for the total,
+hierarchical mapping for the modules, which is why the two totals differ).
+
+===================  ======  ==========
+module               cells   area (um2)
+===================  ======  ==========
+``hsp_line_state``   24,048  3,030
+``hsp_tag_pipe``     3,142   481
+``hsp_hold_queue``   2,272   340
+``hsp_data_array``   1,047   174
+``hsp_bank`` own     3,698   602
+clock gates          31      8
+total, hierarchical  34,243  4,635
+total, flat netlist  31,429  4,490
+===================  ======  ==========
+
+The flat netlist has 7,647 registers and 31 clock gates. The bank is 31 % above its
+planned 24,000 cells and within its ceiling of 48,000. Later revisions of the RTL
+brought the flat netlist to 33,198 cells (4,602 um2) and 7,672 registers, and the
+sizes below are taken from that netlist.
+
+Constraints
+-----------
+
+The constraints of the bank are in ``constraints/hsp_bank_func.sdc`` (mode ``func``)
+and ``constraints/hsp_bank_shift.sdc`` (mode ``shift``). Times are in ps and loads
+in fF, the units of the ASAP7 Liberty.
+
+=============================  =====================  ===========
+item                           ``func``               ``shift``
+=============================  =====================  ===========
+``clk`` period                 889 ps                 4.0 ns
+uncertainty, setup and hold    27 ps, 8 ps            27 ps, 8 ps
+``scan_en``                    held at 0              held at 1
+OCV derates on cells and nets  0.95 early, 1.05 late  same
+fakeram derates                0.90 early, 1.10 late  same
+=============================  =====================  ===========
+
+The fakeram views are typical only, so their arcs carry 10 % instead of 5 %.
+
+The flow reads the functional SDC and removes the case analysis of ``scan_en``, so
+that the scan shift paths are timed and get hold repair together with the
+functional ones. For that reason the functional SDC also gives ``scan_en`` and the
+scan ports the crossbar budget.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every bank input is launched by a spine register of the top and captured in a bank
+input register, and every bank output leaves a bank output register for a spine
+register. The spine lies next to the crossbar edge of the bank, so a port path
+outside the bank is a spine register, at most about 60 um of plain wire, and one
+buffer. Port delays count from the mean clock arrival at the bank registers
+(``at_mean_arrival clk``).
+
+The wire of 60 um is taken at the platform's average RC (32.3 ohm/um and
+0.173 fF/um): 1.94 kOhm and 10.4 fF, so its Elmore delay into a buffer input is
+about 11 ps. The cell delays are read from the kit's Liberty, with a ``BUFx4`` as
+the spine buffer and ``DFFHQNx1`` as the spine register.
+
+=========================================  =======  ======
+input path, outside the bank               max      min
+=========================================  =======  ======
+spine register, clock to QN (SS, FF)       75       34
+``BUFx4`` (SS into the wire, FF unloaded)  68       21
+wire, 60 um (none for the minimum)         11       0
+OCV derate (1.05, 0.95)                    +8       -3
+skew between spine and bank registers      +30      -30
+hold margin for flat timing                0        -6
+**input delay (ps)**                       **195**  **15**
+=========================================  =======  ======
+
+==============================================  =======  =======
+output path, outside the bank                   max      min
+==============================================  =======  =======
+wire, 60 um (none for the minimum)              11       0
+``BUFx4`` (SS, FF, driving the spine register)  49       21
+OCV derate (1.05, 0.95)                         +3       -1
+spine register setup (SS), hold (FF)            +29      -9
+skew between spine and bank registers           +30      -30
+hold margin for flat timing                     0        -6
+**output delay (ps)**                           **125**  **-25**
+==============================================  =======  =======
+
+The skew term is the 30 ps within which the registers on port paths must lie around
+the mean arrival. The hold margin is there because hold inside a block has read 4 to
+6 ps worse in flat timing than in the block alone, so the bank closes hold 6 ps
+harder at its ports and inside (``hold_margin_ps``). Maxima are rounded up and minima
+down to 5 ps. The bank then has 889 - 195 - 27 = 667 ps from an input pin to the
+capture register, setup included, and 889 - 125 - 27 = 737 ps from its clock to an
+output pin, so every port path has a wide margin. The same budgets apply in both
+modes, and they apply to ``rst_n`` too, which comes from the second reset register of
+the top.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``. Every output is loaded with 11 fF,
+the 60 um wire and the input of the spine buffer (0.51 fF).
+
+In ``shift``, ``scan_in``, ``scan_en`` and ``scan_out`` carry 1300 ps each way and 0 ps
+minimum: the top's own 1.0 ns for the chip's test logic, up to about 270 ps of
+buffered wire across the top to the bank's south edge, and the 30 ps skew term.
+
+The constraints carry no false path or multicycle path.
+
+Floorplan of hsp_bank
+---------------------
+
+Outline
+~~~~~~~
+
+The core is square, and its side follows from the synthesized cell area, the macro
+area and the starting utilization of 0.54.
+
+=====================  =================================================
+item                   value
+=====================  =================================================
+cells after synthesis  4,602 um2
+macros                 4 x 16.72 x 84.0 + 33.25 x 46.8 = 7,174 um2
+core side              sqrt((4,602 + 7,174) / 0.54) = 147.7 um
+core                   147.690 x 147.690 um (2,735 sites, 547 rows)
+die                    core plus 2.16 um on each side, rounded up to the
+                       48 nm track pitch: 152.016 x 152.016 um
+=====================  =================================================
+
+The core width is a whole number of 54 nm sites and its height a whole number of
+270 nm rows. The die edges lie on the M4 and M5 track pitch so that the pins
+reach the die boundary.
+
+Data SRAMs
+~~~~~~~~~~
+
+The four ``fakeram_256x128`` data SRAMs stand in one row from the west edge of the
+core, away from the spine. A data SRAM is 84 um high, so only one fits in the height
+of the core and the row runs west to east. The SRAMs are vertically centred in the
+core (their lower edge is 34.032 um from the die edge).
+
+The pins of a fakeram lie on its west side (in ``R0``) on M4, and its M1 to M4 are
+blocked. The SRAMs are therefore placed as two mirrored pairs, each pair facing one
+channel that holds the registers and hold buffers of both SRAMs:
+
+====  ==============  ===========  =========
+SRAM  instance        orientation  pins face
+====  ==============  ===========  =========
+0     ``g_macro[0]``  ``MY``       channel A
+1     ``g_macro[1]``  ``R0``       channel A
+2     ``g_macro[2]``  ``MY``       channel B
+3     ``g_macro[3]``  ``R0``       channel B
+====  ==============  ===========  =========
+
+SRAMs 1 and 2 abut back to back. SRAM k holds bits ``128k`` to ``128k+127`` of the
+line. Mirroring keeps the M4 supply bars horizontal, so the vertical M5 straps cross
+them, and keeps the signal pins on M4 tracks in their preferred direction.
+
+Each channel is 10.8 um wide. It holds, for two SRAMs, 256 read data registers
+(``SDFHx1``, 0.36 um2) and up to five hold buffers on each of the 2 x 139 SRAM inputs
+(``BUFx2``, 0.07 um2), which is about 190 um2. At half density that needs 4.6 um over
+the 84 um of the SRAM, and with the 2 um halo on each side 8.6 um. The channel is
+rounded up to 10.8 um, two strap pitches. Nets leave the channel north and south on
+M3 in the channel and on M5 over the SRAMs, the only signal layer that crosses them.
+
+Tag SRAM
+~~~~~~~~
+
+The ``fakeram7_64x256`` tag SRAM (33.25 x 46.8 um) is placed ``R0`` in the
+north-east of the core, with its top on the north edge of the core, so that its pins
+face west toward the commit logic and the line state. It stands 12 um off the east
+edge. That strip lets the crossbar pins behind the SRAM reach the logic: 46.8 um of
+edge holds 487 pins at the pin pitch, and 10 um of strip outside the halo offers 277
+M3 and 208 M5 tracks.
+
+Halos and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+Rows are cut 2 um around every macro, which keeps standard cells 2 um away from
+them. No other placement blockage is used. With partial blockages at half density
+over the two SRAM channels and the strip behind the tag SRAM, detailed placement
+failed on 744 cells (``DPL-0036``), and without them it placed every cell, so the
+channels are left to the placement density alone.
+
+Pins
+~~~~
+
+Every crossbar pin (all ports except ``clk``, ``rst_n`` and ``scan_*``) is on the
+east edge, which faces the spine, on M4 at a pitch of 96 nm (two tracks). The 1,272
+pins take 122.1 um of the 147.7 um edge and are centred on it. From north to south,
+the channels follow the tag pipeline and then the data path:
+
+=====  ===========================================================  =====
+order  pins                                                         count
+=====  ===========================================================  =====
+1      ``look_*``, ``look_credit``                                  54
+2      ``retry_*``                                                  8
+3      ``fetch_*``, ``fetch_credit``                                48
+4      ``snp_*``, ``snp_credit``                                    59
+5      ``rsp_*``, ``rsp_credit``                                    18
+6      ``arrive_*``                                                 9
+7      ``ready_*``                                                  16
+8      ``rel_*``                                                    16
+9      ``rd_valid``, ``rd_cancel``, ``rd_poison``, ``rd_slot``      10
+10     ``fill_valid``, ``fill_set``, ``fill_way``, ``fill_poison``  10
+11     ``fill_line``, ``rd_line``                                   1,024
+=====  ===========================================================  =====
+
+Within a channel a bus runs from its highest bit in the north. The line buses follow
+the data SRAM pins: for bit j from 127 down to 0, and for SRAM k from 0 to 3, the pins
+``fill_line[128k+j]`` and ``rd_line[128k+j]`` are adjacent. Bit j sits at the same
+height in all four SRAMs, so every line bit runs west in one band.
+
+``clk``, ``rst_n`` and ``scan_en`` are on the south edge at the middle of the core,
+on M5. ``scan_in[k]`` and ``scan_out[k]`` are on the south edge under the quarter of
+the core that chain k covers, 1.92 um apart.
+
+Power grid
+----------
+
+======  ===============================================================
+layer   shapes
+======  ===============================================================
+M1, M2  rails on every row boundary, 18 nm, connected to each other
+M5      VDD and VSS straps, 120 nm wide and 72 nm apart, pitch 5.4 um,
+        over the whole core and the macros; these are the bank's supply
+        pins
+vias    M2 to M5 stacks at every rail crossing, M4 to M5 where a strap
+        crosses a fakeram supply bar
+======  ===============================================================
+
+The bank has 0.5 % of the 3 % IR-drop limit, 3.5 mV of the 0.7 V typical supply,
+and is fed from the top on its M5 straps. The grid was sized by hand with the
+platform's resistances (M1 70.4 and M2 46.2 ohm/um at 18 nm, 17.2 ohm for V1 to V3 and
+11.8 ohm for V4), taking 4 mW for each SRAM and, until the workload gives a figure,
+20 mW for the logic:
+
+* the logic draws 28.6 mA over 14,650 um2 of cell rows, 1.06 uA for each um of VDD
+  rail, and the rail (M1 and M2 together, 27.9 ohm/um) drops 0.11 mV midway between
+  straps 5.4 um apart,
+* each M2 to M5 via stack carries 5.7 uA through 46.2 ohm, 0.26 mV,
+* each data SRAM draws 5.7 mA through about 330 V4 cuts under its three VDD straps,
+  0.2 mV.
+
+The sum, about 0.6 mV or 0.09 %, leaves a wide margin to the bank's share. The strap
+pitch is not widened, so that every data SRAM keeps three straps of each net. The
+straps take about 7 % of the M5 tracks, which over the SRAMs is the only signal layer.
+
+Scan
+----
+
+At the end of the floorplan stage, ``flow/scripts/scan_swap.tcl`` replaces every
+``DFFHQNx*`` with ``SDFHx1`` of the same threshold, keeping D, CLK and QN, and ties SE
+to ``scan_en``. ``scan_replace`` is not used, because it crashes on this kit. Both
+flops have only QN, so the chains invert at every stage.
+
+After global placement, ``flow/scripts/scan_stitch.tcl`` stitches the chains by
+location. The scan flops are sorted by x and cut into four quarters of equal count,
+one chain each. A chain runs north through the west half of its quarter and back
+south through the east half, in bands of ten rows whose direction alternates, so
+that it starts at ``scan_in[k]`` and ends at ``scan_out[k]`` on the south edge. The
+tie cell that drove the scan outputs in the RTL is removed. The placed bank has
+four chains of 1,918 flops.
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.62, with one site of
+padding on each side of every cell. While it runs and during ``repair_design``, LVT
+and SLVT cells are not used, so that RVT stays the base threshold. Timing repair may
+then use LVT and SLVT on the critical paths. After stitching, a ``BUFx2`` is put on
+every port, ``repair_design`` fixes slew, capacitance and fanout with a 20 % margin,
+timing repair runs with a 10 ps setup margin, and the cells are legalized. WNS and TNS
+are reported at SS with the functional SDC and placement parasitics
+(``reports/3_place_setup.txt``), together with the cell mix by threshold.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the level's settings to
+the floorplan and scan targets of the specification. It is run by
+``make check-floorplan-LEVEL`` or directly:
+
+.. code-block:: sh
+
+   env LEVEL=hsp_bank ODB=build/flow/hsp_bank/3_place.odb \
+       openroad -no_init -exit scripts/check_floorplan.tcl
+
+It prints one line for each check and exits with 1 on any miss.
+
+=============  ====================================================
+target         checked
+=============  ====================================================
+utilization    settings start at 0.54; synthesized cells and
+               macros over the core give 0.54 within 0.005; placed
+               utilization at most 0.70
+outline        core width over height between 0.9 and 1.1
+placement      every instance placed
+macros         inside the core, fixed, not overlapping, signal pins
+               on M4 tracks, no cell within the 2 um halo
+data SRAM row  four SRAMs in one row from the west core edge,
+               pins facing their channel (``MY R0 MY R0``), the
+               middle pair back to back
+tag SRAM       pins facing west, within 15 % of the core width of
+               the east edge
+pins           every crossbar pin on the east edge, each channel in
+               one group along it, control pins on the south edge
+scan           four chains, each from ``scan_in[k]`` through
+               buffers and flops to ``scan_out[k]``, covering every
+               scan flop, lengths within one flop, no flop
+               without scan
+layers         settings route up to M5; no pin or supply wire above
+               M5; supply pins on M5
+=============  ====================================================

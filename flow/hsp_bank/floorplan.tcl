@@ -1,0 +1,130 @@
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value step} {
+    return [expr {round(ceil($value / $step - 1e-9)) * $step}]
+}
+
+proc snap_down {value step} {
+    return [expr {round(floor($value / $step + 1e-9)) * $step}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# core size from the synthesized cells and the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+set core_width [snap $core_side $site_width]
+set core_height [snap $core_side $row_height]
+set core_x $core_margin_um
+set core_y $core_margin_um
+set die_width [snap [expr {$core_width + 2 * $core_margin_um}] 0.048]
+set die_height [snap [expr {$core_height + 2 * $core_margin_um}] 0.048]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# data SRAMs
+# fakeram pins lie on its west side in R0, so the four stand in a row from the west edge as two
+# mirrored pairs, each pair facing one channel that holds its registers and hold buffers
+set data_srams [instances_of fakeram_256x128]
+if {[llength $data_srams] != 4} { error "floorplan: expected 4 fakeram_256x128, found [llength $data_srams]" }
+set data_width 16.72
+set data_height 84.0
+set channel_width 10.8
+set data_y [snap [expr {$core_y + ($core_height - $data_height) / 2}] $row_height]
+set x $core_x
+foreach inst $data_srams orientation {MY R0 MY R0} {
+    place_macro -macro_name [$inst getName] -location [list $x $data_y] -orientation $orientation
+    set x [expr {$x + $data_width}]
+    if {$orientation eq "MY"} { set x [expr {$x + $channel_width}] }
+}
+set data_east $x
+
+# tag SRAM
+# it faces west, toward the commit logic, and stands off the east edge so that the crossbar pins
+# behind it can reach the logic
+set tag_srams [instances_of fakeram7_64x256]
+if {[llength $tag_srams] != 1} { error "floorplan: expected 1 fakeram7_64x256, found [llength $tag_srams]" }
+set tag_width 33.25
+set tag_height 46.8
+set tag_gap 12.0
+set tag_x [snap [expr {$core_x + $core_width - $tag_gap - $tag_width}] 0.048]
+set tag_y [expr {$core_y + [snap_down [expr {$core_height - $tag_height}] $row_height]}]
+place_macro -macro_name [[lindex $tag_srams 0] getName] -location [list $tag_x $tag_y] -orientation R0
+
+# crossbar pins on the east edge, north to south
+set pin_pitch 0.096
+set pin_layer M4
+set crossbar_order {}
+foreach group {
+    {look_valid look_fetch look_tag look_set look_slot look_credit}
+    {retry_valid retry_slot}
+    {fetch_valid fetch_tag fetch_set fetch_way fetch_credit}
+    {snp_valid snp_inval snp_tag snp_set snp_uqid snp_credit}
+    {rsp_valid rsp_opcode rsp_uqid rsp_credit}
+    {arrive_valid arrive_set arrive_way}
+    {ready_valid ready_slot ready_set ready_way}
+    {rel_valid rel_set rel_way rel_slot}
+    {rd_valid rd_cancel rd_poison rd_slot}
+    {fill_valid fill_set fill_way fill_poison}
+} {
+    foreach name $group {
+        set bits [lsort -dictionary [lmap term [$block getBTerms] {
+            set term_name [$term getName]
+            if {$term_name ne $name && ![string match "$name\\\[*\\\]" $term_name]} continue
+            set term_name
+        }]]
+        if {![llength $bits]} { error "floorplan: no port $name" }
+        lappend crossbar_order {*}[lreverse $bits]
+    }
+}
+
+# line bits follow the SRAM data pins, highest bit to the north, so that bit j of every data SRAM
+# and of both line buses sits in one band
+for {set bit 127} {$bit >= 0} {incr bit -1} {
+    for {set column 0} {$column < 4} {incr column} {
+        lappend crossbar_order "fill_line\[[expr {128 * $column + $bit}]\]" "rd_line\[[expr {128 * $column + $bit}]\]"
+    }
+}
+
+set crossbar_span [expr {[llength $crossbar_order] * $pin_pitch}]
+if {$crossbar_span > $core_height} { error "floorplan: crossbar pins need $crossbar_span um of edge" }
+set pin_y [expr {[snap [expr {$core_y + ($core_height + $crossbar_span) / 2}] $pin_pitch] + 0.012}]
+foreach name $crossbar_order {
+    place_pin -pin_name $name -layer $pin_layer -location [list $die_width $pin_y] -pin_size {0.024 0.024} -force_to_die_boundary
+    set pin_y [expr {$pin_y - $pin_pitch}]
+}
+
+# control pins on the south edge
+# each scan chain is stitched within one quarter of the core, west to east, so its ports sit under it
+set quarter [expr {$core_width / 4}]
+for {set chain 0} {$chain < 4} {incr chain} {
+    set x [expr {[snap [expr {$core_x + ($chain + 0.5) * $quarter}] 0.048] + 0.012}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.96}] 0] -pin_size {0.024 0.024} -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.96}] 0] -pin_size {0.024 0.024} -force_to_die_boundary
+}
+set x [expr {[snap [expr {$core_x + $core_width / 2}] 0.048] + 0.012}]
+foreach name {clk rst_n scan_en} offset {0 1.92 3.84} {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$x + $offset}] 0] -pin_size {0.024 0.024} -force_to_die_boundary
+}

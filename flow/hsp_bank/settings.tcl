@@ -1,0 +1,33 @@
+set top hsp_bank
+
+# synthesis
+set clock_period_ps 889
+set macro_cells {fakeram_256x128 fakeram7_64x256}
+set extra_lefs {}
+set extra_libs {}
+
+# constraints
+set sdc_file constraints/hsp_bank_func.sdc
+
+# scan_en stays free in the flow so that shift paths get hold repair
+set flow_free_ports {scan_en}
+
+# floorplan
+set core_utilization 0.54
+set core_margin_um 2.16
+set macro_halo_um 2.0
+set tap_distance_um 25
+set min_routing_layer M2
+set max_routing_layer M5
+
+# scan
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.62
+set max_fanout 24
+set setup_margin_ps 10
+set hold_margin_ps 6

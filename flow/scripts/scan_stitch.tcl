@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+if {![info exists scan_first_port]} { set scan_first_port 0 }
+set band [ord::microns_to_dbu 2.7]
+
+proc scan_net {term name} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+# serpentine in bands of ten rows, west to east in even bands
+proc band_order {flops direction} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $::band}]
+        set along [expr {($row % 2 == 0) ? $x : -$x}]
+        lappend keyed [list [expr {$direction * $row}] $along $inst]
+    }
+    return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+}
+
+# chains by location
+# flops are cut into equal quarters by x, and each chain runs north up the west half of its quarter
+# and back south down the east half, so that both its ports sit on the south edge
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set flops [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}]
+set count [llength $flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [band_order [lrange $strip 0 [expr {$half - 1}]] 1] [band_order [lrange $strip $half end] -1]]
+
+    set port "$scan_in_port\[[expr {$scan_first_port + $chain}]\]"
+    set previous [scan_net [$block findBTerm $port] $port]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        set previous [scan_net [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+    set out [$block findBTerm "$scan_out_port\[[expr {$scan_first_port + $chain}]\]"]
+    $out disconnect
+    $out connect $previous
+    puts "scan: chain $chain has [llength $order] flops"
+}
+
+# tie cells that drove only the scan outputs
+set unused {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            lappend unused $inst {}
+        } elseif {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            lappend unused $inst $net
+        }
+    }
+}
+foreach {inst net} $unused {
+    odb::dbInst_destroy $inst
+    if {$net ne ""} { odb::dbNet_destroy $net }
+}
