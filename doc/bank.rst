@@ -110,7 +110,7 @@ A fill-arriving mark captured no later than one edge after a snoop is captured i
 Hold queue
 ----------
 
-The hold queue has ``HOLD_DEPTH`` entries (8 to 32, 16 by default). An entry holds the set, way, UQID and invalidate bit of a held snoop. Its flags are kept in flops:
+The hold queue has ``HOLD_DEPTH`` entries (8 to 32, 8 as built, the value that brings the bank nearest its planned 24,000 cells). An entry holds the set, way, UQID and invalidate bit of a held snoop. Its flags are kept in flops:
 
 =========== =================================================================
 Flag        Meaning

@@ -1,5 +1,5 @@
 module hsp_bank #(
-    parameter int HOLD_DEPTH = 16
+    parameter int HOLD_DEPTH = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -1,5 +1,5 @@
 module hsp_hold_queue #(
-    parameter int HOLD_DEPTH  = 16,
+    parameter int HOLD_DEPTH  = 8,
     parameter int INDEX_WIDTH = $clog2(HOLD_DEPTH),
     parameter int COUNT_WIDTH = $clog2(HOLD_DEPTH + 1)
 ) (
