@@ -17,14 +17,21 @@ Running the flow
 The make rules are in ``flow/flow.mk``. Every stage of a level has its own target,
 and every target makes the stages before it.
 
-=================================  =======================================  ========================
-target                             output                                   log
-=================================  =======================================  ========================
-``make synth-hsp_bank``            ``build/flow/hsp_bank/1_synth.v``        ``logs/1_synth.log``
-``make floorplan-hsp_bank``        ``build/flow/hsp_bank/2_floorplan.odb``  ``logs/2_floorplan.log``
-``make place-hsp_bank``            ``build/flow/hsp_bank/3_place.odb``      ``logs/3_place.log``
-``make check-floorplan-hsp_bank``  pass or fail of the floorplan check      standard output
-=================================  =======================================  ========================
+=================================  ==============================================  ==============================
+target                             output                                          log
+=================================  ==============================================  ==============================
+``make synth-hsp_bank``            ``build/flow/hsp_bank/1_synth.v``               ``logs/1_synth.log``
+``make floorplan-hsp_bank``        ``build/flow/hsp_bank/2_floorplan.odb``         ``logs/2_floorplan.log``
+``make place-hsp_bank``            ``build/flow/hsp_bank/3_place.odb``             ``logs/3_place.log``
+``make cts-hsp_bank``              ``build/flow/hsp_bank/4_cts.odb``               ``logs/4_cts.log``
+``make route-hsp_bank``            ``build/flow/hsp_bank/5_route.odb``             ``logs/5_route.log``
+``make finish-hsp_bank``           ``build/flow/hsp_bank/6_final.odb``, ``.gds``,  ``logs/6_finish.log``,
+                                   ``.def``, ``.v``, ``.spef``                     ``logs/6_gds.log``
+``make abstract-hsp_bank``         ``build/flow/hsp_bank/hsp_bank.lef``,           ``logs/7_abstract_CORNER.log``
+                                   ``hsp_bank_SS.lib``, ``_FF.lib``, ``_TT.lib``
+``make picture-hsp_bank``          ``reports/STAGE.png`` for ``PICTURE_SOURCE``    ``logs/picture_STAGE.log``
+``make check-floorplan-hsp_bank``  pass or fail of the floorplan check             standard output
+=================================  ==============================================  ==============================
 
 The same targets exist for ``akola_hsp``. The RTL file list is taken from the
 ``files`` entry of ``designs/LEVEL.json``, and ``RTL_FILES`` on the make command
@@ -37,8 +44,10 @@ output). The stamp is rewritten only when a sum differs, so that touching a file
 starts nothing and a synthesis that writes an identical netlist does not redo the
 floorplan.
 
-Every tool runs with ``NUM_THREADS`` threads (default 4), pinned to the CPUs in
-``FLOW_CPUS`` (default ``0-3``) by ``taskset``. ABC is given ``TMPDIR=/tmp``.
+Every tool runs with ``NUM_THREADS`` threads (default 4). Each level is pinned by
+``taskset`` to its own CPUs, ``FLOW_CPUS_hsp_bank`` (default ``0-3``) and
+``FLOW_CPUS_akola_hsp`` (default ``4-7``), so that the two levels can run side by side.
+An empty range leaves the level unpinned. ABC is given ``TMPDIR=/tmp``.
 
 Stages and hook points
 ----------------------
@@ -60,6 +69,16 @@ script                          work, in order
                                 ``flow/LEVEL/global_place.tcl``, scan stitching, port
                                 buffers, design repair, timing repair, detailed placement,
                                 reports, ``3_place.odb``
+``flow/scripts/cts.tcl``        macro clock pins taken off, clock tree, macro clock pins
+                                on the register tree, constraints read again, setup and
+                                hold repair at SS and FF, detailed placement, ``4_cts.odb``
+``flow/scripts/route.tcl``      global route, design and timing repair, incremental global
+                                route, slack gate, detailed route, antenna check,
+                                ``5_route.odb``
+``flow/scripts/finish.tcl``     filler cells, ``6_final.odb``, DEF, netlist, GDS,
+                                extraction, final reports and layout picture
+``flow/scripts/abstract.tcl``   one corner a session: Liberty view, and the LEF abstract
+                                in the SS session
 ==============================  ==========================================================
 
 A level may also have ``flow/LEVEL/global_place.tcl``. The placement stage then
@@ -72,11 +91,16 @@ pins and create any blockages. The power grid hook defines the global connection
 the voltage domain and the grids. The stage script runs ``pdngen`` after it and fails
 on a grid that is not connected.
 
-``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, Liberty of
-all three thresholds at SS) and gives the stages these procedures:
+``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, and Liberty
+of all three thresholds at SS) and gives the stages these procedures:
 ``read_constraints`` (the level's SDC, the flow's free ports, layer RC, don't-use
-cells and the fanout limit), ``restrict_vt`` and ``release_vt`` (see Placement) and
-``report_vt_mix``. ``flow/scripts/kit.tcl`` names the kit's files.
+cells and the fanout limit), ``read_constraints_propagated`` (the same once the clock
+tree is built), ``restrict_vt`` and ``release_vt`` (see Placement) and
+``report_vt_mix``. A stage that sets ``flow_corners`` to ``SS FF`` before it sources
+``setup.tcl`` gets both corners, each with its own Liberty. A view named in
+``extra_libs`` for SS is then read for FF from the file that ends in ``_FF.lib``.
+``flow/scripts/kit.tcl`` names the kit's files, and ``flow/scripts/report.tcl`` gives
+``report_corner_slacks``.
 
 The settings of a level are plain Tcl variables.
 
@@ -146,6 +170,26 @@ The flat netlist has 7,647 registers and 31 clock gates. The bank is 31 % above 
 planned 24,000 cells and within its ceiling of 48,000. Later revisions of the RTL
 brought the flat netlist to 33,198 cells (4,602 um2) and 7,672 registers, and the
 sizes below are taken from that netlist.
+
+With ``HOLD_DEPTH`` at 8, the default of the RTL now, the hold queue has half its
+entries and clock gates, and the netlist is smaller:
+
+===================  ======================  ======================
+module               cells, HOLD_DEPTH 16    cells, HOLD_DEPTH 8
+===================  ======================  ======================
+``hsp_line_state``   24,352                  24,426
+``hsp_tag_pipe``     3,097                   3,113
+``hsp_hold_queue``   2,394                   1,190
+``hsp_data_array``   1,045                   1,045
+``hsp_bank`` own     3,721                   3,721
+clock gates          31                      23
+total, flat netlist  33,198 (4,602 um2)      31,983 (4,423 um2)
+registers            7,672                   7,388
+===================  ======================  ======================
+
+The floorplan sizes its core from the netlist it reads, so the core of the
+``HOLD_DEPTH`` 8 bank is smaller than the one derived below, which is that of the
+``HOLD_DEPTH`` 16 netlist.
 
 Constraints
 -----------
@@ -258,8 +302,16 @@ Data SRAMs
 
 The four ``fakeram_256x128`` data SRAMs stand in one row from the west edge of the
 core, away from the spine. A data SRAM is 84 um high, so only one fits in the height
-of the core and the row runs west to east. The SRAMs are vertically centred in the
-core (their lower edge is 34.032 um from the die edge).
+of the core and the row runs west to east. The row stands on the south edge of the
+core.
+
+No horizontal layer crosses a fakeram, and only M5 crosses it at all, so the row is
+a wall for every net that runs east and west. In the first floorplan the row was
+centred in the core. It split the logic into a northern and a southern part, and
+global routing of the ``HOLD_DEPTH`` 8 bank after the clock tree overflowed on every
+layer (M3 at 109 % of its derated tracks, 293,000 overflowed edges after three
+iterations), mostly over the SRAMs and in the strip east of the row. On the south
+edge the row leaves one band of logic north of it.
 
 The pins of a fakeram lie on its west side (in ``R0``) on M4, and its M1 to M4 are
 blocked. The SRAMs are therefore placed as two mirrored pairs, each pair facing one
@@ -278,64 +330,96 @@ SRAMs 1 and 2 abut back to back. SRAM k holds bits ``128k`` to ``128k+127`` of t
 line. Mirroring keeps the M4 supply bars horizontal, so the vertical M5 straps cross
 them, and keeps the signal pins on M4 tracks in their preferred direction.
 
-Each channel is 10.8 um wide. It holds, for two SRAMs, 256 read data registers
+Each data channel is 15.48 um wide. It holds, for two SRAMs, 256 read data registers
 (``SDFHx1``, 0.36 um2) and up to five hold buffers on each of the 2 x 139 SRAM inputs
-(``BUFx2``, 0.07 um2), which is about 190 um2. At half density that needs 4.6 um over
-the 84 um of the SRAM, and with the 2 um halo on each side 8.6 um. The channel is
-rounded up to 10.8 um, two strap pitches. Nets leave the channel north and south on
-M3 in the channel and on M5 over the SRAMs, the only signal layer that crosses them.
+(``BUFx2``, 0.07 um2), which is about 190 um2, or 4.6 um of width at half density over
+the 84 um of the SRAM. The width is set by routing instead. The two SRAMs of a channel
+have about 520 signal nets, and with the row on the south edge every one of them leaves
+the channel at its north end, on M3 and M5. A 15.48 um channel offers about 408 M3
+tracks (at the adjustment of 0.05) and 242 M5 tracks (at 0.25), about 650 in all.
 
 Tag SRAM
 ~~~~~~~~
 
-The ``fakeram7_64x256`` tag SRAM (33.25 x 46.8 um) is placed ``R0`` in the
-north-east of the core, with its top on the north edge of the core, so that its pins
-face west toward the commit logic and the line state. It stands 12 um off the east
-edge. That strip lets the crossbar pins behind the SRAM reach the logic: 46.8 um of
-edge holds 487 pins at the pin pitch, and 10 um of strip outside the halo offers 277
-M3 and 208 M5 tracks.
+The ``fakeram7_64x256`` tag SRAM (33.25 x 46.8 um) is placed ``R0`` in the south-east
+corner of the core, east of the data SRAM row and flush with the east edge of the core.
+Its pins face west into a third channel between it and SRAM 3, which is as wide as
+the core leaves, 15.44 um. The tag SRAM has 521 signal nets, which leave that channel
+at its north end, into the region above the SRAM that holds the tag pipeline.
+
+The tag SRAM first stood in the north-east corner, 12 um off the east edge. The gap
+between its south-west corner and the north-east corner of the data SRAM row was then
+15.6 um high and 2 um wide, and every net from the crossbar edge to the logic above the
+data SRAM row and into the data channels had to pass it, because no horizontal layer
+crosses a fakeram. On the placed bank 1,796 nets crossed that gap, where global routing
+offers about 630 tracks. Global routing of the placed design (five iterations, M3 at
+0.05) ended with 105,616 overflowed edges, mostly over SRAM 3 and in the east region
+below the tag SRAM:
+
+==========================================  =========  ========  ========  ========  ========
+global route of the placed bank             M2         M3        M4        M5        total
+==========================================  =========  ========  ========  ========  ========
+tag SRAM north-east, pins at 96 nm          24,735     38,736    33,767    8,378     105,616
+tag SRAM south-east, pins spread            18,354     38,568    21,970    7,837     86,729
+same, soft blockages over the channels      5,884      6,631     6,747     1,526     20,788
+same, after the clock tree                  8,171      8,715     8,808     2,455     28,149
+same, routability-driven placement          5,533      5,862     5,676     1,296     18,367
+==========================================  =========  ========  ========  ========  ========
+
+The last row is a placed design with ``-routability_driven`` global placement. A placed
+design of the same floorplan without it gave 22,016 in the same probe, and routing it
+with twenty iterations instead of five raised the overflow to 67,426, so the
+iterations do not remove it. Global routing of this floorplan therefore still fails.
+The overflow is now concentrated in the region above the tag SRAM and east of SRAM 3,
+where the nets out of the tag channel, the crossbar control pins, the southern line
+pins and the nets out of the second data channel meet.
 
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
 
 Rows are cut 2 um around every macro, which keeps standard cells 2 um away from
-them. No other placement blockage is used. With partial blockages at half density
-over the two SRAM channels and the strip behind the tag SRAM, detailed placement
-failed on 744 cells (``DPL-0036``), and without them it placed every cell, so the
-channels are left to the placement density alone.
+them. The three SRAM channels carry soft placement blockages between the halos, up to
+the top of their SRAMs. Global placement had filled the channels with logic of every
+kind, and 1,300 to 2,000 nets crossed each channel mouth that offers about 650 tracks.
+The blockages are soft, so that legalization and repair can still place the hold
+buffers beside the SRAM pins. Partial blockages at half density over the channels had
+made detailed placement fail on 744 cells (``DPL-0036``).
 
 Pins
 ~~~~
 
 Every crossbar pin (all ports except ``clk``, ``rst_n`` and ``scan_*``) is on the
-east edge, which faces the spine, on M4 at a pitch of 96 nm (two tracks). The 1,272
-pins take 122.1 um of the 147.7 um edge and are centred on it. From north to south,
-the channels follow the tag pipeline and then the data path:
+east edge, which faces the spine, on M4. The pins lie north of the tag SRAM and its
+halo, where the edge has 2,038 M4 tracks (97.8 um) for the 1,272 pins, so they are
+spread evenly over those tracks, one or two tracks (48 or 96 nm) apart. From north to
+south, the line buses come first, level with the band above the data SRAM row that
+leads to the data channels, and the channels of the tag pipeline come last, nearest
+the tag SRAM:
 
 =====  ===========================================================  =====
 order  pins                                                         count
 =====  ===========================================================  =====
-1      ``look_*``, ``look_credit``                                  54
-2      ``retry_*``                                                  8
-3      ``fetch_*``, ``fetch_credit``                                48
-4      ``snp_*``, ``snp_credit``                                    59
-5      ``rsp_*``, ``rsp_credit``                                    18
+1      ``fill_line``, ``rd_line``                                   1,024
+2      ``fill_valid``, ``fill_set``, ``fill_way``, ``fill_poison``  10
+3      ``rd_valid``, ``rd_cancel``, ``rd_poison``, ``rd_slot``      10
+4      ``rel_*``                                                    16
+5      ``ready_*``                                                  16
 6      ``arrive_*``                                                 9
-7      ``ready_*``                                                  16
-8      ``rel_*``                                                    16
-9      ``rd_valid``, ``rd_cancel``, ``rd_poison``, ``rd_slot``      10
-10     ``fill_valid``, ``fill_set``, ``fill_way``, ``fill_poison``  10
-11     ``fill_line``, ``rd_line``                                   1,024
+7      ``rsp_*``, ``rsp_credit``                                    18
+8      ``snp_*``, ``snp_credit``                                    59
+9      ``fetch_*``, ``fetch_credit``                                48
+10     ``retry_*``                                                  8
+11     ``look_*``, ``look_credit``                                  54
 =====  ===========================================================  =====
 
-Within a channel a bus runs from its highest bit in the north. The line buses follow
-the data SRAM pins: for bit j from 127 down to 0, and for SRAM k from 0 to 3, the pins
-``fill_line[128k+j]`` and ``rd_line[128k+j]`` are adjacent. Bit j sits at the same
-height in all four SRAMs, so every line bit runs west in one band.
+Within a channel a bus runs from its highest bit in the north. In the line buses, for
+bit j from 127 down to 0, and for SRAM k from 0 to 3, the pins ``fill_line[128k+j]``
+and ``rd_line[128k+j]`` are adjacent.
 
 ``clk``, ``rst_n`` and ``scan_en`` are on the south edge at the middle of the core,
 on M5. ``scan_in[k]`` and ``scan_out[k]`` are on the south edge under the quarter of
-the core that chain k covers, 1.92 um apart.
+the core that chain k covers, 1.92 um apart. Those of chain 3 lie under the tag SRAM,
+which their M5 wires cross.
 
 Power grid
 ----------
@@ -387,14 +471,101 @@ four chains of 1,918 flops.
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.62, with one site of
-padding on each side of every cell. While it runs and during ``repair_design``, LVT
+Global placement is timing-driven and routability-driven at a target density of 0.62,
+with one site of padding on each side of every cell. While it runs and during ``repair_design``, LVT
 and SLVT cells are not used, so that RVT stays the base threshold. Timing repair may
 then use LVT and SLVT on the critical paths. After stitching, a ``BUFx2`` is put on
 every port, ``repair_design`` fixes slew, capacitance and fanout with a 20 % margin,
 timing repair runs with a 10 ps setup margin, and the cells are legalized. WNS and TNS
 are reported at SS with the functional SDC and placement parasitics
 (``reports/3_place_setup.txt``), together with the cell mix by threshold.
+
+Clock tree
+----------
+
+The clock tree is built on the placed design by ``flow/scripts/cts.tcl`` with RVT
+buffers only (``BUFx4``, ``BUFx8`` and ``BUFx12``, a ``BUFx12`` at the root), in
+clusters of at most 30 sinks and 50 um. Clock wires are estimated on M5
+(``set_wire_rc -clock -layer M5``), whose resistance of 19 ohm/um is well below the
+platform's average clock figure of 51 ohm/um, and they are routed on M4 and M5. The
+tree gets no non-default rule, because timing repair after the tree can stop on one
+(``ODB-0445``).
+
+The tree builder puts every sink with an insertion delay (the clock gates, and any
+macro) on a tree of its own that is balanced against the registers. The SRAM clock
+pins on that tree were clocked well ahead of the registers, which costs hold buffers
+on every SRAM input. The stage therefore disconnects the clock pin of every macro
+before the tree is built, and joins each to the leaf net nearest to its pin among
+the leaves that no clock gate drives, since the SRAMs take the free-running clock.
+
+After the tree the SDC is read again with ``clock_tree_built`` set, so that the port
+delays count from the registers' mean clock arrival (``at_mean_arrival``). Setup is
+repaired at SS with the 10 ps margin, and hold at SS and FF together with the
+``hold_margin_ps`` of 6 ps. The fakeram inputs need about 50 ps of hold, which the
+repair meets with buffers in the SRAM channels. Cells are then legalized again.
+
+The flow times ``scan_en`` as data only for hold from this stage on. Sign-off holds
+``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so it never times it as data. The
+clock gates, however, are clocked about 250 ps ahead of the registers, and their
+``SE`` pins, reached through the ``scan_en`` buffer tree, cannot meet the crossbar
+input budget. The stages after placement set ``set_false_path -setup -from scan_en``
+for that reason, in the flow only.
+
+Routing
+-------
+
+``flow/scripts/route.tcl`` routes signals on M2 to M5 and clocks on M4 and M5, so
+nothing of the bank lies above M5. Global routing keeps 95 % of the M3 tracks
+(adjustment 0.05) and 75 % of the others (the platform's 0.25). M3 is the vertical
+layer nearest the pins, and with M5 it is the only way out of the three SRAM channels,
+whose mouths must pass about 520 nets each. Global routing has up to 50 iterations to remove overflow, and it fails on any
+overflow that is left. Design and timing repair then run on global-route parasitics
+at SS and FF, followed by legalization and an incremental global route.
+
+Detailed routing starts only from a design that is nearly met: with setup worse than
+-45 ps or hold worse than -10 ps after repair, the stage writes
+``5_1_global_route.odb`` and stops, so that the paths and the congestion can be read
+first. The detailed router stops after 30 passes, and its markers are in
+``reports/5_route_drc.rpt``. ``check_antennas``
+runs after routing, but the ASAP7 technology LEF has no antenna rules, so it can't
+find a violation.
+
+Finishing
+---------
+
+``flow/scripts/finish.tcl`` fills every row with ``FILLER`` and ``FILLERxp5`` cells
+and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v`` (fillers and taps
+left out of the netlist). Decap cells are not used, because decaps put in after
+routing can break spacing to the wires.
+
+The GDS is streamed by KLayout with the platform's ``def2stream.py`` and the layer
+map of the platform's technology file. The stage writes a run-time copy of that file
+(``build/flow/LEVEL/klayout.lyt``) that names every LEF by its full path, because
+the paths in the template count from the DEF's folder and the signal vias would be
+lost. The kit has no layout for the fakeram and fakeregfile macros, so they stay
+empty cells in the GDS (``GDS_ALLOW_EMPTY=fake.*``), and sign-off treats them as
+black boxes.
+
+The database, DEF and GDS are written before parasitics are extracted, because
+extraction drops the router's patches. The SPEF (``6_final.spef``) comes from
+``extract_parasitics`` with the platform's ``rcx_patterns.rules`` and is read for SS
+and FF, each by ``read_spef -corner``. The final reports and
+``reports/6_final.png`` come from that session.
+
+Views for the top
+-----------------
+
+``flow/scripts/abstract.tcl`` runs once for each corner, SS, FF and TT, each in its
+own OpenROAD session with only that corner's Liberty loaded. With several corners
+loaded, every view would get the slow corner's clock-to-output times and hide hold
+misses at the top. Each session reads ``6_final.odb`` and ``6_final.spef`` and a
+run-time copy of the level's SDC without ``set_driving_cell``, because
+``write_timing_model`` would count the clock port's driving cell into every arc. It
+writes ``LEVEL_CORNER.lib``, and the SS session also writes the LEF abstract
+``LEVEL.lef`` with ``write_abstract_lef -bloat_occupied_layers``, which blocks M1 to
+M5 over the whole bank. With ``ABSTRACT_SOURCE=4_cts`` on the make command line the
+views are written from the clock tree database with placement parasitics, so that
+the top can start before the bank is routed. Such views are estimates.
 
 Floorplan check
 ---------------

@@ -1,11 +1,14 @@
 NUM_THREADS ?= 4
-FLOW_CPUS ?= 0-$(shell expr $(NUM_THREADS) - 1)
 FLOW_BUILD ?= build/flow
 FLOW_LEVELS ?= hsp_bank akola_hsp
 
 flow_rtl = $(or $(RTL_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))'))
-flow_env = env LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) TMPDIR=/tmp RTL_FILES="$(call flow_rtl,$(1))"
-flow_run = taskset -c $(FLOW_CPUS)
+flow_env = env LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen RTL_FILES="$(call flow_rtl,$(1))"
+
+# each level has its own cores, so that the two can run side by side; an empty range leaves the tool unpinned
+FLOW_CPUS_hsp_bank ?= 0-3
+FLOW_CPUS_akola_hsp ?= 4-7
+flow_run = $(if $(FLOW_CPUS_$(1)),taskset -c $(FLOW_CPUS_$(1)))
 
 # A stage is redone when the hash of its inputs changes. The stamp keeps its date otherwise,
 # so touching a file changes nothing.
@@ -23,28 +26,79 @@ $(FLOW_BUILD)/%/stamps/synth: FORCE
 
 $(FLOW_BUILD)/%/1_synth.v: $(FLOW_BUILD)/%/stamps/synth
 	@mkdir -p $(@D)/logs
-	$(call flow_env,$*) $(flow_run) yosys -c flow/scripts/synth.tcl > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; exit 1)
+	$(call flow_env,$*) $(call flow_run,$*) yosys -c flow/scripts/synth.tcl > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; exit 1)
 
 $(FLOW_BUILD)/%/stamps/floorplan: $(FLOW_BUILD)/%/1_synth.v FORCE
 	$(call flow_stamp,$< flow/scripts/floorplan.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_swap.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
 
 $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/stamps/floorplan
 	@mkdir -p $(@D)/logs
-	$(call flow_env,$*) $(flow_run) openroad -no_init -exit flow/scripts/floorplan.tcl > $(@D)/logs/2_floorplan.log 2>&1 || (tail -20 $(@D)/logs/2_floorplan.log; exit 1)
+	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/floorplan.tcl > $(@D)/logs/2_floorplan.log 2>&1 || (tail -20 $(@D)/logs/2_floorplan.log; exit 1)
 
 $(FLOW_BUILD)/%/stamps/place: $(FLOW_BUILD)/%/2_floorplan.odb FORCE
 	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
 
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/stamps/place
 	@mkdir -p $(@D)/logs
-	$(call flow_env,$*) $(flow_run) openroad -no_init -exit flow/scripts/place.tcl > $(@D)/logs/3_place.log 2>&1 || (tail -20 $(@D)/logs/3_place.log; exit 1)
+	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/place.tcl > $(@D)/logs/3_place.log 2>&1 || (tail -20 $(@D)/logs/3_place.log; exit 1)
 
-.PRECIOUS: $(FLOW_BUILD)/%/stamps/synth $(FLOW_BUILD)/%/stamps/floorplan $(FLOW_BUILD)/%/stamps/place $(FLOW_BUILD)/%/1_synth.v $(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_BUILD)/%/3_place.odb
+flow_stage_inputs = flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/report.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1)_*.sdc)
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-floorplan-$(level))
+$(FLOW_BUILD)/%/stamps/cts: $(FLOW_BUILD)/%/3_place.odb FORCE
+	$(call flow_stamp,$< flow/scripts/cts.tcl $(call flow_stage_inputs,$*))
+
+$(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/stamps/cts
+	@mkdir -p $(@D)/logs
+	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/cts.tcl > $(@D)/logs/4_cts.log 2>&1 || (tail -20 $(@D)/logs/4_cts.log; exit 1)
+
+$(FLOW_BUILD)/%/stamps/route: $(FLOW_BUILD)/%/4_cts.odb FORCE
+	$(call flow_stamp,$< flow/scripts/route.tcl $(call flow_stage_inputs,$*))
+
+$(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/stamps/route
+	@mkdir -p $(@D)/logs
+	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
+
+$(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/5_route.odb FORCE
+	$(call flow_stamp,$< flow/scripts/finish.tcl $(call flow_stage_inputs,$*))
+
+$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish
+	@mkdir -p $(@D)/logs
+	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/finish.tcl > $(@D)/logs/6_finish.log 2>&1 || (tail -20 $(@D)/logs/6_finish.log; exit 1)
+
+# the views come from the finished block; ABSTRACT_SOURCE=4_cts writes them from the tree, with
+# placement parasitics, so that the top can start before the block is routed
+ABSTRACT_SOURCE ?= 6_final
+$(FLOW_BUILD)/%/stamps/abstract: $(FLOW_BUILD)/%/$(ABSTRACT_SOURCE).odb FORCE
+	$(call flow_stamp,$< $(wildcard $(FLOW_BUILD)/$*/$(ABSTRACT_SOURCE).spef) flow/scripts/abstract.tcl $(call flow_stage_inputs,$*))
+
+# one session for each corner, since a view written with several corners loaded takes the
+# slow corner's clock-to-output times
+.SECONDEXPANSION:
+flow_views = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/$(level).lef)
+$(flow_views): $$(@D)/stamps/abstract
+	@mkdir -p $(@D)/logs
+	for corner in SS FF TT; do \
+	    $(call flow_env,$(notdir $(@D))) VIEW_CORNER=$$corner VIEW_SOURCE=$(ABSTRACT_SOURCE) $(call flow_run,$(notdir $(@D))) openroad -no_init -exit flow/scripts/abstract.tcl > $(@D)/logs/7_abstract_$$corner.log 2>&1 || { tail -20 $(@D)/logs/7_abstract_$$corner.log; exit 1; }; \
+	done
+
+.PRECIOUS: $(foreach stage,synth floorplan place cts route finish abstract,$(FLOW_BUILD)/%/stamps/$(stage))
+.PRECIOUS: $(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb,$(FLOW_BUILD)/%/$(stage))
+
+flow_targets = synth floorplan place cts route finish abstract check-floorplan
+.PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach target,$(flow_targets),$(target)-$(level)))
 $(foreach level,$(FLOW_LEVELS),synth-$(level)): synth-%: $(FLOW_BUILD)/%/1_synth.v
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: $(FLOW_BUILD)/%/3_place.odb
+$(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%: $(FLOW_BUILD)/%/4_cts.odb
+$(foreach level,$(FLOW_LEVELS),route-$(level)): route-%: $(FLOW_BUILD)/%/5_route.odb
+$(foreach level,$(FLOW_LEVELS),finish-$(level)): finish-%: $(FLOW_BUILD)/%/6_final.odb
+$(foreach level,$(FLOW_LEVELS),abstract-$(level)): abstract-%: $(FLOW_BUILD)/%/$$*.lef
+
+# layout picture of one stage's database, such as PICTURE_SOURCE=3_place
+PICTURE_SOURCE ?= 6_final
+.PHONY: $(foreach level,$(FLOW_LEVELS),picture-$(level))
+$(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%:
+	$(call flow_env,$*) PICTURE_SOURCE=$(PICTURE_SOURCE) $(call flow_run,$*) openroad -no_init -exit flow/scripts/picture.tcl > $(FLOW_BUILD)/$*/logs/picture_$(PICTURE_SOURCE).log 2>&1 || (tail -20 $(FLOW_BUILD)/$*/logs/picture_$(PICTURE_SOURCE).log; exit 1)
 
 $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%: $(FLOW_BUILD)/%/3_place.odb
 	env LEVEL=$* ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl

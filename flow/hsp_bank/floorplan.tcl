@@ -47,12 +47,16 @@ source $kit_dir/openRoad/make_tracks.tcl
 # data SRAMs
 # fakeram pins lie on its west side in R0, so the four stand in a row from the west edge as two
 # mirrored pairs, each pair facing one channel that holds its registers and hold buffers
+# the row stands on the south edge of the core, because no horizontal layer crosses a fakeram:
+# centred, it split the logic in two and global routing overflowed around and over it
+# each channel is then entered from its north end only, and is wide enough for the 540 nets
+# of its two SRAMs to pass there on M3 and M5
 set data_srams [instances_of fakeram_256x128]
 if {[llength $data_srams] != 4} { error "floorplan: expected 4 fakeram_256x128, found [llength $data_srams]" }
 set data_width 16.72
 set data_height 84.0
-set channel_width 10.8
-set data_y [snap [expr {$core_y + ($core_height - $data_height) / 2}] $row_height]
+set channel_width 15.48
+set data_y $core_y
 set x $core_x
 foreach inst $data_srams orientation {MY R0 MY R0} {
     place_macro -macro_name [$inst getName] -location [list $x $data_y] -orientation $orientation
@@ -62,32 +66,56 @@ foreach inst $data_srams orientation {MY R0 MY R0} {
 set data_east $x
 
 # tag SRAM
-# it faces west, toward the commit logic, and stands off the east edge so that the crossbar pins
-# behind it can reach the logic
+# it stands in the south-east corner, east of the data SRAM row and flush with the east edge of the
+# core, with its pins facing west into a channel of its own. In the north-east corner it left only
+# a 15.6 um gap between itself and the data SRAM row, through which every net from the crossbar
+# edge to the data SRAM channels had to pass, and global routing overflowed there.
 set tag_srams [instances_of fakeram7_64x256]
 if {[llength $tag_srams] != 1} { error "floorplan: expected 1 fakeram7_64x256, found [llength $tag_srams]" }
 set tag_width 33.25
 set tag_height 46.8
-set tag_gap 12.0
-set tag_x [snap [expr {$core_x + $core_width - $tag_gap - $tag_width}] 0.048]
-set tag_y [expr {$core_y + [snap_down [expr {$core_height - $tag_height}] $row_height]}]
-place_macro -macro_name [[lindex $tag_srams 0] getName] -location [list $tag_x $tag_y] -orientation R0
+set tag_x [snap_down [expr {$core_x + $core_width - $tag_width}] 0.048]
+if {$tag_x - $data_east < 4 * $macro_halo_um} { error "floorplan: tag SRAM channel of [expr {$tag_x - $data_east}] um" }
+place_macro -macro_name [[lindex $tag_srams 0] getName] -location [list $tag_x $core_y] -orientation R0
 
-# crossbar pins on the east edge, north to south
-set pin_pitch 0.096
+# SRAM channels
+# global placement keeps out of the three channels, because it filled them with unrelated logic and
+# the channel mouths then overflowed. Each mouth is the only way out for the 520 nets of its SRAMs.
+# The blockages are soft, so that legalization can still put hold buffers beside the SRAM pins.
+set channels [list \
+    [list [expr {$core_x + $data_width}] [expr {$core_x + $data_width + $channel_width}] [expr {$core_y + $data_height}]] \
+    [list [expr {$core_x + 3 * $data_width + $channel_width}] [expr {$core_x + 3 * $data_width + 2 * $channel_width}] [expr {$core_y + $data_height}]] \
+    [list $data_east $tag_x [expr {$core_y + $tag_height}]]]
+foreach channel $channels {
+    lassign $channel west east north
+    set blockage [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu [expr {$west + $macro_halo_um}]] [ord::microns_to_dbu $core_y] \
+        [ord::microns_to_dbu [expr {$east - $macro_halo_um}]] [ord::microns_to_dbu $north]]
+    $blockage setSoft
+}
+
+# crossbar pins on the east edge, north of the tag SRAM
+# the line buses come first from the north, level with the band above the data SRAM row that
+# leads to the data SRAM channels, and the tag pipeline's channels last, nearest the tag SRAM
 set pin_layer M4
-set crossbar_order {}
+set line_order {}
+for {set bit 127} {$bit >= 0} {incr bit -1} {
+    for {set column 0} {$column < 4} {incr column} {
+        lappend line_order "fill_line\[[expr {128 * $column + $bit}]\]" "rd_line\[[expr {128 * $column + $bit}]\]"
+    }
+}
+set crossbar_order $line_order
 foreach group {
-    {look_valid look_fetch look_tag look_set look_slot look_credit}
-    {retry_valid retry_slot}
-    {fetch_valid fetch_tag fetch_set fetch_way fetch_credit}
-    {snp_valid snp_inval snp_tag snp_set snp_uqid snp_credit}
-    {rsp_valid rsp_opcode rsp_uqid rsp_credit}
-    {arrive_valid arrive_set arrive_way}
-    {ready_valid ready_slot ready_set ready_way}
-    {rel_valid rel_set rel_way rel_slot}
-    {rd_valid rd_cancel rd_poison rd_slot}
     {fill_valid fill_set fill_way fill_poison}
+    {rd_valid rd_cancel rd_poison rd_slot}
+    {rel_valid rel_set rel_way rel_slot}
+    {ready_valid ready_slot ready_set ready_way}
+    {arrive_valid arrive_set arrive_way}
+    {rsp_valid rsp_opcode rsp_uqid rsp_credit}
+    {snp_valid snp_inval snp_tag snp_set snp_uqid snp_credit}
+    {fetch_valid fetch_tag fetch_set fetch_way fetch_credit}
+    {retry_valid retry_slot}
+    {look_valid look_fetch look_tag look_set look_slot look_credit}
 } {
     foreach name $group {
         set bits [lsort -dictionary [lmap term [$block getBTerms] {
@@ -100,20 +128,22 @@ foreach group {
     }
 }
 
-# line bits follow the SRAM data pins, highest bit to the north, so that bit j of every data SRAM
-# and of both line buses sits in one band
-for {set bit 127} {$bit >= 0} {incr bit -1} {
-    for {set column 0} {$column < 4} {incr column} {
-        lappend crossbar_order "fill_line\[[expr {128 * $column + $bit}]\]" "rd_line\[[expr {128 * $column + $bit}]\]"
-    }
-}
-
-set crossbar_span [expr {[llength $crossbar_order] * $pin_pitch}]
-if {$crossbar_span > $core_height} { error "floorplan: crossbar pins need $crossbar_span um of edge" }
-set pin_y [expr {[snap [expr {$core_y + ($core_height + $crossbar_span) / 2}] $pin_pitch] + 0.012}]
+# the 1,272 pins don't fit above the tag SRAM at two tracks each, so they are spread evenly over
+# the M4 tracks there, one or two tracks apart
+set track_pitch 0.048
+set track_offset 0.012
+set first_track [expr {int(ceil(($core_y + $tag_height + $macro_halo_um - $track_offset) / $track_pitch))}]
+set last_track [expr {int(floor(($core_y + $core_height - $track_offset) / $track_pitch))}]
+set tracks [expr {$last_track - $first_track + 1}]
+set pins [llength $crossbar_order]
+if {$pins > $tracks} { error "floorplan: $pins crossbar pins on $tracks tracks" }
+puts [format "floorplan: %d crossbar pins on %d M4 tracks (%.1f um)" $pins $tracks [expr {$tracks * $track_pitch}]]
+set index 0
 foreach name $crossbar_order {
+    set track [expr {$last_track - ($index * ($tracks - 1)) / max($pins - 1, 1)}]
+    set pin_y [expr {$track_offset + $track * $track_pitch}]
     place_pin -pin_name $name -layer $pin_layer -location [list $die_width $pin_y] -pin_size {0.024 0.024} -force_to_die_boundary
-    set pin_y [expr {$pin_y - $pin_pitch}]
+    incr index
 }
 
 # control pins on the south edge

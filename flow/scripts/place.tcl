@@ -9,7 +9,7 @@ restrict_vt
 if {[file exists flow/$level/global_place.tcl]} {
     source flow/$level/global_place.tcl
 } else {
-    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+    global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 }
 
 source flow/scripts/scan_stitch.tcl
@@ -20,7 +20,9 @@ repair_design -slew_margin 20 -cap_margin 20
 release_vt
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
 
-detailed_placement
+# a level with rowless areas (macro columns) may let repair buffers travel further to a row
+if {![info exists detailed_place_displacement_um]} { set detailed_place_displacement_um {} }
+detailed_placement {*}[expr {[llength $detailed_place_displacement_um] ? [list -max_displacement $detailed_place_displacement_um] : {}}]
 optimize_mirroring
 check_placement -verbose
 

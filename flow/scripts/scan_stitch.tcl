@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
 if {![info exists scan_first_port]} { set scan_first_port 0 }
 set band [ord::microns_to_dbu 2.7]
 
@@ -49,9 +50,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $si connect $previous
         set previous [scan_net [$inst findITerm QN] "[$inst getName]_scan"]
     }
+    # the last flop's QN may be a functional net with its own port, so the chain leaves through a buffer
     set out [$block findBTerm "$scan_out_port\[[expr {$scan_first_port + $chain}]\]"]
     $out disconnect
-    $out connect $previous
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_[expr {$scan_first_port + $chain}]"]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_net_[expr {$scan_first_port + $chain}]"]
+    [$buffer findITerm Y] connect $out_net
+    $out connect $out_net
     puts "scan: chain $chain has [llength $order] flops"
 }
 

@@ -9,9 +9,17 @@ foreach lef [kit_lefs] { read_lef $lef }
 foreach cell $macro_cells { read_lef [kit_macro_lef $cell] }
 foreach lef $extra_lefs { read_lef $lef }
 
-foreach lib [kit_libs SS] { read_liberty $lib }
-foreach cell $macro_cells { read_liberty [kit_macro_lib $cell] }
-foreach lib $extra_libs { read_liberty $lib }
+# corners
+# a stage that repairs hold sets flow_corners to {SS FF} before this file, and the views of a
+# hardened block named in extra_libs for SS are then read for FF from the file ending in _FF.lib
+if {![info exists flow_corners]} { set flow_corners {SS} }
+if {[llength $flow_corners] > 1} { define_corners {*}$flow_corners }
+foreach corner $flow_corners {
+    set corner_args [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [kit_libs $corner] { read_liberty {*}$corner_args $lib }
+    foreach cell $macro_cells { read_liberty {*}$corner_args [kit_macro_lib $cell] }
+    foreach lib $extra_libs { read_liberty {*}$corner_args [string map [list _SS.lib _$corner.lib] $lib] }
+}
 
 proc read_constraints {} {
     read_sdc $::sdc_file
@@ -19,6 +27,14 @@ proc read_constraints {} {
     source $::kit_dir/setRC.tcl
     set_dont_use $::dont_use
     set_max_fanout $::max_fanout [current_design]
+}
+
+# after the tree the port delays count from the registers' mean clock arrival, which the SDC
+# finds once clock_tree_built is set; clock wires are estimated on M5, where the tree is routed
+proc read_constraints_propagated {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_wire_rc -clock -layer M5
 }
 
 # RVT is the base threshold, and only timing repair may reach for the faster ones

@@ -25,6 +25,16 @@ set rtl_files $::env(RTL_FILES)
 if {![info exists synth_blackboxes]} { set synth_blackboxes {} }
 set blackbox_args [concat {*}[lmap name $synth_blackboxes {list --blackboxed-module $name}]]
 read_slang -j $threads --ignore-assertions --best-effort-hierarchy {*}$blackbox_args --top $top {*}$rtl_files
+
+# black boxes come in with the parameters of their RTL, which their Liberty views lack
+foreach name $synth_blackboxes {
+    tee -q -o $out_dir/blackbox.il dump t:$name
+    set handle [open $out_dir/blackbox.il]
+    foreach {line parameter} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $handle]] {
+        setparam -unset $parameter t:$name
+    }
+    close $handle
+}
 hierarchy -check -top $top
 synth -top $top -run :fine
 

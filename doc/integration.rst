@@ -1,0 +1,42 @@
+Integration notes
+=================
+
+Akola-HSP is delivered as a hard block, ``akola_hsp``, with the bank partition ``hsp_bank`` already placed inside it. Chip integration places the block with its link layer controller abutting the west edge and a fabric router one hop east of the east edge. Two copies serve the two x16 links.
+
+Views
+-----
+
+``make views`` builds the hand-off views of each level into ``build/views/`` from the routed databases.
+
+============== ===================================================================
+View           Content
+============== ===================================================================
+GDS            routed layout, cells and macros as instances
+LEF            abstract with pins and M1 to M7 obstructions (M8 and M9 carry power)
+Liberty        timing model, one file for each corner (SS, TT, FF), each written in a session with that corner alone
+Netlist        Verilog of the final netlist, scan included
+SPEF           extracted parasitics, one file for each corner
+SDC            the block's constraints for each mode
+============== ===================================================================
+
+Ports and timing
+----------------
+
+Ports, fields and protocol are in the interface chapter. The west ports are budgeted 355 ps of input and output delay and the east ports 445 ps, counted from the mean clock arrival at the block's port registers. The link controller and the fabric router must meet these budgets on their sides. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver, and outputs with 4 fF on the west and scan ports and 10 fF on the east ports.
+
+The clock enters at the middle of the west edge. The block has no asynchronous input. ``rst_n`` is synchronous to ``clk`` and must stay low for at least 8 cycles.
+
+Test
+----
+
+Scan shift runs at 250 MHz on ``clk`` with ``scan_en`` high. The block has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, on the south edge. Chains 0 to 15 run through the four banks, four each, and chains 16 to 19 through the top's own registers. Each port has 1.0 ns in shift mode for the chip's test logic. ``scan_en`` must be low in functional mode. The scan flop of the kit has only an inverted output, so a chain inverts at every flop: the pattern at ``scan_out`` of a chain of odd length is the complement of the one shifted in.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS`` on the M8 and M9 mesh. The chip's bumps must land on the block's mesh on a 50 um grid for each rail, as the floorplan chapter gives them, for the block's share of 2.5% static drop at the top and 0.5% in each bank to hold. The SRAM macros are taken at 4 mW each.
+
+Link layer
+----------
+
+The link layer must keep every snoop until it is answered and present unanswered snoops again after a reset of the block. Where an H2D data header and a snoop arrive in the same cycle, the data must be the older of the two. These are rules of the CXL.cache host that the block relies on, and the interface chapter gives the outcome of each.

@@ -1,0 +1,36 @@
+set view_corner $::env(VIEW_CORNER)
+set view_source $::env(VIEW_SOURCE)
+set flow_corners [list $view_corner]
+source flow/scripts/setup.tcl
+
+read_db $out_dir/$view_source.odb
+
+# views are written from a run-time copy of the SDC without set_driving_cell, because
+# write_timing_model would count the driving cell of the clock port into every arc
+set handle [open $sdc_file]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*set_driving_cell\M}]
+close $handle
+set sdc_file $out_dir/${top}_views.sdc
+set handle [open $sdc_file w]
+puts $handle [join $lines \n]
+close $handle
+
+read_constraints_propagated
+set_false_path -setup -from [get_ports $scan_enable_port]
+
+# parasitics
+# a view written before routing, for the top to start early, takes placement estimates
+if {[file exists $out_dir/$view_source.spef]} {
+    read_spef $out_dir/$view_source.spef
+} else {
+    puts "abstract: no $view_source.spef, parasitics estimated from placement"
+    estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# one corner in this session, so that each view keeps its own clock-to-output times
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $out_dir/${top}_$view_corner.lib
+if {$view_corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+}

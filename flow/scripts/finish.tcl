@@ -1,0 +1,63 @@
+set flow_corners {SS FF}
+source flow/scripts/setup.tcl
+source flow/scripts/report.tcl
+
+read_db $out_dir/5_route.odb
+read_constraints_propagated
+set_false_path -setup -from [get_ports $scan_enable_port]
+
+# fill
+# plain fillers only, since decap cells put in after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# database, DEF and netlist, written before extraction drops the router's patches
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $out_dir/6_final.v
+
+# GDS
+# a run-time copy of the platform's KLayout technology names every LEF by its full path, because
+# the paths in the copy would otherwise count from the DEF's folder and the vias would be lost
+set template [open $kit_dir/KLayout/asap7.lyt]
+set lef_files [concat [kit_lefs] [lmap cell $macro_cells {kit_macro_lef $cell}] $extra_lefs]
+set lef_files [lmap lef $lef_files {file normalize $lef}]
+set technology [regsub {<lef-files>.*?</lef-files>} [read $template] [join [lmap lef $lef_files {string cat "<lef-files>$lef</lef-files>"}] ""]]
+close $template
+set handle [open $out_dir/klayout.lyt w]
+puts -nonewline $handle $technology
+close $handle
+
+# the kit has no layout for fakeram and fakeregfile macros, which stay empty cells in the GDS
+set cell_gds [lmap flavour {R L SL} {string cat $kit_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds}]
+exec env GDS_ALLOW_EMPTY=fake.* klayout -zz \
+    -rd design_name=$top -rd in_def=$out_dir/6_final.def -rd in_files=[join $cell_gds " "] \
+    -rd seal_file= -rd layer_map= -rd tech_file=$out_dir/klayout.lyt -rd out_file=$out_dir/6_final.gds \
+    -r $::env(FLOW_HOME)/util/def2stream.py > $out_dir/logs/6_gds.log 2>@1
+
+# extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+foreach corner $flow_corners { read_spef -corner $corner $out_dir/6_final.spef }
+
+# reports
+report_corner_slacks "final"
+foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "final: %s setup wns %.2f ps tns %.2f ps, hold wns %.2f ps tns %.2f ps" $corner \
+        [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+        [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_vt_mix
+report_cell_usage -verbose -file $out_dir/reports/6_final_cells.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $out_dir/reports/6_final_setup.txt
+report_checks -path_delay min -scenes SS -group_path_count 5 -format full_clock_expanded > $out_dir/reports/6_final_hold_SS.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $out_dir/reports/6_final_hold_FF.txt
+save_image -width 480 -display_option {{Layers/M1} false} -display_option {{Layers/M2} false} $out_dir/reports/6_final.png

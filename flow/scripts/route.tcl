@@ -1,0 +1,52 @@
+set flow_corners {SS FF}
+source flow/scripts/setup.tcl
+source flow/scripts/report.tcl
+
+read_db $out_dir/4_cts.odb
+read_constraints_propagated
+set_false_path -setup -from [get_ports $scan_enable_port]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# global route
+# M3 keeps 95% of its tracks, because with the SRAM row on the south edge every net of a data or tag
+# SRAM leaves its channel at the north end, on M3 and M5; the other layers keep the platform's 75%
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M3 0.05
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/5_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slacks "global route"
+
+# repair on global-route parasitics
+release_vt
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_corner_slacks "global route after repair"
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_setup.txt
+
+# detailed routing starts only from a nearly met design
+# a setup miss of more than 45 ps or a hold miss of more than 10 ps is left to be read, not routed
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < -45 || $hold_slack < -10} {
+    write_db $out_dir/5_1_global_route.odb
+    error "route: setup $setup_slack ps, hold $hold_slack ps after global route; not routed in detail"
+}
+
+# detailed route
+# the router's markers are counted after at most 30 search and repair passes; a run that has not
+# converged by then will not be cleaned by more
+detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -droute_end_iter 30 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# antennas
+# the ASAP7 technology LEF has no antenna rules, so this check can find nothing
+check_antennas -report_file $out_dir/reports/5_route_antenna.rpt
+
+write_db $out_dir/5_route.odb
