@@ -271,8 +271,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set ended [join $outputs]
         break
     }
-    if {$ended ne "$scan_out_port\[$port\]"} {
+    # the last flop may also drive functional outputs through its own inverters, but the scan output
+    # must be among its loads and must not share a net with another port
+    set end [$block findBTerm "$scan_out_port\[$port\]"]
+    if {[lsearch -exact $outputs "$scan_out_port\[$port\]"] < 0} {
         miss "chain $chain ends at '$ended' after $length flops, not at $scan_out_port\[$port\]"
+    } elseif {[llength [[$end getNet] getBTerms]] != 1} {
+        miss "$scan_out_port\[$port\] shares its net with [lmap term [[$end getNet] getBTerms] {$term getName}]"
     }
     lappend lengths $length
     incr stitched $length

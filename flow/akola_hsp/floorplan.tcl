@@ -1,0 +1,247 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# sizes from the bank abstract and the site
+set bank_master [[ord::get_db] findMaster hsp_bank]
+set bank_w [um [$bank_master getWidth]]
+set bank_h [um [$bank_master getHeight]]
+set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite]
+set site_w [um [$site getWidth]]
+set row_h [um [$site getHeight]]
+set halo $::macro_halo_um
+
+# the core holds the two banks of a column and their plain channel, so the channel takes the rounding
+set margin [expr {ceil($::edge_margin_um / $row_h - 1e-6) * $row_h}]
+set core_h [expr {floor((2 * $bank_h + $::bank_channel_um) / $row_h) * $row_h}]
+set die_h [expr {$core_h + 2 * $margin}]
+set core_w [expr {floor(($::die_aspect * $die_h - 2 * $margin) / $site_w) * $site_w}]
+set die_w [expr {$core_w + 2 * $margin}]
+set strip_w [expr {floor(($core_w - 2 * $bank_w - $::spine_width_um) / 2 / $site_w) * $site_w}]
+if {$strip_w < $::strip_width_um - 1.0} {
+    error "strips of $strip_w um are narrower than the planned $::strip_width_um um"
+}
+
+initialize_floorplan -site [$site getName] \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $margin $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}]]
+source $::kit_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set mid_y [expr {($core_y0 + $core_y1) / 2}]
+
+# slices west to east
+set west_column_x [expr {$core_x0 + $strip_w}]
+set spine_x [expr {$west_column_x + $bank_w}]
+set east_column_x [expr {$spine_x + $::spine_width_um}]
+set east_strip_x [expr {$east_column_x + $bank_w}]
+set channel [expr {$core_h - 2 * $bank_h}]
+if {$channel > $::bank_channel_um + 1e-6} {
+    error "bank channel of $channel um is wider than $::bank_channel_um um"
+}
+
+# banks face the spine with their crossbar (east) edge
+set north_y [expr {$core_y1 - $bank_h}]
+set south_y $core_y0
+foreach {name x y orient} [list \
+    u_bank0 $west_column_x $north_y R0 \
+    u_bank2 $west_column_x $south_y MX \
+    u_bank1 $east_column_x $north_y MY \
+    u_bank3 $east_column_x $south_y R180] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "bank instance $name not found"
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# register files face the logic of their strip with their pin (west) edge
+set regfiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend regfiles [$inst getName]
+    }
+}
+set regfiles [lsort $regfiles]
+set west_regfiles [lsearch -all -inline -regexp $regfiles {^u_read_tracker[./]}]
+set east_regfiles [lsearch -all -inline -regexp $regfiles {^u_release_scheduler[./]}]
+if {[llength $west_regfiles] != 2 || [llength $east_regfiles] != 1} {
+    error "expected two read tracker and one slot table register file, found: $regfiles"
+}
+set regfile_master [[ord::get_db] findMaster fakeregfile_128x64]
+set regfile_w [um [$regfile_master getWidth]]
+set regfile_h [um [$regfile_master getHeight]]
+set regfile_gap [expr {2 * $halo + 2 * $row_h}]
+
+set x [snap [expr {$west_column_x - $halo - $regfile_w}] $site_w]
+set y [snap [expr {$mid_y + $regfile_gap / 2}] $row_h]
+foreach name $west_regfiles {
+    set inst [$block findInst $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set y [snap [expr {$mid_y - $regfile_gap / 2 - $regfile_h}] $row_h]
+}
+
+set x [snap [expr {$east_strip_x + $halo}] $site_w]
+set y [snap [expr {$mid_y - $regfile_h / 2}] $row_h]
+set inst [$block findInst [lindex $east_regfiles 0]]
+$inst setOrient MY
+$inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+$inst setPlacementStatus FIRM
+
+# rows only in the strips and the spine, so the bank columns and their channels stay plain
+set slices [list \
+    west $core_x0 [expr {$west_column_x - $halo}] \
+    spine [expr {$spine_x + $halo}] [expr {$east_column_x - $halo}] \
+    east [expr {$east_strip_x + $halo}] $core_x1]
+foreach row [$block getRows] {
+    set row_name [$row getName]
+    set origin [$row getOrigin]
+    set row_y [lindex $origin 1]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    foreach {slice x0 x1} $slices {
+        set start [expr {round(ceil(($x0 - $core_x0) / $site_w - 1e-6) * $site_w * $dbu) + [$core xMin]}]
+        set sites [expr {int(floor(($x1 - [um $start]) / $site_w + 1e-6))}]
+        odb::dbRow_create $block ${row_name}_$slice $site $start $row_y $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# over a bank the top keeps to M6 and M7: obstruct any lower layer that the abstract leaves open
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    foreach layer_name {M1 M2 M3 M4 M5} {
+        set layer [$tech findLayer $layer_name]
+        set covered 0.0
+        foreach obstruction [$bank_master getObstructions] {
+            if {[$obstruction getTechLayer] eq $layer} {
+                set covered [expr {$covered + double([$obstruction getDX]) * [$obstruction getDY]}]
+            }
+        }
+        if {$covered / $area < 0.9} {
+            # leave the crossbar edge open for pin access
+            set inset [expr {round(2.0 * $dbu)}]
+            if {$name in {u_bank0 u_bank2}} {
+                odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]
+            } else {
+                odb::dbObstruction_create $block $layer [expr {[$box xMin] + $inset}] [$box yMin] [$box xMax] [$box yMax]
+            }
+            puts "$name: $layer_name obstructed over the bank"
+        }
+    }
+}
+
+# pins
+proc track_grid {layer_name axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+    lassign [$grid getGridPattern$axis 0] origin count step
+    return [list [um $origin] [um $step]]
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+# the line bit whose bank pin lies nearest the bank channel takes the free edge slot nearest the
+# middle, so every bit crosses the bank column between its north and south bank pins
+proc line_order {bank_bus top_bus} {
+    set pins {}
+    foreach mterm [$::bank_master getMTerms] {
+        if {[regexp {^(\w+)\[(\d+)\]$} [$mterm getName] -> base bit] && $base eq $bank_bus} {
+            set box [$mterm getBBox]
+            lappend pins [list "$top_bus\[$bit\]" [expr {[$box yMin] + [$box yMax]}]]
+        }
+    }
+    return [lmap pin [lsort -integer -index 1 $pins] {lindex $pin 0}]
+}
+
+# pin centres lie 0.2 um inside the die edge
+# from the middle of a side edge: north pins upward, south pins downward, then the line bits
+proc place_side {x layer_name north south line} {
+    lassign [track_grid $layer_name Y] origin track
+    set count [expr {[llength $north] + [llength $south] + [llength $line]}]
+    set step [expr {floor(($::core_y1 - $::core_y0) / ($count + 1) / $track) * $track}]
+    set centre [expr {$origin + round(($::mid_y - $origin) / $track) * $track}]
+    set slots {}
+    set j 0
+    foreach name $north {
+        lappend slots $name $j
+        incr j
+    }
+    set free_north $j
+    set j -1
+    foreach name $south {
+        lappend slots $name $j
+        incr j -1
+    }
+    set free_south $j
+    foreach name $line {
+        if {$free_north <= -$free_south} {
+            lappend slots $name $free_north
+            incr free_north
+        } else {
+            lappend slots $name $free_south
+            incr free_south -1
+        }
+    }
+    foreach {name j} $slots {
+        place_pin -pin_name $name -layer $layer_name -location [list $x [expr {$centre + $j * $step}]] -pin_size {0.4 0.024}
+    }
+}
+
+set west_north [concat clk h2d_data_valid [bus h2d_data_hdr 32] h2d_data_credit \
+    d2h_req_valid [bus d2h_req_data 64] d2h_req_credit]
+set west_south [concat rst_n h2d_snp_valid [bus h2d_snp_data 64] h2d_snp_credit \
+    d2h_rsp_valid [bus d2h_rsp_data 16] d2h_rsp_credit]
+place_side 0.2 M4 $west_north $west_south [line_order fill_line h2d_data_line]
+
+set east_north [concat line_valid line_ready [bus line_slot 7] line_poison]
+set east_south [concat sched_valid sched_ready [bus sched_data 64]]
+place_side [expr {$die_w - 0.2}] M4 $east_north $east_south [line_order rd_line line_data]
+
+# scan ports under the column or spine that holds their chains
+lassign [track_grid M5 X] origin track
+set scan_step 2.0
+foreach {centre names} [list \
+    [expr {$west_column_x + $bank_w / 2}] {0 2} \
+    [expr {$spine_x + $::spine_width_um / 2}] {4} \
+    [expr {$east_column_x + $bank_w / 2}] {3 1}] {
+    set pins {}
+    foreach group $names {
+        for {set k 0} {$k < 4} {incr k} {
+            set bit [expr {4 * $group + $k}]
+            lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+        if {$group == 4} {
+            set pins [linsert $pins 4 scan_en]
+        }
+    }
+    set x [expr {$centre - ([llength $pins] - 1) * $scan_step / 2}]
+    foreach name $pins {
+        set x_track [expr {$origin + round(($x - $origin) / $track) * $track}]
+        place_pin -pin_name $name -layer M5 -location [list $x_track 0.2] -pin_size {0.024 0.4}
+        set x [expr {$x + $scan_step}]
+    }
+}

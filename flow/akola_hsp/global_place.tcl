@@ -1,0 +1,64 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo_um * [$block getDbUnitsPerMicron])}]
+set west_bank [[$block findInst u_bank0] getBBox]
+set east_bank [[$block findInst u_bank1] getBBox]
+
+# slice fences
+# They hold global placement only: repair and legalisation then move cells locally, and never
+# across a bank column. A lane along each side edge stays outside them for the few cells that
+# belong to no unit (the reset registers and their gates).
+set lane [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+set fences [list \
+    west [expr {[$core xMin] + $lane}] [expr {[$west_bank xMin] - $halo}] \
+    spine [expr {[$west_bank xMax] + $halo}] [expr {[$east_bank xMin] - $halo}] \
+    east [expr {[$east_bank xMax] + $halo}] [expr {[$core xMax] - $lane}]]
+# The configuration registers drive only the read tracker, so they stand in the west strip and the
+# one crossing of the die is the registered write from the schedule channel.
+set slice_units {
+    west {u_west_port u_read_tracker u_config}
+    spine {u_crossbar}
+    east {u_release_scheduler u_line_out}
+}
+foreach {slice x0 x1} $fences {
+    set region [odb::dbRegion_create $block ${slice}_slice]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+    set group [odb::dbGroup_create $region ${slice}_slice]
+    foreach unit [dict get $slice_units $slice] {
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || ![regexp "^$unit\[./\]" [$inst getName]]} {
+                continue
+            }
+            $group addInst $inst
+            incr count
+        }
+        if {$count == 0} {
+            error "no cells of $unit found"
+        }
+        puts "slice $slice: $count cells of $unit"
+    }
+}
+
+# not timing driven: its trial buffers join no fence and overfill the lanes (GPL-0305)
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# every fenced cell must have stayed in its slice
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    set outside 0
+    foreach inst [$group getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMin] < [$box xMin] || [$inst_box xMax] > [$box xMax]} {
+            incr outside
+        }
+    }
+    puts "[$group getName]: [llength [$group getInsts]] cells, $outside outside"
+    if {$outside > 0} {
+        error "[$group getName]: $outside cells left their slice"
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}

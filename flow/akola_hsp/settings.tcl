@@ -1,0 +1,65 @@
+set top akola_hsp
+
+# bank abstract
+if {[info exists ::env(BANK_VIEWS)]} {
+    set bank_views $::env(BANK_VIEWS)
+} else {
+    set bank_views build/flow/hsp_bank
+}
+set bank_lef $bank_views/hsp_bank.lef
+
+# synthesis
+set clock_period_ps 889
+set macro_cells {fakeregfile_128x64}
+set extra_lefs [list $bank_lef]
+set extra_libs [list $bank_views/hsp_bank_SS.lib]
+set synth_blackboxes {hsp_bank}
+
+# The bank's SRAM wrappers are in the file list too. Their kit macros are read as views only, so
+# that the wrappers parse, and never appear in the top's netlist.
+foreach cell {fakeram_256x128 fakeram7_64x256} {
+    lappend extra_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$cell.lib
+}
+
+# the units stay apart so that the floorplan can hold each to its slice by name
+set keep_hierarchy {hsp_west_port* hsp_read_tracker* hsp_config* hsp_release_scheduler* hsp_line_out* hsp_crossbar*}
+
+# constraints
+set sdc_file constraints/akola_hsp_func.sdc
+
+# scan_en stays free in the flow so that shift paths get hold repair
+set flow_free_ports {scan_en}
+
+# floorplan
+set die_aspect 1.6
+set edge_margin_um 4.0
+set strip_width_um 80.0
+set spine_width_um 40.0
+set bank_channel_um 12.0
+set macro_halo_um 2.0
+set tap_distance_um 25
+set min_routing_layer M2
+set max_routing_layer M7
+
+# power grid and bumps
+set bump_pitch_um 50.0
+set bump_pad_um 16.0
+set strap_pair_pitch_um 10.0
+
+# scan
+# the top's own chains are scan_in[19:16] and scan_out[19:16]; the lower bits belong to the banks
+set scan_chains 4
+set scan_first_port 16
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.40
+set max_fanout 24
+set setup_margin_ps 10
+
+# the bank columns have no rows, and a repair buffer on a wire across one needs up to half a bank
+# width to reach the spine or a strip
+set detailed_place_displacement_um {90 20}
+set hold_margin_ps 6
