@@ -6,7 +6,7 @@ Akola-HSP is delivered as a hard block, ``akola_hsp``, with the bank partition `
 Views
 -----
 
-``make views`` builds the hand-off views of each level into ``build/views/`` from the routed databases.
+The hand-off views of each level are written by the flow's finish and view stages from the routed database. Neither level is routed yet, so none of these views exists. The bank's abstract and timing views for the top are written today from its clock-tree database, as estimates.
 
 ============== ===================================================================
 View           Content

@@ -1,0 +1,168 @@
+Runs
+====
+
+One row for each implementation run that reached a stage worth recording. Timing is at SS with the functional constraints, after the stage's own repair, from the tool's report at the end of the stage. Placement and clock-tree figures use estimated parasitics (placement) or global-route estimates, not extracted ones, and the SRAM views are typical-only, so every timing figure here is an estimate until sign-off extraction. Commits name the state of the scripts and RTL that made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps, corner)
+     - Overflow
+     - DRC
+     - Area (um2) or utilization
+     - Record
+   * - B1
+     - hsp_bank
+     - detailed placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bank_placement_depth`
+   * - B2
+     - hsp_bank
+     - placement
+     - -179.9
+     - -362.9
+     - n/a
+     - n/a
+     - n/a
+     - util 0.632
+     - :doc:`bank_placement_depth`
+   * - B3
+     - hsp_bank
+     - placement
+     - -165.9
+     - -606.5
+     - n/a
+     - n/a
+     - n/a
+     - util 0.649
+     - :doc:`bank_placement_depth`
+   * - B4
+     - hsp_bank
+     - placement
+     - -103.9
+     - -152.4
+     - n/a
+     - n/a
+     - n/a
+     - util 0.638
+     - :doc:`bank_placement_depth`
+   * - B5
+     - hsp_bank
+     - placement
+     - -24.6
+     - -2.37
+     - +36.7 (SS, ideal)
+     - n/a
+     - n/a
+     - util 0.634
+     - :doc:`bank_placement_depth`
+   * - B6
+     - hsp_bank
+     - placement, HOLD_DEPTH 8, SRAM row centred
+     - -13.5
+     - -0.087
+     - +36.4 (SS, ideal)
+     - n/a
+     - n/a
+     - util 0.63
+     - :doc:`bank_hold_depth`
+   * - B7
+     - hsp_bank
+     - global route (not converged)
+     - n/a
+     - n/a
+     - n/a
+     - 293,356
+     - n/a
+     - n/a
+     - :doc:`bank_route_congestion`
+   * - B8
+     - hsp_bank
+     - clock tree, SRAM row on the south edge
+     - +2.9
+     - 0
+     - -13.6 (FF)
+     - n/a
+     - n/a
+     - 13,538
+     - :doc:`bank_route_congestion`
+   * - B9
+     - hsp_bank
+     - global route (not converged)
+     - n/a
+     - n/a
+     - n/a
+     - 128,335
+     - n/a
+     - 13,538
+     - :doc:`bank_route_congestion`
+   * - B10
+     - hsp_bank
+     - clock tree, tag SRAM south-east, channel blockages
+     - +7.96
+     - 0
+     - +1.52 (SS and FF)
+     - 28,149 (probe)
+     - not reached
+     - 13,222
+     - :doc:`bank_route_congestion`
+   * - B11
+     - hsp_bank
+     - placement, routability-driven (CI flow)
+     - -29.7
+     - -2.32
+     - +36.8 (SS, ideal)
+     - n/a
+     - n/a
+     - util 0.60
+     - :doc:`bank_route_congestion`
+   * - T1
+     - akola_hsp
+     - placement, placeholder bank
+     - -420
+     - -2,533
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_placement`
+   * - T2
+     - akola_hsp
+     - placement, placeholder bank
+     - -394
+     - -446
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_placement`
+   * - T3
+     - akola_hsp
+     - placement, placeholder bank
+     - -362
+     - -511
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_placement`
+   * - T4
+     - akola_hsp
+     - placement, bank views
+     - -344
+     - -455
+     - +22.7 (SS, ideal)
+     - n/a
+     - n/a
+     - 103,231 (65%)
+     - :doc:`top_placement`

@@ -1,0 +1,31 @@
+Top placement and RTL timing
+============================
+
+Runs T1 to T3 placed ``akola_hsp`` on a placeholder bank abstract of the planned 147 um square, and T4 on the bank's own views (abstract 150.9 x 151.0 um, Liberty written from its clock-tree database, one corner a session). Timing is at SS with the functional constraints, ideal clocks and placement parasitics.
+
+=== ========================================== ========= ========== =====================
+Run Change                                     WNS (ps)  TNS (ns)   Note
+=== ========================================== ========= ========== =====================
+T1  first placement, scan_en with 355 ps        -420      -2,533     placeholder bank
+T2  scan_en budget 0 ps where the flow frees it -394      -446       placeholder bank
+T3  top chains on scan bits 19 to 16            -362      -511       placeholder bank
+T4  bank views, u_config in the west strip      -344      -455       65% utilization
+=== ========================================== ========= ========== =====================
+
+In T3 the worst path was a CONFIG write crossing the die, ``u_release_scheduler/write_q`` to ``u_config/read_limit`` (-362 ps). T4's worst paths, with scan_en held low:
+
+================================================================== ====== ==============================================
+Path                                                               Slack  Cause
+================================================================== ====== ==============================================
+``u_bank2`` scan_out to top ``scan_out``                           -343   bank view gives 422 ps clock to output against a 355 ps budget
+``u_release_scheduler/veto_q`` to ``grant_set``                    -254   veto fan-out to 128 slots, pick, 128:1 select
+``u_west_port/data_cqid`` to ``u_crossbar/announce_east_bank``     -252   CQID-to-bank lookup and the wire to the spine
+``u_crossbar/response_valid`` to ``u_west_port/response_count_q``  -235   response queue count
+``reset_second_q`` to ``u_release_scheduler/retry_pending_q``      -212   reset fan-out across the die
+``u_west_port/data_cqid`` to ``u_read_tracker/outstanding_count_q`` -199  outstanding count
+``reset_first_q`` to ``sched_ready``                               -159   east outputs gated by a register at the west edge
+================================================================== ====== ==============================================
+
+The scan output budget in ``func`` was set to a quarter of the period (222 ps), as shift mode gives its ports, since the chip's test logic reads the scan ports only in shift. The rest are RTL depth, fixed in the RTL after T4: the CONFIG write passes a spine register and takes effect in the second cycle after the packet, the grant uses a registered mask of eligible slots and a one-hot pick, the schedule queue holds hashed entries, the retry path keeps each slot's bank, the counters choose between precomputed sums and the CQID is picked a cycle ahead. Unplaced, with the bank as a black box, the top's worst slack went from -378 to -231 ps (TNS from -82.7 to -1.1 ns), and the outstanding count, the drain counter and the grant were still short. The top has not been placed again since those changes.
+
+The top's own logic is 38,251 cells at synthesis, above its ceiling of 30,000, and the east strip is 27% full, against the plan's 15%.
