@@ -58,7 +58,9 @@
       "+test=directed_c",
       "+test=poison +seed=3",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep +seed=4",
+      "+test=storm"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,6 +3,8 @@ Verification
 
 The block is verified at its ports by one self-checking testbench, ``akola_hsp_tb`` (``tb/akola_hsp_tb.sv`` with the helpers in ``tb/hsp_tb_pkg.sv``). It places ``akola_hsp`` as ``dut`` and surrounds it with a model of the host on the west edge and a model of the fabric on the east edge. A scoreboard follows every transfer and checks it against the rules of the interface specification. The bench never looks inside ``dut``, so the bank partition ``hsp_bank`` is tested where it stands, as ``dut.u_bank0`` to ``dut.u_bank3``.
 
+The hold queue of the bank cannot be reached from the top's ports, so a second, smaller bench, ``hsp_bank_tb`` (``tb/hsp_bank_tb.sv``), places ``hsp_bank`` alone and drives its pins as the top would, with fill-arriving marks well ahead of their fills. It runs as an extra bench of the bank's sign-off configuration.
+
 The directed tests are written as case files in ``tests/cases/``. They are generated, with their expected outcomes, by the reference model ``model/hsp_ref.py``:
 
 .. code-block:: sh
@@ -48,7 +50,47 @@ The fabric offers one packet at a time on the schedule channel and holds it unti
 Scoreboard
 ----------
 
-=======.. list-table::
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - request credits
+     - no D2H request or response without a credit given at least one edge before its launch
+   * - reads
+     - opcode equal to ``READ_OPCODE``, bit 63 and CQID[11:8] zero, CQID not outstanding at the host, no second read of a line while its first is outstanding, no read during the drain, never more outstanding reads than ``READ_LIMIT``
+   * - configuration timing
+     - a write to ``READ_LIMIT`` or ``READ_OPCODE`` is held to reads launched three edges or more after the packet is taken, and before that the old value is also accepted
+   * - H2D credits
+     - the host never holds more than 8 data or 8 snoop credits, and holds exactly 8 of each when the block is idle
+   * - snoop responses
+     - exactly one response for each snoop taken, with its UQID, and no response for a UQID that has no snoop open
+   * - response opcode
+     - see below
+   * - lines
+     - exactly one line for each FETCH, on its slot, never for a slot not in use, and fields held while ``line_valid`` waits for ``line_ready``
+   * - line data
+     - the data of the slot's address, of a version the host has sent, not older than required (see below), and ``line_poison`` equal to the poison of that fill
+   * - reset
+     - while ``rst_n`` is registered low, and after it until the block is ready, no valid, no credit and no ``sched_ready`` leaves the block, and the block is ready within 4 cycles after ``rst_n`` rises
+
+A SnpInv to line A answered at edge *s* has committed at or before *s* - 3, because the tag commit is 6 edges after the snoop is registered and 3 before the response is launched. A release commits 3 edges before its line is launched when the output queue is bypassed, so a line launched at *L* may carry old data only for snoops answered after *L*. The bench applies this exactly while ``line_ready`` has been high since the line channel was last seen empty. Elsewhere it requires only the data that was due 18 edges after the FETCH was taken, the earliest commit of any release of that slot.
+
+The response opcode is checked against the fills the host has sent. Let *d* be the last fill of A registered no later than the snoop, at *t*.
+
+* RspSHitSE (or RspIHitSE for SnpInv) is an error when there is no such fill, or when that line has certainly left the block before the snoop's commit, because it was released with its line launched by *t* + 8, or a SnpInv registered after *d* freed it and was answered by *t* + 8.
+* RspIHitI is an error when the line filled at *d* stayed in the block until a release launched at or after the response, with no read of A in between and ``line_ready`` held high. A RspIHitI to a line that is refetched before its release is not caught by this rule. The directed cases check those responses exactly.
+* Any other opcode, or the hit opcode of the other kind of snoop, is an error.
+
+Where the state is ambiguous by timing (a line between its release commit and its launch, a staged line that may have been evicted), both RspIHitI and the hit opcode are accepted.
+
+The coded scenarios of ``sweep`` and ``storm`` add exact expectations: the opcode of every snoop, the version of every line and the number of reads of every address. ``sweep`` also checks the grant order that the top-level design document gives. Each batch of 128 FETCHes is sent with ``line_ready`` low, so the output queue takes the first 10 grants and every other slot is ready before ``line_ready`` rises. The lines after the first 10 must then leave in slot order, starting after the slot of the tenth line and wrapping at 127. The slots of a batch are drawn in random order, so the slot granted last before the queue fills differs from batch to batch.
+
+Runs
+----
+
+.. list-table::
    :header-rows: 1
    :widths: 25 60 15
 
@@ -68,17 +110,23 @@ Scoreboard
      - cases 1 to 4
      - about 2,000
    * - ``+test=directed_b``
-     - cases 5 to 7
-     - about 2,000
+     - cases 5 to 7, 13 and 14
+     - about 3,600
    * - ``+test=directed_c``
      - cases 8, 9, 11 and 12
      - about 6,400
    * - ``+test=poison +seed=3``
      - case 10, then random traffic with one fill in eight poisoned
-     - about 4,900
+     - about 6,000
    * - ``+test=random +seed=1`` and ``+seed=2``
      - random traffic on a pool of 256 lines, 48 of them in eight shared sets
      - about 10,400
+   * - ``+test=sweep +seed=4``
+     - every way of every set of every bank staged, snooped, fetched in batches that fill the output queue, recalled with request credits held back, evicted by a fifth line per set, and snooped with response credits held back, with one fill in two poisoned
+     - about 18,500
+   * - ``+test=storm``
+     - 64 FETCHes refused because their lines are bound to other slots, released one by one in slot order, twice
+     - about 2,800
 
 Every run checks the whole scoreboard. The random traffic offers FETCH (45%), STAGE (15%), ``READ_LIMIT`` writes (1%, values 0, 4, 64, 128, 256 and 300), reserved packets and writes to unused registers, one snoop in six cycles of every opcode including reserved codes, and random ``line_ready``. A quarter of the lines are drawn from the eight shared sets. In periods of 20 to 120 cycles the host gives no request credits, or only 2, or no response credits, or only 1, so that requests, responses and snoops queue inside the block.
 
@@ -132,7 +180,7 @@ Each case starts with a reset of 8 cycles and a ``DRAIN_CYCLES`` write of 16. Th
    * - 2
      - R5
      - four STAGEs to one set, filled, a fifth STAGE, then a FETCH of a sixth line
-     - one read each, the FETCH delivered; the victims are the block's choice
+     - one read each and the FETCH delivered, while the victims are the block's choice
    * - 3
      - C5, C6, R5
      - four STAGEs to one set (tag bits A[51:50] set) whose data the host holds until cycle 400, a STAGE and two FETCHes to the same set
@@ -144,11 +192,11 @@ Each case starts with a reset of 8 cycles and a ``DRAIN_CYCLES`` write of 16. Th
    * - 5
      - R2, C1
      - SnpInv and SnpData one cycle before, in, one and two cycles after the fill header, in all banks, and a SnpInv in the header cycle of an unbound line
-     - RspIHitI before the header, with the data sent after the response, and otherwise held and answered RspIHitSE (recall and a new read) or RspSHitSE
+     - RspIHitI before the header, with the data sent after the response, and otherwise RspIHitSE (recall and a new read) or RspSHitSE
    * - 6
      - R7
      - two snoops to one line in the cycles around its fill, six opcode and timing pairs
-     - answered in arrival order, second SnpInv after a recall answered RspIHitI
+     - answered in arrival order, and a second snoop after a recall answered RspIHitI
    * - 7
      - R3
      - ``READ_LIMIT`` 1, request credits held back after the first read, snoops to a filled, an outstanding and an absent line, later ``READ_LIMIT`` 0
@@ -159,7 +207,7 @@ Each case starts with a reset of 8 cycles and a ``DRAIN_CYCLES`` write of 16. Th
      - RspIHitSE for the six, every slot delivered once, the six with the new data
    * - 9
      - configuration
-     - ``READ_OPCODE`` 0x11, writes to registers 0x03, 0x04, 0x80, a reserved packet shaped as a FETCH, eight reads the host answers only after all are out, ``READ_LIMIT`` 300 and 2
+     - ``READ_OPCODE`` 0x11, writes to registers 0x03, 0x04 and 0x80, a reserved packet shaped as a FETCH, eight reads the host answers only after all are out, ``READ_LIMIT`` 300 and 2
      - opcode 0x11, no read or line for the reserved packet, eight reads open at once
    * - 10
      - C4
@@ -167,25 +215,86 @@ Each case starts with a reset of 8 cycles and a ``DRAIN_CYCLES`` write of 16. Th
      - ``line_poison`` equal to the fill's poison, data unchanged
    * - 11
      - release order
-     - a STAGEd, filled line fetched, and a SnpInv or SnpData registered 6 to 12 edges after the FETCH, so that it commits before, with or after the release (FETCH plus 15)
-     - up to 9 edges: the snoop acts first (RspIHitSE with a new read and new data, or RspSHitSE), from 10 edges: the line leaves with the old data and the snoop is answered RspIHitI
+     - a staged, filled line fetched, and a SnpInv or SnpData registered 6 to 12 edges after the FETCH, so that it commits before, with or after the release (FETCH plus 15)
+     - up to 9 edges the snoop acts first (RspIHitSE with a new read and new data, or RspSHitSE), from 10 edges the line leaves with the old data and the snoop is answered RspIHitI
    * - 12
      - capacity
      - 1,024 STAGEs that fill every way of every set of every bank, the first 240 answered only from cycle 400, so that more than 128 reads and CQIDs are open, then a FETCH of each line in batches of 128 slots
      - one read of each line, every line delivered with its data
+   * - 13
+     - R3
+     - response credits held back while 24 snoops queue for bank 0 and 12 for bank 2, then released, and in every bank a line staged, fetched, snooped after its release and fetched again
+     - every snoop answered RspIHitI with its UQID, two reads of each fetched line
+   * - 14
+     - R3
+     - request credits held back while 24 misses to banks 0 and 3 use up the banks' fetch credits, then a SnpInv in the fill header cycle of a bound line in each of those banks
+     - RspIHitSE, the refetch sent once credits return, the recalled slots delivered with the new data
 
-The findings of the design review are covered by these runs (C1 to C6 are the second review's cases 2.1 to 2.6):
+Findings and counterexamples
+----------------------------
 
-==================== ========================================
-Run                  Findings
-==================== ========================================
-``directed_a``       R1, R5, R6, C5, C6
-``directed_b``       R2, R3, R7, C1
-``directed_c``       R8, C2
-``poison``           C4
-``reset``            R4, C3
-``workload``         R9, R10, C6
-==================== ========================================
+Every finding of the design review and every counterexample of the protocol models is covered by a named run. C1 to C6 are the second review's cases 2.1 to 2.6. The planted faults and rules are those of the protocol models document. R11 and R12 concern the power grid and the floorplan, and no bench run reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Finding or counterexample
+     - Run
+     - What the run checks
+   * - R1, ``BUG_NO_INTERLOCK``, rule 7
+     - ``directed_a`` (case 1), ``sweep``
+     - lookups to one set on consecutive cycles and STAGE then FETCH of one line find the first one's tag, so each line is read once and every staged line hits a later snoop
+   * - R2, ``BUG_HOLD_WITHOUT_ARRIVING``
+     - ``directed_b`` (case 5), ``sweep``
+     - a snoop to a line whose read is open and whose data has not been sent is answered RspIHitI at once, before the host sends the data
+   * - R3, ``BUG_SNOOP_NEEDS_FETCH_CREDIT``, rule 9
+     - ``directed_b`` (cases 7, 13 and 14), ``sweep``
+     - snoops are answered while request credits are held back and ``READ_LIMIT`` is 1, and recalled lines are read again once credits return
+   * - R4, ``BUG_NO_DRAIN``, rules 10 and 11
+     - ``reset`` (seeds 1 and 2)
+     - old fills after a reset are dropped, no read during the drain, no CQID reused while its old read is open at the host
+   * - R5, rule 6
+     - ``directed_a`` (cases 2 and 3), ``sweep``
+     - a fifth STAGE to a full set of unbound lines evicts exactly one of them, and a STAGE to a set of bound lines is dropped
+   * - R6, rule 8
+     - ``directed_a`` (case 4), ``sweep``
+     - a FETCH of a filled line is delivered, and a recalled line is reported again after its refill
+   * - R7, ``BUG_NO_CORRECTION``
+     - ``directed_b`` (case 6)
+     - two snoops to one line around its fill are answered in arrival order
+   * - R8, ``BUG_NO_FILL_CANCEL``
+     - ``directed_c`` (case 8)
+     - a recalled line granted late, with its refill timed into the release window, leaves with the refill's data
+   * - R9, R10
+     - ``workload``
+     - at least 0.875 lines a cycle in each direction on the sequential, 256 B, 64 KB and 1 MB streams
+   * - R11, R12
+     - none
+     - sign-off IR drop at both levels and the floorplan check
+   * - C1, ``BUG_NO_ARRIVE_SKEW``, ``BUG_SNOOP_PASSES_DATA``, rule 1
+     - ``latency``, ``directed_b`` (case 5)
+     - a snoop latency of 9 cycles in every bank, and a snoop registered with the data of its line answered from the filled line
+   * - C2, ``BUG_CANCEL_CLEARS_READY``, ``BUG_NO_REARM``
+     - ``directed_c`` (case 8), ``sweep``
+     - every slot whose line is recalled after its ready report is delivered after its refill, with the new data
+   * - C3
+     - ``reset`` (seeds 1 and 2)
+     - snoops open at a reset are presented again and answered RspIHitI
+   * - C4
+     - ``poison``, ``sweep``
+     - ``line_poison`` equals the poison of the fill that the line carries, one fill in two poisoned in ``sweep``
+   * - C5
+     - ``directed_a`` (case 3)
+     - a refused STAGE is dropped with no read and no line
+   * - C6
+     - ``workload``, ``directed_a`` (case 3)
+     - the 64 KB and 1 MB strides keep the rates, and tag bits A[51:50] fold into the set
+   * - rules 2 to 5 (held snoops)
+     - ``hsp_bank_tb`` (bank configuration)
+     - snoops held on unbound and bound lines replay in arrival order after the fill, a held SnpInv recalls a bound line and the snoop behind it misses, and snoops wait at the tag port while the hold queue is full
+
+The hold queue cannot be reached from the top's ports: a snoop that sees a fill-arriving mark always commits with or after that fill. It is driven at the bank pins by ``hsp_bank_tb``, which places ``hsp_bank`` alone and runs as an extra bench of the bank's sign-off configuration.
 
 Reference model
 ---------------
@@ -195,27 +304,53 @@ Reference model
 Results
 -------
 
-Measured by ``signoff run signoff/akola_hsp.toml --only lock,design,bench`` on the RTL, all runs passing:
+Measured by ``signoff run signoff/akola_hsp.toml --only lock,design,bench`` on the RTL, all twelve runs passing in 15 s of simulation together:
 
 =================================== ======== =======
 Figure                              Result   Bound
 =================================== ======== =======
-``fill_lines_per_cycle``            0.987    >= 0.875
-``release_lines_per_cycle``         0.942    >= 0.875
+``fill_lines_per_cycle``            0.990    >= 0.875
+``release_lines_per_cycle``         0.940    >= 0.875
 ``snoop_latency_cycles``            9        <= 11
 ``release_latency_cycles``          8        <= 10
 ``snoop_latency_spread_cycles``     0        0
 ``release_latency_spread_cycles``   0        0
 =================================== ======== =======
 
-Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample. All runs together reached 95.7% of the RTL's lines and 92.8% of its branches (``--only coverage``). The rates depend on the state the block starts from, since the workload figure from a zero start was 0.999 and 0.964.
+Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample. The rates depend on the state the block starts from.
+
+Coverage and mutants were measured with ``--only coverage`` and ``--only mutants`` in both sign-off configurations. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone.
+
+================================= ======================= ======================= =====================================
+Check                             ``akola_hsp``           ``hsp_bank``            ``hsp_bank``, top-level bench alone
+================================= ======================= ======================= =====================================
+lines                             95.9%                   99.6%                   92.3%
+branches                          93.4%                   99.4%                   87.0%
+mutants, all modules              27 of 30                27 of 30                26 of 30
+mutants, control logic            15 of 20                18 of 20                16 of 20
+================================= ======================= ======================= =====================================
+
+Every line and branch that the top-level runs miss is in the hold and replay path (``hsp_hold_queue``, the hold and unhold flags of ``hsp_line_state`` and the replay arms of ``hsp_tag_pipe``). With the extra bench only the branch in which a replay finds its line waiting for a second fill is missed. The surviving mutants of the top-level draw are three in the hold queue, which no top-level run reaches, two in the choice between a retry and a new lookup, which change only how long a retry or a new lookup waits, the bank bit of one CQID in the read tracker, a lost reset of the snoop credit counter of bank 2, and the set interlock of snoops. The lost reset shows only when a reset comes while that bank holds snoop credits and more than four snoops to the bank then queue behind withheld response credits, which no run does. The survivors of the bank draw are the arrival bypass of the set view, the arrival flag and the hold flag of single lines, the refetch picker's payload and the set interlock of refetches.
+
+Planted faults
+--------------
+
+Each fault below was applied to a scratch copy of the RTL under ``build/`` and run through all twelve runs.
+
+================================================ ========================================================================================
+Fault                                            Result
+================================================ ========================================================================================
+snoop delay register removed from the west strip caught by ``latency`` (snoop latency 8), ``directed_a``, ``directed_b``, ``directed_c``, ``poison``, ``random`` (both seeds), ``workload`` and ``reset`` seed 2 (a snoop answered RspIHitI while the line filled before it stayed until its release), not by ``sweep``, ``storm`` and ``reset`` seed 1
+fill veto removed from the grant                 caught by the crossbar's assertion in every run except ``latency``, ``directed_a`` and ``sweep``, and with assertions off by the line data check (data of no version of the line) of ``workload``, ``directed_b``, ``random`` seed 1 and ``storm``, the runs repeated that way
+================================================ ========================================================================================
 
 Not covered
 -----------
 
-* No snoop was ever held. A fill registered at *d* commits at *d* + 6 in every bank (a bound line's data registered at *d* leaves at *d* + 18), so a snoop that sees the fill-arriving mark commits in or after the fill's cycle and finds the line filled. The coverage run shows the hold queue's load and replay branches never taken. The directed cases of a snoop in and after the fill header pass either way, since their outcome is the same.
-* The choice of victim way, the grant order among ready slots and the internal delays are not checked, only their effect at the ports.
-* A SnpInv to a bound line answered RspIHitI instead of RspIHitSE, with the line read again afterwards, is caught only in the directed cases, not in the random and workload runs.
+* No snoop is held in the top-level runs. A fill registered at *d* commits at *d* + 6 in every bank, so a snoop that sees the fill-arriving mark commits in or after the fill's cycle and finds the line filled. The hold queue is reached only by ``hsp_bank_tb`` at the bank pins, where the mark can lead the fill by many cycles, and there only by four directed scenarios without a reference model.
+* The choice of victim way and the internal delays are not checked, only their effect at the ports. The grant order is checked only in ``sweep``, in batches with no fill in flight.
+* A SnpInv to a bound line answered RspIHitI instead of RspIHitSE, with the line read again afterwards, is caught only in the directed cases and ``sweep``, not in the random and workload runs.
+* How long a refused FETCH waits while new lookups keep arriving is not bounded by any check.
 * The data freshness of a line that waited in the output queue is checked against a bound taken from its FETCH, not from its release.
 * ``READ_LIMIT`` values above 511 are not written, so whether the block clamps the 32-bit value or its low 9 bits is not tested. More than 256 reads outstanding cannot occur with 256 CQIDs.
 * The fill veto (no release reads a bank in its fill's write cycle) is seen only through the line data check.

@@ -112,7 +112,8 @@ class Case:
         self.no_read_before = {}
         self.order = []        # (first uqid, second uqid) the model must confirm
         self.end = 0
-        self.next_uqid = 16 * number
+        self.next_uqid = 64 * number
+        self.queued = set()
         self.sched_at(1, config_packet(DRAIN_CYCLES, drain))
 
     def sched_at(self, time, packet):
@@ -124,10 +125,12 @@ class Case:
     def stage(self, time, line):
         self.sched_at(time, stage_packet(line))
 
-    def snoop(self, time, opcode, line):
+    def snoop(self, time, opcode, line, queued=False):
         uqid = self.next_uqid
         self.next_uqid += 1
         self.snoops.append((time, opcode, line, uqid))
+        if queued:
+            self.queued.add(uqid)
         return uqid
 
     def plan(self, line, index, time, poison=False, strict=True):
@@ -138,6 +141,9 @@ class Case:
 
     def req_credits(self, time, cap):
         self.req_changes.append((time, cap))
+
+    def rsp_credits(self, time, cap):
+        self.rsp_changes.append((time, cap))
 
 
 # one run of a case under one set of internal choices
@@ -731,9 +737,44 @@ def case_full_array():
     return case
 
 
+def case_response_backpressure():
+    case = Case(13, "responses held back by the host, and a line fetched again after its release", rsp_cap=2)
+    case.rsp_credits(30, 0)
+    for i in range(24):
+        case.snoop(40 + i, SNP_DATA if i % 2 else SNP_CUR, line_at(0, 200 + i), queued=True)
+    for i in range(12):
+        case.snoop(70 + i, SNP_INV, line_at(2, 230 + i), queued=True)
+    case.rsp_credits(400, 32)
+    for bank in range(4):
+        line = line_at(bank, 250 + bank)
+        case.stage(500 + bank, line)
+        case.fetch(600 + bank, 110 + bank, line)
+        case.snoop(700 + 2 * bank, SNP_DATA, line)
+        case.fetch(720 + bank, 114 + bank, line)
+    case.end = 900
+    return case
+
+
+def case_refetch_waits():
+    case = Case(14, "recall while the bank holds no fetch credit", req_cap=1)
+    recalled = [line_at(0, 260), line_at(3, 261)]
+    case.fetch(20, 120, recalled[0])
+    case.fetch(21, 121, recalled[1])
+    case.req_credits(40, 0)
+    for i in range(24):
+        case.fetch(45 + i, i, line_at(0 if i < 12 else 3, 270 + i))
+    case.plan(recalled[0], 0, 100)
+    case.plan(recalled[1], 0, 102)
+    case.snoop(100, SNP_INV, recalled[0])
+    case.snoop(102, SNP_INV, recalled[1])
+    case.req_credits(300, 32)
+    case.end = 700
+    return case
+
+
 RUNS = {
     "directed_a": (case_same_set, case_five_stages, case_refused_stage, case_ready_report),
-    "directed_b": (case_fill_header, case_two_snoops, case_read_limit),
+    "directed_b": (case_fill_header, case_two_snoops, case_read_limit, case_response_backpressure, case_refetch_waits),
     "directed_c": (case_late_grant, case_config, case_snoop_meets_release, case_full_array),
     "poison": (case_poison,),
 }
@@ -778,11 +819,13 @@ def case_records(case):
     for time, packet in case.sched:
         timed.append((time, 0, record(OP_SCHED, time, 0, packet)))
     for time, opcode, line, uqid in case.snoops:
-        timed.append((time, 1, record(OP_SNOOP, time, 0, snoop_word(opcode, line, uqid))))
+        timed.append((time, 1, record(OP_SNOOP, time, int(uqid in case.queued), snoop_word(opcode, line, uqid))))
     for time, level in case.ready_changes:
         timed.append((time, 2, record(OP_LINE_READY, time, level, 0)))
     for time, cap in case.req_changes:
         timed.append((time, 3, record(OP_REQ_CREDITS, time, cap, 0)))
+    for time, cap in case.rsp_changes:
+        timed.append((time, 3, record(OP_RSP_CREDITS, time, cap, 0)))
     timed.append((case.end, 4, record(OP_CASE_END, case.end, 0, 0)))
     rows.extend(row for _, _, row in sorted(timed))
     return rows

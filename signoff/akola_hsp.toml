@@ -12,3 +12,10 @@ model = ["tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
+
+# scan cells are swapped in and stitched after placement, so the rtl ties scan_out low and reads no scan_in
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are inserted by the flow after placement, and scan_en is low in func"

@@ -160,6 +160,7 @@ module akola_hsp_tb;
   int host_latency_min = 48;
   int host_latency_max = 96;
   bit poison_mode = 1'b0;
+  int poison_modulus = 8;
 
   // per line history
   bit line_open [logic [45:0]];
@@ -286,6 +287,13 @@ module akola_hsp_tb;
   bit plan_poison [logic [53:0]];
   bit plan_strict [logic [53:0]];
 
+  // expectations of the coded scenarios, kept outside the case files
+  bit [15:0] expect_code [int];
+  int expect_version [int];
+  int delivered_order [$];
+  longint host_plan [logic [45:0]];
+  bit probe_on_read [logic [45:0]];
+
   initial begin
     for (int i = 0; i < CQIDS; i++) begin
       rd_state[i] = 0;
@@ -331,7 +339,7 @@ module akola_hsp_tb;
 
   function automatic bit auto_poison(input logic [45:0] line, input int version);
     if (!poison_mode) return 1'b0;
-    return mix32(line[31:0] ^ 32'(version) ^ 32'h00c0ffee) % 8 == 0;
+    return mix32(line[31:0] ^ 32'(version) ^ 32'h00c0ffee) % poison_modulus == 0;
   endfunction
 
   function automatic bit line_blocked(input logic [45:0] line);
@@ -459,6 +467,8 @@ module akola_hsp_tb;
     pend_r.delete();
     pend_u.delete();
     resend_queue.delete();
+    host_plan.delete();
+    probe_on_read.delete();
     for (int i = 0; i < UQIDS; i++) begin
       if (snp_open[i]) snp_resend[i] = 1'b1;
     end
@@ -548,7 +558,10 @@ module akola_hsp_tb;
     rd_planned[cqid] = 1'b0;
     rd_strict[cqid] = 1'b0;
     rd_poison[cqid] = 1'b0;
-    if (case_on && plan_edge.exists(key)) begin
+    if (host_plan.exists(line)) begin
+      rd_plan[cqid] = host_plan[line];
+      host_plan.delete(line);
+    end else if (case_on && plan_edge.exists(key)) begin
       rd_planned[cqid] = 1'b1;
       rd_plan[cqid] = case_base + plan_edge[key];
       rd_strict[cqid] = plan_strict[key];
@@ -560,6 +573,18 @@ module akola_hsp_tb;
     open_reads++;
     line_open[line] = 1'b1;
     last_read[line] = launch;
+
+    // a snoop while the read is open and no data has been sent must miss at once
+    if (probe_on_read.exists(line)) begin
+      int uqid;
+      bit [15:0] allowed;
+      probe_on_read.delete(line);
+      uqid = allocate_uqid();
+      allowed = '0;
+      allowed[RSP_IHITI] = 1'b1;
+      expect_code[uqid] = allowed;
+      push_snoop(SNP_DATA, line, uqid);
+    end
     if (pend_s.exists(line)) begin
       pend_s.delete(line);
       pend_d.delete(line);
@@ -603,6 +628,10 @@ module akola_hsp_tb;
       end
     end else begin
       report_error($sformatf("UQID %0d (opcode %0d, line %h) answered with opcode %h", uqid, snp_op[uqid], line, code));
+    end
+    if (expect_code.exists(uqid)) begin
+      if (!expect_code[uqid][code]) report_error($sformatf("UQID %0d (opcode %0d, line %h) answered %h, expected mask %h", uqid, snp_op[uqid], line, code, expect_code[uqid]));
+      expect_code.delete(uqid);
     end
     if (case_on && exp_snp_mask.exists(uqid)) begin
       if (!exp_snp_mask[uqid][code]) report_error($sformatf("case %0d: UQID %0d answered %h, expected mask %h", case_number, uqid, code, exp_snp_mask[uqid]));
@@ -658,6 +687,11 @@ module akola_hsp_tb;
       if (poison && !sent_poison[{line, 16'(found)}][1]) report_error($sformatf("slot %0d line %h version %0d delivered poisoned, the host sent it clean", slot, line, found));
       if (!poison && !sent_poison[{line, 16'(found)}][0]) report_error($sformatf("slot %0d line %h version %0d delivered clean, the host sent it poisoned", slot, line, found));
     end
+    if (expect_version.exists(slot)) begin
+      if (found != expect_version[slot]) report_error($sformatf("slot %0d line %h carries version %0d, expected %0d", slot, line, found, expect_version[slot]));
+      expect_version.delete(slot);
+    end
+    delivered_order.push_back(slot);
     if (case_on && exp_line_vmask.exists(slot)) begin
       if (found < 0 || found > 15 || !exp_line_vmask[slot][found]) report_error($sformatf("case %0d: slot %0d version %0d, expected mask %h", case_number, slot, found, exp_line_vmask[slot]));
       if (!exp_line_pmask[slot][poison]) report_error($sformatf("case %0d: slot %0d poison %0b, expected mask %b", case_number, slot, poison, exp_line_pmask[slot]));
@@ -1023,7 +1057,10 @@ module akola_hsp_tb;
           if (record[63:62] == KIND_FETCH) slot_reserved[record[52:46]] = 1'b1;
           sched_queue.push_back(record[63:0]);
         end
-        OP_SNOOP: begin
+        OP_SNOOP: if (record[64]) begin
+          snp_reserved[int'(record[60:49])] = 1'b1;
+          push_snoop(record[2:0], record[48:3], int'(record[60:49]));
+        end else begin
           if (strict_snoop) report_error($sformatf("case %0d: two planned snoops in one cycle", case_number));
           strict_snoop = 1'b1;
           strict_uqid = int'(record[60:49]);
@@ -1183,6 +1220,7 @@ module akola_hsp_tb;
     host_latency_min = 48;
     host_latency_max = 96;
     poison_mode = 1'b0;
+    poison_modulus = 8;
     req_cap = 32;
     rsp_cap = 32;
     ready_mode = 0;
@@ -1469,6 +1507,255 @@ module akola_hsp_tb;
     quiesce(2000, "first cycle after reset");
   endtask
 
+  // every line of every bank, four tags a set, and one extra tag a set to force evictions
+  logic [45:0] sweep_lines [1024];
+  logic [45:0] extra_lines [256];
+  int sweep_uqid [1280];
+  int sweep_reads [1024];
+
+  function automatic logic [45:0] sweep_address(input int bank, input int set, input int way);
+    return line_build(38'(64'h5000 + way * 64'h123 + bank * 64'h10), 6'(set), 2'(bank));
+  endfunction
+
+  task automatic build_sweep();
+    for (int set = 0; set < 64; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int way = 0; way < 4; way++) sweep_lines[set * 16 + way * 4 + bank] = sweep_address(bank, set, way);
+        extra_lines[set * 4 + bank] = sweep_address(bank, set, 4);
+      end
+    end
+  endtask
+
+  task automatic wait_until_idle(input int timeout, input string label);
+    quiesce(timeout, label);
+    wait_cycles(20);
+  endtask
+
+  function automatic void check_reads(input logic [45:0] line, input int expected, input string label);
+    int reads;
+    reads = case_reads.exists(line) ? case_reads[line] : 0;
+    if (reads != expected) report_error($sformatf("%s: line %h read %0d times, expected %0d", label, line, reads, expected));
+  endfunction
+
+  // one snoop a line, in list order, with the responses allowed
+  task automatic snoop_all(input logic [2:0] opcode, input bit [15:0] allowed, input bit extra, input string label);
+    int total;
+    total = extra ? 1280 : 1024;
+    for (int i = 0; i < total; i++) begin
+      int uqid;
+      uqid = allocate_uqid();
+      expect_code[uqid] = allowed;
+      push_snoop(opcode, i < 1024 ? sweep_lines[i] : extra_lines[i - 1024], uqid);
+      sweep_uqid[i] = uqid;
+    end
+    wait_until_idle(6000, label);
+  endtask
+
+  // a STAGE of every line, optionally with a SnpData sent as soon as its read is seen
+  task automatic stage_all(input bit probe, input string label);
+    for (int i = 0; i < 1024; i++) begin
+      if (probe) probe_on_read[sweep_lines[i]] = 1'b1;
+      sched_queue.push_back(stage_packet(sweep_lines[i]));
+    end
+    wait_until_idle(6000, label);
+    if (probe_on_read.size() != 0) report_error($sformatf("%s: %0d lines never read", label, probe_on_read.size()));
+  endtask
+
+  // grants follow slot order from the slot granted last, so once the output queue is full the
+  // lines waiting behind it must leave in that order when line_ready rises
+  function automatic void check_grant_order(input int count, input string label);
+    int rest [$];
+    int expected [$];
+    int last;
+    if (delivered_order.size() != count) begin
+      report_error($sformatf("%s: %0d lines delivered, expected %0d", label, delivered_order.size(), count));
+      return;
+    end
+    last = delivered_order[9];
+    for (int i = 10; i < count; i++) rest.push_back(delivered_order[i]);
+    rest.sort();
+    foreach (rest[i]) if (rest[i] > last) expected.push_back(rest[i]);
+    foreach (rest[i]) if (rest[i] <= last) expected.push_back(rest[i]);
+    for (int i = 0; i < expected.size(); i++) begin
+      if (delivered_order[10 + i] != expected[i]) begin
+        report_error($sformatf("%s: line %0d after the output queue went to slot %0d, slot %0d expected (last slot granted before it %0d)", label, i, delivered_order[10 + i], expected[i], i == 0 ? last : delivered_order[9 + i]));
+        return;
+      end
+    end
+  endfunction
+
+  // every line of the batch has been read as often as expected
+  function automatic bit batch_read(input int first, input int count);
+    for (int k = 0; k < count; k++) begin
+      if (!case_reads.exists(sweep_lines[first + k]) || case_reads[sweep_lines[first + k]] < sweep_reads[first + k]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // FETCH a batch of staged lines with line_ready low, optionally recall those still waiting, then drain
+  task automatic fetch_batch(input int first, input int count, input bit recall, input bit starve, input string label);
+    int uqid [128];
+    int slot_of [128];
+    bit [15:0] allowed;
+    int waited;
+
+    // slots in a random order, so that the last slot granted before the queue fills is random
+    for (int k = 0; k < count; k++) slot_of[k] = k;
+    for (int k = count - 1; k > 0; k--) begin
+      int other;
+      int swap;
+      other = rand_range(0, k);
+      swap = slot_of[k];
+      slot_of[k] = slot_of[other];
+      slot_of[other] = swap;
+    end
+    ready_level = 1'b0;
+    for (int k = 0; k < count; k++) push_fetch(slot_of[k], sweep_lines[first + k]);
+    waited = 0;
+    while (sched_queue.size() != 0 || offer_valid) begin
+      @(negedge clk);
+      if (++waited > 2000) begin
+        report_error($sformatf("%s: FETCHes not taken", label));
+        finish_run();
+      end
+    end
+    wait_cycles(60);
+    if (recall) begin
+      allowed = '0;
+      allowed[RSP_IHITI] = 1'b1;
+      allowed[RSP_IHITSE] = 1'b1;
+      if (starve) req_cap = 0;
+      for (int k = 0; k < count; k++) begin
+        uqid[k] = allocate_uqid();
+        expect_code[uqid[k]] = allowed;
+        push_snoop(SNP_INV, sweep_lines[first + k], uqid[k]);
+      end
+      for (int k = 0; k < count; k++) wait_response(uqid[k], 3000, label);
+      if (starve) begin
+        wait_cycles(150);
+        req_cap = 32;
+      end
+      for (int k = 0; k < count; k++) if (snp_code[uqid[k]] == RSP_IHITSE) sweep_reads[first + k]++;
+      waited = 0;
+      while (open_reads != 0 || !batch_read(first, count)) begin
+        @(negedge clk);
+        if (++waited > 3000) begin
+          report_error($sformatf("%s: refetches not answered", label));
+          dump_state();
+          finish_run();
+        end
+      end
+      wait_cycles(60);
+    end
+    for (int k = 0; k < count; k++) begin
+      logic [45:0] line;
+      line = sweep_lines[first + k];
+      expect_version[slot_of[k]] = line_version(line);
+      if (recall && snp_code[uqid[k]] == RSP_IHITI) expect_version[slot_of[k]] = line_version(line) - 1;
+    end
+    delivered_order.delete();
+    ready_level = 1'b1;
+    for (int k = 0; k < count; k++) wait_line(k, 3000, label);
+    check_grant_order(count, label);
+  endtask
+
+  task automatic run_sweep();
+    bit [15:0] allowed;
+    int misses;
+    host_defaults();
+    poison_mode = 1'b1;
+    poison_modulus = 2;
+    build_sweep();
+    do_reset(10);
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd16));
+    wait_cycles(30);
+    case_reads.delete();
+    for (int i = 0; i < 1024; i++) sweep_reads[i] = 0;
+
+    // staged, snooped, fetched in batches that fill the output queue
+    stage_all(1'b0, "sweep stage");
+    for (int i = 0; i < 1024; i++) sweep_reads[i]++;
+    allowed = '0;
+    allowed[RSP_SHITSE] = 1'b1;
+    snoop_all(SNP_DATA, allowed, 1'b0, "sweep snoop staged");
+    for (int batch = 0; batch < 8; batch++) fetch_batch(batch * 128, 128, 1'b0, 1'b0, "sweep fetch");
+    wait_until_idle(3000, "sweep fetch");
+    for (int i = 0; i < 1024; i++) check_reads(sweep_lines[i], sweep_reads[i], "sweep fetch");
+
+    // released lines are gone, so they miss and are read again
+    allowed = '0;
+    allowed[RSP_IHITI] = 1'b1;
+    snoop_all(SNP_INV, allowed, 1'b0, "sweep snoop released");
+    stage_all(1'b1, "sweep stage again");
+    for (int i = 0; i < 1024; i++) sweep_reads[i]++;
+    for (int i = 0; i < 1024; i++) check_reads(sweep_lines[i], sweep_reads[i], "sweep stage again");
+
+    // recall of every bound line still waiting for its grant, with request credits held back so that refetches queue
+    for (int batch = 0; batch < 8; batch++) fetch_batch(batch * 128, 128, 1'b1, 1'b1, "sweep recall");
+    wait_until_idle(3000, "sweep recall");
+    for (int i = 0; i < 1024; i++) check_reads(sweep_lines[i], sweep_reads[i], "sweep recall");
+
+    // a fifth line in every set evicts one unbound line of the four
+    stage_all(1'b0, "sweep stage for eviction");
+    for (int i = 0; i < 1024; i++) sweep_reads[i]++;
+    for (int i = 0; i < 256; i++) sched_queue.push_back(stage_packet(extra_lines[i]));
+    wait_until_idle(6000, "sweep eviction");
+    for (int i = 0; i < 1024; i++) check_reads(sweep_lines[i], sweep_reads[i], "sweep eviction");
+    for (int i = 0; i < 256; i++) check_reads(extra_lines[i], 1, "sweep eviction");
+    allowed = '0;
+    allowed[RSP_IHITI] = 1'b1;
+    allowed[RSP_IHITSE] = 1'b1;
+    snoop_all(SNP_INV, allowed, 1'b1, "sweep snoop evicted");
+    for (int i = 0; i < 256; i++) begin
+      misses = 0;
+      for (int way = 0; way < 4; way++) if (snp_code[sweep_uqid[(i / 4) * 16 + way * 4 + i % 4]] == RSP_IHITI) misses++;
+      if (misses != 1) report_error($sformatf("sweep eviction: bank %0d set %0d lost %0d of its four staged lines, expected 1", i % 4, i / 4, misses));
+      if (snp_code[sweep_uqid[1024 + i]] != RSP_IHITSE) report_error($sformatf("sweep eviction: line %h answered %h after its STAGE", extra_lines[i], snp_code[sweep_uqid[1024 + i]]));
+    end
+
+    // lines freed by SnpInv are gone
+    allowed = '0;
+    allowed[RSP_IHITI] = 1'b1;
+    snoop_all(SNP_DATA, allowed, 1'b1, "sweep snoop freed");
+
+    // no response credits while 128 snoops arrive, so that every queue on the snoop path fills
+    rsp_cap = 0;
+    for (int i = 0; i < 128; i++) begin
+      int uqid;
+      uqid = allocate_uqid();
+      expect_code[uqid] = allowed;
+      push_snoop(i % 3 == 0 ? SNP_INV : SNP_DATA, sweep_lines[i * 8 + i % 4], uqid);
+    end
+    wait_cycles(400);
+    rsp_cap = 32;
+    wait_until_idle(3000, "sweep response stall");
+  endtask
+
+  // retry storm: 64 slots each refused on a line bound to another slot, released in slot order,
+  // so that every slot in turn is the lowest one still waiting for its retry
+  task automatic run_storm();
+    logic [45:0] storm_line [128];
+    int waited;
+    host_defaults();
+    do_reset(10);
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd16));
+    wait_cycles(30);
+    case_reads.delete();
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      for (int i = 0; i < 64; i++) storm_line[i] = line_build(38'(64'h9000 + round * 64'h80 + i), 6'(i * 5 + round), 2'(i));
+      start = cycle + 250;
+      for (int i = 0; i < 64; i++) begin
+        host_plan[storm_line[i]] = start + 16 * i;
+        push_fetch(round == 0 ? i + 64 : i, storm_line[i]);
+      end
+      for (int i = 0; i < 64; i++) push_fetch(round == 0 ? i : i + 64, storm_line[i]);
+      for (int slot = 0; slot < SLOTS; slot++) wait_line(slot, 3000, "retry storm");
+      wait_until_idle(3000, "retry storm");
+      for (int i = 0; i < 64; i++) check_reads(storm_line[i], 2, "retry storm");
+    end
+  endtask
+
   task automatic run_cases(input string name);
     string path;
     int index;
@@ -1587,6 +1874,14 @@ module akola_hsp_tb;
       "random": begin
         cycle_limit = 16000;
         run_random(9000, 1'b0);
+      end
+      "storm": begin
+        cycle_limit = 12000;
+        run_storm();
+      end
+      "sweep": begin
+        cycle_limit = 60000;
+        run_sweep();
       end
       "poison": begin
         cycle_limit = 12000;

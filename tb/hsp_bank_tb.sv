@@ -1,0 +1,434 @@
+module hsp_bank_tb;
+
+  localparam logic [3:0] RSP_IHITI = 4'h4;
+  localparam logic [3:0] RSP_SHITSE = 4'h1;
+  localparam logic [3:0] RSP_IHITSE = 4'h5;
+
+  // clock
+  logic clk = 1'b0;
+  real period_ns = 0.889;
+  real half_high = 0.445;
+  real half_low = 0.444;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    half_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    half_low = period_ns - half_high;
+    forever begin
+      #(half_low) clk = 1'b1;
+      #(half_high) clk = 1'b0;
+    end
+  end
+
+  // bank pins, driven as the top would
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic [3:0] scan_out;
+  logic look_valid = 1'b0;
+  logic look_fetch = 1'b0;
+  logic [37:0] look_tag = '0;
+  logic [5:0] look_set = '0;
+  logic [6:0] look_slot = '0;
+  logic snp_valid = 1'b0;
+  logic snp_inval = 1'b0;
+  logic [37:0] snp_tag = '0;
+  logic [5:0] snp_set = '0;
+  logic [11:0] snp_uqid = '0;
+  logic arrive_valid = 1'b0;
+  logic [5:0] arrive_set = '0;
+  logic [1:0] arrive_way = '0;
+  logic fill_valid = 1'b0;
+  logic [5:0] fill_set = '0;
+  logic [1:0] fill_way = '0;
+  logic fill_poison = 1'b0;
+  logic [511:0] fill_line = '0;
+  logic rel_valid = 1'b0;
+  logic [5:0] rel_set = '0;
+  logic [1:0] rel_way = '0;
+  logic [6:0] rel_slot = '0;
+  logic fetch_credit = 1'b0;
+  logic rsp_credit = 1'b0;
+  logic fetch_valid;
+  logic [37:0] fetch_tag;
+  logic [5:0] fetch_set;
+  logic [1:0] fetch_way;
+  logic retry_valid;
+  logic [6:0] retry_slot;
+  logic rsp_valid;
+  logic [3:0] rsp_opcode;
+  logic [11:0] rsp_uqid;
+  logic ready_valid;
+  logic [6:0] ready_slot;
+  logic [5:0] ready_set;
+  logic [1:0] ready_way;
+  logic rd_valid;
+  logic rd_cancel;
+  logic rd_poison;
+  logic [6:0] rd_slot;
+  logic [511:0] rd_line;
+  logic look_credit;
+  logic snp_credit;
+
+  hsp_bank dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .look_valid(look_valid),
+    .look_fetch(look_fetch),
+    .look_tag(look_tag),
+    .look_set(look_set),
+    .look_slot(look_slot),
+    .snp_valid(snp_valid),
+    .snp_inval(snp_inval),
+    .snp_tag(snp_tag),
+    .snp_set(snp_set),
+    .snp_uqid(snp_uqid),
+    .arrive_valid(arrive_valid),
+    .arrive_set(arrive_set),
+    .arrive_way(arrive_way),
+    .fill_valid(fill_valid),
+    .fill_set(fill_set),
+    .fill_way(fill_way),
+    .fill_poison(fill_poison),
+    .fill_line(fill_line),
+    .rel_valid(rel_valid),
+    .rel_set(rel_set),
+    .rel_way(rel_way),
+    .rel_slot(rel_slot),
+    .fetch_credit(fetch_credit),
+    .rsp_credit(rsp_credit),
+    .fetch_valid(fetch_valid),
+    .fetch_tag(fetch_tag),
+    .fetch_set(fetch_set),
+    .fetch_way(fetch_way),
+    .retry_valid(retry_valid),
+    .retry_slot(retry_slot),
+    .rsp_valid(rsp_valid),
+    .rsp_opcode(rsp_opcode),
+    .rsp_uqid(rsp_uqid),
+    .ready_valid(ready_valid),
+    .ready_slot(ready_slot),
+    .ready_set(ready_set),
+    .ready_way(ready_way),
+    .rd_valid(rd_valid),
+    .rd_cancel(rd_cancel),
+    .rd_poison(rd_poison),
+    .rd_slot(rd_slot),
+    .rd_line(rd_line),
+    .look_credit(look_credit),
+    .snp_credit(snp_credit)
+  );
+
+  int error_count = 0;
+  longint cycle = 0;
+
+  function automatic void report_error(input string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    error_count++;
+  endfunction
+
+  // what the bank sent, in order
+  int look_credits = 0;
+  int snp_credits = 0;
+  int fetch_owed = 0;
+  int rsp_owed = 0;
+  int rsp_order [$];
+  logic [3:0] rsp_code [int];
+  logic [45:0] fetch_seen [$];
+  int ready_seen [$];
+  int retry_seen [$];
+  bit rd_seen_cancel [$];
+  bit rd_seen_poison [$];
+  int rd_seen_slot [$];
+  logic [511:0] rd_seen_line [$];
+
+  // the top returns a credit for every fetch_ and rsp_ it takes
+  always @(posedge clk) begin
+    cycle++;
+    if (look_credit) look_credits++;
+    if (snp_credit) snp_credits++;
+    if (fetch_valid) begin
+      fetch_seen.push_back({fetch_tag, fetch_set, fetch_way});
+      fetch_owed++;
+    end
+    if (rsp_valid) begin
+      if (rsp_code.exists(int'(rsp_uqid))) report_error($sformatf("second response for UQID %0d", rsp_uqid));
+      rsp_code[int'(rsp_uqid)] = rsp_opcode;
+      rsp_order.push_back(int'(rsp_uqid));
+      rsp_owed++;
+    end
+    if (ready_valid) ready_seen.push_back({17'b0, ready_slot, ready_set, ready_way});
+    if (retry_valid) retry_seen.push_back(int'(retry_slot));
+    if (rd_valid) begin
+      rd_seen_cancel.push_back(rd_cancel);
+      rd_seen_poison.push_back(rd_poison);
+      rd_seen_slot.push_back(int'(rd_slot));
+      rd_seen_line.push_back(rd_line);
+    end
+  end
+
+  always @(negedge clk) begin
+    fetch_credit <= fetch_owed > 0;
+    if (fetch_owed > 0) fetch_owed--;
+    rsp_credit <= rsp_owed > 0;
+    if (rsp_owed > 0) rsp_owed--;
+  end
+
+  // one op a call, at the next edge
+  task automatic lookup(input bit fetch, input logic [37:0] tag, input logic [5:0] set, input int slot);
+    while (look_credits == 0) @(negedge clk);
+    look_credits--;
+    look_valid <= 1'b1;
+    look_fetch <= fetch;
+    look_tag <= tag;
+    look_set <= set;
+    look_slot <= 7'(slot);
+    @(negedge clk);
+    look_valid <= 1'b0;
+  endtask
+
+  task automatic snoop(input bit inval, input logic [37:0] tag, input logic [5:0] set, input int uqid);
+    while (snp_credits == 0) @(negedge clk);
+    snp_credits--;
+    snp_valid <= 1'b1;
+    snp_inval <= inval;
+    snp_tag <= tag;
+    snp_set <= set;
+    snp_uqid <= 12'(uqid);
+    @(negedge clk);
+    snp_valid <= 1'b0;
+  endtask
+
+  task automatic arrive(input logic [5:0] set, input logic [1:0] way);
+    arrive_valid <= 1'b1;
+    arrive_set <= set;
+    arrive_way <= way;
+    @(negedge clk);
+    arrive_valid <= 1'b0;
+  endtask
+
+  task automatic fill(input logic [5:0] set, input logic [1:0] way, input bit poison, input logic [511:0] line);
+    fill_valid <= 1'b1;
+    fill_set <= set;
+    fill_way <= way;
+    fill_poison <= poison;
+    fill_line <= line;
+    @(negedge clk);
+    fill_valid <= 1'b0;
+  endtask
+
+  task automatic release_line(input logic [5:0] set, input logic [1:0] way, input int slot);
+    rel_valid <= 1'b1;
+    rel_set <= set;
+    rel_way <= way;
+    rel_slot <= 7'(slot);
+    @(negedge clk);
+    rel_valid <= 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // way of the next fetch_ for this tag and set
+  task automatic wait_fetch(input logic [37:0] tag, input logic [5:0] set, output logic [1:0] way);
+    int waited;
+    waited = 0;
+    forever begin
+      for (int i = 0; i < fetch_seen.size(); i++) begin
+        if (fetch_seen[i][45:2] == {tag, set}) begin
+          way = fetch_seen[i][1:0];
+          fetch_seen.delete(i);
+          return;
+        end
+      end
+      @(negedge clk);
+      if (++waited > 200) begin
+        report_error($sformatf("no fetch_ for tag %h set %0d", tag, set));
+        way = 2'd0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_response(input int uqid, input logic [3:0] code);
+    int waited;
+    waited = 0;
+    while (!rsp_code.exists(uqid)) begin
+      @(negedge clk);
+      if (++waited > 200) begin
+        report_error($sformatf("no response for UQID %0d", uqid));
+        return;
+      end
+    end
+    if (rsp_code[uqid] != code) report_error($sformatf("UQID %0d answered %h, expected %h", uqid, rsp_code[uqid], code));
+  endtask
+
+  function automatic void expect_before(input int first, input int second);
+    int place_first;
+    int place_second;
+    place_first = -1;
+    place_second = -1;
+    foreach (rsp_order[i]) begin
+      if (rsp_order[i] == first) place_first = i;
+      if (rsp_order[i] == second) place_second = i;
+    end
+    if (place_first < 0 || place_second < 0 || place_first > place_second) report_error($sformatf("UQID %0d not answered before UQID %0d", first, second));
+  endfunction
+
+  function automatic void expect_silent(input int uqid, input string why);
+    if (rsp_code.exists(uqid)) report_error($sformatf("UQID %0d answered %h while %s", uqid, rsp_code[uqid], why));
+  endfunction
+
+  task automatic expect_ready(input int slot, input logic [5:0] set, input logic [1:0] way);
+    int waited;
+    waited = 0;
+    forever begin
+      foreach (ready_seen[i]) begin
+        if (ready_seen[i] == {17'b0, 7'(slot), set, way}) begin
+          ready_seen.delete(i);
+          return;
+        end
+      end
+      @(negedge clk);
+      if (++waited > 200) begin
+        report_error($sformatf("no ready report for slot %0d set %0d way %0d", slot, set, way));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_line(input int slot, input bit poison, input logic [511:0] line);
+    int waited;
+    waited = 0;
+    while (rd_seen_slot.size() == 0) begin
+      @(negedge clk);
+      if (++waited > 50) begin
+        report_error($sformatf("no rd_ for slot %0d", slot));
+        return;
+      end
+    end
+    if (rd_seen_slot[0] != slot || rd_seen_cancel[0] || rd_seen_poison[0] != poison || rd_seen_line[0] != line)
+      report_error($sformatf("rd_ slot %0d cancel %0b poison %0b, expected slot %0d released with poison %0b and its fill data", rd_seen_slot[0], rd_seen_cancel[0], rd_seen_poison[0], slot, poison));
+    void'(rd_seen_slot.pop_front());
+    void'(rd_seen_cancel.pop_front());
+    void'(rd_seen_poison.pop_front());
+    void'(rd_seen_line.pop_front());
+  endtask
+
+  function automatic logic [511:0] pattern(input int seed);
+    logic [511:0] data;
+    for (int i = 0; i < 16; i++) data[32*i +: 32] = 32'(seed) * 32'h9e3779b9 + 32'(i) * 32'h85ebca6b;
+    return data;
+  endfunction
+
+  // snoops held on an unbound line: SnpData then SnpInv, replayed in order after the fill
+  task automatic held_unbound();
+    logic [1:0] way;
+    lookup(1'b0, 38'h101, 6'd1, 0);
+    wait_fetch(38'h101, 6'd1, way);
+    arrive(6'd1, way);
+    snoop(1'b0, 38'h101, 6'd1, 1);
+    snoop(1'b1, 38'h101, 6'd1, 2);
+    wait_cycles(20);
+    expect_silent(1, "its line waits for its fill");
+    expect_silent(2, "an older snoop of its line is held");
+    fill(6'd1, way, 1'b0, pattern(1));
+    expect_response(1, RSP_SHITSE);
+    expect_response(2, RSP_IHITSE);
+    expect_before(1, 2);
+    snoop(1'b0, 38'h101, 6'd1, 3);
+    expect_response(3, RSP_IHITI);
+  endtask
+
+  // a held snoop keeps a bound line from being reported until it is answered
+  task automatic held_bound();
+    logic [1:0] way;
+    lookup(1'b1, 38'h202, 6'd2, 5);
+    wait_fetch(38'h202, 6'd2, way);
+    arrive(6'd2, way);
+    snoop(1'b0, 38'h202, 6'd2, 4);
+    wait_cycles(10);
+    expect_silent(4, "its line waits for its fill");
+    fill(6'd2, way, 1'b1, pattern(2));
+    expect_response(4, RSP_SHITSE);
+    expect_ready(5, 6'd2, way);
+    release_line(6'd2, way, 5);
+    expect_line(5, 1'b1, pattern(2));
+  endtask
+
+  // SnpInv held on a bound line recalls it at replay, and the snoop behind it then misses
+  task automatic held_recall();
+    logic [1:0] way;
+    logic [1:0] again;
+    lookup(1'b1, 38'h303, 6'd3, 6);
+    wait_fetch(38'h303, 6'd3, way);
+    arrive(6'd3, way);
+    snoop(1'b1, 38'h303, 6'd3, 5);
+    snoop(1'b0, 38'h303, 6'd3, 6);
+    wait_cycles(10);
+    fill(6'd3, way, 1'b0, pattern(3));
+    expect_response(5, RSP_IHITSE);
+    expect_response(6, RSP_IHITI);
+    expect_before(5, 6);
+    wait_fetch(38'h303, 6'd3, again);
+    if (again != way) report_error($sformatf("refetch of set 3 on way %0d, the line was on way %0d", again, way));
+    arrive(6'd3, way);
+    wait_cycles(2);
+    fill(6'd3, way, 1'b0, pattern(4));
+    expect_ready(6, 6'd3, way);
+    release_line(6'd3, way, 6);
+    expect_line(6, 1'b0, pattern(4));
+  endtask
+
+  // more snoops than hold places: the last ones wait at the tag port until places are freed
+  task automatic hold_full();
+    logic [1:0] way [3];
+    for (int i = 0; i < 3; i++) begin
+      lookup(1'b0, 38'h400 + 38'(i), 6'(8 + i), 0);
+      wait_fetch(38'h400 + 38'(i), 6'(8 + i), way[i]);
+      arrive(6'(8 + i), way[i]);
+    end
+    for (int i = 0; i < 10; i++) snoop(1'b0, 38'h400 + 38'(i % 3), 6'(8 + i % 3), 20 + i);
+    wait_cycles(20);
+    for (int i = 0; i < 10; i++) expect_silent(20 + i, "every line waits for its fill");
+    for (int i = 0; i < 3; i++) fill(6'(8 + i), way[i], 1'b0, pattern(10 + i));
+    for (int i = 0; i < 10; i++) expect_response(20 + i, RSP_SHITSE);
+    for (int i = 0; i < 7; i++) expect_before(20 + i, 23 + i);
+  endtask
+
+  initial begin
+    $display("test bank holds");
+    wait_cycles(2);
+    rst_n <= 1'b0;
+    wait_cycles(10);
+    rst_n <= 1'b1;
+    wait_cycles(12);
+
+    // the top's initial credits for fetch_ and rsp_
+    fetch_owed += 4;
+    rsp_owed += 4;
+    wait_cycles(8);
+    held_unbound();
+    held_bound();
+    held_recall();
+    hold_full();
+    wait_cycles(20);
+    if (retry_seen.size() != 0) report_error($sformatf("%0d lookups refused", retry_seen.size()));
+    if (rd_seen_slot.size() != 0) report_error($sformatf("%0d unexpected rd_", rd_seen_slot.size()));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(5000.0 * period_ns);
+    $display("ERROR: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
