@@ -90,7 +90,7 @@ Register Name               Bits   Reset     Meaning
 0x02     ``DRAIN_CYCLES``   16     256       cycles after reset in which no read is issued
 ======== ================== ====== ========= ================================================================
 
-A write to any other register is ignored. Registers are write-only from the fabric. A write takes effect in the cycle after the packet is taken. Lowering ``READ_LIMIT`` below the number of reads outstanding stops new reads until enough have completed. A write to ``DRAIN_CYCLES`` during the drain takes effect at once. Reset returns every register to its reset value.
+A write to any other register is ignored. Registers are write-only from the fabric. A write takes effect in the second cycle after the packet is taken. Lowering ``READ_LIMIT`` below the number of reads outstanding stops new reads until enough have completed. A write to ``DRAIN_CYCLES`` during the drain takes effect at once. Reset returns every register to its reset value.
 
 D2H request
 ~~~~~~~~~~~

@@ -18,10 +18,11 @@ Module                       Content
 ``hsp_config``               configuration registers
 ``hsp_release_scheduler``    schedule port registers, hash of each lookup, ``look_`` credits, slot table in one
                              ``hsp_rf_128x64``, retries, ready list, grant with the fill veto, output queue credits
-``hsp_crossbar``             spine registers: request routing to the banks, fill broadcast, bank outputs, release line merge
+``hsp_crossbar``             spine registers: request routing to the banks, fill broadcast, bank outputs, release line merge,
+                             configuration writes
 ``hsp_line_out``             east output register and the output queue behind it
 ``hsp_line_hash``            bank, set and tag of a line address
-``hsp_first_set``            lowest set bit of a vector, as a binary tree
+``hsp_first_set``            lowest set bit of a vector, as an index and as a one-hot vector
 ``hsp_round_robin``          rotating priority over a request vector
 ``hsp_credit_counter``       credits held by a sender
 ``hsp_credit_return``        initial credits and credit pulses of a receiver
@@ -201,28 +202,28 @@ The fetch queues are served by a rotating priority over the banks. A read is iss
 * the post-reset drain is over
 * the block holds a ``d2h_req`` credit
 * fewer reads are outstanding than ``READ_LIMIT``
-* a CQID is free
+* a free CQID is held
 
-The read takes the lowest free CQID, sets its outstanding flag, writes the bank into its CQID-to-bank flops and the set and way into the register file, and loads the ``d2h_req`` port register. Its data clears the flag at edge 1 of the fill, so a CQID can be issued again one edge after its data was checked. A lower ``READ_LIMIT`` stops new reads until enough have completed.
+The free CQID is picked a cycle ahead and held in a register, so the 256 outstanding flags are not searched in the cycle that issues. Two searches run side by side, the lowest free CQID and the lowest free CQID other than the one held, and the issue decision selects between them. The read takes the held CQID, sets its outstanding flag, writes the bank into its CQID-to-bank flops and the set and way into the register file, and loads the ``d2h_req`` port register. Its data clears the flag at edge 1 of the fill, so a CQID can be picked at edge 2 and issued again from then on. The count of reads outstanding is lowered one edge later, at edge 2, from fill stage 1, because the header check is too slow to feed the counter's adder. The count is therefore never below the number of reads outstanding, and a read held back by ``READ_LIMIT`` is only issued one cycle later. A lower ``READ_LIMIT`` stops new reads until enough have completed.
 
 Drain
 ~~~~~
 
-A counter starts at zero when the top's reset ends and counts every cycle. Reads are held back until the counter has reached ``DRAIN_CYCLES``, compared with the register as it stands, so a write during the drain takes effect at once. Once reached, the drain is over until the next reset. Data for reads issued before the reset carries CQIDs that are not outstanding and is dropped, and no CQID is reused while such data may still arrive, provided the host answers within ``DRAIN_CYCLES``.
+A counter starts at zero when the top's reset ends and counts every cycle. Reads are held back until the counter has reached ``DRAIN_CYCLES``, compared with the register as it stands, so a write during the drain takes effect at once. The compare sets a drain flag at the next edge, which releases reads and stops the counter, so the compare does not feed the counter's increment. Once reached, the drain is over until the next reset. Data for reads issued before the reset carries CQIDs that are not outstanding and is dropped, and no CQID is reused while such data may still arrive, provided the host answers within ``DRAIN_CYCLES``.
 
 Lookups and retries
 -------------------
 
-A FETCH or STAGE at the head of the schedule queue is hashed and sent to its bank when the bank holds a ``look_`` credit. A FETCH also writes its tag, set and bank into the slot table entry of its slot and clears the slot's ready bit. A CONFIG packet acts in the cycle after it is taken, ahead of any packet still waiting in the queue, and is then dropped from the queue like a reserved packet.
+A FETCH or STAGE at the head of the schedule queue is sent to its bank when the bank holds a ``look_`` credit. The hash is computed as the packet is taken, so each queue entry holds the bank, set and tag. A FETCH also writes its tag and set into the slot table entry of its slot and clears the slot's ready bit. A CONFIG packet is also loaded into a configuration register at the port as it is taken. The write passes the configuration spine register in the crossbar and reaches ``hsp_config`` two edges after the packet was taken, because the configuration registers sit in the west strip, across the die from the schedule port. In the queue the CONFIG packet is dropped like a reserved packet.
 
-A refused FETCH comes back on ``retry_`` and sets the retry flag of its slot. A rotating priority over the 128 flags picks one slot, clears its flag and reads its slot table entry, and reads it again every cycle until the lookup register takes it. The lookup register takes either the retry or the head packet. When both can go, they take turns, so that neither new lookups nor retries are held back indefinitely.
+A refused FETCH comes back on ``retry_`` and sets the retry flag of its slot, and the slot keeps the number of the bank that refused it. A rotating priority over the 128 flags picks one slot, clears its flag, registers its bank and reads its slot table entry, and reads it again every cycle until the lookup register takes it. The registered bank decides the ``look_`` credit, so the slot table read only supplies tag and set. The lookup register takes either the retry or the head packet. When both can go, they take turns, so that neither new lookups nor retries are held back indefinitely.
 
 Ready list and grant
 --------------------
 
 The scheduler keeps for each slot a ready bit and the bank, set and way of its last ready report, in flops. A report sets the bit and overwrites the location. Up to four reports, one from each bank, are taken in one cycle.
 
-A slot is eligible when its ready bit is set and its bank is not vetoed by a fill. The grant takes the first eligible slot in slot order after the last slot granted, when an output queue entry is free, and clears the slot's ready bit. A report in the same cycle as the grant of its slot sets the bit again, because it may follow a cancelled release. A cancelled release returns only its output queue entry. The ready bit stays as it is, and the slot waits for its next report. A grant for a slot whose line has changed is cancelled by the bank, so a spurious grant costs one output queue entry for eight cycles and nothing else.
+A slot is eligible when its ready bit is set and its bank is not vetoed by a fill. The grant takes the first eligible slot in slot order after the last slot granted, when an output queue entry is free, and clears the slot's ready bit. The rotating priority keeps the slots above the last grant as a mask and finds the first eligible slot as a one-hot vector, from a parallel prefix of the requests, so that the location is selected by an and-or and the ready bit is cleared without decoding a slot number. A report in the same cycle as the grant of its slot sets the bit again, because it may follow a cancelled release. A cancelled release returns only its output queue entry. The ready bit stays as it is, and the slot waits for its next report. A grant for a slot whose line has changed is cancelled by the bank, so a spurious grant costs one output queue entry for eight cycles and nothing else.
 
 Output queue
 ------------
@@ -237,7 +238,7 @@ The block is sized for one line in and one line out per cycle under the sustaine
 Reset
 -----
 
-``rst_n`` passes through two registers in the top. The first gates every west and east valid, ``sched_ready`` and every credit pulse, so nothing leaves the block from the edge after ``rst_n`` is sampled low. The second resets the top's logic and drives ``rst_n`` of every bank, which passes it through two registers of its own. Two more registers in the top follow the banks' pair, so that the top knows when the banks are out of reset.
+``rst_n`` passes through two registers in the top. The first gates every west and east valid, ``sched_ready`` and every credit pulse, so nothing leaves the block from the edge after ``rst_n`` is sampled low. A copy of it, also fed from ``rst_n``, gates ``sched_ready`` and ``line_valid``, so that the gating of the east outputs does not cross the block. The second resets the top's logic and drives ``rst_n`` of every bank, which passes it through two registers of its own. Two more registers in the top follow the banks' pair, so that the top knows when the banks are out of reset.
 
 ==== ============================== ===============================================================
 Edge Register low                   Effect

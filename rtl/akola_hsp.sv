@@ -31,6 +31,8 @@ module akola_hsp (
 
   // reset pipeline, two registers here and two more in every bank
   logic reset_first_q;
+  logic east_reset_q;
+  logic east_enable;
   logic reset_second_q;
   logic bank_first_q;
   logic bank_second_q;
@@ -39,10 +41,15 @@ module akola_hsp (
 
   always_ff @(posedge clk) begin
     reset_first_q <= rst_n;
+    east_reset_q <= !rst_n;
     reset_second_q <= reset_first_q;
     bank_first_q <= reset_second_q;
     bank_second_q <= bank_first_q;
   end
+
+  // east_reset_q is an inverted copy of reset_first_q for the east outputs, so that their gating does not cross the block
+  // it is kept inverted because synthesis would otherwise merge the two registers
+  assign east_enable = !east_reset_q;
 
   // bank_first_q and bank_second_q follow the banks' own reset registers
   assign block_ready = reset_first_q & reset_second_q & bank_first_q & bank_second_q;
@@ -124,6 +131,9 @@ module akola_hsp (
   logic          config_valid;
   logic [7:0]    config_register;
   logic [31:0]   config_value;
+  logic          config_west_valid;
+  logic [7:0]    config_west_register;
+  logic [31:0]   config_west_value;
   logic [8:0]    read_limit;
   logic [4:0]    read_opcode;
   logic [15:0]   drain_cycles;
@@ -255,9 +265,9 @@ module akola_hsp (
   hsp_config u_config (
     .clk            (clk),
     .rst_n          (reset_second_q),
-    .write_valid    (config_valid),
-    .write_register (config_register),
-    .write_value    (config_value),
+    .write_valid    (config_west_valid),
+    .write_register (config_west_register),
+    .write_value    (config_west_value),
     .read_limit     (read_limit),
     .read_opcode    (read_opcode),
     .drain_cycles   (drain_cycles)
@@ -266,7 +276,7 @@ module akola_hsp (
   hsp_release_scheduler u_release_scheduler (
     .clk              (clk),
     .rst_n            (reset_second_q),
-    .port_enable      (reset_first_q),
+    .port_enable      (east_enable),
     .block_ready_next (block_ready_next),
     .scan_en          (scan_en),
     .sched_valid      (sched_valid),
@@ -302,7 +312,7 @@ module akola_hsp (
   hsp_line_out u_line_out (
     .clk         (clk),
     .rst_n       (reset_second_q),
-    .port_enable (reset_first_q),
+    .port_enable (east_enable),
     .scan_en     (scan_en),
     .in_valid    (release_valid & !release_cancel),
     .in_slot     (release_slot),
@@ -338,6 +348,12 @@ module akola_hsp (
     .fill_line           (fill_line),
     .announce_valid      (announce_valid),
     .announce_bank       (announce_bank),
+    .config_valid        (config_valid),
+    .config_register     (config_register),
+    .config_value        (config_value),
+    .config_west_valid   (config_west_valid),
+    .config_west_register (config_west_register),
+    .config_west_value   (config_west_value),
     .fetch_credit        (fetch_credit),
     .response_credit     (response_credit),
     .fetch_valid         (fetch_valid),

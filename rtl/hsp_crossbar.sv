@@ -21,6 +21,12 @@ module hsp_crossbar (
   input  logic [511:0]         fill_line,
   input  logic                 announce_valid,
   input  logic [1:0]           announce_bank,
+  input  logic                 config_valid,
+  input  logic [7:0]           config_register,
+  input  logic [31:0]          config_value,
+  output logic                 config_west_valid,
+  output logic [7:0]           config_west_register,
+  output logic [31:0]          config_west_value,
   input  logic [3:0]           fetch_credit,
   input  logic [3:0]           response_credit,
   output logic [3:0]           fetch_valid,
@@ -121,6 +127,7 @@ module hsp_crossbar (
       lookup_credit <= '0;
       snoop_credit <= '0;
       announce_east_valid <= 1'b0;
+      config_west_valid <= 1'b0;
       line_valid <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -139,6 +146,7 @@ module hsp_crossbar (
       lookup_credit <= bank_look_credit;
       snoop_credit <= bank_snp_credit;
       announce_east_valid <= announce_valid;
+      config_west_valid <= config_valid;
       line_valid <= |bank_rd_valid;
     end
   end
@@ -162,6 +170,8 @@ module hsp_crossbar (
     bank_rel_way <= grant_way;
     bank_rel_slot <= grant_slot;
     announce_east_bank <= announce_bank;
+    config_west_register <= config_register;
+    config_west_value <= config_value;
   end
 
   // fill line

@@ -3,7 +3,9 @@ module hsp_first_set #(
 ) (
   input  logic [(1 << INDEX_BITS) - 1:0] request,
   output logic                           found,
-  output logic [INDEX_BITS - 1:0]        index
+  output logic [INDEX_BITS - 1:0]        index,
+  output logic [(1 << INDEX_BITS) - 1:0] first,
+  output logic [(1 << INDEX_BITS) - 1:0] beyond
 );
 
   localparam int WIDTH = 1 << INDEX_BITS;
@@ -28,5 +30,18 @@ module hsp_first_set #(
 
   assign found = g_level[INDEX_BITS].any[0];
   assign index = g_level[INDEX_BITS].position[0];
+
+  // one-hot result from a parallel prefix or, beside the tree
+  logic [INDEX_BITS:0][WIDTH - 1:0] prefix;
+
+  assign prefix[0] = request;
+
+  for (genvar level = 0; level < INDEX_BITS; level++) begin : g_prefix
+    assign prefix[level + 1] = prefix[level] | (prefix[level] << (1 << level));
+  end
+
+  // beyond marks every position above the first set bit
+  assign beyond = prefix[INDEX_BITS] << 1;
+  assign first = request & ~beyond;
 
 endmodule

@@ -27,18 +27,21 @@ module hsp_line_out #(
   logic [QUEUE_DEPTH - 1:0]         read_q;
   logic [COUNT_BITS - 1:0]          count_q;
   logic                             queue_empty;
+  logic                             empty_q;
+  logic [COUNT_BITS - 1:0]          count_next;
   logic                             out_valid_q;
   logic                             out_free;
   logic                             out_load;
   logic                             push;
   logic                             pop;
   logic [519:0]                     in_entry;
-  logic [QUEUE_DEPTH:0][519:0]      source;
-  logic [QUEUE_DEPTH:0]             select;
+  logic [QUEUE_DEPTH - 1:0][519:0]  source;
+  logic [519:0]                     queue_head;
   logic [519:0]                     out_next;
 
   assign in_entry = {in_poison, in_slot, in_line};
-  assign queue_empty = count_q == '0;
+  assign queue_empty = empty_q;
+  assign count_next = count_q + push - pop;
   assign taken = out_valid_q && line_ready && port_enable;
   assign out_free = !out_valid_q || taken;
   assign pop = out_free && !queue_empty;
@@ -65,31 +68,32 @@ module hsp_line_out #(
     end
 
     assign source[index] = stored_q;
-    assign select[index] = read_q[index] && !queue_empty;
+  end
+
+  // the head is selected from registers only, so the late release line meets one mux
+  always_comb begin
+    queue_head = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      queue_head = queue_head | ({520{read_q[index]}} & source[index]);
+    end
   end
 
   // the release line goes straight to the output register when the queue is empty
-  assign source[QUEUE_DEPTH] = in_entry;
-  assign select[QUEUE_DEPTH] = queue_empty;
-
-  always_comb begin
-    out_next = '0;
-    for (int index = 0; index <= QUEUE_DEPTH; index++) begin
-      out_next = out_next | ({520{select[index]}} & source[index]);
-    end
-  end
+  assign out_next = queue_empty ? in_entry : queue_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= QUEUE_DEPTH'(1);
       read_q <= QUEUE_DEPTH'(1);
       count_q <= '0;
+      empty_q <= 1'b1;
     end else begin
       if (push)
         write_q <= {write_q[QUEUE_DEPTH - 2:0], write_q[QUEUE_DEPTH - 1]};
       if (pop)
         read_q <= {read_q[QUEUE_DEPTH - 2:0], read_q[QUEUE_DEPTH - 1]};
-      count_q <= count_q + push - pop;
+      count_q <= count_next;
+      empty_q <= count_next == '0;
     end
   end
 

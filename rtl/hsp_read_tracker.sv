@@ -50,12 +50,16 @@ module hsp_read_tracker (
   logic [3:0][45:0]                    fetch_head;
   logic                                fetch_found;
   logic [1:0]                          fetch_bank;
+  logic [3:0]                          fetch_select;
   logic                                issue;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_fetch
-    logic pop;
+    logic       pop;
+    logic [2:0] count_written;
 
-    assign pop = issue && fetch_bank == bank;
+    assign count_written = fetch_count_q[bank] + fetch_valid[bank];
+
+    assign pop = issue && fetch_select[bank];
     assign fetch_waiting[bank] = fetch_count_q[bank] != '0;
     assign fetch_head[bank] = fetch_entry[bank][fetch_read_q[bank]];
 
@@ -87,8 +91,12 @@ module hsp_read_tracker (
         fetch_count_q[bank] <= '0;
       end else begin
         fetch_write_q[bank] <= fetch_write_q[bank] + fetch_valid[bank];
-        fetch_read_q[bank] <= fetch_read_q[bank] + pop;
-        fetch_count_q[bank] <= fetch_count_q[bank] + fetch_valid[bank] - pop;
+        if (pop) begin
+          fetch_read_q[bank] <= fetch_read_q[bank] + 1'b1;
+          fetch_count_q[bank] <= count_written - 1'b1;
+        end else begin
+          fetch_count_q[bank] <= count_written;
+        end
       end
     end
 
@@ -117,22 +125,22 @@ module hsp_read_tracker (
     .request (fetch_waiting),
     .advance (issue),
     .found   (fetch_found),
-    .index   (fetch_bank)
+    .index   (fetch_bank),
+    .select  (fetch_select)
   );
 
   // post-reset drain
   logic [15:0] drain_count_q;
   logic        drain_done_q;
 
+  // the count runs on until the flag is set, so the compare only feeds the flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_count_q <= '0;
       drain_done_q <= 1'b0;
     end else if (!drain_done_q) begin
-      if (drain_count_q >= drain_cycles)
-        drain_done_q <= 1'b1;
-      else
-        drain_count_q <= drain_count_q + 1'b1;
+      drain_count_q <= drain_count_q + 1'b1;
+      drain_done_q <= drain_count_q >= drain_cycles;
     end
   end
 
@@ -140,19 +148,61 @@ module hsp_read_tracker (
   logic [255:0]      outstanding_q;
   logic [8:0]        outstanding_count_q;
   logic [255:0][1:0] cqid_bank_q;
-  logic              free_found;
-  logic [7:0]        free_cqid;
+  logic [255:0]      free_select;
+  logic [7:0]        free_cqid_q;
+  logic              free_valid_q;
   logic              fill_accept;
+
+  // a free cqid is picked a cycle ahead, with a second pick for a cycle that issues
+  logic [7:0]   now_cqid;
+  logic         now_found;
+  logic [7:0]   after_cqid;
+  logic         after_found;
+  // only the indexes are used here, because the one-hot results are slower than the tree
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] now_select;
+  logic [255:0] now_beyond;
+  logic [255:0] after_select;
+  logic [255:0] after_beyond;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // the held cqid decoded
+  for (genvar cqid = 0; cqid < 256; cqid++) begin : g_free_select
+    assign free_select[cqid] = free_cqid_q == cqid;
+  end
 
   hsp_first_set #(
     .INDEX_BITS (8)
-  ) u_free_cqid (
+  ) u_free_now (
     .request (~outstanding_q),
-    .found   (free_found),
-    .index   (free_cqid)
+    .found   (now_found),
+    .index   (now_cqid),
+    .first   (now_select),
+    .beyond  (now_beyond)
   );
 
-  assign issue = fetch_found && free_found && drain_done_q && request_credit && outstanding_count_q < read_limit;
+  hsp_first_set #(
+    .INDEX_BITS (8)
+  ) u_free_after (
+    .request (~outstanding_q & ~free_select),
+    .found   (after_found),
+    .index   (after_cqid),
+    .first   (after_select),
+    .beyond  (after_beyond)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_valid_q <= 1'b0;
+    else
+      free_valid_q <= issue ? after_found : now_found;
+  end
+
+  always_ff @(posedge clk) begin
+    free_cqid_q <= issue ? after_cqid : now_cqid;
+  end
+
+  assign issue = fetch_found && free_valid_q && drain_done_q && request_credit && outstanding_count_q < read_limit;
 
   // address rebuilt from tag, set and bank
   logic [45:0] issue_entry;
@@ -162,7 +212,13 @@ module hsp_read_tracker (
   logic [5:0]  issue_set_bits;
   logic [1:0]  issue_bank_bits;
 
-  assign issue_entry = fetch_head[fetch_bank];
+  always_comb begin
+    issue_entry = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      issue_entry = issue_entry | ({46{fetch_select[bank]}} & fetch_head[bank]);
+    end
+  end
+
   assign issue_tag = issue_entry[45:8];
   assign issue_set = issue_entry[7:2];
   assign issue_way = issue_entry[1:0];
@@ -197,32 +253,66 @@ module hsp_read_tracker (
   assign request_valid = issue;
   assign request_opcode = read_opcode;
   assign request_address = {issue_upper, issue_bank_bits};
-  assign request_cqid = free_cqid;
+  assign request_cqid = free_cqid_q;
+
+  // the header's cqid decoded once, for the flags and the bank
+  logic         data_in_range;
+  logic [255:0] data_select;
+  logic [255:0] data_outstanding;
+  logic [1:0]   data_bank;
+
+  assign data_in_range = data_valid && data_cqid[11:8] == 4'd0;
+
+  for (genvar cqid = 0; cqid < 256; cqid++) begin : g_data_select
+    assign data_select[cqid] = data_cqid[7:0] == cqid;
+  end
+
+  assign data_outstanding = data_select & outstanding_q;
+
+  always_comb begin
+    data_bank = '0;
+    for (int cqid = 0; cqid < 256; cqid++) begin
+      data_bank = data_bank | ({2{data_select[cqid]}} & cqid_bank_q[cqid]);
+    end
+  end
 
   // outstanding flags and the bank of every cqid
   for (genvar cqid = 0; cqid < 256; cqid++) begin : g_cqid
     always_ff @(posedge clk) begin
       if (!rst_n)
         outstanding_q[cqid] <= 1'b0;
-      else if (issue && free_cqid == cqid)
+      else if (issue && free_select[cqid])
         outstanding_q[cqid] <= 1'b1;
-      else if (fill_accept && data_cqid[7:0] == cqid)
+      else if (data_in_range && data_select[cqid])
         outstanding_q[cqid] <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
-      if (issue && free_cqid == cqid)
+      if (issue && free_select[cqid])
         cqid_bank_q[cqid] <= fetch_bank;
     end
   end
 
+  // a fill is counted off a cycle late, from fill stage 1, because the header check is too slow for the adder
+  // both sums are ready before the limit check, so the issue only selects one
+  logic       stage1_valid_q;
+  logic [8:0] count_up;
+  logic [8:0] count_down;
+  logic [8:0] count_filled;
+  logic [8:0] count_issued;
+
+  assign count_up = outstanding_count_q + 1'b1;
+  assign count_down = outstanding_count_q - 1'b1;
+  assign count_filled = stage1_valid_q ? count_down : outstanding_count_q;
+  assign count_issued = stage1_valid_q ? outstanding_count_q : count_up;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       outstanding_count_q <= '0;
-    else if (issue && !fill_accept)
-      outstanding_count_q <= outstanding_count_q + 1'b1;
-    else if (fill_accept && !issue)
-      outstanding_count_q <= outstanding_count_q - 1'b1;
+    else if (issue)
+      outstanding_count_q <= count_issued;
+    else
+      outstanding_count_q <= count_filled;
   end
 
   // set and way of every cqid, in two register files
@@ -232,13 +322,13 @@ module hsp_read_tracker (
     logic write_enable;
     logic read_enable;
 
-    assign write_enable = issue && free_cqid[7] == half;
+    assign write_enable = issue && free_cqid_q[7] == half;
     assign read_enable = data_valid && data_cqid[7] == half;
 
     hsp_rf_128x64 u_rf (
       .clk           (clk),
       .write_enable  (write_enable),
-      .write_address (free_cqid[6:0]),
+      .write_address (free_cqid_q[6:0]),
       .write_data    ({56'b0, issue_set, issue_way}),
       .read_enable   (read_enable),
       .read_address  (data_cqid[6:0]),
@@ -247,13 +337,11 @@ module hsp_read_tracker (
   end
 
   // header check and fill announcement, registered in the spine
-  assign fill_accept = data_valid && data_cqid[11:8] == 4'd0 && outstanding_q[data_cqid[7:0]];
+  assign fill_accept = data_in_range && |data_outstanding;
   assign announce_valid = fill_accept;
-  assign announce_bank = cqid_bank_q[data_cqid[7:0]];
+  assign announce_bank = data_bank;
 
   // fill stage 1
-
-  logic         stage1_valid_q;
   logic [1:0]   stage1_bank_q;
   logic         stage1_half_q;
   logic         stage1_poison_q;

@@ -45,29 +45,42 @@ module hsp_release_scheduler #(
   localparam logic [1:0] KIND_CONFIG = 2'd2;
 
   // schedule port registers, two entries so that sched_ready can be registered
-  logic [1:0][57:0] packet;
+  // entry: kind, slot, bank, set, tag, hashed at the port
+  logic [1:0][54:0] packet;
   logic             write_q;
   logic             read_q;
   logic [1:0]       count_q;
   logic             sched_ready_q;
   logic             accept;
-  logic             accepted_q;
   logic             pop;
   logic [1:0]       count_next;
+  logic [1:0]       in_bank;
+  logic [5:0]       in_set;
+  logic [37:0]      in_tag;
+  logic [54:0]      in_entry;
 
   assign sched_ready = sched_ready_q & port_enable;
   assign accept = sched_valid & sched_ready;
   assign count_next = count_q + accept - pop;
 
+  hsp_line_hash u_hash (
+    .address (sched_data[45:0]),
+    .bank    (in_bank),
+    .set     (in_set),
+    .tag     (in_tag)
+  );
+
+  assign in_entry = {sched_data[63:62], sched_data[52:46], in_bank, in_set, in_tag};
+
   for (genvar index = 0; index < 2; index++) begin : g_packet
     logic        write_enable;
-    logic [57:0] stored_q;
+    logic [54:0] stored_q;
 
     assign write_enable = accept && write_q == index;
 
     always_ff @(posedge clk) begin
       if (write_enable)
-        stored_q <= {sched_data[63:62], sched_data[55:0]};
+        stored_q <= in_entry;
     end
 
     assign packet[index] = stored_q;
@@ -79,26 +92,31 @@ module hsp_release_scheduler #(
       read_q <= 1'b0;
       count_q <= '0;
       sched_ready_q <= 1'b0;
-      accepted_q <= 1'b0;
     end else begin
       write_q <= write_q ^ accept;
       read_q <= read_q ^ pop;
       count_q <= count_next;
       sched_ready_q <= block_ready_next && count_next != 2'd2;
-      accepted_q <= accept;
     end
   end
 
-  // configuration writes act on the packet just taken
-  logic [57:0] packet_last;
+  // configuration writes are registered at the port and pass a spine register on their way west
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      config_valid <= 1'b0;
+    else
+      config_valid <= accept && sched_data[63:62] == KIND_CONFIG;
+  end
 
-  assign packet_last = packet[!write_q];
-  assign config_valid = accepted_q && packet_last[57:56] == KIND_CONFIG;
-  assign config_register = packet_last[55:48];
-  assign config_value = packet_last[31:0];
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      config_register <= sched_data[55:48];
+      config_value <= sched_data[31:0];
+    end
+  end
 
   // head packet
-  logic [57:0] head;
+  logic [54:0] head;
   logic        head_valid;
   logic        head_lookup;
   logic [1:0]  head_bank;
@@ -109,16 +127,12 @@ module hsp_release_scheduler #(
 
   assign head = packet[read_q];
   assign head_valid = count_q != '0;
-  assign head_lookup = head_valid && !head[57];
-  assign head_fetch = head[57:56] == KIND_FETCH;
+  assign head_lookup = head_valid && !head[54];
+  assign head_fetch = head[54:53] == KIND_FETCH;
   assign head_slot = head[52:46];
-
-  hsp_line_hash u_hash (
-    .address (head[45:0]),
-    .bank    (head_bank),
-    .set     (head_set),
-    .tag     (head_tag)
-  );
+  assign head_bank = head[45:44];
+  assign head_set = head[43:38];
+  assign head_tag = head[37:0];
 
   // lookup credits
   logic [3:0] bank_available;
@@ -156,21 +170,27 @@ module hsp_release_scheduler #(
     .clk           (clk),
     .write_enable  (table_write),
     .write_address (head_slot),
-    .write_data    ({18'b0, head_tag, head_set, head_bank}),
+    .write_data    ({20'b0, head_tag, head_set}),
     .read_enable   (retry_read_valid_next),
     .read_address  (retry_read_slot_next),
     .read_data     (table_data)
   );
 
-  // retries wait as one flag per slot
-  logic [127:0] retry_pending_q;
-  logic         retry_found;
-  logic [6:0]   retry_index;
-  logic         retry_load;
-  logic         retry_pick;
+  // retries wait as one flag per slot, with the bank that refused them
+  logic [127:0]      retry_pending_q;
+  logic [127:0][1:0] retry_bank;
+  logic [127:0]      retry_select;
+  logic              retry_found;
+  logic [6:0]        retry_index;
+  logic              retry_load;
+  logic              retry_pick;
+  logic [1:0]        retry_picked_bank;
+  logic [1:0]        retry_read_bank_q;
 
   for (genvar slot = 0; slot < 128; slot++) begin : g_retry
     logic [3:0] hit;
+    logic [1:0] bank_q;
+
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       assign hit[bank] = retry_valid[bank] && retry_slot[bank] == slot;
     end
@@ -180,9 +200,16 @@ module hsp_release_scheduler #(
         retry_pending_q[slot] <= 1'b0;
       else if (|hit)
         retry_pending_q[slot] <= 1'b1;
-      else if (retry_pick && retry_index == slot)
+      else if (retry_load && retry_select[slot])
         retry_pending_q[slot] <= 1'b0;
     end
+
+    always_ff @(posedge clk) begin
+      if (|hit)
+        bank_q <= {hit[3] | hit[2], hit[3] | hit[1]};
+    end
+
+    assign retry_bank[slot] = bank_q;
   end
 
   hsp_round_robin #(
@@ -193,8 +220,16 @@ module hsp_release_scheduler #(
     .request (retry_pending_q),
     .advance (retry_pick),
     .found   (retry_found),
-    .index   (retry_index)
+    .index   (retry_index),
+    .select  (retry_select)
   );
+
+  always_comb begin
+    retry_picked_bank = '0;
+    for (int slot = 0; slot < 128; slot++) begin
+      retry_picked_bank = retry_picked_bank | ({2{retry_select[slot]}} & retry_bank[slot]);
+    end
+  end
 
   // the slot being retried is read again every cycle until it goes
   assign retry_load = !retry_read_valid_q || retry_go;
@@ -211,6 +246,8 @@ module hsp_release_scheduler #(
 
   always_ff @(posedge clk) begin
     retry_read_slot_q <= retry_read_slot_next;
+    if (retry_load)
+      retry_read_bank_q <= retry_picked_bank;
   end
 
   // lookup register, retries and new lookups take turns
@@ -218,12 +255,12 @@ module hsp_release_scheduler #(
   logic       new_can;
   logic       prefer_retry_q;
 
-  assign retry_can = retry_read_valid_q && bank_available[table_data[1:0]];
+  assign retry_can = retry_read_valid_q && bank_available[retry_read_bank_q];
   assign new_can = head_lookup && bank_available[head_bank];
   assign retry_go = retry_can && (!new_can || prefer_retry_q);
   assign new_go = new_can && !retry_go;
-  assign pop = head_valid && (head[57] || new_go);
-  assign lookup_bank_next = retry_go ? table_data[1:0] : head_bank;
+  assign pop = head_valid && (head[54] || new_go);
+  assign lookup_bank_next = retry_go ? retry_read_bank_q : head_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,40 +278,34 @@ module hsp_release_scheduler #(
   always_ff @(posedge clk) begin
     lookup_bank <= lookup_bank_next;
     lookup_fetch <= retry_go || head_fetch;
-    lookup_tag <= retry_go ? table_data[45:8] : head_tag;
-    lookup_set <= retry_go ? table_data[7:2] : head_set;
+    lookup_tag <= retry_go ? table_data[43:6] : head_tag;
+    lookup_set <= retry_go ? table_data[5:0] : head_set;
     lookup_slot <= retry_go ? retry_read_slot_q : head_slot;
   end
 
-  // fill announcement, vetoes the grant of that bank in this cycle
-  logic       veto_valid_q;
-  logic [1:0] veto_bank_q;
+  // fill announcement, vetoes the grant of that bank in the next cycle
+  logic [3:0] veto_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      veto_valid_q <= 1'b0;
-    else
-      veto_valid_q <= announce_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    veto_bank_q <= announce_bank;
-  end
+  assign veto_next = announce_valid ? 4'b0001 << announce_bank : 4'b0000;
 
   // ready slots with their bank, set and way
   logic [127:0]      ready_q;
+  logic [127:0]      eligible_q;
   logic [127:0][9:0] location;
-  logic [127:0]      eligible;
+  logic [127:0]      grant_select;
   logic              grant_found;
   logic [6:0]        grant_index;
   logic              grant_fire;
   logic              line_available;
+  logic [127:0]      head_slot_match;
 
   for (genvar slot = 0; slot < 128; slot++) begin : g_slot
     logic [3:0] hit;
     logic [9:0] reported;
     logic       gated_clk_slot;
     logic [9:0] location_q;
+    logic       ready_next;
+    logic [1:0] bank_next;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       assign hit[bank] = ready_valid[bank] && ready_slot[bank] == slot;
@@ -288,16 +319,31 @@ module hsp_release_scheduler #(
       end
     end
 
+    assign head_slot_match[slot] = head_slot == slot;
+
     // a report in the cycle of the grant wins, because it may follow a cancel
+    always_comb begin
+      if (|hit)
+        ready_next = 1'b1;
+      else if (line_available && grant_select[slot])
+        ready_next = 1'b0;
+      else if (table_write && head_slot_match[slot])
+        ready_next = 1'b0;
+      else
+        ready_next = ready_q[slot];
+    end
+
+    assign bank_next = |hit ? reported[9:8] : location_q[9:8];
+
+    // eligibility is registered beside the ready bit, with the veto of the next cycle applied
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         ready_q[slot] <= 1'b0;
-      else if (|hit)
-        ready_q[slot] <= 1'b1;
-      else if (grant_fire && grant_index == slot)
-        ready_q[slot] <= 1'b0;
-      else if (table_write && head_slot == slot)
-        ready_q[slot] <= 1'b0;
+        eligible_q[slot] <= 1'b0;
+      end else begin
+        ready_q[slot] <= ready_next;
+        eligible_q[slot] <= ready_next && !veto_next[bank_next];
+      end
     end
 
     hsp_clock_gate u_gate (
@@ -312,7 +358,6 @@ module hsp_release_scheduler #(
     end
 
     assign location[slot] = location_q;
-    assign eligible[slot] = ready_q[slot] && !(veto_valid_q && location_q[9:8] == veto_bank_q);
   end
 
   hsp_round_robin #(
@@ -320,13 +365,24 @@ module hsp_release_scheduler #(
   ) u_grant_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible),
+    .request (eligible_q),
     .advance (grant_fire),
     .found   (grant_found),
-    .index   (grant_index)
+    .index   (grant_index),
+    .select  (grant_select)
   );
 
   assign grant_fire = grant_found && line_available;
+
+  // the one-hot grant selects the location as an and-or
+  logic [9:0] grant_location;
+
+  always_comb begin
+    grant_location = '0;
+    for (int slot = 0; slot < 128; slot++) begin
+      grant_location = grant_location | ({10{grant_select[slot]}} & location[slot]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -337,17 +393,22 @@ module hsp_release_scheduler #(
 
   always_ff @(posedge clk) begin
     grant_slot <= grant_index;
-    {grant_bank, grant_set, grant_way} <= location[grant_index];
+    {grant_bank, grant_set, grant_way} <= grant_location;
   end
 
-  // output queue entries
+  // output queue entries, the grant only picks between two sums
   logic [3:0] line_credit_q;
+  logic [3:0] line_credit_returned;
+
+  assign line_credit_returned = line_credit_q + line_taken + line_cancelled;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       line_credit_q <= 4'(LINE_ENTRIES);
+    else if (grant_fire)
+      line_credit_q <= line_credit_returned - 1'b1;
     else
-      line_credit_q <= line_credit_q + line_taken + line_cancelled - grant_fire;
+      line_credit_q <= line_credit_returned;
   end
 
   assign line_available = line_credit_q != '0;

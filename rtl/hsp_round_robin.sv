@@ -6,35 +6,39 @@ module hsp_round_robin #(
   input  logic [(1 << INDEX_BITS) - 1:0] request,
   input  logic                           advance,
   output logic                           found,
-  output logic [INDEX_BITS - 1:0]        index
+  output logic [INDEX_BITS - 1:0]        index,
+  output logic [(1 << INDEX_BITS) - 1:0] select
 );
 
   localparam int WIDTH = 1 << INDEX_BITS;
 
-  logic [INDEX_BITS - 1:0] last_q;
-  logic [WIDTH - 1:0]      above;
-  logic [INDEX_BITS:0]     position;
-
-  for (genvar i = 0; i < WIDTH; i++) begin : g_above
-    assign above[i] = i > last_q;
-  end
+  // positions above the last pick, kept as a mask
+  logic [WIDTH - 1:0]     above_q;
+  logic [INDEX_BITS:0]    position;
+  logic [2 * WIDTH - 1:0] first;
+  logic [2 * WIDTH - 1:0] beyond;
+  logic                   upper_found;
 
   // requests above the last pick sit in the lower half, so they win
   hsp_first_set #(
     .INDEX_BITS (INDEX_BITS + 1)
   ) u_first (
-    .request ({request, request & above}),
+    .request ({request, request & above_q}),
     .found   (found),
-    .index   (position)
+    .index   (position),
+    .first   (first),
+    .beyond  (beyond)
   );
 
   assign index = position[INDEX_BITS - 1:0];
+  assign select = first[WIDTH - 1:0] | first[2 * WIDTH - 1:WIDTH];
+  assign upper_found = beyond[WIDTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      last_q <= '1;
+      above_q <= '0;
     else if (advance)
-      last_q <= index;
+      above_q <= upper_found ? beyond[WIDTH - 1:0] : beyond[2 * WIDTH - 1:WIDTH];
   end
 
 endmodule

@@ -256,7 +256,11 @@ module hsp_west_port (
   logic [3:0]                             response_waiting;
   logic [3:0][15:0]                       response_head;
   logic                                   response_found;
+  logic [3:0]                             response_select;
+  // only the one-hot choice is used here
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                             response_bank;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                                   response_link_available;
   logic                                   response_send;
   logic                                   response_credit_in_q;
@@ -268,7 +272,7 @@ module hsp_west_port (
     logic pop;
 
     assign empty = response_count_q[bank] == '0;
-    assign chosen = response_send && response_bank == bank;
+    assign chosen = response_send && response_select[bank];
     assign push = response_valid[bank] && !(chosen && empty);
     assign pop = chosen && !empty;
     assign response_waiting[bank] = !empty || response_valid[bank];
@@ -332,7 +336,8 @@ module hsp_west_port (
     .request (response_waiting),
     .advance (response_send),
     .found   (response_found),
-    .index   (response_bank)
+    .index   (response_bank),
+    .select  (response_select)
   );
 
   assign response_send = response_found && response_link_available;
@@ -365,8 +370,17 @@ module hsp_west_port (
       response_out_valid_q <= response_send;
   end
 
+  logic [15:0] response_chosen;
+
+  always_comb begin
+    response_chosen = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      response_chosen = response_chosen | ({16{response_select[bank]}} & response_head[bank]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    response_out_q <= response_head[response_bank];
+    response_out_q <= response_chosen;
   end
 
   assign d2h_rsp_valid = response_out_valid_q & port_enable;
