@@ -13,9 +13,28 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
+# the hardened bank; its views join once it is routed
+[[macro]]
+name = "hsp_bank"
+
 # scan cells are swapped in and stitched after placement, so the rtl ties scan_out low and reads no scan_in
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are inserted by the flow after placement, and scan_en is low in func"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/akola_hsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/akola_hsp_shift.sdc"]
+
+# the scan ports carry shift data only; in func they get a quarter of the period, as in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]

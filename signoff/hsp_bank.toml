@@ -26,3 +26,25 @@ top = "hsp_bank_tb"
 files = ["tb/hsp_bank_tb.sv"]
 plusargs = ["+test=holds"]
 timescale = "1ns/1ps"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsp_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsp_bank_shift.sdc"]
+
+# bank port budgets, derived in the flow chapter from the spine's register placement
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 1.3]
+output_ns = [0.0, 1.3]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.015, 0.195]
+output_ns = [-0.025, 0.125]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 11.0

@@ -17,8 +17,9 @@ set synth_blackboxes {hsp_bank}
 
 # The bank's SRAM wrappers are in the file list too. Their kit macros are read as views only, so
 # that the wrappers parse, and never appear in the top's netlist.
+set synth_libs {}
 foreach cell {fakeram_256x128 fakeram7_64x256} {
-    lappend extra_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$cell.lib
+    lappend synth_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$cell.lib
 }
 
 # the units stay apart so that the floorplan can hold each to its slice by name

@@ -18,7 +18,9 @@ set liberty_args [concat {*}[lmap lib $cell_libs {list -liberty $lib}]]
 set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 foreach lib $cell_libs { read_liberty -lib $lib }
 foreach cell $macro_cells { read_liberty -lib [kit_macro_lib $cell] }
-foreach lib $extra_libs { read_liberty -lib $lib }
+# a hardened block is black-boxed from its RTL, so synthesis reads only the views in synth_libs
+if {![info exists synth_libs]} { set synth_libs $extra_libs }
+foreach lib $synth_libs { read_liberty -lib $lib }
 
 # read and elaborate
 set rtl_files $::env(RTL_FILES)
