@@ -20,8 +20,8 @@ model:
 	$(MAKE) -C model/murphi faults
 
 # the bench and mutants of each level; the bank is tested where it stands in the top's bench
-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$*_function
+function-akola_hsp function-hsp_bank:
+	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$@
 
 bench:
 	signoff run signoff/akola_hsp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/akola_hsp_bench
