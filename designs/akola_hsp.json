@@ -68,7 +68,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "hsp_bank"
   ],
   "platform": "asap7",
   "flow": null,
