@@ -166,3 +166,13 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - 103,231 (65%)
      - :doc:`top_placement`
+   * - T5
+     - akola_hsp
+     - placement, pipelined RTL, bank views of B10
+     - -259.6
+     - -91.1
+     - +23.1 (SS, ideal)
+     - n/a
+     - n/a
+     - 104,873 (66%)
+     - :doc:`top_placement`

@@ -26,6 +26,15 @@ Path                                                               Slack  Cause
 ``reset_first_q`` to ``sched_ready``                               -159   east outputs gated by a register at the west edge
 ================================================================== ====== ==============================================
 
-The scan output budget in ``func`` was set to a quarter of the period (222 ps), as shift mode gives its ports, since the chip's test logic reads the scan ports only in shift. The rest are RTL depth, fixed in the RTL after T4: the CONFIG write passes a spine register and takes effect in the second cycle after the packet, the grant uses a registered mask of eligible slots and a one-hot pick, the schedule queue holds hashed entries, the retry path keeps each slot's bank, the counters choose between precomputed sums and the CQID is picked a cycle ahead. Unplaced, with the bank as a black box, the top's worst slack went from -378 to -231 ps (TNS from -82.7 to -1.1 ns), and the outstanding count, the drain counter and the grant were still short. The top has not been placed again since those changes.
+The scan output budget in ``func`` was set to a quarter of the period (222 ps), as shift mode gives its ports, since the chip's test logic reads the scan ports only in shift. The rest are RTL depth, fixed in the RTL after T4: the CONFIG write passes a spine register and takes effect in the second cycle after the packet, the grant uses a registered mask of eligible slots and a one-hot pick, the schedule queue holds hashed entries, the retry path keeps each slot's bank, the counters choose between precomputed sums and the CQID is picked a cycle ahead. Unplaced, with the bank as a black box, the top's worst slack went from -378 to -231 ps (TNS from -82.7 to -1.1 ns), and the outstanding count, the drain counter and the grant were still short. Run T5 placed that RTL with the bank's views from its clock-tree database (B10): WNS -259.6 ps and TNS -91.1 ns at SS, 66% utilization, from ``logs/3_place.log``:
 
-The top's own logic is 38,251 cells at synthesis, above its ceiling of 30,000, and the east strip is 27% full, against the plan's 15%.
+.. code-block:: text
+
+   worst slack max -259.63
+   tns max -91109.27
+   worst slack min 23.14
+   Design area 104873 um^2 66% utilization.
+
+TNS fell by a factor of five. The worst paths now run from each bank's ``scan_out`` to the top's ``scan_out`` ports on the south edge (-260 to -221 ps: the bank's view gives about 420 ps from its clock, and the wire to the pin adds the rest against the 222 ps budget), and from the east copy of the first reset register to the scheduler's configuration registers (-210 ps). Neither is yet fixed. A per-endpoint report of T5 was not written, so the other groups behind these are not listed here.
+
+The top's own logic was 38,251 cells at synthesis in T4 and is 44,039 in T5, above its ceiling of 30,000, and the east strip is 27% full, against the plan's 15%.

@@ -4,15 +4,15 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 ![placed top](runs/akola_hsp_place.png)
 
-The placed top (run T4 in `runs/runs.rst`): the four banks in two columns turned toward the spine, the strips west and east, and the M8/M9 mesh over all.
+The placed top (run T4 in `runs/runs.rst`; T5 has the same floorplan): the four banks in two columns turned toward the spine, the strips west and east, and the M8/M9 mesh over all.
 
-**Status: not signed off.** The design is at placement on both levels. Routing, GDS and the sign-off runs are the next work. Figures below come from commit 60db681 (RTL) and 9fb1bb6 (flow) and the runs named in `runs/runs.rst`.
+**Status: not signed off.** The design is at placement on both levels. Routing, GDS and the sign-off runs are the next work. Figures below come from commit 2de1059 (RTL, flow and bench as they stand) and the runs named in `runs/runs.rst`; the bank runs B1 to B10 and the top run T4 predate it, as the run table says.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, func at SS | 889 ps | top placed: WNS -344 ps (T4, before the RTL timing fixes); bank placed: WNS -29.7 ps (B11), after its clock tree +8.0 ps (B10) | runs T4, B10, B11 |
+| Clock, func at SS | 889 ps | top placed: WNS -259.6 ps (T5); bank placed: WNS -29.7 ps (B11), after its clock tree +8.0 ps (B10) | runs T4, B10, B11 |
 | Hold at SS and FF | 0 ps | bank after its clock tree: +1.5 ps (B10); top not yet built past placement | run B10 |
 | Fill lines per cycle, sustained workload | at least 0.875 | 0.99 | bench `workload` |
 | Release lines per cycle, sustained workload | at least 0.875 | 0.94 | bench `workload` |
@@ -23,7 +23,7 @@ The placed top (run T4 in `runs/runs.rst`): the four banks in two columns turned
 | Top's own cells | ceiling 30,000 (planned 15,000) | 44,039 standard cells at synthesis (open) | synthesis of 60db681 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 27 and 15, bank 27 and 18 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | top 95.9% and 93.4%, bank 99.6% and 99.4% (with its extra bench), on the RTL before its last timing fixes | `signoff --only coverage` |
-| SLVT share | at most 28% per level | bank 3.3% after its clock tree, top 4.0% placed | runs B10, T4 |
+| SLVT share | at most 28% per level | bank 3.3% after its clock tree, top 4.4% placed | runs B10, T5 |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | not run | open |
 | Bank outline | near-square at 54% starting utilization | 146.6 x 146.6 um core at 54.0% | floorplan check |
 | Top outline | 1.6:1, channels at most 12 um | 514.9 x 321.8 um, channels 11.8 um | runs T4 |
@@ -39,7 +39,7 @@ Closed:
 
 Open:
 
-- Top placed timing: -344 ps at SS in the last full placement (T4). The RTL was pipelined after it, and unplaced the top now reaches -38.5 ps. The placement of that RTL is the next run.
+- Top placed timing: -259.6 ps and -91.1 ns at SS (T5), after the RTL was pipelined (T4 was -344 ps and -455 ns). The worst paths are the bank scan outputs to the top's scan ports in func and the east reset copy's fan-out; the target is about -45 ps.
 - The top's own logic is 44,039 cells at synthesis, above its ceiling of 30,000 and close to the sign-off size bar of 1.5 times that. The east strip is 27% full, against the plan's 15%.
 - Bank routing: global route overflow is down from 128,335 to about 18,000 but not zero (`runs/bank_route_congestion.rst`). No level is routed, so there is no GDS, no extracted timing, no power or IR-drop run, and none of the hand-off views.
 - The hold queue is unreachable from the top ports under the specified link order (design review V1). Its branches are covered only by the bank-pin bench, which does not count at a release.
