@@ -41,3 +41,25 @@ flow-ci: place-hsp_bank
 
 ci:
 	$(MAKE) -j3 function-akola_hsp function-hsp_bank flow-ci
+
+# own checks: reset and scan simulations, per-bank latency
+CHECK_OUT ?= build/checks
+SCAN_SOURCE ?= 4_cts
+reset_netlists_hsp_bank = $(FLOW_BUILD)/hsp_bank/1_synth.v
+reset_netlists_akola_hsp = $(FLOW_BUILD)/akola_hsp/1_synth.v $(FLOW_BUILD)/hsp_bank/1_synth.v
+scan_databases_hsp_bank = $(FLOW_BUILD)/hsp_bank/$(SCAN_SOURCE).odb
+scan_databases_akola_hsp = $(FLOW_BUILD)/akola_hsp/$(SCAN_SOURCE).odb $(FLOW_BUILD)/hsp_bank/$(SCAN_SOURCE).odb
+
+.PHONY: checks bank-latency reset-sim-hsp_bank reset-sim-akola_hsp scan-shift-hsp_bank scan-shift-akola_hsp
+
+reset-sim-hsp_bank reset-sim-akola_hsp: reset-sim-%:
+	python3 scripts/reset_sim.py $* --out $(CHECK_OUT)/reset_sim
+	python3 scripts/reset_sim.py $* $(reset_netlists_$*) --out $(CHECK_OUT)/reset_sim
+
+scan-shift-hsp_bank scan-shift-akola_hsp: scan-shift-%:
+	python3 scripts/scan_shift.py $(scan_databases_$*) --top $* --out $(CHECK_OUT)/scan_shift_$*
+
+bank-latency:
+	python3 scripts/bank_latency.py --out $(CHECK_OUT)/bank_latency
+
+checks: reset-sim-hsp_bank reset-sim-akola_hsp scan-shift-hsp_bank scan-shift-akola_hsp bank-latency
