@@ -63,3 +63,73 @@ bank-latency:
 	python3 scripts/bank_latency.py --out $(CHECK_OUT)/bank_latency
 
 checks: reset-sim-hsp_bank reset-sim-akola_hsp scan-shift-hsp_bank scan-shift-akola_hsp bank-latency
+
+# sign-off of every level, the project's own checks across levels, and the hand-off views
+SIGNOFF_FULL ?= build/signoff_full
+SIGNOFF_RUNS ?= build/signoff
+FLAT_OUT ?= build/flat
+REPORT_OUT ?= build/reports
+HANDOFF ?= build/handoff
+CHECK_CPUS ?=
+check_run = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
+
+.PHONY: signoff check-flat check-slvt check-ir check-clocks handoff
+
+# the top reads the bank's views, so each level is built in its own make
+signoff:
+	$(MAKE) finish-hsp_bank abstract-hsp_bank
+	$(MAKE) finish-akola_hsp
+	status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --out $(SIGNOFF_FULL)/$$level || status=1; \
+	    grep -q '"verdict": "PASS"' $(SIGNOFF_FULL)/$$level/report.json || { echo "signoff: $$level is not signed off"; status=1; }; \
+	done; \
+	$(MAKE) -k SIGNOFF_RUNS=$(SIGNOFF_FULL) check-flat check-slvt check-ir check-clocks check-reset check-scan check-latency || status=1; \
+	exit $$status
+
+# flat timing of the top with its four banks, one session for each mode and corner
+check-flat:
+	@mkdir -p $(FLAT_OUT)
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	    env FLAT_MODE=$$mode FLAT_CORNER=$$corner TOP_RUN=$(SIGNOFF_RUNS)/akola_hsp BANK_RUN=$(SIGNOFF_RUNS)/hsp_bank \
+	        FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt $(check_run) sta -no_splash -exit scripts/flat_timing.tcl \
+	        > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(ok|MISS|u_bank)|^flat_timing' $(FLAT_OUT)/$${mode}_$$corner.log; \
+	done; done; \
+	exit $$status
+
+check-slvt:
+	status=0; \
+	for level in $(LEVELS); do python3 scripts/slvt_share.py $(SIGNOFF_RUNS)/$$level/layout/final.v || status=1; done; \
+	exit $$status
+
+check-ir:
+	python3 scripts/flat_ir_drop.py --top $(SIGNOFF_RUNS)/akola_hsp/report.json --bank $(SIGNOFF_RUNS)/hsp_bank/report.json
+
+# utilization, clock insertion and skew of each level, as figures for the run table
+check-clocks:
+	@mkdir -p $(REPORT_OUT)
+	status=0; \
+	for level in $(LEVELS); do for corner in SS FF; do \
+	    env LEVEL=$$level CORNER=$$corner ODB=$(SIGNOFF_RUNS)/$$level/layout/final.odb SPEF=$(SIGNOFF_RUNS)/$$level/parasitics/$$corner.spef \
+	        REPORT=$(REPORT_OUT)/clocks_$${level}_$$corner.txt $(check_run) openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	        > $(REPORT_OUT)/clocks_$${level}_$$corner.log 2>&1 || { tail -3 $(REPORT_OUT)/clocks_$${level}_$$corner.log; status=1; }; \
+	done; done; \
+	exit $$status
+
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level
+handoff:
+	$(MAKE) finish-hsp_bank abstract-hsp_bank
+	$(MAKE) finish-akola_hsp abstract-akola_hsp
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	    views=$(FLOW_BUILD)/$$level; \
+	    mkdir -p $(HANDOFF)/$$level && \
+	    cp $$views/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	    cp $$views/$$level.lef $$views/$${level}_SS.lib $$views/$${level}_TT.lib $$views/$${level}_FF.lib $(HANDOFF)/$$level/ && \
+	    cp $$views/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	    cp $$views/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS

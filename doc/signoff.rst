@@ -1,0 +1,106 @@
+Sign-off
+========
+
+The block is signed off when one run of ``make signoff`` gives SIGNOFF PASS at both levels and every check of the project's own passes. ``make signoff`` builds the bank to GDS and writes its views, builds the top on those views to GDS, runs the sign-off command on the bank and then on the top, and then runs the checks below. It takes hours and runs outside CI. A failing step does not stop the later ones, and the target fails at the end if any step failed or a level's verdict is not PASS (an OPEN verdict, with misses on the pending list, is not a sign-off).
+
+=================== ======================================================================
+Step                What it runs
+=================== ======================================================================
+build               ``finish-hsp_bank``, ``abstract-hsp_bank``, then ``finish-akola_hsp``
+sign-off            ``signoff run signoff/NAME.toml --out build/signoff_full/NAME``, bank first
+``check-flat``      flat timing of the top with its four banks (``scripts/flat_timing.tcl``)
+``check-slvt``      SLVT share of each level (``scripts/slvt_share.py``)
+``check-ir``        static IR drop across both levels (``scripts/flat_ir_drop.py``)
+``check-clocks``    utilization, clock insertion delay and skew of each level (``scripts/clock_report.tcl``)
+``check-reset``     four-state reset simulation
+``check-scan``      scan shift simulation through every chain
+``check-latency``   snoop and release latency of each bank
+=================== ======================================================================
+
+Both sign-off runs write to ``build/signoff_full``, so the top's check of its hardened bank finds the bank's run in the folder next to its own. The project's checks read what the sign-off command wrote, so that they judge exactly the signed-off netlists and parasitics: ``OUT/layout/final.v``, ``OUT/layout/final.odb``, ``OUT/parasitics/CORNER.spef`` and ``OUT/report.json`` of each level. Each target takes ``SIGNOFF_RUNS`` (default ``build/signoff``) to name another pair of runs, and ``CHECK_CPUS`` to pin the tools to a set of cores.
+
+The sign-off command judges each level on its own: slack in both modes at SS and FF with extracted parasitics, the port budgets, the skew of port registers, each level's own IR drop against its share, and the rest of its list. The project's checks cover what it leaves out. It does not time the levels together, does not count threshold flavours, and judges each level's drop against that level's share only.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in ``sta``, one session for one mode and one corner, because a session with several corners mixes their clock latencies. It reads the ASAP7 NLDM libraries of the corner (RVT, LVT and SLVT), the typical fakeram and fakeregfile views, the bank's final netlist and then the top's, and links the top with ``u_bank0`` to ``u_bank3`` as instances of the bank's netlist. The top's SPEF is read for the top, and the bank's SPEF once for each bank with ``-path``. The top's SDC of the mode is read with the clock propagated, in on-chip variation analysis. The derates that the bank's SDC puts on its own fakeram cells (0.90 early, 1.10 late) are applied after it, because the top's SDC derates the bank's Liberty view, which is absent from a flat netlist. The parasitics are then read again, since a load set by the SDC reaches a net's reduced model only after that.
+
+The sign-off command writes the SPEF of a flat layout with ``|`` as its divider, so that a ``/`` in a name (the units under a kept module) stays part of the name. ``sta`` holds such names from the Verilog with the ``/`` escaped, so the script reads a copy in ``build/flat`` in which every ``/`` of a name is escaped and the divider is ``/`` again.
+
+The session fails on any of these:
+
+* a driver whose net reaches another pin and carries no parasitics, or only part of them
+* negative setup or hold slack anywhere in the flat design (WNS and TNS are printed)
+* a bank pin outside the budget that the bank's own SDC gives it
+
+The budgets are read from the bank's SDC of the same mode, so they never drift from it. In both modes the crossbar ports and ``rst_n`` have 195 ps maximum and 15 ps minimum input delay, and -25 ps to 125 ps output delay. The scan ports have the crossbar budget in ``func`` and 1300 ps and 0 ps in ``shift``. A budget counts from the mean clock arrival at the bank's own registers, the mean of the early and late latency of every register clock pin of that instance, SRAMs left out, as the bank's SDC counts it. For each pin the script computes the budget that the top actually uses:
+
+============ ======================================================================================
+Figure       Definition, times at the corner of the session
+============ ======================================================================================
+input max    latest arrival at the bank's loads of the pin, less the bank's mean clock arrival
+input min    earliest arrival at the top's driver of the pin, less the bank's mean clock arrival
+output max   period plus the mean clock arrival, less the setup uncertainty and the tightest setup required time at the bank's driver
+output min   mean clock arrival plus the hold uncertainty, less the tightest hold required time at the top's loads
+============ ======================================================================================
+
+Each figure is taken on the side of the boundary that charges the wire across it to the budget. A maximum must not exceed the budget and a minimum must not fall below it. Pins that carry no clocked path in a mode are listed, not judged: ``scan_en`` in ``func``, held by case analysis, and ``rsp_opcode[1]`` and ``rsp_opcode[3]``, tied in the bank. Every timed pin, its figure, budget and margin are written to ``build/flat/MODE_CORNER.rpt`` with the ten worst setup and hold paths.
+
+In a flat session the top's own port budgets count from the mean arrival of all registers, those of the banks included, while the top's sign-off run counts only its own. The top's port paths can therefore read a few picoseconds differently here.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the standard cells of one level by threshold flavour, from a Verilog netlist or from a database (read by ``openroad``). Taps, fillers and decaps carry no logic and are left out. It fails above the specification's 28 % and on a file with no standard cell or with a cell of unknown flavour.
+
+Flat IR drop
+------------
+
+The specification shares the 3 % static drop as 0.5 % for the bank and 2.5 % for the top, and the sign-off command holds each level to its share. ``scripts/flat_ir_drop.py`` adds the two levels up. Each sign-off run measures its level fed ideally at its own supply pins, so a bank cell sees the top's drop at the bank's pins plus the bank's own drop. For each rail the script reads the top's worst drop and its worst instance (``drop/NET`` of the ir check), the bank's worst drop, and the top's voltage of every instance in ``ir/NET.voltage.csv``. The top's drop at each bank instance is its worst row there, scaled to a percentage by the ratio to the top's worst drop. The flat drop of a rail is the larger of the top's worst drop and, over the four banks, the top's drop at the bank plus the bank's own worst drop. It must be at most 3 %. The plain sum of both levels' worst drops is printed beside it as an upper bound. The figure assumes that every supply pin of a bank sits at the worst voltage of that bank in the top's run, which overstates the drop, and that the bank's current is the same in both runs, which holds since each copy counts with its own run's power.
+
+The script fails when a report has no ir check, a rail has no measured drop, the levels name different rails, or the top's voltage file lacks the worst instance or a bank.
+
+Clock and utilization report
+----------------------------
+
+``scripts/clock_report.tcl`` runs in ``openroad`` on one level's database at one corner. It reads the parasitics from a given SPEF, after checking that every connected driver is annotated, or else estimates them from placement. It prints core, cell and macro area and the utilization (cells, taps and macros over the core), then the insertion delay of ``clk`` at the register clock pins (minimum, mean and maximum, macros left out), their spread, the tool's own setup skew figure, and the insertion delay at macro clock pins (the SRAMs, and at the top the banks' ``clk`` pins). The tool's skew figure counts whole launch and capture paths with derates and reads several times the spread of the arrivals, so both are given. None of these figures is judged, since the sign-off command already judges the skew at port registers and the specification sets no bound on the others. The report serves the run table. It fails on a missing database, view or constraints file, an incompletely annotated SPEF, a clock that reaches no register, or an unparsed tool report.
+
+Hand-off
+--------
+
+``make handoff`` builds both levels with their views and collects them in ``build/handoff/NAME/``: the GDS, the abstract LEF, the Liberty view of each corner (SS, TT, FF), the final netlist, the SPEF written by the finish stage and the SDC of each mode, with ``SHA256SUMS`` over all of them. ASAP7 has one set of extraction rules, so one SPEF serves every corner. The SDC files source the sign-off command's helper for the reference pin at the mean clock arrival, and integration needs that helper, or the reference pin written out, to read them.
+
+Checks seen to fail
+-------------------
+
+Every check was run once on an input that it must refuse.
+
+=================== ============================================================ =========================================================================================
+Check               Input                                                        Result
+=================== ============================================================ =========================================================================================
+flat timing         top's synthesized netlist, SPEF of one net (``rst_n``)       MISS, 45,007 drivers unannotated, exit 1
+flat timing         top netlist at placement, no clock tree                      MISS on setup, hold and every bank budget, exit 1
+SLVT share          bank netlist with every RVT cell renamed to SLVT             MISS at 98.2 %, exit 1
+SLVT share          netlist cut after its first 1,000 bytes                      cannot run, no standard cell, exit 2
+SLVT share          a SPEF file given as the design                              cannot run, exit 2
+flat IR drop        bank report with 1.4 % on VDD                                MISS, VDD flat drop 3.114 %, exit 1
+flat IR drop        bank report with no VSS drop                                 cannot run, different rails, exit 2
+flat IR drop        ir check that measured nothing                               cannot run, drop not measured, exit 2
+flat IR drop        no voltage file for the top                                  cannot run, exit 2
+clock report        SPEF of another design                                       cannot run, drivers without parasitics, exit 2
+=================== ============================================================ =========================================================================================
+
+Status
+------
+
+No level is routed yet, so neither sign-off run exists and no check has run on signed-off data. The scripts were tried on the bank's clock-tree database with placement parasitics and on the top's placed database with placement parasitics and no clock tree. Those figures are estimates that only show the scripts working:
+
+============================================= ===============================================
+Check and input                               Result
+============================================= ===============================================
+SLVT share, bank after its clock tree         2.7 % of 43,611 cells (R 95.5 %, L 1.8 %)
+clock report, bank after its clock tree, SS   utilization 61.6 %, insertion 387 to 447 ps, spread 59 ps, tool's setup skew 270 ps
+flat timing, func at SS, top placed           runs to the end, 4 sessions take about 10 minutes each on one core; slack and budgets meaningless without the top's clock tree
+flat IR drop                                  hand-made reports only; neither level has an ir run
+============================================= ===============================================
