@@ -80,7 +80,7 @@ Every check was run once on an input that it must refuse.
 Check               Input                                                        Result
 =================== ============================================================ =========================================================================================
 flat timing         top's synthesized netlist, SPEF of one net (``rst_n``)       MISS, 45,007 drivers unannotated, exit 1
-flat timing         top netlist at placement, no clock tree                      MISS on setup, hold and every bank budget, exit 1
+flat timing         top netlist at placement, no clock tree                      MISS on parasitics, setup, hold and 12 of 16 bank budgets, exit 1
 SLVT share          bank netlist with every RVT cell renamed to SLVT             MISS at 98.2 %, exit 1
 SLVT share          netlist cut after its first 1,000 bytes                      cannot run, no standard cell, exit 2
 SLVT share          a SPEF file given as the design                              cannot run, exit 2
@@ -94,13 +94,14 @@ clock report        SPEF of another design                                      
 Status
 ------
 
-No level is routed yet, so neither sign-off run exists and no check has run on signed-off data. The scripts were tried on the bank's clock-tree database with placement parasitics and on the top's placed database with placement parasitics and no clock tree. Those figures are estimates that only show the scripts working:
+No level is routed yet, so neither sign-off run exists and no check has run on signed-off data. The scripts were tried on trial builds that are not runs of the run table: the bank's clock-tree database of the last bank build and the top placed on that bank's views, both with parasitics estimated from placement, and the top with no clock tree. Their figures are estimates that only show the scripts working.
 
-============================================= ===============================================
-Check and input                               Result
-============================================= ===============================================
-SLVT share, bank after its clock tree         2.7 % of 43,611 cells (R 95.5 %, L 1.8 %)
-clock report, bank after its clock tree, SS   utilization 61.6 %, insertion 387 to 447 ps, spread 59 ps, tool's setup skew 270 ps
-flat timing, func at SS, top placed           runs to the end, 4 sessions take about 10 minutes each on one core; slack and budgets meaningless without the top's clock tree
-flat IR drop                                  hand-made reports only; neither level has an ir run
-============================================= ===============================================
+=============================================== ===========================================================
+Check and input                                 Result
+=============================================== ===========================================================
+SLVT share, bank after its clock tree           2.7 % of 43,611 cells (R 95.5 %, L 1.8 %)
+clock report, bank after its clock tree, SS     utilization 61.6 %, insertion 387 to 447 ps, spread 59 ps, tool's setup skew 270 ps, SRAM clock pins 432 to 454 ps
+clock report, top placed, FF                    utilization 66.0 % with the banks as macros, 13,993 registers, insertion meaningless without a tree
+flat timing, ``func`` at SS, top placed         8.7 minutes on one core, 8 drivers partly annotated, all on ``scan_out[3]`` of the trial bank, which that database both ties and buffers. Slack and budgets meaningless without the top's clock tree (mean arrival 15 to 26 ns)
+flat IR drop                                    hand-made reports only, since neither level has an ir run
+=============================================== ===========================================================
