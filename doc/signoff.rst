@@ -47,6 +47,8 @@ output min   mean clock arrival plus the hold uncertainty, less the tightest hol
 
 Each figure is taken on the side of the boundary that charges the wire across it to the budget. A maximum must not exceed the budget and a minimum must not fall below it. Pins that carry no clocked path in a mode are listed, not judged: ``scan_en`` in ``func``, held by case analysis, and ``rsp_opcode[1]`` and ``rsp_opcode[3]``, tied in the bank. Every timed pin, its figure, budget and margin are written to ``build/flat/MODE_CORNER.rpt`` with the ten worst setup and hold paths.
 
+A known weakness remains in ``shift``. OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so in a ``shift`` session the registers behind clock gates carry no clock. In the trial run below 4,215 of the 7,388 registers of each bank had a clock in ``shift`` and every one in ``func``. Flat ``shift`` timing therefore leaves out the shift paths into and out of gated registers. The sign-off command times them at each level, and the flat script still has to do so, for example by holding the scan enable of the scan flops alone and leaving the gates' test enables free.
+
 In a flat session the top's own port budgets count from the mean arrival of all registers, those of the banks included, while the top's sign-off run counts only its own. The top's port paths can therefore read a few picoseconds differently here.
 
 SLVT share
@@ -103,5 +105,6 @@ SLVT share, bank after its clock tree           2.7 % of 43,611 cells (R 95.5 %,
 clock report, bank after its clock tree, SS     utilization 61.6 %, insertion 387 to 447 ps, spread 59 ps, tool's setup skew 270 ps, SRAM clock pins 432 to 454 ps
 clock report, top placed, FF                    utilization 66.0 % with the banks as macros, 13,993 registers, insertion meaningless without a tree
 flat timing, ``func`` at SS, top placed         8.7 minutes on one core, 8 drivers partly annotated, all on ``scan_out[3]`` of the trial bank, which that database both ties and buffers. Slack and budgets meaningless without the top's clock tree (mean arrival 15 to 26 ns)
+flat timing, ``shift`` at FF, top placed        runs to the end, 153 input and 91 output pins of each bank timed, the rest carry no clocked path with ``scan_en`` high
 flat IR drop                                    hand-made reports only, since neither level has an ir run
 =============================================== ===========================================================
