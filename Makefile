@@ -19,9 +19,9 @@ model:
 	$(MAKE) -C model/murphi
 	$(MAKE) -C model/murphi faults
 
-# the bench and mutants of each level; the bank is tested where it stands in the top's bench
+# the bench, coverage and mutants of each level; the bank is tested where it stands in the top's bench
 function-akola_hsp function-hsp_bank:
-	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$@
+	signoff run signoff/$(@:function-%=%).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$@
 
 bench:
 	signoff run signoff/akola_hsp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/akola_hsp_bench
