@@ -319,18 +319,22 @@ Figure                              Result   Bound
 
 Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample. The rates depend on the state the block starts from.
 
-Coverage and mutants were measured with ``--only coverage`` and ``--only mutants`` in both sign-off configurations. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone.
+Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit 14b37e0. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone.
 
 ================================= ======================= ======================= =====================================
 Check                             ``akola_hsp``           ``hsp_bank``            ``hsp_bank``, top-level bench alone
 ================================= ======================= ======================= =====================================
-lines                             95.9%                   99.6%                   92.3%
-branches                          93.4%                   99.4%                   87.0%
-mutants, all modules              27 of 30                27 of 30                26 of 30
+lines                             95.9% (912 of 951)      99.6% (504 of 506)      92.3%
+branches                          93.4% (309 of 331)      99.4% (168 of 169)      87.0%
+mutants, all modules              28 of 30                27 of 30                26 of 30
 mutants, control logic            15 of 20                18 of 20                16 of 20
 ================================= ======================= ======================= =====================================
 
-Every line and branch that the top-level runs miss is in the hold and replay path (``hsp_hold_queue``, the hold and unhold flags of ``hsp_line_state`` and the replay arms of ``hsp_tag_pipe``). With the extra bench only the branch in which a replay finds its line waiting for a second fill is missed. The surviving mutants of the top-level draw are three in the hold queue, which no top-level run reaches, two in the choice between a retry and a new lookup, which change only how long a retry or a new lookup waits, the bank bit of one CQID in the read tracker, a lost reset of the snoop credit counter of bank 2, and the set interlock of snoops. The lost reset shows only when a reset comes while that bank holds snoop credits and more than four snoops to the bank then queue behind withheld response credits, which no run does. The survivors of the bank draw are the arrival bypass of the set view, the arrival flag and the hold flag of single lines, the refetch picker's payload and the set interlock of refetches.
+Both levels pass coverage (at least 90% of lines and of branches) and mutants. The bank's branches reach only 87.0% with the top-level bench alone, which is below the bar that binds at a release, because the hold queue cannot be reached from the top's ports (see Not covered). No test at the top's ports can close this.
+
+Both levels ran side by side, as ``make ci`` runs them, pinned to two shared cores. The whole took 45 min (2,725 s). The top took bench 714 s, coverage 907 s and mutants 2,723 s, and the bank bench 619 s, coverage 599 s and mutants 1,331 s, each check timed by sign-off while the others ran. Alone on the same two cores, the bank's five checks took 596 s. The top's mutants set the time, and CI meets its aim of 20 minutes only on a machine with several times these cores.
+
+Every line and branch that the top-level runs miss is in the hold and replay path (``hsp_hold_queue``, the hold and unhold flags of ``hsp_line_state`` and the replay arms of ``hsp_tag_pipe``). With the extra bench only the branch in which a replay finds its line waiting for a second fill is missed. The surviving mutants of the top-level draw are three in the hold queue, which no top-level run reaches, two in the choice between a retry and a new lookup, which change only how long a retry or a new lookup waits, a lost reset of the snoop credit counter of bank 2, and the set interlock of snoops. The lost reset shows only when a reset comes while that bank holds snoop credits and more than four snoops to the bank then queue behind withheld response credits, which no run does. The survivors of the bank draw are the arrival bypass of the set view, the arrival flag and the hold flag of single lines, the refetch picker's payload and the set interlock of refetches.
 
 Planted faults
 --------------
@@ -344,6 +348,81 @@ snoop delay register removed from the west strip caught by ``latency`` (snoop la
 fill veto removed from the grant                 caught by the crossbar's assertion in every run except ``latency``, ``directed_a`` and ``sweep``, and with assertions off by the line data check (data of no version of the line) of ``workload``, ``directed_b``, ``random`` seed 1 and ``storm``, the runs repeated that way
 ================================================ ========================================================================================
 
+Reset, scan and latency scripts
+-------------------------------
+
+Three scripts in ``scripts/`` check what sign-off does not measure. Each exits with 1 on a miss and with 2 when a tool, file or port table is missing, an input cannot be read or a simulation does not finish, so neither case passes. ``make checks`` runs all of them on the databases under ``FLOW_BUILD`` and writes to ``build/checks`` (``CHECK_OUT``).
+
+================================ ======================================= ==================================================
+Target                           Script                                  Input
+================================ ======================================= ==================================================
+``reset-sim-hsp_bank``           ``reset_sim.py hsp_bank``               RTL, then ``hsp_bank/1_synth.v``
+``reset-sim-akola_hsp``          ``reset_sim.py akola_hsp``              RTL, then the top's and the bank's ``1_synth.v``
+``scan-shift-hsp_bank``          ``scan_shift.py``                       ``hsp_bank/4_cts.odb`` (``SCAN_SOURCE``)
+``scan-shift-akola_hsp``         ``scan_shift.py``                       the top's and the bank's ``4_cts.odb``
+``bank-latency``                 ``bank_latency.py``                     the ``latency`` run of the top-level bench
+================================ ======================================= ==================================================
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+The reset simulation runs one level in Icarus Verilog with four-state values, under a testbench that the script writes from the port table of the interface specification (top) or of the bank specification (bank). The control outputs are the one-bit outputs. A field of a channel whose valid is itself an output (``line_poison``, ``rd_cancel``, ``rd_poison``) is qualified by that valid and is not counted.
+
+============= ================================================================================================
+Level         Control outputs
+============= ================================================================================================
+``akola_hsp`` ``d2h_req_valid``, ``d2h_rsp_valid``, ``h2d_data_credit``, ``h2d_snp_credit``, ``line_valid``, ``sched_ready``
+``hsp_bank``  ``fetch_valid``, ``retry_valid``, ``rsp_valid``, ``ready_valid``, ``rd_valid``, ``look_credit``, ``snp_credit``
+============= ================================================================================================
+
+In Icarus every flop, latch and memory word starts unknown, in the RTL and in the PDK's cell models alike. Every input is unknown for 4 cycles. Then ``rst_n`` is held low for 8 cycles, the specified minimum, with the valid, credit and ready inputs and ``scan_en`` low and every data input still unknown. Each control output is sampled once a cycle from the last reset cycle through 300 cycles after it, past the initial credits and the default drain of 256 cycles, and must be 0 or 1 in every sample. The script also prints how many control outputs were unknown before the reset, which shows that the run starts from an unknown state. Without a netlist the RTL files of the level's design description are simulated. A netlist is simulated with the PDK's cell models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` and the SRAM models of ``tb/macros``. The PDK models only RVT cells, so LVT and SLVT cells are simulated by their RVT models, which have the same function. The top's netlist is simulated with the bank's netlist in its four instances.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift simulation takes gate-level netlists or placed databases, which it copies and writes out with OpenROAD's ``write_verilog``. It first traces each chain of the top module from ``scan_in[i]`` to ``scan_out[i]`` through buffers, inverters and the SI pin and QN output of every scan flop, so the length of each chain and whether it inverts are read from the netlist. SDFHx1 has only QN, so every flop inverts the data it shifts. The trace reports a scan output with more than one driver, a chain that leaves by another scan output or loops, a branch in a chain and a scan flop on no chain. The script then shifts one random pattern into all chains at once in Icarus Verilog, with ``scan_en`` high, every other input low and the clock at the shift period of 4.0 ns, for the longest chain plus 256 cycles. At each ``scan_out`` nothing may be known for exactly the chain length, and after that the pattern must arrive, inverted where the chain inverts.
+
+At the top, chains 4b to 4b+3 run through bank b and chains 16 to 19 through the top's own flops. The top is simulated with the bank's gate netlist in each of its four instances, not with a model of the bank's chains. The trace follows a chain into an ``hsp_bank`` instance and through the bank's netlist, so the lengths and inversions come from the same netlist that is shifted, and a fault inside a bank shows at the top. The cost is four copies of the bank's 37,000 cells in the simulation.
+
+Icarus Verilog with the PDK's models was chosen over Verilator. On the bank's clock-tree netlist, Verilator with cell models that Yosys wrote from the Liberty files took 5 min 15 s to build, while Icarus took 16 s to trace and compile and 3.5 min for 2,103 shift cycles, both on two cores shared with other runs.
+
+Per-bank latency
+~~~~~~~~~~~~~~~~
+
+The latency script builds the top-level testbench with Verilator and runs ``+test=latency``, or reads the log of such a run given with ``--log``. The ``latency`` run prints, for each bank, the lowest and highest snoop and release latency over its samples. The script requires all four banks, ``BENCH PASS``, every bank's snoop latency within the goal ``bench_snoop_latency_cycles`` and release latency within ``bench_release_latency_cycles`` of the locked limits (11 and 10 cycles), and one value for every sample of every bank. Verilator cannot read the PDK's model of the clock gate cell, so the script builds the bench with a behavioural latch model of ``ICGx1_ASAP7_75t_R`` of its own.
+
+Results of the scripts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the reset simulations and the latency run are of commit 14b37e0. The bank's netlist is the synthesis of that RTL, the top's netlist and placement come from a synthesis of the same RTL, and the top's placement used floorplan edits that were not yet committed. The top's chains are stitched by the committed scan script.
+
+=================================== ================================================= ====================================================
+Check                               Input                                             Result
+=================================== ================================================= ====================================================
+reset, ``hsp_bank``                 RTL and ``1_synth.v``                             pass, 7 of 7 unknown before reset, all known after
+reset, ``akola_hsp``                RTL, and top and bank ``1_synth.v``               pass, 6 of 6 unknown before reset, all known after
+scan shift, ``hsp_bank``            ``3_place.odb`` and ``4_cts.odb``                 fail, see below
+latency                             log of ``+test=latency`` in the CI run            pass, snoop 9 and release 8 cycles in every bank
+=================================== ================================================= ====================================================
+
+The bank has four chains of 1,847 flops each, all inverting, and all 7,388 scan flops are on a chain. Chains 0 to 2 pass. Chain 3 fails because ``scan_out[3]`` has two drivers in the written netlist: the chain's output buffer and a tie-low cell. Synthesis gives the bank's constant-0 net the name ``scan_out[3]``, since the RTL ties the scan outputs low, and the net keeps that name when the chain is stitched to the port through a net of another name. In the database the port is on the chain's net, but ``write_verilog`` writes the old net by its name, which is the port's, so the tie-low cell drives the port as well. A netlist handed off from this database has the same fault. The fix belongs to the flow: the net left behind by the scan outputs should be renamed when the chain is stitched. The miss stands in ``signoff/pending`` as ``scan_shift_hsp_bank``. The placed and the clock-tree databases give the same result, and each run took 3.5 min on two shared cores.
+
+Each script was seen to fail on a bad input:
+
+================ ===================================================================== ===============================================================
+Script           Bad input                                                             Result
+================ ===================================================================== ===============================================================
+reset            bank ``1_synth.v`` with the D pin of ``rsp_valid_reg`` tied to its    exit 1, ``rsp_valid`` unknown in all 301 samples
+                 own QN, a flop that reset cannot clear
+reset            a netlist that does not exist                                         exit 2
+scan shift       bank ``4_cts`` netlist with SE of ``arrive_set_in[1]_reg`` tied low   exit 1, chain 1 differs in 1,340 of 2,103 cycles, first at
+                                                                                       cycle 630, the flop's place in the chain
+scan shift       bank ``4_cts`` netlist as written (``scan_out[3]``, above)            exit 1, two drivers, chain 3 differs in 123 cycles
+latency          log with bank 2's release latency 8 to 9 cycles                       exit 1, release latency differs between banks or samples
+latency          log with bank 3's snoop latency 12 cycles                             exit 1, over the bound of 11 and differing
+latency          log without bank 1's line                                             exit 2
+================ ===================================================================== ===============================================================
+
 Not covered
 -----------
 
@@ -354,5 +433,5 @@ Not covered
 * The data freshness of a line that waited in the output queue is checked against a bound taken from its FETCH, not from its release.
 * ``READ_LIMIT`` values above 511 are not written, so whether the block clamps the 32-bit value or its low 9 bits is not tested. More than 256 reads outstanding cannot occur with 256 CQIDs.
 * The fill veto (no release reads a bank in its fill's write cycle) is seen only through the line data check.
-* Scan shift and ``scan_out`` are not exercised. ``scan_en`` is held low.
+* Scan shift and ``scan_out`` are not exercised by the bench, where ``scan_en`` is held low. The scan shift simulation covers them at gate level.
 * D2H credit pulses given while the block is not yet ready after a reset are never sent, since the interface specification says they are ignored.
