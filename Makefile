@@ -56,8 +56,9 @@ reset-sim-hsp_bank reset-sim-akola_hsp: reset-sim-%:
 	python3 scripts/reset_sim.py $* --out $(CHECK_OUT)/reset_sim
 	python3 scripts/reset_sim.py $* $(reset_netlists_$*) --out $(CHECK_OUT)/reset_sim
 
+# the top shifts through chain models of its banks, traced from the bank's netlist
 scan-shift-hsp_bank scan-shift-akola_hsp: scan-shift-%:
-	python3 scripts/scan_shift.py $(scan_databases_$*) --top $* --out $(CHECK_OUT)/scan_shift_$*
+	python3 scripts/scan_shift.py $(scan_databases_$*) --top $* $(if $(filter akola_hsp,$*),--block-models) --out $(CHECK_OUT)/scan_shift_$*
 
 bank-latency:
 	python3 scripts/bank_latency.py --out $(CHECK_OUT)/bank_latency

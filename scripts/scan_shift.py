@@ -304,12 +304,36 @@ class Tracer:
         return view.pins[name]
 
 
+def chain_models(modules, blocks, tracer):
+    # each chain of a block as a shift register of its traced length and inversion, other outputs low
+    text = []
+    for name in sorted(blocks):
+        module = modules[name]
+        ports = ", ".join(module.ports)
+        text.append(f"module {name} ({ports});")
+        for port in module.ports:
+            width = module.widths[port]
+            text.append(f"  {module.directions[port]} [{width - 1}:0] {port};")
+        for port in module.ports:
+            if module.directions[port] == "output" and port != "scan_out":
+                text.append(f"  assign {port} = '0;")
+        for index in range(module.widths["scan_out"]):
+            length, inversions, _ = tracer.chains[(name, index)]
+            text.append(f"  reg [{length - 1}:0] chain_{index};")
+            text.append(f"  always @(posedge clk) if (scan_en) chain_{index} <= {{chain_{index}[{length - 2}:0], scan_in[{index}]}};")
+            text.append(f"  assign scan_out[{index}] = chain_{index}[{length - 1}] ^ 1'b{inversions % 2};")
+        text.append("endmodule")
+    return "\n".join(text) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--top")
     parser.add_argument("--out", default="build/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--block-models", action="store_true",
+                        help="shift through lower blocks as chain models built from their traced netlists")
     args = parser.parse_args()
 
     try:
@@ -328,8 +352,9 @@ def main():
             copy = os.path.join(args.out, "rvt_" + os.path.basename(netlist))
             with open(copy, "w") as handle:
                 handle.write(text)
-            sources.append(copy)
-            for name, module in parse(netlist, text).items():
+            parsed = parse(netlist, text)
+            sources.append((copy, set(parsed)))
+            for name, module in parsed.items():
                 if name in modules:
                     raise NetlistError(f"module {name} is defined twice")
                 modules[name] = module
@@ -390,6 +415,13 @@ def main():
     bench_file = os.path.join(args.out, "scan_shift_tb.v")
     with open(bench_file, "w") as handle:
         handle.write(bench)
+    blocks = {name for name in modules if name != top} if args.block_models else set()
+    sources = [copy for copy, names in sources if not names <= blocks]
+    if blocks:
+        model_file = os.path.join(args.out, "block_chain_models.v")
+        with open(model_file, "w") as handle:
+            handle.write(chain_models(modules, blocks, tracer))
+        sources.append(model_file)
     image = os.path.join(args.out, "scan_shift.vvp")
     command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench_file, *sources, *models]
     compiled = subprocess.run(command, capture_output=True, text=True)
