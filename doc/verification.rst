@@ -382,7 +382,7 @@ Scan shift simulation
 
 The scan shift simulation takes gate-level netlists or placed databases, which it copies and writes out with OpenROAD's ``write_verilog``. It first traces each chain of the top module from ``scan_in[i]`` to ``scan_out[i]`` through buffers, inverters and the SI pin and QN output of every scan flop, so the length of each chain and whether it inverts are read from the netlist. SDFHx1 has only QN, so every flop inverts the data it shifts. The trace reports a scan output with more than one driver, a chain that leaves by another scan output or loops, a branch in a chain and a scan flop on no chain. The script then shifts one random pattern into all chains at once in Icarus Verilog, with ``scan_en`` high, every other input low and the clock at the shift period of 4.0 ns, for the longest chain plus 256 cycles. At each ``scan_out`` nothing may be known for exactly the chain length, and after that the pattern must arrive, inverted where the chain inverts.
 
-At the top, chains 4b to 4b+3 run through bank b and chains 16 to 19 through the top's own flops. The top is simulated with the bank's gate netlist in each of its four instances, not with a model of the bank's chains. The trace follows a chain into an ``hsp_bank`` instance and through the bank's netlist, so the lengths and inversions come from the same netlist that is shifted, and a fault inside a bank shows at the top. The cost is four copies of the bank's 37,000 cells in the simulation.
+At the top, chains 4b to 4b+3 run through bank b and chains 16 to 19 through the top's own flops. The trace follows each chain into an ``hsp_bank`` instance and through the bank's netlist, so the top's chain lengths include the bank's flops as placed. The simulation then shifts through the top's own cells and a chain model of each bank (``--block-models``): one shift register for each bank chain, of the length and inversion traced in the bank's netlist, clocked by the bank's ``clk`` while ``scan_en`` is high. The bank's own cells are shifted by the bank's run, so the two runs together cover every cell. The top was first simulated with the bank's gate netlist in all four instances, about 190,000 cells, and Icarus did not finish its 3,755 shift cycles within the script's limit of 30 minutes.
 
 Icarus Verilog with the PDK's models was chosen over Verilator. On the bank's clock-tree netlist, Verilator with cell models that Yosys wrote from the Liberty files took 5 min 15 s to build, while Icarus took 16 s to trace and compile and 3.5 min for 2,103 shift cycles, both on two cores shared with other runs.
 
@@ -402,10 +402,13 @@ Check                               Input                                       
 reset, ``hsp_bank``                 RTL and ``1_synth.v``                             pass, 7 of 7 unknown before reset, all known after
 reset, ``akola_hsp``                RTL, and top and bank ``1_synth.v``               pass, 6 of 6 unknown before reset, all known after
 scan shift, ``hsp_bank``            ``3_place.odb`` and ``4_cts.odb``                 fail, see below
+scan shift, ``akola_hsp``           top ``3_place.odb``, bank ``4_cts.odb``           fail on the bank's ``scan_out[3]`` only, see below
 latency                             log of ``+test=latency`` in the CI run            pass, snoop 9 and release 8 cycles in every bank
 =================================== ================================================= ====================================================
 
 The bank has four chains of 1,847 flops each, all inverting, and all 7,388 scan flops are on a chain. Chains 0 to 2 pass. Chain 3 fails because ``scan_out[3]`` has two drivers in the written netlist: the chain's output buffer and a tie-low cell. Synthesis gives the bank's constant-0 net the name ``scan_out[3]``, since the RTL ties the scan outputs low, and the net keeps that name when the chain is stitched to the port through a net of another name. In the database the port is on the chain's net, but ``write_verilog`` writes the old net by its name, which is the port's, so the tie-low cell drives the port as well. A netlist handed off from this database has the same fault. The fix belongs to the flow: the net left behind by the scan outputs should be renamed when the chain is stitched. The miss stands in ``signoff/pending`` as ``scan_shift_hsp_bank``. The placed and the clock-tree databases give the same result, and each run took 3.5 min on two shared cores.
+
+The top has 20 chains with 43,545 flops, all of them scan flops on a chain: 1,847 in each bank chain and 3,498, 3,498, 3,498 and 3,499 in chains 16 to 19, of which only chain 19 inverts. With the bank chain models, the pattern arrives at every ``scan_out`` after exactly its chain's length, in 9 min on two shared cores. The top's run fails only on the trace of the bank's ``scan_out[3]``, the same fault, which stands in ``signoff/pending`` as ``scan_shift_akola_hsp`` too.
 
 Each script was seen to fail on a bad input:
 
