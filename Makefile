@@ -65,6 +65,12 @@ bank-latency:
 
 checks: reset-sim-hsp_bank reset-sim-akola_hsp scan-shift-hsp_bank scan-shift-akola_hsp bank-latency
 
+# the names that make signoff calls
+.PHONY: check-reset check-scan check-latency
+check-reset: reset-sim-hsp_bank reset-sim-akola_hsp
+check-scan: scan-shift-hsp_bank scan-shift-akola_hsp
+check-latency: bank-latency
+
 # sign-off of every level, the project's own checks across levels, and the hand-off views
 SIGNOFF_FULL ?= build/signoff_full
 SIGNOFF_RUNS ?= build/signoff
