@@ -62,11 +62,22 @@ foreach inst $macros {
     set master [$inst getMaster]
     set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# the starting utilization is that of the scan netlist, so each flop of synthesis counts as the
+# scan flop that replaces it
 set synth_area ""
 if {[file exists $synth_report]} {
     set handle [open $synth_report]
-    regexp {Chip area for (?:top )?module '\\?[^']*': ([0-9.]+)} [read $handle] -> synth_area
+    set report [read $handle]
     close $handle
+    regexp {Chip area for (?:top )?module '\\?[^']*': ([0-9.]+)} $report -> synth_area
+    set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+    set scan_area [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
+    foreach {line flops master_name} [regexp -all -inline -line {^\s*([0-9]+)\s+\S+\s+(DFFHQNx[0-9]_ASAP7_75t_R)$} $report] {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$synth_area ne ""} {
+            set synth_area [expr {$synth_area + $flops * ($scan_area - [um [$master getWidth]] * [um [$master getHeight]])}]
+        }
+    }
 }
 if {$synth_area eq ""} {
     miss "no synthesized area in $synth_report"
@@ -75,7 +86,7 @@ if {$synth_area eq ""} {
     if {abs($start - $core_utilization) > 0.005} {
         miss [format "starting utilization %.3f, target %.3f" $start $core_utilization]
     } else {
-        pass [format "starting utilization %.3f from %.1f um2 of cells and %.1f um2 of macros" $start $synth_area $macro_area]
+        pass [format "starting utilization %.3f from %.1f um2 of scan netlist cells and %.1f um2 of macros" $start $synth_area $macro_area]
     }
 }
 set placed_area $macro_area

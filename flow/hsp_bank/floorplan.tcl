@@ -18,11 +18,15 @@ proc instances_of {master_name} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# core size from the synthesized cells and the macros
+# core size from the cells as they are placed and the macros
+# every flop is counted as the scan flop that replaces it after this script, since the swap adds
+# about 5% of cell area and the starting utilization is that of the scan netlist
+set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match DFFHQNx* [$master getName]]} { set master $scan_master }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -86,6 +90,7 @@ set channels [list \
     [list [expr {$core_x + $data_width}] [expr {$core_x + $data_width + $channel_width}] [expr {$core_y + $data_height}]] \
     [list [expr {$core_x + 3 * $data_width + $channel_width}] [expr {$core_x + 3 * $data_width + 2 * $channel_width}] [expr {$core_y + $data_height}]] \
     [list $data_east $tag_x [expr {$core_y + $tag_height}]]]
+if {!$block_tag_channel} { set channels [lrange $channels 0 1] }
 foreach channel $channels {
     lassign $channel west east north
     set blockage [odb::dbBlockage_create $block \
@@ -95,8 +100,11 @@ foreach channel $channels {
 }
 
 # crossbar pins on the east edge, north of the tag SRAM
-# the line buses come first from the north, level with the band above the data SRAM row that
-# leads to the data SRAM channels, and the tag pipeline's channels last, nearest the tag SRAM
+# The line buses stand level with the band above the data SRAM row, through which they reach the
+# data channels, with the bits of all four columns interleaved. The tag pipeline's channels stand
+# below them, beside the corner between the tag SRAM and the back of the last data SRAM. That corner
+# opens only to the north, and line bits there pulled their registers into it, whose wires then
+# crossed the SRAM row where no horizontal layer passes.
 set pin_layer M4
 set line_order {}
 for {set bit 127} {$bit >= 0} {incr bit -1} {
@@ -104,7 +112,7 @@ for {set bit 127} {$bit >= 0} {incr bit -1} {
         lappend line_order "fill_line\[[expr {128 * $column + $bit}]\]" "rd_line\[[expr {128 * $column + $bit}]\]"
     }
 }
-set crossbar_order $line_order
+set control_order {}
 foreach group {
     {fill_valid fill_set fill_way fill_poison}
     {rd_valid rd_cancel rd_poison rd_slot}
@@ -124,27 +132,31 @@ foreach group {
             set term_name
         }]]
         if {![llength $bits]} { error "floorplan: no port $name" }
-        lappend crossbar_order {*}[lreverse $bits]
+        lappend control_order {*}[lreverse $bits]
     }
 }
 
-# the 1,272 pins don't fit above the tag SRAM at two tracks each, so they are spread evenly over
-# the M4 tracks there, one or two tracks apart
+# each group is spread evenly over the M4 tracks of its stretch of the edge, from the north
 set track_pitch 0.048
 set track_offset 0.012
-set first_track [expr {int(ceil(($core_y + $tag_height + $macro_halo_um - $track_offset) / $track_pitch))}]
-set last_track [expr {int(floor(($core_y + $core_height - $track_offset) / $track_pitch))}]
-set tracks [expr {$last_track - $first_track + 1}]
-set pins [llength $crossbar_order]
-if {$pins > $tracks} { error "floorplan: $pins crossbar pins on $tracks tracks" }
-puts [format "floorplan: %d crossbar pins on %d M4 tracks (%.1f um)" $pins $tracks [expr {$tracks * $track_pitch}]]
-set index 0
-foreach name $crossbar_order {
-    set track [expr {$last_track - ($index * ($tracks - 1)) / max($pins - 1, 1)}]
-    set pin_y [expr {$track_offset + $track * $track_pitch}]
-    place_pin -pin_name $name -layer $pin_layer -location [list $die_width $pin_y] -pin_size {0.024 0.024} -force_to_die_boundary
-    incr index
+set band_y [expr {$data_y + $data_height}]
+proc place_pin_stretch {names bottom_um top_um} {
+    set first_track [expr {int(ceil(($bottom_um - $::track_offset) / $::track_pitch))}]
+    set last_track [expr {int(floor(($top_um - $::track_offset) / $::track_pitch))}]
+    set tracks [expr {$last_track - $first_track + 1}]
+    set pins [llength $names]
+    if {$pins > $tracks} { error "floorplan: $pins crossbar pins on $tracks tracks" }
+    puts [format "floorplan: %d crossbar pins on %d M4 tracks (%.1f to %.1f um)" $pins $tracks $bottom_um $top_um]
+    set index 0
+    foreach name $names {
+        set track [expr {$last_track - ($index * ($tracks - 1)) / max($pins - 1, 1)}]
+        set pin_y [expr {$::track_offset + $track * $::track_pitch}]
+        place_pin -pin_name $name -layer $::pin_layer -location [list $::die_width $pin_y] -pin_size {0.024 0.024} -force_to_die_boundary
+        incr index
+    }
 }
+place_pin_stretch $line_order [expr {$band_y + $macro_halo_um}] [expr {$core_y + $core_height}]
+place_pin_stretch $control_order [expr {$core_y + $tag_height + $macro_halo_um}] [expr {$band_y - $macro_halo_um}]
 
 # control pins on the south edge
 # each scan chain is stitched within one quarter of the core, west to east, so its ports sit under it

@@ -14,6 +14,7 @@ set flow_free_ports {scan_en}
 
 # floorplan
 set core_utilization 0.54
+set block_tag_channel 1
 set core_margin_um 2.16
 set macro_halo_um 2.0
 set tap_distance_um 25
@@ -28,6 +29,8 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.62
+set mouth_spacing_sites 4
+set mouth_overhang_um 8.0
 set max_fanout 24
 set setup_margin_ps 10
 set hold_margin_ps 6

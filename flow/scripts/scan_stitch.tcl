@@ -52,7 +52,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     # the last flop's QN may be a functional net with its own port, so the chain leaves through a buffer
     set out [$block findBTerm "$scan_out_port\[[expr {$scan_first_port + $chain}]\]"]
+    set tied_net [$out getNet]
     $out disconnect
+
+    # synthesis names the constant net of the tied-off port after the port, and a netlist written
+    # later would then drive the port from that net's tie cell as well as from the chain
+    if {$tied_net ne "NULL" && [string map {\\ {}} [$tied_net getName]] eq [$out getName]} { $tied_net rename "[$out getName]_tied" }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_[expr {$scan_first_port + $chain}]"]
     $buffer setLocation {*}[[lindex $order end] getLocation]
     $buffer setPlacementStatus PLACED

@@ -1,0 +1,79 @@
+set block [ord::get_db_block]
+
+# registers at the channel mouths
+# The SRAM-side registers of each pair, the fill data in and the read data out, are placed by rows
+# just north of the pair's channel before global placement, so that their wires to the SRAM pins
+# run straight down the channel. Left to the placer, the read registers of the east pair went toward
+# the crossbar pins, and their wires crossed the last data SRAM, over which no horizontal layer
+# passes. A fence for them made the placer diverge (GPL-0305), so they are placed here, held during
+# global placement and released to legalization and repair.
+set data_srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend data_srams [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set data_srams [lmap item [lsort -integer -index 0 $data_srams] {lindex $item 1}]
+if {[llength $data_srams] != 4} { error "global_place: expected 4 data SRAMs, found [llength $data_srams]" }
+
+# the lowest row at or above a height that spans a stretch of the core
+proc row_above {y x0 x1} {
+    set best ""
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y || [$box xMin] > $x0 || [$box xMax] < $x1} continue
+        if {$best eq "" || [$box yMin] < [[$best getBBox] yMin]} { set best $row }
+    }
+    if {$best eq ""} { error "global_place: no row above [ord::dbu_to_microns $y] um" }
+    return $best
+}
+
+set held {}
+set halo [ord::microns_to_dbu $macro_halo_um]
+set overhang [ord::microns_to_dbu $mouth_overhang_um]
+foreach pair {0 1} {
+    set west_sram [lindex $data_srams [expr {2 * $pair}]]
+    set east_sram [lindex $data_srams [expr {2 * $pair + 1}]]
+    set x0 [expr {[[$west_sram getBBox] xMax] + $halo - $overhang}]
+    set x1 [expr {[[$east_sram getBBox] xMin] - $halo + $overhang}]
+    set row [row_above [expr {[[$west_sram getBBox] yMax] + $halo}] $x0 $x1]
+
+    # bit by bit, the fill register and the read register of both SRAMs side by side
+    set members {}
+    for {set bit 0} {$bit < 128} {incr bit} {
+        foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+            foreach register {fill_line_in release_data_line} {
+                set inst [$block findInst "${register}\\\[[expr {128 * $column + $bit}]\\\]_reg"]
+                if {$inst eq "NULL"} { error "global_place: no register ${register}\[[expr {128 * $column + $bit}]\]" }
+                lappend members $inst
+            }
+        }
+    }
+
+    # rows of flops with a site left between neighbours for the inverters that follow them
+    set site [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    set x $x0
+    set y [[$row getBBox] yMin]
+    set rows 1
+    foreach inst $members {
+        set width [expr {[[$inst getMaster] getWidth] + $mouth_spacing_sites * $site}]
+        if {$x + $width > $x1} {
+            set x $x0
+            set row [row_above [expr {$y + $row_height}] $x0 $x1]
+            set y [[$row getBBox] yMin]
+            incr rows
+        }
+        set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set x [expr {$x + $width}]
+    }
+    puts [format "global_place: %d registers in %d rows of %.1f um over mouth %d" [llength $members] $rows \
+        [ord::dbu_to_microns [expr {$x1 - $x0}]] $pair]
+}
+
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst $held { $inst setPlacementStatus PLACED }
