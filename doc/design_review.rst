@@ -105,5 +105,5 @@ The architecture plan was reviewed before design work by reads of the requiremen
    * - V1
      - Found in verification, after the plan was fixed. With the snoop delay register of case 2.1, a snoop that can see a fill-arriving mark commits in the fill's own cycle, after the fill. Under the link order that the specification requires (data sent before a snoop is never presented after it), no snoop is ever held, and the hold queue and its replay path are unreachable.
      - low
-     - None yet, so the queue is still in the design. Either the specification admits a snoop presented one cycle ahead of older data, which the hold queue then serves, or the queue is removed. Open.
-     - coverage: the hold queue's load and replay branches are never reached by any run. Three mutant survivors lie in it.
+     - The queue stays, because the requirements place a snoop hold queue in every bank and size the bank by its depth. The bank contract at its own pins still admits a fill that lags its arrival mark by one edge, and there the queue holds and replays snoops. The link order of the specification is not widened to reach it from the top.
+     - The bank-pin bench (``hsp_bank_tb``, ``+test=holds``) loads, replays and drains the queue, and gives the bank its coverage (99.6% lines, 99.4% branches). With the top's bench alone the bank's branches reach 87.0%, which is listed as a weakness in the verification chapter.

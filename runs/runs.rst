@@ -126,6 +126,66 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - util 0.60
      - :doc:`bank_route_congestion`
+   * - B12
+     - hsp_bank
+     - placement, B10 floorplan rebuilt; global route probe
+     - -21.2
+     - -0.42
+     - +36.6 (SS, ideal)
+     - 21,065
+     - n/a
+     - util 0.60
+     - :doc:`bank_route_floorplan`
+   * - B13
+     - hsp_bank
+     - placement, tag SRAM north-east; probe
+     - -28.6
+     - -3.53
+     - n/a
+     - 58,622
+     - n/a
+     - util 0.60
+     - :doc:`bank_route_floorplan`
+   * - B14
+     - hsp_bank
+     - placement, as B13 at 1.1:1; probe
+     - -19.3
+     - -0.25
+     - n/a
+     - 65,413
+     - n/a
+     - util 0.60
+     - :doc:`bank_route_floorplan`
+   * - B15
+     - hsp_bank
+     - clock tree, core from the scan netlist
+     - +3.08
+     - 0
+     - +2.39 (SS and FF)
+     - 14,760 (probe)
+     - n/a
+     - util 0.57
+     - :doc:`bank_route_floorplan`
+   * - B16
+     - hsp_bank
+     - placement, B15 with the tag channel unblocked; probe
+     - +8.0
+     - 0
+     - n/a
+     - 40,586
+     - n/a
+     - util 0.58
+     - :doc:`bank_route_floorplan`
+   * - B17
+     - hsp_bank
+     - placement, mouth registers, line pins level with the band; probe
+     - +9.1
+     - 0
+     - n/a
+     - 3,709
+     - n/a
+     - util 0.575
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank

@@ -1,0 +1,53 @@
+Bank floorplan for routing
+==========================
+
+The bank was rebuilt from a clean checkout at commit 255de8e and placed again on the floorplan of run B10 (run B12). A probe of ten global-routing iterations on that placement gave 21,065 of overflow. Each probe below places the bank with ``make place-hsp_bank`` at four threads and then runs ``global_route -congestion_iterations 10 -allow_congestion`` with the route stage's layer adjustments. Overflow is the router's total over M2 to M5 from that probe.
+
+Cause
+-----
+
+Binning the congestion report by location showed where the overflow sat in B12 and B15. Nearly all of it was horizontal, with capacity 0, over the last data SRAM (x 83 to 100 um, y below 84 um), where no horizontal layer passes. The nets were the read data of the east pair (``u_data_array.g_macro[2]`` and ``[3]``) and the repair buffers on them. Their first registers had been placed east of the SRAM row, in the pocket between the back of the last data SRAM and the tag SRAM, which opens only to the north, toward the line pins beside it. Global routing then took the straight path across the SRAM.
+
+.. code-block:: text
+
+   (x um, direction, capacity)  overflow      B15
+   (88, Horizontal, 0)          564
+   (92, Horizontal, 0)          566
+   (96, Horizontal, 0)          566
+   top nets: net9406 ... u_data_array.g_macro\[3\].u_sram.read_data\[10\] ...
+
+Fix
+---
+
+Three changes, each kept because its probe improved:
+
+* The core is sized from the scan netlist, with each flop counted as the ``SDFHx1`` that replaces it, so that the starting utilization of 54% is that of the cells actually placed. Before, the core came from the synthesized area, and the scan netlist started at 57%. The core grew from 146.6 to 150.0 um square.
+* The line pins stand only level with the band above the data SRAM row (88.2 to 152.3 um), and the tag pipeline's pins beside the pocket (51.0 to 84.2 um), so that no line register is drawn into the pocket.
+* The fill and read registers of each SRAM pair (512 a pair) are placed in rows just north of the pair's channel before global placement, held while it runs, and then released to legalization and repair. An inclusive fence for them made the placer diverge twice (``GPL-0305``), with and without timing-driven mode.
+
+Two other floorplans were tried and dropped: the tag SRAM in the north-east corner with the south-east corner open for logic and the last data SRAM facing it (B13 and B14, near-square and 1.1:1), and the tag SRAM's channel without its soft blockage (B16).
+
+=== ========================================================= ========== =========
+Run Floorplan                                                 Placed WNS Overflow
+=== ========================================================= ========== =========
+B12 B10's floorplan, rebuilt                                  -21.2 ps   21,065
+B13 tag SRAM north-east, last data SRAM facing east, square   -28.6 ps   58,622
+B14 as B13, core 1.1:1                                        -19.3 ps   65,413
+B15 B12, core from the scan netlist                           +7.0 ps    14,760
+B16 B15, tag channel unblocked                                +8.0 ps    40,586
+B17 B15, line pins level with the band, mouth registers       +9.1 ps    3,709
+=== ========================================================= ========== =========
+
+.. code-block:: text
+
+   B17 global route probe
+   M2              420991        218510           51.90%             7 /  0 / 1912
+   M3              720499        480737           66.72%             0 / 10 / 1046
+   M4              441486        205813           46.62%             3 /  0 / 495
+   M5              419662        184402           43.94%             0 /  3 / 256
+   Total          2002638       1089462           54.40%            10 / 13 / 3709
+
+Open
+----
+
+What remains in B17 lies over the last data SRAM again (about 900, the shared SRAM address ``u_data_array.address`` and some read data of column 3 toward the pocket), and along the line pins in the north-east (about 1,500). B15's clock tree reached +3.08 ps setup and +2.39 ps hold over SS and FF before its route was stopped in favour of B17's floorplan. The figures here are global-routing estimates; detailed routing is recorded in the table of runs.
