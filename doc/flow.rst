@@ -279,19 +279,21 @@ Floorplan of hsp_bank
 Outline
 ~~~~~~~
 
-The core is square, and its side follows from the synthesized cell area, the macro
-area and the starting utilization of 0.54.
+The core is square, and its side follows from the cell area of the scan netlist, the macro
+area and the starting utilization of 0.54. Each flop of synthesis is counted as the
+``SDFHx1`` that replaces it at the floorplan, since scan adds about 540 um2, and a core
+sized from the synthesized area started at 57%.
 
-=====================  =================================================
-item                   value
-=====================  =================================================
-cells after synthesis  4,602 um2
-macros                 4 x 16.72 x 84.0 + 33.25 x 46.8 = 7,174 um2
-core side              sqrt((4,602 + 7,174) / 0.54) = 147.7 um
-core                   147.690 x 147.690 um (2,735 sites, 547 rows)
-die                    core plus 2.16 um on each side, rounded up to the
-                       48 nm track pitch: 152.016 x 152.016 um
-=====================  =================================================
+=========================  =================================================
+item                       value
+=========================  =================================================
+cells, scan netlist        4,961 um2 (4,423 um2 synthesized, 7,388 flops)
+macros                     4 x 16.72 x 84.0 + 33.25 x 46.8 = 7,174 um2
+core side                  sqrt((4,961 + 7,174) / 0.54) = 149.9 um
+core                       149.958 x 150.120 um (2,777 sites, 556 rows)
+die                        core plus 2.16 um on each side, rounded up to the
+                           48 nm track pitch
+=========================  =================================================
 
 The core width is a whole number of 54 nm sites and its height a whole number of
 270 nm rows. The die edges lie on the M4 and M5 track pitch so that the pins
@@ -366,13 +368,23 @@ same, after the clock tree                  8,171      8,715     8,808     2,455
 same, routability-driven placement          5,533      5,862     5,676     1,296     18,367
 ==========================================  =========  ========  ========  ========  ========
 
-The last row is a placed design with ``-routability_driven`` global placement. A placed
-design of the same floorplan without it gave 22,016 in the same probe, and routing it
-with twenty iterations instead of five raised the overflow to 67,426, so the
-iterations do not remove it. Global routing of this floorplan therefore still fails.
-The overflow is now concentrated in the region above the tag SRAM and east of SRAM 3,
-where the nets out of the tag channel, the crossbar control pins, the southern line
-pins and the nets out of the second data channel meet.
+The last row is a placed design with ``-routability_driven`` global placement. The
+overflow that remained lay over SRAM 3, where the first registers of the east pair had
+been placed east of the row, in the pocket between the back of SRAM 3 and the tag SRAM,
+and their wires crossed the SRAM. The registers at the channel mouths and the pin order
+below took it from 21,065 to 3,709 in a probe of ten iterations (runs B12 to B17,
+``runs/bank_route_floorplan.rst``).
+
+Registers at the channel mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill registers (``fill_line_in``) and read registers (``release_data_line``) of
+each SRAM pair, 512 a pair, are placed in rows just north of the pair's channel by
+``flow/hsp_bank/global_place.tcl`` before global placement. The rows span the channel
+and 8 um over the SRAM edges on either side, with four sites between neighbours for the
+inverters behind their ``QN``, about 31 rows. They are held while global placement runs
+and then released to legalization and repair. An inclusive fence for the same registers
+made global placement diverge (``GPL-0305``).
 
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
@@ -389,12 +401,11 @@ Pins
 ~~~~
 
 Every crossbar pin (all ports except ``clk``, ``rst_n`` and ``scan_*``) is on the
-east edge, which faces the spine, on M4. The pins lie north of the tag SRAM and its
-halo, where the edge has 2,038 M4 tracks (97.8 um) for the 1,272 pins, so they are
-spread evenly over those tracks, one or two tracks (48 or 96 nm) apart. From north to
-south, the line buses come first, level with the band above the data SRAM row that
-leads to the data channels, and the channels of the tag pipeline come last, nearest
-the tag SRAM:
+east edge, which faces the spine, on M4. The line buses stand level with the band above
+the data SRAM row (88.2 to 152.3 um, 1,336 tracks for 1,024 pins), and the channels of
+the tag pipeline below them, beside the pocket above the tag SRAM (51.0 to 84.2 um, 692
+tracks for 248 pins). Each group is spread evenly over its tracks. Line pins beside the
+pocket drew their registers into it. From north to south:
 
 =====  ===========================================================  =====
 order  pins                                                         count

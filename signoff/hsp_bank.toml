@@ -1,6 +1,11 @@
 include = "signoff/hsp_bank.limits.toml"
 design = "designs/hsp_bank.json"
 
+[files]
+synth = "build/flow/hsp_bank/1_synth.v"
+odb = "build/flow/hsp_bank/6_final.odb"
+gds = "build/flow/hsp_bank/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
