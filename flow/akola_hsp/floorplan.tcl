@@ -221,27 +221,98 @@ set east_north [concat line_valid line_ready [bus line_slot 7] line_poison]
 set east_south [concat sched_valid sched_ready [bus sched_data 64]]
 place_side [expr {$die_w - 0.2}] M4 $east_north $east_south [line_order rd_line line_data]
 
-# scan ports under the column or spine that holds their chains
+# scan ports
+# A bank's scan pins face the channel between the two banks of its column, and the rows nearest
+# them are in the strip or the spine beside the column. Its ports go on the die edge beside the
+# bank (north for u_bank0 and u_bank1), above or below that row area, where repair buffers can
+# stand along the wire.
 lassign [track_grid M5 X] origin track
 set scan_step 2.0
-foreach {centre names} [list \
-    [expr {$west_column_x + $bank_w / 2}] {0 2} \
-    [expr {$spine_x + $::spine_width_um / 2}] {4} \
-    [expr {$east_column_x + $bank_w / 2}] {3 1}] {
-    set pins {}
-    foreach group $names {
-        for {set k 0} {$k < 4} {incr k} {
-            set bit [expr {4 * $group + $k}]
-            lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
-        }
-        if {$group == 4} {
-            set pins [linsert $pins 4 scan_en]
+
+proc edge_pin {name x y} {
+    set x_track [expr {$::origin + round(($x - $::origin) / $::track) * $::track}]
+    place_pin -pin_name $name -layer M5 -location [list $x_track $y] -pin_size {0.024 0.4}
+}
+
+set north_edge [expr {$die_h - 0.2}]
+set south_edge 0.2
+foreach {bank column_x edge_y} [list \
+    0 $west_column_x $north_edge \
+    2 $west_column_x $south_edge \
+    1 $east_column_x $north_edge \
+    3 $east_column_x $south_edge] {
+    set inst [$block findInst u_bank$bank]
+    set strip_side {}
+    set spine_side {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set box [[$inst findITerm "scan_out\[$chain\]"] getBBox]
+        set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set bit [expr {4 * $bank + $chain}]
+        set names [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+        set column_edge [expr {$column_x == $west_column_x ? $column_x : $column_x + $bank_w}]
+        if {abs($pin_x - $column_edge) < $bank_w / 2} {
+            lappend strip_side [list $pin_x $names]
+        } else {
+            lappend spine_side [list $pin_x $names]
         }
     }
-    set x [expr {$centre - ([llength $pins] - 1) * $scan_step / 2}]
-    foreach name $pins {
-        set x_track [expr {$origin + round(($x - $origin) / $track) * $track}]
-        place_pin -pin_name $name -layer M5 -location [list $x_track 0.2] -pin_size {0.024 0.4}
-        set x [expr {$x + $scan_step}]
+    # each group spreads from the column edge into the strip or the spine, nearest pin first
+    if {$column_x == $west_column_x} {
+        set strip_x [expr {$column_x - $halo - $scan_step}]
+        set strip_dir -1
+        set inner_x [expr {$spine_x + $halo + $scan_step}]
+        set inner_dir 1
+    } else {
+        set strip_x [expr {$column_x + $bank_w + $halo + $scan_step}]
+        set strip_dir 1
+        set inner_x [expr {$column_x - $halo - $scan_step}]
+        set inner_dir -1
+    }
+    foreach {group x dir} [list $strip_side $strip_x $strip_dir $spine_side $inner_x $inner_dir] {
+        set order [lsort -real -index 0 [lmap item $group {list [expr {-$dir * [lindex $item 0]}] [lindex $item 1]}]]
+        foreach item $order {
+            foreach name [lindex $item 1] {
+                edge_pin $name $x $edge_y
+                set x [expr {$x + $dir * $scan_step}]
+            }
+        }
     }
 }
+
+# The top's own chains take the flops in quarters from west to east (scan_stitch.tcl), so each
+# chain's ports go on the south edge under the middle of its quarter, found from the flop count of
+# each slice with the flops spread evenly across the slice.
+set slice_flops [dict create west 0 spine 0 east 0]
+foreach inst [$block getInsts] {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[regexp {^u_(crossbar)[./]} $name]} {
+        dict incr slice_flops spine
+    } elseif {[regexp {^u_(release_scheduler|line_out)[./]} $name]} {
+        dict incr slice_flops east
+    } else {
+        dict incr slice_flops west
+    }
+}
+set slice_spans [list \
+    west $core_x0 [expr {$west_column_x - $halo}] \
+    spine [expr {$spine_x + $halo}] [expr {$east_column_x - $halo}] \
+    east [expr {$east_strip_x + $halo}] $core_x1]
+set total [expr {[dict get $slice_flops west] + [dict get $slice_flops spine] + [dict get $slice_flops east]}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set target [expr {($chain + 0.5) * $total / $scan_chains}]
+    set passed 0
+    foreach {slice x0 x1} $slice_spans {
+        set count [dict get $slice_flops $slice]
+        if {$passed + $count >= $target} {
+            set x [expr {$x0 + ($x1 - $x0) * ($target - $passed) / max($count, 1)}]
+            break
+        }
+        incr passed $count
+    }
+    set bit [expr {$scan_first_port + $chain}]
+    edge_pin "scan_in\[$bit\]" [expr {$x - $scan_step / 2}] $south_edge
+    edge_pin "scan_out\[$bit\]" [expr {$x + $scan_step / 2}] $south_edge
+    puts [format "floorplan: top chain %d ports at x %.1f um" $chain $x]
+}
+edge_pin scan_en [expr {($spine_x + $east_column_x) / 2}] $south_edge

@@ -41,6 +41,12 @@ foreach {slice x0 x1} $fences {
     }
 }
 
+# scan enable setup
+# Sign-off holds scan_en at one value in each mode and never times it as data, and the flow frees
+# it only so that the shift paths get hold repair. As after the clock tree, the flow keeps only its
+# hold check, so that repair does not buffer a net of 14,000 scan enables for a setup that no mode has.
+set_false_path -setup -from [get_ports $scan_enable_port]
+
 # not timing driven: its trial buffers join no fence and overfill the lanes (GPL-0305)
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
