@@ -29,27 +29,26 @@ module akola_hsp (
   output logic         line_poison
 );
 
-  // reset pipeline, two registers here and two more in every bank
+  // reset pipeline
+  // each slice has its own reset registers, so that no reset net crosses the die in one cycle. The
+  // east pair is in the release scheduler and samples rst_n at the port like the first register
+  // here, and the spine's second register is in the crossbar.
   logic reset_first_q;
-  logic east_reset_q;
-  logic east_enable;
   logic reset_second_q;
   logic bank_first_q;
   logic bank_second_q;
+  logic bank_reset_n;
+  logic east_reset_n;
+  logic east_enable;
   logic block_ready;
   logic block_ready_next;
 
   always_ff @(posedge clk) begin
     reset_first_q <= rst_n;
-    east_reset_q <= !rst_n;
     reset_second_q <= reset_first_q;
     bank_first_q <= reset_second_q;
     bank_second_q <= bank_first_q;
   end
-
-  // east_reset_q is an inverted copy of reset_first_q for the east outputs, so that their gating does not cross the block
-  // it is kept inverted because synthesis would otherwise merge the two registers
-  assign east_enable = !east_reset_q;
 
   // bank_first_q and bank_second_q follow the banks' own reset registers
   assign block_ready = reset_first_q & reset_second_q & bank_first_q & bank_second_q;
@@ -65,9 +64,11 @@ module akola_hsp (
   logic [7:0]   request_cqid;
   logic         request_credit;
   logic         data_valid;
-  logic [11:0]  data_cqid;
+  logic [7:0]   data_cqid;
+  logic [15:0]  data_high;
+  logic [15:0]  data_low;
   logic         data_poison;
-  logic [511:0] data_line;
+  logic [511:0] data_line_n;
 
   // west side of the spine
   logic          snoop_valid;
@@ -81,8 +82,7 @@ module akola_hsp (
   logic [3:0][3:0]  response_opcode;
   logic [3:0][11:0] response_uqid;
   logic [3:0]    response_credit;
-  logic          announce_valid;
-  logic [1:0]    announce_bank;
+  logic [3:0]    announce_veto;
   logic          mark_valid;
   logic [1:0]    mark_bank;
   logic [5:0]    mark_set;
@@ -107,14 +107,13 @@ module akola_hsp (
   logic [5:0]    lookup_set;
   logic [6:0]    lookup_slot;
   logic [3:0]    lookup_credit;
-  logic [3:0]    retry_valid;
-  logic [3:0][6:0] retry_slot;
-  logic [3:0]    ready_valid;
-  logic [3:0][6:0] ready_slot;
+  logic [3:0][7:0]  retry_high;
+  logic [3:0][15:0] retry_low;
+  logic [3:0][7:0]  ready_high;
+  logic [3:0][15:0] ready_low;
   logic [3:0][5:0] ready_set;
   logic [3:0][1:0] ready_way;
-  logic          announce_east_valid;
-  logic [1:0]    announce_east_bank;
+  logic [3:0]    announce_east_veto;
   logic          grant_valid;
   logic [1:0]    grant_bank;
   logic [5:0]    grant_set;
@@ -124,7 +123,7 @@ module akola_hsp (
   logic          release_cancel;
   logic          release_poison;
   logic [6:0]    release_slot;
-  logic [511:0]  release_line;
+  logic [511:0]  release_line_n;
   logic          line_taken;
 
   // configuration
@@ -211,8 +210,10 @@ module akola_hsp (
     .request_credit   (request_credit),
     .data_valid       (data_valid),
     .data_cqid        (data_cqid),
+    .data_high        (data_high),
+    .data_low         (data_low),
     .data_poison      (data_poison),
-    .data_line        (data_line),
+    .data_line_n      (data_line_n),
     .snoop_valid      (snoop_valid),
     .snoop_bank       (snoop_bank),
     .snoop_inval      (snoop_inval),
@@ -246,10 +247,11 @@ module akola_hsp (
     .request_cqid     (request_cqid),
     .data_valid       (data_valid),
     .data_cqid        (data_cqid),
+    .data_high        (data_high),
+    .data_low         (data_low),
     .data_poison      (data_poison),
-    .data_line        (data_line),
-    .announce_valid   (announce_valid),
-    .announce_bank    (announce_bank),
+    .data_line_n      (data_line_n),
+    .announce_veto    (announce_veto),
     .mark_valid       (mark_valid),
     .mark_bank        (mark_bank),
     .mark_set         (mark_set),
@@ -275,9 +277,9 @@ module akola_hsp (
 
   hsp_release_scheduler u_release_scheduler (
     .clk              (clk),
-    .rst_n            (reset_second_q),
-    .port_enable      (east_enable),
-    .block_ready_next (block_ready_next),
+    .rst_n            (rst_n),
+    .east_reset_n     (east_reset_n),
+    .east_enable      (east_enable),
     .scan_en          (scan_en),
     .sched_valid      (sched_valid),
     .sched_ready      (sched_ready),
@@ -292,14 +294,13 @@ module akola_hsp (
     .lookup_set       (lookup_set),
     .lookup_slot      (lookup_slot),
     .lookup_credit    (lookup_credit),
-    .retry_valid      (retry_valid),
-    .retry_slot       (retry_slot),
-    .ready_valid      (ready_valid),
-    .ready_slot       (ready_slot),
+    .retry_high       (retry_high),
+    .retry_low        (retry_low),
+    .ready_high       (ready_high),
+    .ready_low        (ready_low),
     .ready_set        (ready_set),
     .ready_way        (ready_way),
-    .announce_valid   (announce_east_valid),
-    .announce_bank    (announce_east_bank),
+    .announce_veto    (announce_east_veto),
     .line_taken       (line_taken),
     .line_cancelled   (release_valid & release_cancel),
     .grant_valid      (grant_valid),
@@ -311,13 +312,13 @@ module akola_hsp (
 
   hsp_line_out u_line_out (
     .clk         (clk),
-    .rst_n       (reset_second_q),
+    .rst_n       (east_reset_n),
     .port_enable (east_enable),
     .scan_en     (scan_en),
     .in_valid    (release_valid & !release_cancel),
     .in_slot     (release_slot),
     .in_poison   (release_poison),
-    .in_line     (release_line),
+    .in_line_n   (release_line_n),
     .line_valid  (line_valid),
     .line_ready  (line_ready),
     .line_data   (line_data),
@@ -328,7 +329,8 @@ module akola_hsp (
 
   hsp_crossbar u_crossbar (
     .clk                 (clk),
-    .rst_n               (reset_second_q),
+    .reset_first         (reset_first_q),
+    .bank_reset_n        (bank_reset_n),
     .scan_en             (scan_en),
     .snoop_valid         (snoop_valid),
     .snoop_bank          (snoop_bank),
@@ -346,8 +348,7 @@ module akola_hsp (
     .fill_way            (fill_way),
     .fill_poison         (fill_poison),
     .fill_line           (fill_line),
-    .announce_valid      (announce_valid),
-    .announce_bank       (announce_bank),
+    .announce_veto       (announce_veto),
     .config_valid        (config_valid),
     .config_register     (config_register),
     .config_value        (config_value),
@@ -376,19 +377,18 @@ module akola_hsp (
     .grant_way           (grant_way),
     .grant_slot          (grant_slot),
     .lookup_credit       (lookup_credit),
-    .retry_valid         (retry_valid),
-    .retry_slot          (retry_slot),
-    .ready_valid         (ready_valid),
-    .ready_slot          (ready_slot),
+    .retry_high          (retry_high),
+    .retry_low           (retry_low),
+    .ready_high          (ready_high),
+    .ready_low           (ready_low),
     .ready_set           (ready_set),
     .ready_way           (ready_way),
-    .announce_east_valid (announce_east_valid),
-    .announce_east_bank  (announce_east_bank),
+    .announce_east_veto  (announce_east_veto),
     .line_valid          (release_valid),
     .line_cancel         (release_cancel),
     .line_poison         (release_poison),
     .line_slot           (release_slot),
-    .line_data           (release_line),
+    .line_data_n         (release_line_n),
     .bank_look_valid     (bank_look_valid),
     .bank_look_fetch     (bank_look_fetch),
     .bank_look_tag       (bank_look_tag),
@@ -438,7 +438,7 @@ module akola_hsp (
   // banks
   hsp_bank u_bank0 (
     .clk          (clk),
-    .rst_n        (reset_second_q),
+    .rst_n        (bank_reset_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
     .scan_out     (scan_out[3:0]),
@@ -490,7 +490,7 @@ module akola_hsp (
 
   hsp_bank u_bank1 (
     .clk          (clk),
-    .rst_n        (reset_second_q),
+    .rst_n        (bank_reset_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (scan_out[7:4]),
@@ -542,7 +542,7 @@ module akola_hsp (
 
   hsp_bank u_bank2 (
     .clk          (clk),
-    .rst_n        (reset_second_q),
+    .rst_n        (bank_reset_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8]),
@@ -594,7 +594,7 @@ module akola_hsp (
 
   hsp_bank u_bank3 (
     .clk          (clk),
-    .rst_n        (reset_second_q),
+    .rst_n        (bank_reset_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12]),

@@ -1,6 +1,7 @@
 module hsp_crossbar (
   input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                 reset_first,
+  output logic                 bank_reset_n,
   input  logic                 scan_en,
 
   input  logic                 snoop_valid,
@@ -19,8 +20,7 @@ module hsp_crossbar (
   input  logic [1:0]           fill_way,
   input  logic                 fill_poison,
   input  logic [511:0]         fill_line,
-  input  logic                 announce_valid,
-  input  logic [1:0]           announce_bank,
+  input  logic [3:0]           announce_veto,
   input  logic                 config_valid,
   input  logic [7:0]           config_register,
   input  logic [31:0]          config_value,
@@ -50,19 +50,18 @@ module hsp_crossbar (
   input  logic [1:0]           grant_way,
   input  logic [6:0]           grant_slot,
   output logic [3:0]           lookup_credit,
-  output logic [3:0]           retry_valid,
-  output logic [3:0][6:0]      retry_slot,
-  output logic [3:0]           ready_valid,
-  output logic [3:0][6:0]      ready_slot,
+  output logic [3:0][7:0]      retry_high,
+  output logic [3:0][15:0]     retry_low,
+  output logic [3:0][7:0]      ready_high,
+  output logic [3:0][15:0]     ready_low,
   output logic [3:0][5:0]      ready_set,
   output logic [3:0][1:0]      ready_way,
-  output logic                 announce_east_valid,
-  output logic [1:0]           announce_east_bank,
+  output logic [3:0]           announce_east_veto,
   output logic                 line_valid,
   output logic                 line_cancel,
   output logic                 line_poison,
   output logic [6:0]           line_slot,
-  output logic [511:0]         line_data,
+  output logic [511:0]         line_data_n,
 
   output logic [3:0]           bank_look_valid,
   output logic                 bank_look_fetch,
@@ -110,9 +109,18 @@ module hsp_crossbar (
   input  logic [3:0]           bank_snp_credit
 );
 
+  // second reset register of the spine, for its own registers and the banks
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset_first;
+  end
+
+  assign bank_reset_n = reset_q;
+
   // valids and credit pulses
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       bank_look_valid <= '0;
       bank_snp_valid <= '0;
       bank_arrive_valid <= '0;
@@ -121,12 +129,12 @@ module hsp_crossbar (
       bank_fetch_credit <= '0;
       bank_rsp_credit <= '0;
       fetch_valid <= '0;
-      retry_valid <= '0;
+      retry_high <= '0;
       response_valid <= '0;
-      ready_valid <= '0;
+      ready_high <= '0;
       lookup_credit <= '0;
       snoop_credit <= '0;
-      announce_east_valid <= 1'b0;
+      announce_east_veto <= '0;
       config_west_valid <= 1'b0;
       line_valid <= 1'b0;
     end else begin
@@ -136,16 +144,16 @@ module hsp_crossbar (
         bank_arrive_valid[bank] <= mark_valid && mark_bank == 2'(bank);
         bank_fill_valid[bank] <= fill_valid && fill_bank == 2'(bank);
         bank_rel_valid[bank] <= grant_valid && grant_bank == 2'(bank);
+        retry_high[bank] <= bank_retry_valid[bank] ? 8'b1 << bank_retry_slot[bank][6:4] : 8'b0;
+        ready_high[bank] <= bank_ready_valid[bank] ? 8'b1 << bank_ready_slot[bank][6:4] : 8'b0;
       end
       bank_fetch_credit <= fetch_credit;
       bank_rsp_credit <= response_credit;
       fetch_valid <= bank_fetch_valid;
-      retry_valid <= bank_retry_valid;
       response_valid <= bank_rsp_valid;
-      ready_valid <= bank_ready_valid;
       lookup_credit <= bank_look_credit;
       snoop_credit <= bank_snp_credit;
-      announce_east_valid <= announce_valid;
+      announce_east_veto <= announce_veto;
       config_west_valid <= config_valid;
       line_valid <= |bank_rd_valid;
     end
@@ -169,7 +177,6 @@ module hsp_crossbar (
     bank_rel_set <= grant_set;
     bank_rel_way <= grant_way;
     bank_rel_slot <= grant_slot;
-    announce_east_bank <= announce_bank;
     config_west_register <= config_register;
     config_west_value <= config_value;
   end
@@ -189,24 +196,42 @@ module hsp_crossbar (
   end
 
   // bank outputs
+  // ready and retry slots go to the scheduler as two one-hot groups, the upper one carrying the
+  // valid, so that matching a slot there takes one gate after the wire across the east column
   always_ff @(posedge clk) begin
     fetch_tag <= bank_fetch_tag;
     fetch_set <= bank_fetch_set;
     fetch_way <= bank_fetch_way;
-    retry_slot <= bank_retry_slot;
+    for (int bank = 0; bank < 4; bank++) begin
+      retry_low[bank] <= 16'b1 << bank_retry_slot[bank][3:0];
+      ready_low[bank] <= 16'b1 << bank_ready_slot[bank][3:0];
+    end
     response_opcode <= bank_rsp_opcode;
     response_uqid <= bank_rsp_uqid;
-    ready_slot <= bank_ready_slot;
     ready_set <= bank_ready_set;
     ready_way <= bank_ready_way;
   end
 
   // release lines never meet, so the merge is an and-or of the four banks
+  // the bank's release pipeline has a fixed depth, so the bank whose line arrives is known five
+  // edges ahead from the release sent to it. The merge selects by that register rather than by
+  // rd_valid, whose fan-out to the 512 line bits would start late at the bank pin.
+  logic [4:0][3:0] release_expect_q;
+  logic [3:0]   line_select;
   logic         merged_cancel;
   logic         merged_poison;
   logic [6:0]   merged_slot;
   logic [511:0] merged_line;
   logic         gated_clk_line;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q)
+      release_expect_q <= '0;
+    else
+      release_expect_q <= {release_expect_q[3:0], bank_rel_valid};
+  end
+
+  assign line_select = release_expect_q[4];
 
   always_comb begin
     merged_cancel = 1'b0;
@@ -214,16 +239,16 @@ module hsp_crossbar (
     merged_slot = '0;
     merged_line = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      merged_cancel = merged_cancel | (bank_rd_valid[bank] & bank_rd_cancel[bank]);
-      merged_poison = merged_poison | (bank_rd_valid[bank] & bank_rd_poison[bank]);
-      merged_slot = merged_slot | ({7{bank_rd_valid[bank]}} & bank_rd_slot[bank]);
-      merged_line = merged_line | ({512{bank_rd_valid[bank]}} & bank_rd_line[bank]);
+      merged_cancel = merged_cancel | (line_select[bank] & bank_rd_cancel[bank]);
+      merged_poison = merged_poison | (line_select[bank] & bank_rd_poison[bank]);
+      merged_slot = merged_slot | ({7{line_select[bank]}} & bank_rd_slot[bank]);
+      merged_line = merged_line | ({512{line_select[bank]}} & bank_rd_line[bank]);
     end
   end
 
   hsp_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (|bank_rd_valid),
+    .enable      (|line_select),
     .test_enable (scan_en),
     .gated_clk   (gated_clk_line)
   );
@@ -232,21 +257,31 @@ module hsp_crossbar (
     line_cancel <= merged_cancel;
   end
 
+  // the line leaves inverted, straight from the flops' inverted outputs (see the line output)
+  logic [511:0] line_data_q;
+
   always_ff @(posedge gated_clk_line) begin
     line_poison <= merged_poison;
     line_slot <= merged_slot;
-    line_data <= merged_line;
+    line_data_q <= merged_line;
+  end
+
+  assign line_data_n = ~line_data_q;
+
+  always @(posedge clk) begin
+    if (reset_q)
+      assert (line_select == bank_rd_valid);
   end
 
   // one released line a cycle
   always @(posedge clk) begin
-    if (rst_n)
+    if (reset_q)
       assert ((bank_rd_valid & (bank_rd_valid - 4'd1)) == 4'd0);
   end
 
   // a bank never captures a fill and a release at one edge
   always @(posedge clk) begin
-    if (rst_n)
+    if (reset_q)
       assert ((bank_fill_valid & bank_rel_valid) == 4'd0);
   end
 

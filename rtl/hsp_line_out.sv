@@ -9,7 +9,7 @@ module hsp_line_out #(
   input  logic         in_valid,
   input  logic [6:0]   in_slot,
   input  logic         in_poison,
-  input  logic [511:0] in_line,
+  input  logic [511:0] in_line_n,
 
   output logic         line_valid,
   input  logic         line_ready,
@@ -34,12 +34,14 @@ module hsp_line_out #(
   logic                             out_load;
   logic                             push;
   logic                             pop;
-  logic [519:0]                     in_entry;
+  logic [519:0]                     in_entry_n;
   logic [QUEUE_DEPTH - 1:0][519:0]  source;
-  logic [519:0]                     queue_head;
-  logic [519:0]                     out_next;
+  logic [519:0]                     queue_head_n;
+  logic [519:0]                     out_next_n;
 
-  assign in_entry = {in_poison, in_slot, in_line};
+  // entries are held inverted, as the line arrives from the spine. The kit's flops have only an
+  // inverted output, so the ports then come straight from the output register.
+  assign in_entry_n = {!in_poison, ~in_slot, in_line_n};
   assign queue_empty = empty_q;
   assign count_next = count_q + push - pop;
   assign taken = out_valid_q && line_ready && port_enable;
@@ -64,7 +66,7 @@ module hsp_line_out #(
     );
 
     always_ff @(posedge gated_clk_entry) begin
-      stored_q <= in_entry;
+      stored_q <= in_entry_n;
     end
 
     assign source[index] = stored_q;
@@ -72,14 +74,14 @@ module hsp_line_out #(
 
   // the head is selected from registers only, so the late release line meets one mux
   always_comb begin
-    queue_head = '0;
+    queue_head_n = '0;
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      queue_head = queue_head | ({520{read_q[index]}} & source[index]);
+      queue_head_n = queue_head_n | ({520{read_q[index]}} & source[index]);
     end
   end
 
   // the release line goes straight to the output register when the queue is empty
-  assign out_next = queue_empty ? in_entry : queue_head;
+  assign out_next_n = queue_empty ? in_entry_n : queue_head_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,7 +106,7 @@ module hsp_line_out #(
 
   // east output register
   logic         gated_clk_out;
-  logic [519:0] out_q;
+  logic [519:0] out_n_q;
 
   hsp_clock_gate u_out_gate (
     .clk         (clk),
@@ -114,7 +116,7 @@ module hsp_line_out #(
   );
 
   always_ff @(posedge gated_clk_out) begin
-    out_q <= out_next;
+    out_n_q <= out_next_n;
   end
 
   always_ff @(posedge clk) begin
@@ -125,8 +127,8 @@ module hsp_line_out #(
   end
 
   assign line_valid = out_valid_q & port_enable;
-  assign line_poison = out_q[519];
-  assign line_slot = out_q[518:512];
-  assign line_data = out_q[511:0];
+  assign line_poison = !out_n_q[519];
+  assign line_slot = ~out_n_q[518:512];
+  assign line_data = ~out_n_q[511:0];
 
 endmodule

@@ -21,12 +21,13 @@ module hsp_read_tracker (
   output logic [7:0]           request_cqid,
 
   input  logic                 data_valid,
-  input  logic [11:0]          data_cqid,
+  input  logic [7:0]           data_cqid,
+  input  logic [15:0]          data_high,
+  input  logic [15:0]          data_low,
   input  logic                 data_poison,
-  input  logic [511:0]         data_line,
+  input  logic [511:0]         data_line_n,
 
-  output logic                 announce_valid,
-  output logic [1:0]           announce_bank,
+  output logic [3:0]           announce_veto,
   output logic                 mark_valid,
   output logic [1:0]           mark_bank,
   output logic [5:0]           mark_set,
@@ -147,7 +148,7 @@ module hsp_read_tracker (
   // cqid allocation
   logic [255:0]      outstanding_q;
   logic [8:0]        outstanding_count_q;
-  logic [255:0][1:0] cqid_bank_q;
+  logic [255:0][3:0] cqid_bank_q;
   logic [255:0]      free_select;
   logic [7:0]        free_cqid_q;
   logic              free_valid_q;
@@ -255,26 +256,27 @@ module hsp_read_tracker (
   assign request_address = {issue_upper, issue_bank_bits};
   assign request_cqid = free_cqid_q;
 
-  // the header's cqid decoded once, for the flags and the bank
-  logic         data_in_range;
+  // the header's cqid, decoded at the port, for the flags and the bank
   logic [255:0] data_select;
   logic [255:0] data_outstanding;
   logic [1:0]   data_bank;
 
-  assign data_in_range = data_valid && data_cqid[11:8] == 4'd0;
-
   for (genvar cqid = 0; cqid < 256; cqid++) begin : g_data_select
-    assign data_select[cqid] = data_cqid[7:0] == cqid;
+    assign data_select[cqid] = data_high[cqid / 16] & data_low[cqid % 16];
   end
 
   assign data_outstanding = data_select & outstanding_q;
 
+  // the bank of every cqid is kept one-hot, so that the announcement leaves as a veto for each
+  // bank, found as deep as the outstanding check itself
   always_comb begin
-    data_bank = '0;
+    announce_veto = '0;
     for (int cqid = 0; cqid < 256; cqid++) begin
-      data_bank = data_bank | ({2{data_select[cqid]}} & cqid_bank_q[cqid]);
+      announce_veto = announce_veto | ({4{data_outstanding[cqid]}} & cqid_bank_q[cqid]);
     end
   end
+
+  assign data_bank = {announce_veto[3] | announce_veto[2], announce_veto[3] | announce_veto[1]};
 
   // outstanding flags and the bank of every cqid
   for (genvar cqid = 0; cqid < 256; cqid++) begin : g_cqid
@@ -283,13 +285,13 @@ module hsp_read_tracker (
         outstanding_q[cqid] <= 1'b0;
       else if (issue && free_select[cqid])
         outstanding_q[cqid] <= 1'b1;
-      else if (data_in_range && data_select[cqid])
+      else if (data_select[cqid])
         outstanding_q[cqid] <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
       if (issue && free_select[cqid])
-        cqid_bank_q[cqid] <= fetch_bank;
+        cqid_bank_q[cqid] <= 4'b0001 << fetch_bank;
     end
   end
 
@@ -336,16 +338,14 @@ module hsp_read_tracker (
     );
   end
 
-  // header check and fill announcement, registered in the spine
-  assign fill_accept = data_in_range && |data_outstanding;
-  assign announce_valid = fill_accept;
-  assign announce_bank = data_bank;
+  // header check, the announcement is registered in the spine
+  assign fill_accept = |announce_veto;
 
   // fill stage 1
   logic [1:0]   stage1_bank_q;
   logic         stage1_half_q;
   logic         stage1_poison_q;
-  logic [511:0] stage1_line_q;
+  logic [511:0] stage1_line_n_q;
   logic         gated_clk_stage1;
 
   hsp_clock_gate u_stage1_gate (
@@ -363,13 +363,15 @@ module hsp_read_tracker (
   end
 
   always_ff @(posedge clk) begin
-    stage1_bank_q <= announce_bank;
+    stage1_bank_q <= data_bank;
     stage1_half_q <= data_cqid[7];
     stage1_poison_q <= data_poison;
   end
 
+  // the line passes the fill stages in alternating polarity. The kit's flops have only an
+  // inverted output, so each stage then takes the one before it without an inverter per bit.
   always_ff @(posedge gated_clk_stage1) begin
-    stage1_line_q <= data_line;
+    stage1_line_n_q <= data_line_n;
   end
 
 
@@ -409,7 +411,7 @@ module hsp_read_tracker (
   end
 
   always_ff @(posedge gated_clk_stage2) begin
-    stage2_line_q <= stage1_line_q;
+    stage2_line_q <= ~stage1_line_n_q;
   end
 
   assign mark_valid = stage2_valid_q;
@@ -441,8 +443,12 @@ module hsp_read_tracker (
     fill_poison <= stage2_poison_q;
   end
 
+  logic [511:0] fill_line_n_q;
+
   always_ff @(posedge gated_clk_stage3) begin
-    fill_line <= stage2_line_q;
+    fill_line_n_q <= ~stage2_line_q;
   end
+
+  assign fill_line = ~fill_line_n_q;
 
 endmodule

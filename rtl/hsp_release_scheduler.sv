@@ -3,8 +3,8 @@ module hsp_release_scheduler #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 port_enable,
-  input  logic                 block_ready_next,
+  output logic                 east_reset_n,
+  output logic                 east_enable,
   input  logic                 scan_en,
 
   input  logic                 sched_valid,
@@ -23,14 +23,13 @@ module hsp_release_scheduler #(
   output logic [6:0]           lookup_slot,
   input  logic [3:0]           lookup_credit,
 
-  input  logic [3:0]           retry_valid,
-  input  logic [3:0][6:0]      retry_slot,
-  input  logic [3:0]           ready_valid,
-  input  logic [3:0][6:0]      ready_slot,
+  input  logic [3:0][7:0]      retry_high,
+  input  logic [3:0][15:0]     retry_low,
+  input  logic [3:0][7:0]      ready_high,
+  input  logic [3:0][15:0]     ready_low,
   input  logic [3:0][5:0]      ready_set,
   input  logic [3:0][1:0]      ready_way,
-  input  logic                 announce_valid,
-  input  logic [1:0]           announce_bank,
+  input  logic [3:0]           announce_veto,
 
   input  logic                 line_taken,
   input  logic                 line_cancelled,
@@ -43,6 +42,27 @@ module hsp_release_scheduler #(
 
   localparam logic [1:0] KIND_FETCH = 2'd0;
   localparam logic [1:0] KIND_CONFIG = 2'd2;
+
+  // reset registers of the east strip
+  // the first samples rst_n at the port, as the top's first register does, so the east outputs are
+  // gated from the same edge without a reset net across the die
+  logic reset_first_q;
+  logic reset_q;
+  logic bank_first_q;
+  logic port_enable;
+  logic block_ready_next;
+
+  always_ff @(posedge clk) begin
+    reset_first_q <= rst_n;
+    reset_q <= reset_first_q;
+    bank_first_q <= reset_q;
+  end
+
+  // bank_first_q follows the banks' first reset register
+  assign port_enable = reset_first_q;
+  assign block_ready_next = reset_first_q & reset_q & bank_first_q;
+  assign east_reset_n = reset_q;
+  assign east_enable = port_enable;
 
   // schedule port registers, two entries so that sched_ready can be registered
   // entry: kind, slot, bank, set, tag, hashed at the port
@@ -76,7 +96,9 @@ module hsp_release_scheduler #(
     logic        write_enable;
     logic [54:0] stored_q;
 
-    assign write_enable = accept && write_q == index;
+    // the free entry takes the port data every cycle, so its enable does not wait for the
+    // handshake, and it only counts once accepted
+    assign write_enable = count_q != 2'd2 && write_q == index;
 
     always_ff @(posedge clk) begin
       if (write_enable)
@@ -87,7 +109,7 @@ module hsp_release_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       write_q <= 1'b0;
       read_q <= 1'b0;
       count_q <= '0;
@@ -102,17 +124,16 @@ module hsp_release_scheduler #(
 
   // configuration writes are registered at the port and pass a spine register on their way west
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_q)
       config_valid <= 1'b0;
     else
       config_valid <= accept && sched_data[63:62] == KIND_CONFIG;
   end
 
+  // the fields load every cycle and are read only with config_valid
   always_ff @(posedge clk) begin
-    if (accept) begin
-      config_register <= sched_data[55:48];
-      config_value <= sched_data[31:0];
-    end
+    config_register <= sched_data[55:48];
+    config_value <= sched_data[31:0];
   end
 
   // head packet
@@ -149,7 +170,7 @@ module hsp_release_scheduler #(
       .WIDTH (3)
     ) u_credits (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (reset_q),
       .give      (lookup_credit[bank]),
       .take      (take),
       .available (bank_available[bank])
@@ -192,11 +213,11 @@ module hsp_release_scheduler #(
     logic [1:0] bank_q;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assign hit[bank] = retry_valid[bank] && retry_slot[bank] == slot;
+      assign hit[bank] = retry_high[bank][slot / 16] & retry_low[bank][slot % 16];
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!reset_q)
         retry_pending_q[slot] <= 1'b0;
       else if (|hit)
         retry_pending_q[slot] <= 1'b1;
@@ -216,7 +237,7 @@ module hsp_release_scheduler #(
     .INDEX_BITS (7)
   ) u_retry_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_q),
     .request (retry_pending_q),
     .advance (retry_pick),
     .found   (retry_found),
@@ -238,7 +259,7 @@ module hsp_release_scheduler #(
   assign retry_read_slot_next = retry_load ? retry_index : retry_read_slot_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_q)
       retry_read_valid_q <= 1'b0;
     else
       retry_read_valid_q <= retry_read_valid_next;
@@ -263,7 +284,7 @@ module hsp_release_scheduler #(
   assign lookup_bank_next = retry_go ? retry_read_bank_q : head_bank;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       prefer_retry_q <= 1'b0;
       lookup_valid <= 1'b0;
     end else begin
@@ -286,7 +307,7 @@ module hsp_release_scheduler #(
   // fill announcement, vetoes the grant of that bank in the next cycle
   logic [3:0] veto_next;
 
-  assign veto_next = announce_valid ? 4'b0001 << announce_bank : 4'b0000;
+  assign veto_next = announce_veto;
 
   // ready slots with their bank, set and way
   logic [127:0]      ready_q;
@@ -304,11 +325,12 @@ module hsp_release_scheduler #(
     logic [9:0] reported;
     logic       gated_clk_slot;
     logic [9:0] location_q;
+    logic       ready_kept;
     logic       ready_next;
-    logic [1:0] bank_next;
+    logic       eligible_next;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assign hit[bank] = ready_valid[bank] && ready_slot[bank] == slot;
+      assign hit[bank] = ready_high[bank][slot / 16] & ready_low[bank][slot % 16];
     end
 
     always_comb begin
@@ -323,26 +345,27 @@ module hsp_release_scheduler #(
 
     // a report in the cycle of the grant wins, because it may follow a cancel
     always_comb begin
-      if (|hit)
-        ready_next = 1'b1;
-      else if (line_available && grant_select[slot])
-        ready_next = 1'b0;
+      if (line_available && grant_select[slot])
+        ready_kept = 1'b0;
       else if (table_write && head_slot_match[slot])
-        ready_next = 1'b0;
+        ready_kept = 1'b0;
       else
-        ready_next = ready_q[slot];
+        ready_kept = ready_q[slot];
     end
 
-    assign bank_next = |hit ? reported[9:8] : location_q[9:8];
+    assign ready_next = |hit || ready_kept;
 
-    // eligibility is registered beside the ready bit, with the veto of the next cycle applied
+    // eligibility is registered beside the ready bit, with the veto of the next cycle applied. A
+    // report comes from the bank of its line, so each report meets its own bank's veto.
+    assign eligible_next = |(hit & ~veto_next) || (!(|hit) && ready_kept && !veto_next[location_q[9:8]]);
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_q) begin
         ready_q[slot] <= 1'b0;
         eligible_q[slot] <= 1'b0;
       end else begin
         ready_q[slot] <= ready_next;
-        eligible_q[slot] <= ready_next && !veto_next[bank_next];
+        eligible_q[slot] <= eligible_next;
       end
     end
 
@@ -357,6 +380,11 @@ module hsp_release_scheduler #(
       location_q <= reported;
     end
 
+    always @(posedge clk) begin
+      if (reset_q)
+        assert (!(grant_fire && grant_select[slot] && |hit) || reported == location_q);
+    end
+
     assign location[slot] = location_q;
   end
 
@@ -364,7 +392,7 @@ module hsp_release_scheduler #(
     .INDEX_BITS (7)
   ) u_grant_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_q),
     .request (eligible_q),
     .advance (grant_fire),
     .found   (grant_found),
@@ -374,27 +402,32 @@ module hsp_release_scheduler #(
 
   assign grant_fire = grant_found && line_available;
 
-  // the one-hot grant selects the location as an and-or
-  logic [9:0] grant_location;
-
-  always_comb begin
-    grant_location = '0;
-    for (int slot = 0; slot < 128; slot++) begin
-      grant_location = grant_location | ({10{grant_select[slot]}} & location[slot]);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_q)
       grant_valid <= 1'b0;
     else
       grant_valid <= grant_fire;
   end
 
+  // the one-hot grant is registered and selects the location as an and-or in the next cycle, on
+  // its way to the spine. A bound slot keeps its bank, set and way until its line is released, so
+  // the location cannot change between the two cycles (asserted below).
+  logic [127:0] grant_select_q;
+  logic [9:0]   grant_location;
+
   always_ff @(posedge clk) begin
     grant_slot <= grant_index;
-    {grant_bank, grant_set, grant_way} <= grant_location;
+    grant_select_q <= grant_select;
   end
+
+  always_comb begin
+    grant_location = '0;
+    for (int slot = 0; slot < 128; slot++) begin
+      grant_location = grant_location | ({10{grant_select_q[slot]}} & location[slot]);
+    end
+  end
+
+  assign {grant_bank, grant_set, grant_way} = grant_location;
 
   // output queue entries, the grant only picks between two sums
   logic [3:0] line_credit_q;
@@ -403,7 +436,7 @@ module hsp_release_scheduler #(
   assign line_credit_returned = line_credit_q + line_taken + line_cancelled;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_q)
       line_credit_q <= 4'(LINE_ENTRIES);
     else if (grant_fire)
       line_credit_q <= line_credit_returned - 1'b1;
@@ -414,7 +447,7 @@ module hsp_release_scheduler #(
   assign line_available = line_credit_q != '0;
 
   always @(posedge clk) begin
-    if (rst_n)
+    if (reset_q)
       assert (line_credit_q <= 4'(LINE_ENTRIES));
   end
 

@@ -26,9 +26,11 @@ module hsp_west_port (
   input  logic [7:0]           request_cqid,
   output logic                 request_credit,
   output logic                 data_valid,
-  output logic [11:0]          data_cqid,
+  output logic [7:0]           data_cqid,
+  output logic [15:0]          data_high,
+  output logic [15:0]          data_low,
   output logic                 data_poison,
-  output logic [511:0]         data_line,
+  output logic [511:0]         data_line_n,
 
   output logic                 snoop_valid,
   output logic [1:0]           snoop_bank,
@@ -90,12 +92,29 @@ module hsp_west_port (
       data_valid <= h2d_data_valid & block_ready;
   end
 
-  // no clock gate here, because a gated port register would race the link's data in simulation
+  // the cqid is also decoded here in two one-hot groups, the upper one carrying the valid and the
+  // range check, so that the read tracker's lookup of 256 flags starts one gate deep
   always_ff @(posedge clk) begin
-    data_cqid <= h2d_data_hdr[11:0];
-    data_poison <= h2d_data_hdr[12];
-    data_line <= h2d_data_line;
+    if (!rst_n)
+      data_high <= '0;
+    else if (h2d_data_valid && block_ready && h2d_data_hdr[11:8] == 4'd0)
+      data_high <= 16'b1 << h2d_data_hdr[7:4];
+    else
+      data_high <= '0;
   end
+
+  // no clock gate here, because a gated port register would race the link's data in simulation
+  logic [511:0] data_line_q;
+
+  always_ff @(posedge clk) begin
+    data_cqid <= h2d_data_hdr[7:0];
+    data_low <= 16'b1 << h2d_data_hdr[3:0];
+    data_poison <= h2d_data_hdr[12];
+    data_line_q <= h2d_data_line;
+  end
+
+  // the line leaves inverted, as the fill stages take it (see the read tracker)
+  assign data_line_n = ~data_line_q;
 
   // data is never stalled, so its entry is free once registered
   logic data_credit_q;
