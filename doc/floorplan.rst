@@ -84,13 +84,15 @@ the 4.05 um margins above and below the banks, hold no rows, so the channels sta
 Global placement holds each unit to its slice by fences (``flow/akola_hsp/global_place.tcl``),
 which it takes off once global placement is done. Repair and legalisation then move cells only
 locally, and never across a bank column. A lane of 2.16 um along the west and east core edges stays
-outside the fences for the few cells that belong to no unit, such as the reset registers.
+outside the fences for the few cells that belong to no unit, such as the west reset registers. The
+reset registers of the spine and the east strip are inside the crossbar and the release scheduler,
+so their fences hold them where their loads are.
 
 Pins
 ----
 
 Pins are placed by script in an order derived from the data flow. On the west and east edges they
-are on M4, on the south edge on M5.
+are on M4, on the north and south edges on M5.
 
 =========== ======= ======================================================================
 Edge        Pins    Order
@@ -104,9 +106,10 @@ west        698     ``clk`` at the middle of the edge with ``rst_n`` below it. U
 east        588     Upward from the middle: ``line_valid``, ``line_ready``, ``line_slot``,
                     ``line_poison``. Downward: ``sched_valid``, ``sched_ready``,
                     ``sched_data``. The 512 ``line_data`` bits fill the remaining places.
-south       41      ``scan_in`` and ``scan_out`` of banks 0 and 2 under the west column, of
-                    banks 3 and 1 under the east column, the top's own chains [19:16] and
-                    ``scan_en`` under the spine.
+north       16      ``scan_in`` and ``scan_out`` of banks 0 and 1, beside their bank column.
+south       25      ``scan_in`` and ``scan_out`` of banks 2 and 3, beside their bank column,
+                    the top's own chains [19:16] under their flops, ``scan_en`` under the
+                    spine.
 =========== ======= ======================================================================
 
 The header bits sit next to ``clk`` because the header is looked up in the read tracker's register
@@ -118,6 +121,20 @@ spine register that feeds both lies.
 
 The pitch on each side edge is the largest whole number of M4 tracks that fits all its pins into
 the core height: 0.432 um on the west edge and 0.528 um on the east edge.
+
+A bank's scan pins lie on its channel edge, and the bank column has no rows, so a wire from them
+can be buffered only once it reaches the strip or the spine beside the column. The scan ports of a
+bank are therefore on the die edge beside that bank (north for ``u_bank0`` and ``u_bank1``, south
+for ``u_bank2`` and ``u_bank3``), each chain's pair above or below the strip or the spine, whichever
+is nearer its bank pin, 2 um apart from the column edge outward. The bank's view puts about 400 ps
+between its clock and ``scan_out``, so the wire to the port has to be short: with all scan ports at
+the middle of the south edge, the north banks' chains missed the functional budget of the scan
+ports by up to 260 ps (run T6).
+
+The top's own chains take its flops in quarters from west to east. Each chain's ports stand on the
+south edge under the middle of its quarter, which the floorplan finds from the flop count of each
+slice (about 5,300 in the west strip, 1,800 in the spine and 7,800 in the east strip), taking the
+flops as spread evenly across their slice.
 
 Routing layers
 --------------

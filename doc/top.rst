@@ -17,9 +17,10 @@ Module                       Content
                              fill steering, fill-arriving marks, fill announcement, fill delay registers
 ``hsp_config``               configuration registers
 ``hsp_release_scheduler``    schedule port registers, hash of each lookup, ``look_`` credits, slot table in one
-                             ``hsp_rf_128x64``, retries, ready list, grant with the fill veto, output queue credits
+                             ``hsp_rf_128x64``, retries, ready list, grant with the fill veto, output queue credits,
+                             reset registers of the east strip
 ``hsp_crossbar``             spine registers: request routing to the banks, fill broadcast, bank outputs, release line merge,
-                             configuration writes
+                             configuration writes, the spine's reset register
 ``hsp_line_out``             east output register and the output queue behind it
 ``hsp_line_hash``            bank, set and tag of a line address
 ``hsp_first_set``            lowest set bit of a vector, as an index and as a one-hot vector
@@ -97,6 +98,8 @@ Edge Register                                 Unit
 
 The output queue is bypassed when it is empty.
 
+Release lines never meet in the spine, so the line spine register takes an and-or of the four banks' ``rd_`` fields. The bank's release pipeline has a fixed depth, so the crossbar knows five edges ahead which bank's line will arrive: it delays its own ``rel_`` valids by five registers and selects the line with them, rather than with ``rd_valid``, whose fan-out to 512 bits would start late at the bank pin. An assertion checks that the delayed valids equal ``rd_valid`` in every cycle.
+
 FETCH to grant
 ~~~~~~~~~~~~~~
 
@@ -121,7 +124,7 @@ Edge Register                                 Unit
 Fill
 ~~~~
 
-H2D data is never stalled. Its header is checked in the cycle after the port registers it, and the data follows a fixed path to the bank.
+H2D data is never stalled. Its header is checked in the cycle after the port registers it, and the data follows a fixed path to the bank. The data port register also holds the CQID decoded into two one-hot groups (CQID bits 7 to 4, qualified by the valid and by bits 11 to 8 being zero, and bits 3 to 0), so that the outstanding flag and the bank of the CQID are found one gate after the register. The 512-bit fill stages hold the line in alternating polarity, because the kit's scan flop has only an inverted output, and each stage then takes the one before it without an inverter. The line spine register and the output queue hold the released line inverted for the same reason.
 
 ==== ================================================== =========================================================
 Edge West strip and spine                                Effect
@@ -141,7 +144,7 @@ Data whose CQID is above 255 or not outstanding is dropped at edge 1 and leaves 
 Fill veto
 ~~~~~~~~~
 
-A release granted at edge g is captured by its bank at edge g + 2, and a fill is captured at edge 5 after its header. The two would meet in one bank if g = 3, so the grant at edge 3 must not name the fill's bank. The announcement needs three edges to reach the grant logic: it is computed from the header register and the CQID-to-bank flops, registered in the spine at edge 1 and in the scheduler's veto register at edge 2. The veto register masks every ready slot of that bank from the grant at edge 3. This fixes the fill delay: one edge later for the announcement would need a fourth 512-bit fill stage, and one edge earlier would put the fill ahead of its mark.
+A release granted at edge g is captured by its bank at edge g + 2, and a fill is captured at edge 5 after its header. The two would meet in one bank if g = 3, so the grant at edge 3 must not name the fill's bank. The announcement needs three edges to reach the grant logic: it is computed from the header register and the CQID-to-bank flops, registered in the spine at edge 1 and in the scheduler's veto register at edge 2. The CQID-to-bank flops hold the bank one-hot, so the announcement is found as a veto for each bank, as deep as the outstanding check, and crosses the die without a decoder at either end. The veto register masks every ready slot of that bank from the grant at edge 3. This fixes the fill delay: one edge later for the announcement would need a fourth 512-bit fill stage, and one edge earlier would put the fill ahead of its mark.
 
 =============================================== =======
 Offset                                          Edges
@@ -214,16 +217,16 @@ A counter starts at zero when the top's reset ends and counts every cycle. Reads
 Lookups and retries
 -------------------
 
-A FETCH or STAGE at the head of the schedule queue is sent to its bank when the bank holds a ``look_`` credit. The hash is computed as the packet is taken, so each queue entry holds the bank, set and tag. A FETCH also writes its tag and set into the slot table entry of its slot and clears the slot's ready bit. A CONFIG packet is also loaded into a configuration register at the port as it is taken. The write passes the configuration spine register in the crossbar and reaches ``hsp_config`` two edges after the packet was taken, because the configuration registers sit in the west strip, across the die from the schedule port. In the queue the CONFIG packet is dropped like a reserved packet.
+A FETCH or STAGE at the head of the schedule queue is sent to its bank when the bank holds a ``look_`` credit. The hash is computed as the packet is taken, so each queue entry holds the bank, set and tag. A FETCH also writes its tag and set into the slot table entry of its slot and clears the slot's ready bit. The configuration fields of the schedule channel are loaded into registers at the port in every cycle, and are used only with the CONFIG valid, which is registered as the packet is taken. The free queue entry also takes the port's packet in every cycle and counts it only once it is taken, so neither store waits for the handshake. The write passes the configuration spine register in the crossbar and reaches ``hsp_config`` two edges after the packet was taken, because the configuration registers sit in the west strip, across the die from the schedule port. In the queue the CONFIG packet is dropped like a reserved packet.
 
 A refused FETCH comes back on ``retry_`` and sets the retry flag of its slot, and the slot keeps the number of the bank that refused it. A rotating priority over the 128 flags picks one slot, clears its flag, registers its bank and reads its slot table entry, and reads it again every cycle until the lookup register takes it. The registered bank decides the ``look_`` credit, so the slot table read only supplies tag and set. The lookup register takes either the retry or the head packet. When both can go, they take turns, so that neither new lookups nor retries are held back indefinitely.
 
 Ready list and grant
 --------------------
 
-The scheduler keeps for each slot a ready bit and the bank, set and way of its last ready report, in flops. A report sets the bit and overwrites the location. Up to four reports, one from each bank, are taken in one cycle.
+The scheduler keeps for each slot a ready bit and the bank, set and way of its last ready report, in flops. A report sets the bit and overwrites the location. Up to four reports, one from each bank, are taken in one cycle. The ready and retry spine registers hold each bank's slot number decoded into two one-hot groups (slot bits 6 to 4, qualified by the valid, and bits 3 to 0), so that after the wire across the east bank column a slot matches a report with one gate.
 
-A slot is eligible when its ready bit is set and its bank is not vetoed by a fill. The grant takes the first eligible slot in slot order after the last slot granted, when an output queue entry is free, and clears the slot's ready bit. The rotating priority keeps the slots above the last grant as a mask and finds the first eligible slot as a one-hot vector, from a parallel prefix of the requests, so that the location is selected by an and-or and the ready bit is cleared without decoding a slot number. A report in the same cycle as the grant of its slot sets the bit again, because it may follow a cancelled release. A cancelled release returns only its output queue entry. The ready bit stays as it is, and the slot waits for its next report. A grant for a slot whose line has changed is cancelled by the bank, so a spurious grant costs one output queue entry for eight cycles and nothing else.
+A slot is eligible when its ready bit is set and its bank is not vetoed by a fill. The grant takes the first eligible slot in slot order after the last slot granted, when an output queue entry is free, and clears the slot's ready bit. The rotating priority keeps the slots above the last grant as a mask and finds the first eligible slot as a one-hot vector, from a parallel prefix of the requests, so that the location is selected by an and-or and the ready bit is cleared without decoding a slot number. The one-hot grant is registered with the grant, and the and-or that selects the location runs in the next cycle, on the way to the release spine register. A bound slot keeps its bank, set and way until its line is released, so a report for the granted slot in the cycle of its grant repeats the location it had, which an assertion checks. The veto is applied to each report by the bank it came from, so the eligibility does not wait for the reported location. A report in the same cycle as the grant of its slot sets the bit again, because it may follow a cancelled release. A cancelled release returns only its output queue entry. The ready bit stays as it is, and the slot waits for its next report. A grant for a slot whose line has changed is cancelled by the bank, so a spurious grant costs one output queue entry for eight cycles and nothing else.
 
 Output queue
 ------------
@@ -238,7 +241,9 @@ The block is sized for one line in and one line out per cycle under the sustaine
 Reset
 -----
 
-``rst_n`` passes through two registers in the top. The first gates every west and east valid, ``sched_ready`` and every credit pulse, so nothing leaves the block from the edge after ``rst_n`` is sampled low. A copy of it, also fed from ``rst_n``, gates ``sched_ready`` and ``line_valid``, so that the gating of the east outputs does not cross the block. The second resets the top's logic and drives ``rst_n`` of every bank, which passes it through two registers of its own. Two more registers in the top follow the banks' pair, so that the top knows when the banks are out of reset.
+``rst_n`` passes through two registers in the top. The first gates every west and east valid, ``sched_ready`` and every credit pulse, so nothing leaves the block from the edge after ``rst_n`` is sampled low. The second resets the top's logic and drives ``rst_n`` of every bank, which passes it through two registers of its own. Two more registers in the top follow the banks' pair, so that the top knows when the banks are out of reset.
+
+Each slice has its own copies of these registers, so that no reset net crosses the die within a cycle. The west strip's pair is in ``akola_hsp`` next to the ``rst_n`` pin. The release scheduler holds the east strip's pair and samples ``rst_n`` at the port like the west one, so the east outputs and the east units get their reset from registers in their own strip, together with a copy of the first bank-following register. The crossbar holds the spine's second register, fed from the west first register, which resets the spine registers and drives ``rst_n`` of the four banks. Every copy sees the same ``rst_n`` through the same number of registers, so all copies agree on every edge and the reset timing at the ports is the same as with one pair.
 
 ==== ============================== ===============================================================
 Edge Register low                   Effect
