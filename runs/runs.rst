@@ -236,3 +236,43 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - 104,873 (66%)
      - :doc:`top_placement`
+   * - T6
+     - akola_hsp
+     - placement, T5 RTL, bank views from its clock tree (ABSTRACT_SOURCE=4_cts)
+     - -264.1
+     - -81.5
+     - +23.0 (SS, ideal)
+     - n/a
+     - n/a
+     - 104,838 (66%)
+     - :doc:`top_placement`
+   * - T7
+     - akola_hsp
+     - placement, scan ports by bank, reset per slice, shorter RTL paths
+     - -52.2
+     - -1.81
+     - +23.1 (SS, ideal)
+     - n/a
+     - n/a
+     - 105,157 (66%)
+     - :doc:`top_placement`
+   * - T8
+     - akola_hsp
+     - placement, veto per report, line stages in alternating polarity
+     - -113.2
+     - -6.49
+     - +23.3 (SS, ideal)
+     - n/a
+     - n/a
+     - 105,090 (66%)
+     - :doc:`top_placement`
+   * - T9
+     - akola_hsp
+     - placement, one-hot veto from the read tracker
+     - -43.8
+     - -1.16
+     - +24.5 (SS, ideal)
+     - n/a
+     - n/a
+     - 105,351 (66%)
+     - :doc:`top_placement`

@@ -3,28 +3,28 @@ Top placement and RTL timing
 
 Runs T1 to T3 placed ``akola_hsp`` on a placeholder bank abstract of the planned 147 um square, and T4 on the bank's own views (abstract 150.9 x 151.0 um, Liberty written from its clock-tree database, one corner a session). Timing is at SS with the functional constraints, ideal clocks and placement parasitics.
 
-=== ========================================== ========= ========== =====================
-Run Change                                     WNS (ps)  TNS (ns)   Note
-=== ========================================== ========= ========== =====================
-T1  first placement, scan_en with 355 ps        -420      -2,533     placeholder bank
-T2  scan_en budget 0 ps where the flow frees it -394      -446       placeholder bank
-T3  top chains on scan bits 19 to 16            -362      -511       placeholder bank
-T4  bank views, u_config in the west strip      -344      -455       65% utilization
-=== ========================================== ========= ========== =====================
+=== =========================================== ======== ======== ================
+Run Change                                      WNS (ps) TNS (ns) Note
+=== =========================================== ======== ======== ================
+T1  first placement, scan_en with 355 ps        -420     -2,533   placeholder bank
+T2  scan_en budget 0 ps where the flow frees it -394     -446     placeholder bank
+T3  top chains on scan bits 19 to 16            -362     -511     placeholder bank
+T4  bank views, u_config in the west strip      -344     -455     65% utilization
+=== =========================================== ======== ======== ================
 
 In T3 the worst path was a CONFIG write crossing the die, ``u_release_scheduler/write_q`` to ``u_config/read_limit`` (-362 ps). T4's worst paths, with scan_en held low:
 
-================================================================== ====== ==============================================
-Path                                                               Slack  Cause
-================================================================== ====== ==============================================
-``u_bank2`` scan_out to top ``scan_out``                           -343   bank view gives 422 ps clock to output against a 355 ps budget
-``u_release_scheduler/veto_q`` to ``grant_set``                    -254   veto fan-out to 128 slots, pick, 128:1 select
-``u_west_port/data_cqid`` to ``u_crossbar/announce_east_bank``     -252   CQID-to-bank lookup and the wire to the spine
-``u_crossbar/response_valid`` to ``u_west_port/response_count_q``  -235   response queue count
-``reset_second_q`` to ``u_release_scheduler/retry_pending_q``      -212   reset fan-out across the die
+=================================================================== ===== ==============================================================
+Path                                                                Slack Cause
+=================================================================== ===== ==============================================================
+``u_bank2`` scan_out to top ``scan_out``                            -343  bank view gives 422 ps clock to output against a 355 ps budget
+``u_release_scheduler/veto_q`` to ``grant_set``                     -254  veto fan-out to 128 slots, pick, 128:1 select
+``u_west_port/data_cqid`` to ``u_crossbar/announce_east_bank``      -252  CQID-to-bank lookup and the wire to the spine
+``u_crossbar/response_valid`` to ``u_west_port/response_count_q``   -235  response queue count
+``reset_second_q`` to ``u_release_scheduler/retry_pending_q``       -212  reset fan-out across the die
 ``u_west_port/data_cqid`` to ``u_read_tracker/outstanding_count_q`` -199  outstanding count
-``reset_first_q`` to ``sched_ready``                               -159   east outputs gated by a register at the west edge
-================================================================== ====== ==============================================
+``reset_first_q`` to ``sched_ready``                                -159  east outputs gated by a register at the west edge
+=================================================================== ===== ==============================================================
 
 The scan output budget in ``func`` was set to a quarter of the period (222 ps), as shift mode gives its ports, since the chip's test logic reads the scan ports only in shift. The rest are RTL depth, fixed in the RTL after T4: the CONFIG write passes a spine register and takes effect in the second cycle after the packet, the grant uses a registered mask of eligible slots and a one-hot pick, the schedule queue holds hashed entries, the retry path keeps each slot's bank, the counters choose between precomputed sums and the CQID is picked a cycle ahead. Unplaced, with the bank as a black box, the top's worst slack went from -378 to -231 ps (TNS from -82.7 to -1.1 ns), and the outstanding count, the drain counter and the grant were still short. Run T5 placed that RTL with the bank's views from its clock-tree database (B10): WNS -259.6 ps and TNS -91.1 ns at SS, 66% utilization, from ``logs/3_place.log``:
 
@@ -38,3 +38,113 @@ The scan output budget in ``func`` was set to a quarter of the period (222 ps), 
 TNS fell by a factor of five. The worst paths now run from each bank's ``scan_out`` to the top's ``scan_out`` ports on the south edge (-260 to -221 ps: the bank's view gives about 420 ps from its clock, and the wire to the pin adds the rest against the 222 ps budget), and from the east copy of the first reset register to the scheduler's configuration registers (-210 ps). Neither is yet fixed. A per-endpoint report of T5 was not written, so the other groups behind these are not listed here.
 
 The top's own logic was 38,251 cells at synthesis in T4 and is 44,039 in T5, above its ceiling of 30,000, and the east strip is 27% full, against the plan's 15%.
+
+Runs T6 to T8
+-------------
+
+T6 placed the RTL of T5 again on the bank views written from the bank's clock-tree database of this revision (``ABSTRACT_SOURCE=4_cts``), to have a per-endpoint report to work from: WNS -264.1 ps and TNS -81.5 ns (with ``scan_en`` free, as the flow leaves it), 66% utilization. With ``scan_en`` held low, as sign-off times ``func``, 814 endpoints failed, TNS -34.9 ns:
+
+=============================================================== ======== ========= ==========================================================
+Endpoints                                                       Worst    Count     Cause
+=============================================================== ======== ========= ==========================================================
+``scan_out[*]``                                                 -264.1   15        bank chains of the north banks to ports at the south middle
+``u_release_scheduler/config_value[*]``                         -155.6   31        east reset copy placed mid-die, on the CONFIG field enables
+``u_release_scheduler/retry_pending_q[*]``                      -141.2   83        second reset register in the west strip, across the die
+``sched_ready``, ``line_valid``                                 -136.8   2         east reset copy placed mid-die
+``u_crossbar/announce_east_bank[*]``, ``announce_east_valid``   -128.6   3         CQID decode of 256 flags, then the wire to the spine
+``u_release_scheduler/eligible_q[*]``, ``g_retry[*].bank_q``    -120.7   159       slot compare after the wire across the east column
+``u_release_scheduler/g_packet[*].stored_q[*]``                 -85.6    74        ``sched_valid`` and the reset on 110 entry enables
+``u_crossbar/line_data[*]``                                     -83.2    110       ``rd_valid`` fan-out to 512 and-or gates from the bank pin
+``u_release_scheduler/grant_set[*]``, ``grant_bank``, ``_way``  -80.0    10        parallel prefix, then a 128-to-1 and-or in one cycle
+``u_line_out/g_entry[*].stored_q[*]/SE`` (``scan_en`` free)     -103.0   831       setup of ``scan_en`` at 889 ps, which no mode has
+=============================================================== ======== ========= ==========================================================
+
+The bank's view puts 400 to 470 ps between its clock pin and ``scan_out`` (about 420 ps before the 10% derate of the bank's view), so the 222 ps functional budget of the scan ports leaves about 180 ps for the wire. From the channel edge of ``u_bank0`` to the scan ports at the middle of the south edge the output buffer alone took 234 ps on 17 fF.
+
+Fixes in T7:
+
+* Scan ports of each bank on the die edge beside it, above or below the strip or the spine nearest its bank pin, where the wire can be buffered; the top's own chains under their flops (``flow/akola_hsp/floorplan.tcl``). No budget was changed.
+* Reset registers for each slice: the release scheduler samples ``rst_n`` at the port for the east strip, and the crossbar holds the spine's second register, which also drives the banks' ``rst_n``. The port timing of reset is unchanged.
+* The CONFIG fields and the free schedule queue entry load in every cycle, so no reset or handshake reaches their enables.
+* The data port register holds the CQID as two one-hot groups, and the ready and retry spine registers hold the slot number the same way, so a flag or a slot matches with one gate.
+* The line spine register selects the bank's line with its own ``rel_`` valids delayed by five registers, checked against ``rd_valid`` by an assertion.
+* The one-hot grant is registered and the location is selected in the next cycle, on the way to the release spine register, with an assertion that a report in the cycle of the grant repeats the granted slot's location.
+* ``set_false_path -setup -from scan_en`` in the placement hook (``flow/akola_hsp/global_place.tcl``), as the clock-tree stage of the flow already has, because sign-off holds ``scan_en`` at one value in each mode. Its hold check stays.
+
+T7 reached WNS -52.2 ps and TNS -1.8 ns; timing repair had ended at +10.1 ps before detailed placement moved the repair buffers out of the bank columns. From ``logs/3_place.log``:
+
+.. code-block:: text
+
+   worst slack max -52.23
+   tns max -1806.83
+   worst slack min 23.09
+   Design area 105157 um^2 66% utilization.
+
+================================================================= ======== =======
+Endpoints (T7, ``func``)                                          Worst    Count
+================================================================= ======== =======
+``u_release_scheduler/eligible_q[*]``                             -52.2    76
+``u_crossbar/bank_rel_set[*]``, ``bank_rel_valid``, ``_way``      -29.0    6
+``u_release_scheduler/g_slot[*].location_q[*]``                   -27.7    16
+``u_west_port/u_response_link_credits.count_q[*]``                -20.8    2
+``scan_out[*]``                                                   -5.6     6
+================================================================= ======== =======
+
+Every remaining path starts at a spine register and crosses a bank column, where one buffer drives about 35 fF for 165 to 200 ps. The eligibility of a slot then waited for the bank of the report to select the fill veto. In T8 the veto is applied to each report by the bank it came from, which takes the report's bank off that path.
+
+T8 also carries the cell count work. The kit's scan flop has only an inverted output, so every flop whose true output was used needed an inverter, about 6,500 at synthesis. The 512-bit fill stages now hold the line in alternating polarity, and the line spine register and the output queue hold the released line inverted. That removed 2,860 cells at synthesis (44,095 to 41,235), and the eligibility change another 743 (40,492).
+
+T8 reached WNS -113.2 ps and TNS -6.5 ns, worse than T7. Applying the veto to each report put four veto bits on every slot instead of one selected bit, and the veto still had its decoder (valid and bank to one-hot) after the wire across the east column:
+
+.. code-block:: text
+
+   u_crossbar/announce_east_valid_reg/QN   78.0
+   u_release_scheduler/wire25013/Y         292.1   (wire across the east column)
+   u_release_scheduler/cell_14546/Y        426.0   (veto decoder)
+   u_release_scheduler/fanout1695/Y        591.0   (fan-out to 128 slots)
+   u_release_scheduler/eligible_q[98]_reg  926.7   slack -113.2
+
+In T9 the CQID-to-bank flops hold the bank one-hot, and the read tracker finds the announcement as one veto bit for each bank, each an and-or over the 256 CQIDs as deep as the outstanding check. The spine registers the four bits and the scheduler uses them without a decoder. The fill valid and the fill's bank are taken from the same four bits.
+
+T9 reached WNS -43.8 ps and TNS -1.16 ns at SS, with hold at +24.5 ps (ideal clocks). Timing repair ended at -3.8 ps before detailed placement. From ``logs/3_place.log``:
+
+.. code-block:: text
+
+   worst slack max -43.79
+   tns max -1156.74
+   worst slack min 24.49
+   Design area 105351 um^2 66% utilization.
+   cells SL   2641    3.0%
+
+================================================================= ======== =======
+Endpoints (T9, ``func``)                                          Worst    Count
+================================================================= ======== =======
+``u_crossbar/bank_rel_way[*]``, ``bank_rel_set[*]``               -43.8    8
+``u_release_scheduler/eligible_q[*]``                             -42.7    31
+``u_release_scheduler/g_slot[*].location_q[*]``                   -32.6    26
+``u_west_port/response_count_q[*]``                               -18.4    3
+``u_crossbar/announce_east_veto[*]``                              -4.5     2
+others                                                            -3.1     5
+================================================================= ======== =======
+
+The one-hot veto costs 1,493 cells: the top's own logic is 41,985 cells at synthesis in T9, against 44,095 in T7 and 44,039 in T5.
+
+=== ======================================================= ========= ========== ======================
+Run Change                                                  WNS (ps)  TNS (ns)   Cells at synthesis
+=== ======================================================= ========= ========== ======================
+T6  T5's RTL on the current bank views                      -264.1    -81.5      44,046
+T7  scan ports by bank, reset per slice, shorter RTL paths  -52.2     -1.8       44,095
+T8  veto per report, line stages in alternating polarity    -113.2    -6.5       40,492
+T9  one-hot veto from the read tracker                      -43.8     -1.2       41,985
+=== ======================================================= ========= ========== ======================
+
+T6 counts the setup of ``scan_en`` (as T1 to T5 did) and T7 to T9 do not; with ``scan_en`` held low T6 was -264.1 ps and -34.9 ns.
+
+The two new assertions were each seen to fail on a bad input. With the crossbar's line select taken from the fourth delay register instead of the fifth, the ``sweep`` and ``storm`` runs of the bench stopped on the crossbar's assertion. With the scheduler's assertion inverted (location changed), the ``directed_c`` run stopped on it, which also shows that a report for the granted slot in the cycle of its grant occurs in the bench.
+
+What is still open or was not checked:
+
+* Every remaining path crosses a bank column, where the bank columns have no rows and one buffer drives the whole crossing. Detailed placement moves the repair buffers out of the columns and loses 40 to 120 ps against the repair's own figure (T7: +10.1 to -52.2 ps, T9: -3.8 to -43.8 ps). The flow's detailed placement step is shared with the bank and was not changed.
+* Slew violations remain in the release scheduler after placement (worst 435 ps against the 320 ps limit in T9), as in T5 and T6. They are left to the repair after the clock tree.
+* The bank views come from the bank's clock-tree database with placement parasitics, so these figures are estimates until the bank's routed views replace them.
+* Bench and mutants pass at both levels on the RTL of T9, with the bench figures unchanged (fill 0.99 and release 0.94 lines a cycle, snoop latency 9, release latency 8, spreads 0). The bank caught 27 of 30 mutants and 18 of 20 in control logic. The top caught 28 of 30 and 14 of 20 in control logic, where the bar is 14. Two survivors are in the changed scheduler logic. One keeps a bank 0 report for slot 64 from making the slot eligible in its own cycle, which only delays its grant by one cycle. The other stops a grant from clearing the ready bit of slot 123, which only adds a spurious grant that the bank cancels. A check of the FETCH-to-grant time for every slot and bank, and of spurious grants, would catch both.
