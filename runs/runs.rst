@@ -276,3 +276,13 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - 105,351 (66%)
      - :doc:`top_placement`
+   * - T10
+     - akola_hsp
+     - global placement failed (fence check), bank views of 154.3 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_placement`

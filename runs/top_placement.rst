@@ -148,3 +148,17 @@ What is still open or was not checked:
 * Slew violations remain in the release scheduler after placement (worst 435 ps against the 320 ps limit in T9), as in T5 and T6. They are left to the repair after the clock tree.
 * The bank views come from the bank's clock-tree database with placement parasitics, so these figures are estimates until the bank's routed views replace them.
 * Bench and mutants pass at both levels on the RTL of T9, with the bench figures unchanged (fill 0.99 and release 0.94 lines a cycle, snoop latency 9, release latency 8, spreads 0). The bank caught 27 of 30 mutants and 18 of 20 in control logic. The top caught 28 of 30 and 14 of 20 in control logic, where the bar is 14. Two survivors are in the changed scheduler logic. One keeps a bank 0 report for slot 64 from making the slot eligible in its own cycle, which only delays its grant by one cycle. The other stops a grant from clearing the ready bit of slot 123, which only adds a spurious grant that the bank cancels. A check of the FETCH-to-grant time for every slot and bank, and of spurious grants, would catch both.
+
+Run T10
+-------
+
+T10 placed the RTL and floorplan of T9 on new bank views, written from the bank's rebuilt clock-tree database (abstract 154.320 x 154.464 um). The floorplan grew with the bank and placed every scan port as in T9, but the placement stage stopped after global placement, because the fence check found cells of the west strip outside their slice. From ``logs/3_place.log``:
+
+.. code-block:: text
+
+   [INFO GPL-1016] Region 'west_slice' placement finished at iteration 337
+   west_slice: 14263 cells, 637 outside
+   Error: place.tcl, 13 west_slice: 637 cells left their slice
+
+No database was written, so which cells left the fence and why was not examined, and the top has no placed timing on these views yet. T9, on the views of 150.9 um, stays the best placement.
+
