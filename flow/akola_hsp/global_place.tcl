@@ -51,17 +51,24 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
 # every fenced cell must have stayed in its slice
+# Global placement lets a few cells overhang a fence edge by part of their width, which
+# legalization mends locally. A cell further out would be moved across a bank column.
+set tolerance [ord::microns_to_dbu 1.0]
 foreach group [$block getGroups] {
     set region [$group getRegion]
     set box [lindex [$region getBoundaries] 0]
+    set overhanging 0
     set outside 0
+    set worst 0
     foreach inst [$group getInsts] {
         set inst_box [$inst getBBox]
-        if {[$inst_box xMin] < [$box xMin] || [$inst_box xMax] > [$box xMax]} {
-            incr outside
-        }
+        set overshoot [expr {max([$box xMin] - [$inst_box xMin], [$inst_box xMax] - [$box xMax])}]
+        if {$overshoot > 0} { incr overhanging }
+        if {$overshoot > $tolerance} { incr outside }
+        set worst [expr {max($worst, $overshoot)}]
     }
-    puts "[$group getName]: [llength [$group getInsts]] cells, $outside outside"
+    puts [format "%s: %d cells, %d over the edge, %d further than 1 um, worst %.2f um" [$group getName] \
+        [llength [$group getInsts]] $overhanging $outside [ord::dbu_to_microns $worst]]
     if {$outside > 0} {
         error "[$group getName]: $outside cells left their slice"
     }

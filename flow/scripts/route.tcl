@@ -12,7 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # SRAM leaves its channel at the north end, on M3 and M5; the other layers keep the platform's 75%
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_global_routing_layer_adjustment M3 0.05
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/5_congestion.rpt -verbose
+# The bank ends global routing with about 4,000 overflowed edges, 0.2% of its resources, after 10
+# iterations and after 50 alike, so routing goes on with them and the detailed router, which sees
+# the real tracks, is left to resolve them. Its marker count is the judge.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/5_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corner_slacks "global route"
@@ -24,7 +27,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_corner_slacks "global route after repair"
