@@ -51,3 +51,19 @@ Open
 ----
 
 What remains in B17 lies over the last data SRAM again (about 900, the shared SRAM address ``u_data_array.address`` and some read data of column 3 toward the pocket), and along the line pins in the north-east (about 1,500). B15's clock tree reached +3.08 ps setup and +2.39 ps hold over SS and FF before its route was stopped in favour of B17's floorplan. The figures here are global-routing estimates; detailed routing is recorded in the table of runs.
+
+Run B18
+-------
+
+B18 is B17's floorplan built in the main flow at eight threads: placement at +9.11 ps, then the clock tree at +7.39 ps setup and +2.96 ps hold over SS and FF (``logs/4_cts.log``), with 872 hold endpoints repaired from -59.8 ps. The route stage's global routing of 50 iterations then stopped with the congestion error after 47 minutes:
+
+.. code-block:: text
+
+   M2              421010        249523           59.27%             4 /  1 / 2126
+   M3              720499        535227           74.29%             0 /  5 / 802
+   M4              441486        229121           51.90%             7 /  1 / 1120
+   M5              419662        184402           48.14%             0 /  3 / 292
+   Total          2002657       1215902           60.71%            11 / 10 / 4340
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Fifty iterations gave no less than the probe's ten (3,709 on the placed design, 5,106 in ten iterations on the tree). The route stage now keeps ten iterations, allows the remaining overflow, and leaves it to the detailed router, whose marker count decides.

@@ -186,6 +186,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - util 0.575
      - :doc:`bank_route_floorplan`
+   * - B18
+     - hsp_bank
+     - clock tree on B17's floorplan; global route of 50 iterations stopped (GRT-0116)
+     - +7.39
+     - 0
+     - +2.96 (SS and FF)
+     - 4,340
+     - not reached
+     - 13,249 (59%)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
@@ -285,4 +295,14 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - n/a
      - n/a
+     - :doc:`top_placement`
+   * - T11
+     - akola_hsp
+     - placement, bank views of 154.3 um (from B18's clock tree)
+     - -97.95
+     - -3.66
+     - +23.2 (SS, ideal)
+     - n/a
+     - n/a
+     - 110,431 (66%)
      - :doc:`top_placement`
