@@ -4,47 +4,50 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 ![placed top](runs/akola_hsp_place.png)
 
-The placed top (run T4 in `runs/runs.rst`; T5 has the same floorplan): the four banks in two columns turned toward the spine, the strips west and east, and the M8/M9 mesh over all.
+The placed top (run T9 in `runs/runs.rst`): the four banks in two columns turned toward the spine, the strips west and east, and the M8/M9 mesh over all.
 
-**Status: not signed off.** The design is at placement on both levels. Routing, GDS and the sign-off runs are the next work. Figures below come from commit 2de1059 (RTL, flow and bench as they stand) and the runs named in `runs/runs.rst`; the bank runs B1 to B10 and the top run T4 predate it, as the run table says.
+**Status: not signed off.** The bank has its clock tree and is in routing; the top has its placement on the bank's current views. No level has GDS, and no full `signoff run` has been made. Figures below come from commit 6a69e16 and the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, func at SS | 889 ps | top placed: WNS -259.6 ps (T5); bank placed: WNS -29.7 ps (B11), after its clock tree +8.0 ps (B10) | runs T4, B10, B11 |
-| Hold at SS and FF | 0 ps | bank after its clock tree: +1.5 ps (B10); top not yet built past placement | run B10 |
+| Clock, func at SS | 889 ps | bank after its clock tree: +7.39 ps (B18); top placed: -97.95 ps on the bank's 154.3 um views (T11), -43.8 ps on the earlier 150.9 um views (T9) | runs B18, T9, T11 |
+| Hold at SS and FF | 0 ps | bank after its clock tree: +2.96 ps (B18); top not yet past placement | run B18 |
 | Fill lines per cycle, sustained workload | at least 0.875 | 0.99 | bench `workload` |
 | Release lines per cycle, sustained workload | at least 0.875 | 0.94 | bench `workload` |
-| Snoop latency, worst bank | at most 11 | 9 | bench `latency` |
-| Release latency, worst bank | at most 10 | 8 | bench `latency` |
+| Snoop latency, worst bank | at most 11 | 9 in every bank | bench `latency`, `make bank-latency` |
+| Release latency, worst bank | at most 10 | 8 in every bank | bench `latency`, `make bank-latency` |
 | Latency spread across banks | 0 | 0 and 0 | bench `latency` |
-| Bank cells | ceiling 48,000 (planned 24,000) | 31,983 at HOLD_DEPTH 8 | runs/bank_hold_depth.rst |
-| Top's own cells | ceiling 30,000 (planned 15,000) | 44,039 standard cells at synthesis (open) | synthesis of 60db681 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 and 15, bank 27 and 18 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | top 95.9% and 93.4%, bank 99.6% and 99.4% (with its extra bench), on the RTL before its last timing fixes | `signoff --only coverage` |
-| SLVT share | at most 28% per level | bank 3.3% after its clock tree, top 4.4% placed | runs B10, T5 |
+| Bank cells | ceiling 48,000 (planned 24,000) | 31,983 at synthesis, HOLD_DEPTH 8 | runs/bank_hold_depth.rst |
+| Top's own cells | size bar 1.5 x 30,000 at synthesis | 41,985 standard cells at synthesis (planned 15,000) | run T9 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 and 14, bank 27 and 18 | `signoff --only mutants` |
+| Coverage | 90% lines and branches | top 95.9% and 93.4%; bank 99.6% and 99.4% with its bank-pin bench, 87.0% branches with the top's bench alone | `signoff --only coverage` |
+| SLVT share | at most 28% per level | bank 1.7% after its clock tree (B18), top 2.6% placed (T11) | `report_vt_mix` in the stage logs |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | not run | open |
-| Bank outline | near-square at 54% starting utilization | 146.6 x 146.6 um core at 54.0% | floorplan check |
-| Top outline | 1.6:1, channels at most 12 um | 514.9 x 321.8 um, channels 11.8 um | runs T4 |
+| Bank outline | near-square at 54% starting utilization | 149.96 x 150.12 um core, 53.9% with the scan netlist | `make check-floorplan-hsp_bank` |
+| Top outline | 1.6:1, channels at most 12 um | 526.2 x 328.9 um die on the 154.3 um bank | run T11 |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and design review (`doc/`), with every review finding covered by a named run or model.
+- Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and mutants pass at both levels.
-- Both levels synthesized and placed on the designed floorplans, with scan chains stitched and the floorplan check and `signoff --early` passing.
+- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels in CI.
+- Own checks (`doc/verification.rst`, `doc/signoff.rst`): four-state reset simulation in Icarus at both levels (RTL and synthesized netlists pass), scan shift simulation through every chain, per-bank latency, flat timing in sta, SLVT share, flat IR drop from both levels' reports, and clock figures. Each was seen to fail on a bad input.
+- The bank's floorplan for routing: global-route overflow down from 21,065 to 3,709 in a probe (`runs/bank_route_floorplan.rst`).
+- The top placed within the -45 ps target on the earlier bank views (T9, -43.8 ps).
 
 Open:
 
-- Top placed timing: -259.6 ps and -91.1 ns at SS (T5), after the RTL was pipelined (T4 was -344 ps and -455 ns). The worst paths are the bank scan outputs to the top's scan ports in func and the east reset copy's fan-out; the target is about -45 ps.
-- The top's own logic is 44,039 cells at synthesis, above its ceiling of 30,000 and close to the sign-off size bar of 1.5 times that. The east strip is 27% full, against the plan's 15%.
-- Bank routing: global route overflow is down from 128,335 to about 18,000 but not zero (`runs/bank_route_congestion.rst`). No level is routed, so there is no GDS, no extracted timing, no power or IR-drop run, and none of the hand-off views.
-- The hold queue is unreachable from the top ports under the specified link order (design review V1). Its branches are covered only by the bank-pin bench, which does not count at a release.
-- Not yet written: flat timing across both levels, the four-state reset simulation, the scan shift simulation, the IR-drop and SLVT scripts, and `make signoff`.
-- Nothing is signed off. No full `signoff run` has been made at either level.
+- Bank routing: global routing leaves about 4,000 to 5,000 overflowed edges (0.2% of resources), so the route stage hands them to the detailed router. After global routing, the bank read -673 ps setup and -116 ps hold (scan inputs), against +7.39 and +2.96 ps after its tree, and repair was still running at this commit. No level has been routed in detail, so there is no GDS, no extracted timing, no power, IR-drop, DRC or LVS result, and none of the hand-off views.
+- The top on the bank's 154.3 um views places at -97.95 ps (T11), from -43.8 ps on the earlier views: the spine's fill registers into the banks across the wider columns. Its clock tree, with each bank's clock pin fed from the root through a buffer of its own, read -492 ps before repair into `u_bank2/fill_line`, which points at the balance between the top's tree and the banks' own insertion delay; that stage was not finished.
+- The scan shift simulation of the bank failed on chain 3 (a tie cell also drove `scan_out[3]`); the stitching script now renames the tied net, and the row in `signoff/pending` stays until a run on a rebuilt database passes.
+- With the top's bench alone the bank's branch coverage is 87.0%, because the hold queue cannot be reached from the top's ports under the specified link order.
+- Two mutants survive in the scheduler's grant logic; a bench check of FETCH-to-grant time for every slot and bank would catch them.
+- CI took 31 minutes on three cores, most of it in the top's mutants (1,859 s), against the aim of 20.
+- Nothing is signed off. `make signoff` and `make handoff` exist and have not been run.
 
 ## Layout of the repository
 
@@ -69,7 +72,10 @@ The flow uses the installed Yosys (with `read_slang`), OpenROAD, Verilator, Icar
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the bank through placement, the floorplan check, and `signoff run --early` on both levels |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the bank through placement, the floorplan check, and `signoff run --early` on both levels |
+| `make checks` | the reset and scan simulations and the per-bank latency check |
+| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make place-hsp_bank`, `make place-akola_hsp` | synthesis, floorplan and placement of a level |
 | `make model` | the Murphi models and their planted faults (outside CI) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
