@@ -28,8 +28,11 @@ $(FLOW_BUILD)/%/1_synth.v: $(FLOW_BUILD)/%/stamps/synth
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) yosys -c flow/scripts/synth.tcl > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; exit 1)
 
+# the top places on the bank's views, so a new view redoes the top from its floorplan
+flow_views_akola_hsp = $(foreach view,hsp_bank.lef hsp_bank_SS.lib hsp_bank_FF.lib hsp_bank_TT.lib,$(FLOW_BUILD)/hsp_bank/$(view))
+
 $(FLOW_BUILD)/%/stamps/floorplan: $(FLOW_BUILD)/%/1_synth.v FORCE
-	$(call flow_stamp,$< flow/scripts/floorplan.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_swap.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
+	$(call flow_stamp,$< $(flow_views_$*) flow/scripts/floorplan.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_swap.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
 
 $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/stamps/floorplan
 	@mkdir -p $(@D)/logs
