@@ -67,3 +67,21 @@ B18 is B17's floorplan built in the main flow at eight threads: placement at +9.
    [ERROR GRT-0116] Global routing finished with congestion.
 
 Fifty iterations gave no less than the probe's ten (3,709 on the placed design, 5,106 in ten iterations on the tree). The route stage now keeps ten iterations, allows the remaining overflow, and leaves it to the detailed router, whose marker count decides.
+
+Run B19
+-------
+
+B19 routed B18's clock tree with ten global-routing iterations, allowing the remaining overflow (5,106). On global-routing parasitics the bank read -673.33 ps setup (``u_fill_gate.u_icg/ENA``) and -116.01 ps hold over 1,405 endpoints, most of them scan inputs, against +7.39 and +2.96 ps after the tree. Setup repair brought the setup to -140 ps, and hold repair was still in its first pass after 40 minutes when the run was stopped.
+
+The hold misses come from the clock network. Reading the same clock-tree database with placement and then with global-routing parasitics, at FF, for the worst endpoint:
+
+.. code-block:: text
+
+                                          placement   global route
+   clkbuf_leaf_5_clk/Y (BUFx8)            28.89       101.28
+   delaybuf_6_clk/Y (BUFx12)              27.65        76.52
+   commit_writeback_tags[1][5]_reg/CLK    218.64      355.63
+   slack (min, FF)                        +7.56      -117.00
+   hold skew                              149.07     -272.55
+
+That leaf feeds the clock gates of the tag pipeline through ``delaybuf_6_clk``. Its global route is far longer than the placement estimate, since clock nets are routed on M4 and M5 only and detour around the congested band. Ungated registers beside the gated ones keep the short estimate, so the skew between them grows by about 140 ps. The next route keeps the clock nets off those detours (see the run table for the setting chosen), before any repair.

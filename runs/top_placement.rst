@@ -179,3 +179,22 @@ The fence check of T10 measured any overhang of a fenced cell past its fence edg
    Design area 110431 um^2 66% utilization.
 
 Against T9 (-43.8 ps, views of 150.9 um) the worst slack lost 54 ps. The worst paths now run from the spine's fill registers (``u_crossbar/bank_fill_line``) into the banks, across the bank columns, which are 3.4 um wider. The bank's views here are written from its clock-tree database, so both figures are estimates. T11 is the placement that the top's clock tree starts from.
+
+Run T12: first clock tree
+-------------------------
+
+T12 built the top's clock tree on T11. The clock-tree stage now takes off the tree every macro pin on the clock port's net (the register files have ``wclk`` and ``rclk``, not ``clk``), and gives each bank's clock pin a ``BUFx12`` of its own fed from the clock root, since the bank's views carry its own insertion delay. Before repair, from ``logs/4_cts.log`` (SS and FF loaded):
+
+.. code-block:: text
+
+   cts before repair: setup and hold over SS, FF
+   worst slack max -492.11
+   worst slack min -261.57
+   1084.44 source latency u_crossbar/bank_snp_valid[0]_reg/CLK ^
+   -328.23 target latency u_bank0/clk ^
+   328.23 source latency u_bank0/clk ^
+   -1128.21 target latency u_crossbar/line_data_q[466]_reg/CLK ^
+
+The top's own registers are clocked 1.08 to 1.13 ns after the clock port, and the banks' pins at 0.33 ns. The worst setup path ends at ``u_bank2/fill_line[125]`` and the worst hold path at ``u_crossbar/fetch_tag[22]_reg/D``, both across a bank edge, so both follow from that difference rather than from logic. Repair then inserted timing buffers, and detailed placement after hold repair could not place one clock buffer (``DPL-0036`` on ``clkbuf_2_1_0_clk_regs``), so no database was written.
+
+Two things are open. An insertion delay of 1.1 ns is several times what a tree of this size should have, and was not yet traced to its cause (the gated branches of the line buffer and scheduler, or the balancing against the macro pins). The banks' pins must then be clocked at the top's insertion less each bank's own (about 0.4 ns at SS from the bank's clock-tree database), not from the root.

@@ -12,13 +12,14 @@ set block [ord::get_db_block]
 # the tree builder puts macros on a tree of their own, which reaches them well before the
 # registers, so they are taken off here and joined to the register tree afterwards
 set macro_clocks {}
+set port_clock_net [[$block findBTerm clk] getNet]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set term [$inst findITerm clk]
-    set net [$term getNet]
-    if {$net eq "NULL"} continue
-    lappend macro_clocks $term
-    $term disconnect
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne $port_clock_net} continue
+        lappend macro_clocks $term
+        $term disconnect
+    }
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
@@ -48,6 +49,31 @@ proc driven_from_root {net} {
 }
 
 set clock_root_net [[[$block findBTerm clk] getNet] getName]
+
+# hardened blocks off the root
+# A block's views already carry its own tree, so its registers would trail the top's by that
+# insertion delay on a leaf net, and every port register beside it would miss hold. Each block's
+# clock pin gets a buffer of its own beside the pin, fed from the clock root.
+set leaf_clocks {}
+foreach term $macro_clocks {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] in $macro_cells} {
+        lappend leaf_clocks $term
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] "[$inst getName]_clock_buffer"]
+    set pin_box [$term getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $clock_root_net]
+    set net [odb::dbNet_create $block "[$inst getName]_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $term connect $net
+    puts "cts: [$inst getName] clocked from the root through [$buffer getName]"
+}
+set macro_clocks $leaf_clocks
+
 foreach term $macro_clocks {
     set pin_box [$term getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
