@@ -196,6 +196,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - not reached
      - 13,249 (59%)
      - :doc:`bank_route_floorplan`
+   * - B19
+     - hsp_bank
+     - route of B18 at ten iterations, stopped in hold repair
+     - -673.33 (global route), -140.2 after setup repair
+     - -85.7
+     - -116.01 (FF, global route)
+     - 5,106
+     - not reached
+     - n/a
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
@@ -305,4 +315,14 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - n/a
      - 110,431 (66%)
+     - :doc:`top_placement`
+   * - T12
+     - akola_hsp
+     - clock tree of T11, stopped in repair (DPL-0036)
+     - -492.11 (before repair)
+     - -279.4
+     - -261.57 (before repair)
+     - n/a
+     - n/a
+     - n/a
      - :doc:`top_placement`
