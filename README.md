@@ -6,14 +6,14 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The placed top (run T9 in `runs/runs.rst`): the four banks in two columns turned toward the spine, the strips west and east, and the M8/M9 mesh over all.
 
-**Status: not signed off.** The bank has its clock tree and is in routing; the top has its placement on the bank's current views. No level has GDS, and no full `signoff run` has been made. Figures below come from commit 6a69e16 and the runs named in `runs/runs.rst`.
+**Status: not signed off.** The bank has its clock tree, and its first route was stopped in hold repair (run B19). The top has its placement on the bank's current views and a first clock tree that did not finish (T12). No level has GDS, and no full `signoff run` has been made. Figures below come from commit ecfd732 and the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, func at SS | 889 ps | bank after its clock tree: +7.39 ps (B18); top placed: -97.95 ps on the bank's 154.3 um views (T11), -43.8 ps on the earlier 150.9 um views (T9) | runs B18, T9, T11 |
-| Hold at SS and FF | 0 ps | bank after its clock tree: +2.96 ps (B18); top not yet past placement | run B18 |
+| Clock, func at SS | 889 ps | bank after its clock tree: +7.39 ps (B18), -140 ps after setup repair on global-route parasitics (B19); top placed: -97.95 ps on the bank's 154.3 um views (T11), -43.8 ps on the earlier 150.9 um views (T9) | runs B18, T9, T11 |
+| Hold at SS and FF | 0 ps | bank after its clock tree: +2.96 ps (B18), -116.0 ps on global-route parasitics (B19); top -261.6 ps after its first tree, before repair (T12) | runs B18, B19, T12 |
 | Fill lines per cycle, sustained workload | at least 0.875 | 0.99 | bench `workload` |
 | Release lines per cycle, sustained workload | at least 0.875 | 0.94 | bench `workload` |
 | Snoop latency, worst bank | at most 11 | 9 in every bank | bench `latency`, `make bank-latency` |
@@ -35,19 +35,18 @@ Closed:
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
 - RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels in CI.
-- Own checks (`doc/verification.rst`, `doc/signoff.rst`): four-state reset simulation in Icarus at both levels (RTL and synthesized netlists pass), scan shift simulation through every chain, per-bank latency, flat timing in sta, SLVT share, flat IR drop from both levels' reports, and clock figures. Each was seen to fail on a bad input.
+- Own checks (`doc/verification.rst`, `doc/signoff.rst`): four-state reset simulation in Icarus at both levels (RTL and synthesized netlists pass), scan shift simulation through every chain (passes on the rebuilt bank, 4 chains of 1,847 flops, and the placed top, 20 chains of 44,355), per-bank latency, flat timing in sta, SLVT share, flat IR drop from both levels' reports, and clock figures. Each was seen to fail on a bad input. Flat timing, IR and SLVT have run only on trial databases.
 - The bank's floorplan for routing: global-route overflow down from 21,065 to 3,709 in a probe (`runs/bank_route_floorplan.rst`).
 - The top placed within the -45 ps target on the earlier bank views (T9, -43.8 ps).
 
 Open:
 
-- Bank routing: global routing leaves about 4,000 to 5,000 overflowed edges (0.2% of resources), so the route stage hands them to the detailed router. After global routing, the bank read -673 ps setup and -116 ps hold (scan inputs), against +7.39 and +2.96 ps after its tree, and repair was still running at this commit. No level has been routed in detail, so there is no GDS, no extracted timing, no power, IR-drop, DRC or LVS result, and none of the hand-off views.
-- The top on the bank's 154.3 um views places at -97.95 ps (T11), from -43.8 ps on the earlier views: the spine's fill registers into the banks across the wider columns. Its clock tree, with each bank's clock pin fed from the root through a buffer of its own, read -492 ps before repair into `u_bank2/fill_line`, which points at the balance between the top's tree and the banks' own insertion delay; that stage was not finished.
-- The scan shift simulation of the bank failed on chain 3 (a tie cell also drove `scan_out[3]`); the stitching script now renames the tied net, and the row in `signoff/pending` stays until a run on a rebuilt database passes.
+- Bank routing. Global routing leaves 4,000 to 5,000 overflowed edges (0.2% of resources), which the route stage hands to the detailed router. On global-routing parasitics the bank then read -673 ps setup and -116 ps hold (B19). The hold misses come from the clock nets: a leaf that feeds the tag pipeline's clock gates has a global route far longer than its placement estimate, so gated and ungated registers drift apart by about 140 ps. Routing the clock on M2 to M5 made it worse (-219 ps). The run was stopped in hold repair, so no level has been routed in detail, and there is no GDS, extracted timing, power, IR drop, DRC, LVS or hand-off view.
+- The top on the bank's 154.3 um views places at -97.95 ps (T11), from -43.8 ps on the earlier views, on the spine's fill registers into the banks. Its first clock tree (T12) has 1.1 ns of insertion at the top's registers against 0.33 ns at the banks' pins, which the banks, fed from the root, do not match; repair then stopped on `DPL-0036`. The insertion delay and the banks' clock balance are the next work at the top.
 - With the top's bench alone the bank's branch coverage is 87.0%, because the hold queue cannot be reached from the top's ports under the specified link order.
 - Two mutants survive in the scheduler's grant logic; a bench check of FETCH-to-grant time for every slot and bank would catch them.
 - CI took 31 minutes on three cores, most of it in the top's mutants (1,859 s), against the aim of 20.
-- Nothing is signed off. `make signoff` and `make handoff` exist and have not been run.
+- Nothing is signed off. `make signoff` and `make handoff` exist and have not been run. `signoff/pending` is empty because no full run has been made to list misses from.
 
 ## Layout of the repository
 
