@@ -84,4 +84,16 @@ The hold misses come from the clock network. Reading the same clock-tree databas
    slack (min, FF)                        +7.56      -117.00
    hold skew                              149.07     -272.55
 
-That leaf feeds the clock gates of the tag pipeline through ``delaybuf_6_clk``. Its global route is far longer than the placement estimate, since clock nets are routed on M4 and M5 only and detour around the congested band. Ungated registers beside the gated ones keep the short estimate, so the skew between them grows by about 140 ps. The next route keeps the clock nets off those detours (see the run table for the setting chosen), before any repair.
+That leaf feeds the clock gates of the tag pipeline through ``delaybuf_6_clk``. Its five pins lie in a box of 51.7 x 19.5 um, and its global route is 207.5 um long (``GRT-0237``), about two and a half times their half perimeter, because clock nets are routed on M4 and M5 only and detour around the congested band. Ungated registers beside the gated ones keep short routes, so the skew between them grows by about 140 ps.
+
+Two probes on the same clock-tree database, with ten global-routing iterations and no repair, looked for a setting that keeps the clock nets short:
+
+=========================================  =============  ==========
+Clock routing                               Hold WNS (FF)  Hold skew
+=========================================  =============  ==========
+M4 and M5 (as routed in B19)               -129.46 ps     -272.55 ps
+M2 to M5                                    -218.71 ps     -350.08 ps
+M4 and M5, double width and spacing         not finished   not finished
+=========================================  =============  ==========
+
+More layers made it worse. The probe with a non-default rule had not ended when this record was written; the router dropped the rule on 112 clock nets to reduce congestion (``GRT-0273``). No route setting is chosen yet. The remedies left are less congestion where the clock-gate tree runs (the band above the tag channel) and a tree that keeps gated and ungated leaves of one area on the same buffers.

@@ -178,7 +178,7 @@ The fence check of T10 measured any overhang of a fenced cell past its fence edg
    worst slack min 23.20
    Design area 110431 um^2 66% utilization.
 
-Against T9 (-43.8 ps, views of 150.9 um) the worst slack lost 54 ps. The worst paths now run from the spine's fill registers (``u_crossbar/bank_fill_line``) into the banks, across the bank columns, which are 3.4 um wider. The bank's views here are written from its clock-tree database, so both figures are estimates. T11 is the placement that the top's clock tree starts from.
+Against T9 (-43.8 ps, views of 150.9 um) the worst slack lost 54 ps. The worst paths now run from the spine's fill registers (``u_crossbar/bank_fill_line``) into the banks, across the bank columns, which are 3.4 um wider. The bank's views here are written from its clock-tree database, so both figures are estimates. T11 is the placement that the top's clock tree starts from. The check with its 1 um tolerance has not yet been seen to stop a placement with a cell further out.
 
 Run T12: first clock tree
 -------------------------
