@@ -529,8 +529,10 @@ Routing
 nothing of the bank lies above M5. Global routing keeps 95 % of the M3 tracks
 (adjustment 0.05) and 75 % of the others (the platform's 0.25). M3 is the vertical
 layer nearest the pins, and with M5 it is the only way out of the three SRAM channels,
-whose mouths must pass about 520 nets each. Global routing has up to 50 iterations to remove overflow, and it fails on any
-overflow that is left. Design and timing repair then run on global-route parasitics
+whose mouths must pass about 520 nets each. Global routing has ten iterations and keeps
+the overflow that is left, about 0.2% of the bank's resources, because 50 iterations left
+as much (runs B18 and B19). The detailed router, which sees the real tracks, is left to
+resolve it. Design and timing repair then run on global-route parasitics
 at SS and FF, followed by legalization and an incremental global route.
 
 Detailed routing starts only from a design that is nearly met: with setup worse than
