@@ -505,9 +505,15 @@ tree gets no non-default rule, because timing repair after the tree can stop on 
 The tree builder puts every sink with an insertion delay (the clock gates, and any
 macro) on a tree of its own that is balanced against the registers. The SRAM clock
 pins on that tree were clocked well ahead of the registers, which costs hold buffers
-on every SRAM input. The stage therefore disconnects the clock pin of every macro
-before the tree is built, and joins each to the leaf net nearest to its pin among
-the leaves that no clock gate drives, since the SRAMs take the free-running clock.
+on every SRAM input. The stage therefore disconnects every macro pin on the clock
+port's net before the tree is built (``clk`` of the SRAMs, ``wclk`` and ``rclk`` of the
+register files), and joins each to the leaf net nearest to its pin among the leaves
+that no clock gate drives, since the SRAMs take the free-running clock. A hardened
+block (any macro that is not a kit SRAM or register file, here ``hsp_bank`` at the top)
+carries its own tree in its views, so its clock pin gets a ``BUFx12`` of its own fed
+from the clock root instead. At the top that left the banks' pins 0.33 ns after the
+port against 1.1 ns at the top's registers (run T12), so the point where a bank joins
+the tree is still to be chosen from the two insertion delays.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that the port
 delays count from the registers' mean clock arrival (``at_mean_arrival``). Setup is
