@@ -45,7 +45,7 @@ Open:
 - The top on the bank's 154.3 um views places at -97.95 ps (T11), from -43.8 ps on the earlier views, on the spine's fill registers into the banks. Its first clock tree (T12) has 1.1 ns of insertion at the top's registers against 0.33 ns at the banks' pins, which the banks, fed from the root, do not match; repair then stopped on `DPL-0036`. The insertion delay and the banks' clock balance are the next work at the top.
 - With the top's bench alone the bank's branch coverage is 87.0%, because the hold queue cannot be reached from the top's ports under the specified link order.
 - Two mutants survive in the scheduler's grant logic; a bench check of FETCH-to-grant time for every slot and bank would catch them.
-- CI took 31 minutes on three cores, most of it in the top's mutants (1,859 s), against the aim of 20.
+- CI (`.ci/run`) passed in 12 minutes on eleven cores and in 31 minutes on three, where the top's mutants alone took 1,859 s, against the aim of 20.
 - Nothing is signed off. `make signoff` and `make handoff` exist and have not been run. `signoff/pending` is empty because no full run has been made to list misses from.
 
 ## Layout of the repository
