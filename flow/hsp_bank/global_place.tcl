@@ -51,6 +51,10 @@ foreach pair {0 1} {
     }
 
     # rows of flops with a site left between neighbours for the inverters that follow them
+    # Only every third row takes flops, so that the block stands three times as tall as packed.
+    # Packed into 7 um above the mouth, its 512 nets from the crossbar edge overflowed global
+    # routing there, and some crossed the last data SRAM.
+    set mouth_row_step 3
     set site [[$row getSite] getWidth]
     set row_height [[$row getSite] getHeight]
     set x $x0
@@ -60,7 +64,7 @@ foreach pair {0 1} {
         set width [expr {[[$inst getMaster] getWidth] + $mouth_spacing_sites * $site}]
         if {$x + $width > $x1} {
             set x $x0
-            set row [row_above [expr {$y + $row_height}] $x0 $x1]
+            set row [row_above [expr {$y + $mouth_row_step * $row_height}] $x0 $x1]
             set y [[$row getBBox] yMin]
             incr rows
         }

@@ -24,6 +24,30 @@ proc band_order {flops direction} {
     return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
 }
 
+# flops grouped by clock net
+# A chain steps from one clock gate's registers to another's only between groups. Stitched by
+# location alone, most scan links joined registers on different gated branches, whose skew after
+# global routing made them the bulk of the hold misses.
+proc clock_group_order {flops direction} {
+    set groups [dict create]
+    foreach inst $flops {
+        set clock_net [[$inst findITerm CLK] getNet]
+        set key [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+        dict lappend groups $key $inst
+    }
+    set keyed {}
+    dict for {key members} $groups {
+        set total 0
+        foreach inst $members { incr total [lindex [$inst getLocation] 1] }
+        lappend keyed [list [expr {$direction * $total / [llength $members]}] $members]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend order {*}[band_order [lindex $item 1] $direction]
+    }
+    return $order
+}
+
 # chains by location
 # flops are cut into equal quarters by x, and each chain runs north up the west half of its quarter
 # and back south down the east half, so that both its ports sit on the south edge
@@ -40,7 +64,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     set strip [lrange $flops $first $last]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [band_order [lrange $strip 0 [expr {$half - 1}]] 1] [band_order [lrange $strip $half end] -1]]
+    set order [concat [clock_group_order [lrange $strip 0 [expr {$half - 1}]] 1] [clock_group_order [lrange $strip $half end] -1]]
 
     set port "$scan_in_port\[[expr {$scan_first_port + $chain}]\]"
     set previous [scan_net [$block findBTerm $port] $port]
