@@ -568,7 +568,7 @@ module akola_hsp_tb;
       rd_poison[cqid] = plan_poison[key];
       if (rd_plan[cqid] < cycle + 1 && plan_strict[key]) report_error($sformatf("read of line %h came at %0d, after its planned data edge %0d", line, launch - case_base, plan_edge[key]));
     end else begin
-      rd_plan[cqid] = launch + rand_range(host_latency_min, host_latency_max);
+      rd_plan[cqid] = launch + longint'(rand_range(host_latency_min, host_latency_max));
     end
     open_reads++;
     line_open[line] = 1'b1;
@@ -1023,7 +1023,7 @@ module akola_hsp_tb;
       end else if (choice < 63) begin
         sched_queue.push_back({KIND_RESERVED, 8'(rand32()), 22'(rand32()), rand32()});
       end else if (choice < 64) begin
-        int registers [4] = '{3, 4, 8'h40, 8'hff};
+        int registers [4] = '{3, 4, 'h40, 'hff};
         sched_queue.push_back(config_packet(8'(registers[rand32() % 4]), 32'd1));
       end
     end
@@ -1127,7 +1127,7 @@ module akola_hsp_tb;
       rise_count++;
       base_edge = cycle;
       drain_until = base_edge - 1 + 256;
-      if (first_cycle_offset >= 0) credit_start = base_edge + first_cycle_offset;
+      if (first_cycle_offset >= 0) credit_start = base_edge + longint'(first_cycle_offset);
       if (case_pending) begin
         case_pending = 1'b0;
         case_on = 1'b1;
@@ -1287,6 +1287,11 @@ module akola_hsp_tb;
     return line_build(38'(64'h40 + index * 64'h3f1 + bank * 64'h10007), 6'(index * 11 + bank * 7 + 5), 2'(bank));
   endfunction
 
+  // two lines a set in each bank, one line for each slot and bank
+  function automatic logic [45:0] grid_line(input int bank, input int slot);
+    return line_build(38'(64'h20000 + slot * 64'h35 + bank * 64'h4000), 6'(slot * 5 + bank), 2'(bank));
+  endfunction
+
   // latency without contention, per bank
   task automatic run_latency();
     longint snoop_min [4];
@@ -1349,6 +1354,28 @@ module akola_hsp_tb;
       end
     end
     quiesce(2000, "latency");
+
+    // every slot in every bank, one FETCH a cycle with the bank turning, so no grant waits for another
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int bank = 0; bank < 4; bank++) sched_queue.push_back(stage_packet(grid_line(bank, slot)));
+    end
+    quiesce(3000, "latency grid staging");
+    wait_cycles(20);
+    for (int round = 0; round < 4; round++) begin
+      for (int slot = 0; slot < SLOTS; slot++) push_fetch(slot, grid_line((slot + round) % 4, slot));
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int bank;
+        longint latency;
+        bank = (slot + round) % 4;
+        wait_line(slot, 600, "latency grid");
+        latency = slot_launch[slot] - (slot_fetch[slot] + 10);
+        if (latency != 8) report_error($sformatf("latency grid: slot %0d in bank %0d launched %0d edges after its FETCH, specified 18", slot, bank, slot_launch[slot] - slot_fetch[slot]));
+        if (case_reads[grid_line(bank, slot)] != 1) report_error($sformatf("latency grid: staged line %h was read %0d times", grid_line(bank, slot), case_reads[grid_line(bank, slot)]));
+        if (latency < release_min[bank]) release_min[bank] = latency;
+        if (latency > release_max[bank]) release_max[bank] = latency;
+      end
+    end
+    quiesce(2000, "latency grid");
     all_snoop_min = FAR;
     all_snoop_max = 0;
     all_release_min = FAR;
@@ -1496,7 +1523,7 @@ module akola_hsp_tb;
     push_snoop(SNP_DATA, pool[1], uqid);
     push_snoop(SNP_INV, pool[51], allocate_uqid());
     wait_cycles(20);
-    if (ready_launch - base_edge != offset) report_error($sformatf("ready offset after reset moved from %0d to %0d", offset, ready_launch - base_edge));
+    if (ready_launch - base_edge != longint'(offset)) report_error($sformatf("ready offset after reset moved from %0d to %0d", offset, ready_launch - base_edge));
     if (first_sched_edge != ready_launch + 1) report_error($sformatf("first FETCH taken at %0d, the block was ready from %0d", first_sched_edge, ready_launch + 1));
     first_cycle_offset = -1;
     wait_line(0, 600, "first cycle after reset (credits given in the first ready cycles lost?)");
@@ -1754,6 +1781,117 @@ module akola_hsp_tb;
       wait_until_idle(3000, "retry storm");
       for (int i = 0; i < 64; i++) check_reads(storm_line[i], 2, "retry storm");
     end
+    for (int index = 0; index < 464; index++) sched_queue.push_back(stage_packet(stale_line(index)));
+    wait_until_idle(3000, "stale ready staging");
+    for (int group = 0; group < 16; group++) run_stale_group(group);
+  endtask
+
+  // line_ready high for the takes from edge `first` on, for `count` edges or for good when it is 0
+  task automatic take_from(input longint first, input int count, input string label);
+    if (cycle > first - 2) report_error($sformatf("%s: bench too late for the take at %0d", label, first));
+    while (cycle < first - 2) @(negedge clk);
+    ready_level = 1'b1;
+    if (count > 0) begin
+      wait_cycles(count);
+      ready_level = 1'b0;
+    end
+  endtask
+
+  task automatic wait_taken(input string label);
+    int waited;
+    waited = 0;
+    while (sched_queue.size() != 0 || offer_valid) begin
+      @(negedge clk);
+      if (++waited > 500) begin
+        report_error($sformatf("%s: packets not taken", label));
+        finish_run();
+      end
+    end
+  endtask
+
+  // lines of the stale ready groups, 29 a group, at most two in a set of a bank
+  function automatic logic [45:0] stale_line(input int index);
+    return line_build(38'(64'h30000 + index * 64'h29), 6'(index / 4), 2'(index));
+  endfunction
+
+  // A slot granted between its refill's commit and the refill's ready report is released, and the
+  // late report leaves its ready bit set. The slot's next FETCH must clear that bit, or the slot is
+  // granted again without a report, ahead of the probe slot that follows the targets in slot order.
+  // Targets are slots base to base + 7, fillers base + 8 to base + 17 and covers base + 18 to base + 27.
+  task automatic run_stale_group(input int group);
+    int base;
+    int probe;
+    int uqid [8];
+    longint old_fill [8];
+    longint plan;
+    longint fetch_edge;
+    logic [45:0] target [8];
+    bit [15:0] allowed;
+    string label;
+    base = group * 8;
+    probe = (base + 8) % SLOTS;
+    label = $sformatf("stale ready group %0d", group);
+    for (int i = 0; i < 8; i++) target[i] = stale_line(group * 29 + 10 + i);
+
+    // fillers take every output queue entry, then the targets are reported and wait
+    ready_level = 1'b0;
+    for (int k = 0; k < 10; k++) push_fetch((base + 8 + k) % SLOTS, stale_line(group * 29 + k));
+    wait_taken(label);
+    wait_cycles(4);
+    for (int i = 0; i < 8; i++) push_fetch(base + i, target[i]);
+    wait_taken(label);
+    wait_cycles(20);
+
+    // recall every target, with refills four edges apart
+    plan = cycle + 40;
+    allowed = '0;
+    allowed[RSP_IHITSE] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      old_fill[i] = last_fill_d[target[i]];
+      host_plan[target[i]] = plan + 4 * i;
+      expect_version[base + i] = line_version(target[i]) + 1;
+      uqid[i] = allocate_uqid();
+      expect_code[uqid[i]] = allowed;
+      push_snoop(SNP_INV, target[i], uqid[i]);
+    end
+
+    // one line taken 5 edges after each refill, so each target is granted 6 edges after it
+    for (int i = 0; i < 8; i++) begin
+      int waited;
+      waited = 0;
+      while (last_fill_d[target[i]] == old_fill[i]) begin
+        @(negedge clk);
+        if (++waited > 400) begin
+          report_error($sformatf("%s: slot %0d never refilled", label, base + i));
+          dump_state();
+          finish_run();
+        end
+      end
+      take_from(last_fill_d[target[i]] + 5, 1, label);
+    end
+
+    // covers take the ten entries that free up, the targets' lines among them
+    for (int k = 0; k < 10; k++) push_fetch((base + 18 + k) % SLOTS, stale_line(group * 29 + 18 + k));
+    wait_taken(label);
+    wait_cycles(20);
+    take_from(cycle + 2, 10, label);
+    wait_cycles(4);
+    for (int i = 0; i < 8; i++) if (slot_used[base + i]) report_error($sformatf("%s: slot %0d was not released by its grant just after the refill", label, base + i));
+
+    // next FETCH of every target, to lines the host answers late, then the probe with the queue still full
+    for (int i = 0; i < 8; i++) begin
+      logic [45:0] line;
+      line = line_build(38'(64'h38000 + 64'(base + i)), 6'(base + i), 2'(group + 1 + i % 3));
+      host_plan[line] = cycle + 30;
+      push_fetch(base + i, line);
+    end
+    push_fetch(probe, stale_line(group * 29 + 28));
+    wait_taken(label);
+    fetch_edge = slot_fetch[probe];
+    take_from(fetch_edge + 9, 0, label);
+    wait_line(probe, 200, label);
+    if (slot_launch[probe] - fetch_edge != 18) report_error($sformatf("%s: slot %0d launched %0d edges after its FETCH of a filled, unbound line, specified 18 (a stale slot granted without a report?)", label, probe, slot_launch[probe] - fetch_edge));
+    wait_until_idle(1000, label);
   endtask
 
   task automatic run_cases(input string name);
@@ -1876,7 +2014,7 @@ module akola_hsp_tb;
         run_random(9000, 1'b0);
       end
       "storm": begin
-        cycle_limit = 12000;
+        cycle_limit = 16000;
         run_storm();
       end
       "sweep": begin
