@@ -1460,6 +1460,7 @@ module akola_hsp_tb;
   task automatic run_reset();
     int uqid;
     int offset;
+    int bank_order [8] = '{0, 1, 2, 3, 1, 0, 3, 2};
     host_defaults();
     ready_mode = 1;
     build_pool();
@@ -1532,6 +1533,29 @@ module akola_hsp_tb;
     req_cap = 32;
     rsp_cap = 32;
     quiesce(2000, "first cycle after reset");
+
+    // each bank twice, once after an odd and once after an even number of these resets
+    for (int round = 0; round < 8; round++) snoop_credit_round(bank_order[round]);
+  endtask
+
+  // A reset from idle with no response credit given, then twelve snoops to one bank. The bank takes
+  // four into its tag pipeline and holds four more, and the rest wait at the west port. A snoop credit
+  // counter that kept its count through the reset would send the bank more than it can hold.
+  task automatic snoop_credit_round(input int bank);
+    bit [15:0] allowed;
+    allowed = '0;
+    allowed[RSP_IHITI] = 1'b1;
+    rsp_cap = 0;
+    do_reset(8);
+    for (int i = 0; i < 12; i++) begin
+      int uqid;
+      uqid = allocate_uqid();
+      expect_code[uqid] = allowed;
+      push_snoop(SNP_DATA, line_build(38'(64'h3f0000 + 64'(i)), 6'(i * 3 + bank), 2'(bank)), uqid);
+    end
+    wait_cycles(60);
+    rsp_cap = 32;
+    quiesce(1000, $sformatf("snoop credits of bank %0d after reset", bank));
   endtask
 
   // every line of every bank, four tags a set, and one extra tag a set to force evictions
