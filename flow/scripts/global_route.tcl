@@ -1,0 +1,55 @@
+set flow_corners {SS FF}
+source flow/scripts/setup.tcl
+source flow/scripts/report.tcl
+
+read_db $out_dir/4_cts.odb
+read_constraints_propagated
+set_false_path -setup -from [get_ports $scan_enable_port]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# global route
+# M3 keeps 95% of its tracks, because with the SRAM row on the south edge every net of a data or tag
+# SRAM leaves its channel at the north end, on M3 and M5. M4 and M5 keep 90%, since no cell pin
+# lies on them and the bank's 1,024 line pins fill 77% of the M4 tracks along their stretch of the
+# edge. M2, where the cells' pins are reached, keeps the platform's 75%.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+# The bank ends global routing with about 4,000 overflowed edges, 0.2% of its resources, after 10
+# iterations and after 50 alike, so routing goes on with them and the detailed router, which sees
+# the real tracks, is left to resolve them. Its marker count is the judge.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/5_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slacks "global route"
+
+# repair on global-route parasitics
+# Legalizing the repair's buffers and rerouting their nets undoes part of it (B20's first round
+# ended at -8 ps setup and +6 ps hold, and at -45 ps and -28 ps after legalization and rerouting),
+# so repair runs again on the new routes, up to three rounds in all.
+release_vt
+repair_design -slew_margin 20 -cap_margin 20
+for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin_ps
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_corner_slacks "global route after repair round $round"
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup_slack >= 0 && $hold_slack >= 0} break
+}
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_hold.txt
+write_db $out_dir/5_1_global_route.odb
+write_guides $out_dir/5_1_global_route.guide
+
+# detailed routing starts only from a nearly met design
+# a setup miss of more than 45 ps or a hold miss of more than 10 ps is left to be read, not routed
+if {$setup_slack < -45 || $hold_slack < -10} {
+    error "route: setup $setup_slack ps, hold $hold_slack ps after global route; not routed in detail"
+}
+
