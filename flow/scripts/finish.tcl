@@ -8,14 +8,17 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 
 # fill
 # plain fillers only, since decap cells put in after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# each threshold flavour needs its own fillers, because the placer matches their implant layers
+set fillers {}
+foreach flavour {R L SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 # database, DEF and netlist, written before extraction drops the router's patches
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $out_dir/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out_dir/6_final.v
 
 # GDS
 # a run-time copy of the platform's KLayout technology names every LEF by its full path, because
