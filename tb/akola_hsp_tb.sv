@@ -225,6 +225,8 @@ module akola_hsp_tb;
   longint present_launch = 0;
   bit present_exact = 1'b0;
   bit exact_state = 1'b0;
+  int offer_wait = 0;
+  int offer_wait_limit = 0;
 
   // configuration as the bench sees it
   int limit_now = 256;
@@ -1162,6 +1164,9 @@ module akola_hsp_tb;
       offer_data = sched_queue.pop_front();
       offer_valid = 1'b1;
     end
+    if (sched_valid && sched_ready) offer_wait = 0;
+    else if (sched_valid) offer_wait++;
+    if (offer_wait_limit > 0 && offer_wait == offer_wait_limit) report_error($sformatf("a packet waited %0d cycles at the schedule port while lookups and retries should take turns", offer_wait));
     sched_valid <= offer_valid && rst_drive;
     sched_data <= offer_data;
     drive_line_ready();
@@ -1355,18 +1360,36 @@ module akola_hsp_tb;
     end
     quiesce(2000, "latency");
 
-    // every slot in every bank, one FETCH a cycle with the bank turning, so no grant waits for another
+    // two snoops to two sets of one bank, 1 to 3 edges apart, neither waits at the tag port
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        int first;
+        int second;
+        first = allocate_uqid();
+        push_snoop(SNP_DATA, line_in_bank(bank, 16 + gap), first);
+        wait_cycles(gap);
+        second = allocate_uqid();
+        push_snoop(SNP_INV, line_in_bank(bank, 20 + gap), second);
+        wait_response(first, 200, "latency pairs");
+        wait_response(second, 200, "latency pairs");
+        if (snp_t[second] - snp_t[first] != longint'(gap)) report_error($sformatf("latency pairs: bench sent the snoops %0d edges apart, %0d intended", snp_t[second] - snp_t[first], gap));
+        if (snp_s[first] - snp_t[first] != 9 || snp_s[second] - snp_t[second] != 9) report_error($sformatf("latency pairs: bank %0d, snoops to two sets %0d edges apart answered in %0d and %0d cycles, specified 9", bank, gap, snp_s[first] - snp_t[first], snp_s[second] - snp_t[second]));
+        wait_cycles(20);
+      end
+    end
+
+    // every slot in every bank, one FETCH a cycle in runs of three to one bank, so no grant waits for another
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int bank = 0; bank < 4; bank++) sched_queue.push_back(stage_packet(grid_line(bank, slot)));
     end
     quiesce(3000, "latency grid staging");
     wait_cycles(20);
     for (int round = 0; round < 4; round++) begin
-      for (int slot = 0; slot < SLOTS; slot++) push_fetch(slot, grid_line((slot + round) % 4, slot));
+      for (int slot = 0; slot < SLOTS; slot++) push_fetch(slot, grid_line((slot / 3 + round) % 4, slot));
       for (int slot = 0; slot < SLOTS; slot++) begin
         int bank;
         longint latency;
-        bank = (slot + round) % 4;
+        bank = (slot / 3 + round) % 4;
         wait_line(slot, 600, "latency grid");
         latency = slot_launch[slot] - (slot_fetch[slot] + 10);
         if (latency != 8) report_error($sformatf("latency grid: slot %0d in bank %0d launched %0d edges after its FETCH, specified 18", slot, bank, slot_launch[slot] - slot_fetch[slot]));
@@ -1786,8 +1809,8 @@ module akola_hsp_tb;
   // so that every slot in turn is the lowest one still waiting for its retry
   task automatic run_storm();
     logic [45:0] storm_line [128];
-    int waited;
     host_defaults();
+    offer_wait_limit = 20;
     do_reset(10);
     sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd16));
     wait_cycles(30);
@@ -1808,6 +1831,53 @@ module akola_hsp_tb;
     for (int index = 0; index < 464; index++) sched_queue.push_back(stage_packet(stale_line(index)));
     wait_until_idle(3000, "stale ready staging");
     for (int group = 0; group < 16; group++) run_stale_group(group);
+    run_turns();
+  endtask
+
+  // retries and new lookups taking turns at the lookup register
+  task automatic run_turns();
+    logic [45:0] blocked;
+    logic [45:0] hits [24];
+    logic [45:0] waiting [32];
+    longint release_edge;
+    int waited;
+    for (int k = 0; k < 24; k++) begin
+      hits[k] = line_build(38'(64'h3c000 + 64'(k)), 6'(k * 7), 2'(1 + k % 3));
+      sched_queue.push_back(stage_packet(hits[k]));
+    end
+    wait_until_idle(1000, "turns staging");
+
+    // one retry in bank 0 while a STAGE that hits in another bank is offered in every cycle
+    blocked = line_build(38'(64'h3c100), 6'(9), 2'(0));
+    host_plan[blocked] = cycle + 250;
+    push_fetch(100, blocked);
+    wait_taken("turns");
+    wait_cycles(10);
+    push_fetch(101, blocked);
+    wait_taken("turns");
+    for (int k = 0; k < 600; k++) sched_queue.push_back(stage_packet(hits[k % 24]));
+    wait_line(100, 1000, "turns");
+    release_edge = slot_launch[100];
+    waited = 0;
+    while (case_reads[blocked] < 2) begin
+      @(negedge clk);
+      if (++waited > 1000) begin
+        report_error("turns: the refused FETCH of slot 101 was never read");
+        finish_run();
+      end
+    end
+    if (last_read[blocked] - release_edge > 40) report_error($sformatf("turns: the refused FETCH of slot 101 was read %0d edges after the line bound to slot 100 left, while new lookups were offered", last_read[blocked] - release_edge));
+    wait_until_idle(2000, "turns");
+
+    // 32 retries in all banks for 400 cycles while more FETCHes are offered
+    for (int k = 0; k < 32; k++) begin
+      waiting[k] = line_build(38'(64'h3c200 + 64'(k)), 6'(k * 3), 2'(k));
+      host_plan[waiting[k]] = cycle + 400;
+      push_fetch(64 + k, waiting[k]);
+    end
+    for (int k = 0; k < 32; k++) push_fetch(k, waiting[k]);
+    for (int k = 0; k < 8; k++) push_fetch(32 + k, hits[k]);
+    wait_until_idle(2000, "turns");
   endtask
 
   // line_ready high for the takes from edge `first` on, for `count` edges or for good when it is 0
