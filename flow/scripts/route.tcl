@@ -11,8 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # detailed route
 # the router's markers are counted after at most 30 search and repair passes; a run that has not
 # converged by then will not be cleaned by more
-detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -droute_end_iter 30 \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # antennas
 # the ASAP7 technology LEF has no antenna rules, so this check can find nothing
