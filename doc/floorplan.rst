@@ -88,6 +88,13 @@ outside the fences for the few cells that belong to no unit, such as the west re
 reset registers of the spine and the east strip are inside the crossbar and the release scheduler,
 so their fences hold them where their loads are.
 
+The 512 fill spine registers (``u_crossbar/bank_fill_line``) are placed by the same hook in the
+middle of the spine before global placement, 22 to a row in every other row, and released to
+legalization and repair afterwards. Bit j of the fill line enters the north banks near their outer
+edge and the mirrored south banks equally far from theirs, so its four pins span almost the whole
+die height, and only a register at mid-height reaches both pairs over equal wires. Left to the
+placer, most of these registers stood near the north end (runs T11 and T13 in the run records).
+
 Pins
 ----
 

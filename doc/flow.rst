@@ -508,18 +508,35 @@ pins on that tree were clocked well ahead of the registers, which costs hold buf
 on every SRAM input. The stage therefore disconnects every macro pin on the clock
 port's net before the tree is built (``clk`` of the SRAMs, ``wclk`` and ``rclk`` of the
 register files), and joins each to the leaf net nearest to its pin among the leaves
-that no clock gate drives, since the SRAMs take the free-running clock. A hardened
-block (any macro that is not a kit SRAM or register file, here ``hsp_bank`` at the top)
-carries its own tree in its views, so its clock pin gets a ``BUFx12`` of its own fed
-from the clock root instead. At the top that left the banks' pins 0.33 ns after the
-port against 1.1 ns at the top's registers (run T12), so the point where a bank joins
-the tree is still to be chosen from the two insertion delays.
+that no clock gate drives, since the SRAMs take the free-running clock.
+
+A hardened block (any macro that is not a kit SRAM or register file, here ``hsp_bank``
+at the top) carries its own tree in its views, and its registers are clocked that
+insertion delay after its clock pin, so the pin must lead the top's registers by it.
+The stage takes the insertion delay as the midpoint of the view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` (301 and 381 ps at SS for the
+current bank views). Each block pin gets a ``BUFx12`` at the row site nearest to it,
+fed from the free-running tree net whose estimated arrival at the pin comes nearest to
+the top registers' mean arrival less that delay. The estimate is then corrected by the
+arrival measured at each pin, and the tap is chosen once more. The log lists each pin's
+arrival at SS and FF against its target.
+
+At the top the stage takes three more steps. The clock gates' own tree is clustered by
+``cts_gate_clustering`` (10 gates within 50 um) and buffered every
+``cts_buffer_distance_um`` (100 um), settings that the bank does not give. The tree
+builder's own clustering had grouped the 183 gates of the top four at a time over up to
+309 um, and the register tree was then delayed to match them (run T12). Where hardened
+blocks are present, blockages cover their columns while the tree is built, because the
+columns have no rows, and the tree buffers are legalized with the placement stage's
+displacement limits (``detailed_place_displacement_um``) before the block taps are
+chosen and timing is repaired.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that the port
 delays count from the registers' mean clock arrival (``at_mean_arrival``). Setup is
 repaired at SS with the 10 ps margin, and hold at SS and FF together with the
 ``hold_margin_ps`` of 6 ps. The fakeram inputs need about 50 ps of hold, which the
-repair meets with buffers in the SRAM channels. Cells are then legalized again.
+repair meets with buffers in the SRAM channels. Cells are then legalized again, within
+``detailed_place_displacement_um`` where the level sets it.
 
 The flow times ``scan_en`` as data only for hold from this stage on. Sign-off holds
 ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so it never times it as data. The

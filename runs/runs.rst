@@ -326,3 +326,23 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - n/a
      - :doc:`top_placement`
+   * - T13
+     - akola_hsp
+     - placement, fill spine registers at mid-height
+     - -146.00
+     - -2.66
+     - +23.9 (SS, ideal)
+     - n/a
+     - n/a
+     - 110,018 (66%)
+     - :doc:`top_placement`
+   * - T14
+     - akola_hsp
+     - clock tree of T13, finished; gates clustered, bank pins tapped
+     - -207.20
+     - -8.91
+     - -64.59 (FF)
+     - n/a
+     - n/a
+     - 111,094 (67%)
+     - :doc:`top_placement`

@@ -198,3 +198,218 @@ T12 built the top's clock tree on T11. The clock-tree stage now takes off the tr
 The top's own registers are clocked 1.08 to 1.13 ns after the clock port, and the banks' pins at 0.33 ns. The worst setup path ends at ``u_bank2/fill_line[125]`` and the worst hold path at ``u_crossbar/fetch_tag[22]_reg/D``, both across a bank edge, so both follow from that difference rather than from logic. Repair then inserted timing buffers, and detailed placement after hold repair could not place one clock buffer (``DPL-0036`` on ``clkbuf_2_1_0_clk_regs``), so no database was written.
 
 Two things are open. An insertion delay of 1.1 ns is several times what a tree of this size should have, and was not yet traced to its cause (the gated branches of the line buffer and scheduler, or the balancing against the macro pins). The banks' pins must then be clocked at the top's insertion less each bank's own (about 0.4 ns at SS from the bank's clock-tree database), not from the root.
+
+Run T13: fill spine registers at mid-height
+-------------------------------------------
+
+In T11 every one of the worst paths ran from a fill spine register (``u_crossbar/bank_fill_line``)
+into the banks. Bit j of the fill line enters the north banks near their outer edge and the south
+banks equally far from theirs, since the south banks are mirrored, so the four pins of one bit lie
+up to 315 um apart in height, at both ends of the spine. The placer sees the same wire length for
+any height of the register between them, and it had left most of the fill registers near the north
+end. Their drivers then reached the south pins over 290 um of unbuffered wire. From the T11 database:
+
+.. code-block:: text
+
+   u_crossbar/bank_fill_line[125]_reg at 245.2,303.8
+     u_crossbar/cell_3135/A INVx6_ASAP7_75t_SL at 252.1,299.8
+       max_cap2210/A BUFx24_ASAP7_75t_SL at 254.0,299.8
+         u_bank3/fill_line[125] hsp_bank at 283.1,7.2 slew 1880
+         u_bank2/fill_line[125] hsp_bank at 243.0,7.2 slew 1836
+       u_bank1/fill_line[125] hsp_bank at 283.1,321.7 slew 240
+       u_bank0/fill_line[125] hsp_bank at 243.0,321.7 slew 204
+
+The bank view sets no transition limit on its inputs, so neither design repair nor the report saw
+the slew of 1.9 ns. The placement hook now puts the 512 fill spine registers in the middle of the
+spine before global placement, 22 to a row in every other row from 157.9 um, holds them while
+global placement runs and releases them to legalization and repair. T13 is otherwise T11's
+floorplan on the same bank views, with the scan stitching of commit 6a63e83 (links grouped by
+clock net). From ``logs/3_place.log``:
+
+.. code-block:: text
+
+   global_place: 512 fill spine registers in 24 rows from 157.9 um
+   worst slack max -146.00
+   tns max -2658.39
+   worst slack min 23.90
+   Design area 110018 um^2 66% utilization.
+   cells SL   2795    3.1%
+
+The fill paths now have 97 ps to spare (``u_bank1/fill_line[243]``, +96.6 ps), and TNS went
+from -3.66 to -2.66 ns. The worst slack is worse, on another path. The drain compare of the read
+tracker (``u_config/drain_cycles`` to ``u_read_tracker/drain_done_q``, 16 levels of RVT cells
+within 15 um of each other) ends at -146.0 ps, where timing repair had reached +27.6 ps on the same
+path in T11. Here repair stopped at -15.9 ps with the path untouched, so it was within that figure
+before legalization, and the 130 ps it lost in legalization were not traced. The other misses are
+those of T9, each under 60 ps:
+
+================================================================= ======== =======
+Endpoints (T13, ``func``)                                         Worst    Count
+================================================================= ======== =======
+``u_read_tracker/drain_done_q``                                   -146.0   1
+``u_config/read_limit[*]``                                        -55.2    8
+``u_crossbar/bank_rel_set[*]``                                    -50.9    3
+``u_release_scheduler/g_slot[*].location_q[*]``                   -41.5    3
+``u_release_scheduler/eligible_q[*]``                             -37.7    2
+``u_crossbar/announce_east_veto[3]``                              -37.1    1
+================================================================= ======== =======
+
+=== ====================================================== ========= ========== =================
+Run Change                                                 WNS (ps)  TNS (ns)   Fill paths (ps)
+=== ====================================================== ========= ========== =================
+T11 bank views of 154.3 um                                 -97.95    -3.66      -97.95
+T13 fill spine registers at mid-height                     -146.00   -2.66      +96.6
+=== ====================================================== ========= ========== =================
+
+The target of -45 ps for the placed top is therefore not met. The drain compare is RTL depth that
+repair closed once and left the next time, and the repair of the placement stage is shared with the
+bank, so it was not changed here.
+
+Run T14: clock tree on T13
+--------------------------
+
+The insertion delay of T12 was traced on T11's placement in probe sessions that build the tree
+as the stage does and list the clock arrival of every register and clock gate at SS (placement
+parasitics, clock wires on M5, banks left unclocked). The tree builder puts every sink that is not
+a register, here the 183 clock gates, on a tree of its own and the registers on a second tree
+below it, and then delays the register tree until both end together. Left to its own clustering,
+the gates' tree grouped them four at a time over up to 309 um (``CTS-0029``), so its leaves were
+long wires with up to 120 ps of slew, and its leaf buffers were reached 0.69 ns after the port.
+Below a gate, the 512- and 520-register groups of the fill stages, the line spine, the output
+queue and the read tracker take 250 to 340 ps more, since ``ICGx1`` drives a tree of its own of
+two or three levels. The slowest gated branch set the insertion of every register, and 52 delay
+buffers brought the rest up to it. One gated path of T12's tree, from the probe:
+
+.. code-block:: text
+
+   port net clk fanout 5 span 360x12
+   wire40214          BUFx16f_ASAP7_75t_R  arr  214.6  fanout 1 span 113x0
+   wire40213          BUFx16f_ASAP7_75t_R  arr  291.7  fanout 2 span 93x22
+   clkbuf_0_clk       BUFx12_ASAP7_75t_R   arr  373.4  fanout 2 span 40x19
+   ...
+   clkbuf_leaf_10_clk BUFx8_ASAP7_75t_R    arr  690.7  fanout 2 span 86x0
+   delaybuf_5_clk     BUFx12_ASAP7_75t_R   arr  756.9  fanout 3 span 256x1
+   u_crossbar/u_fill_gate.u_icg/CLK        arr  789.2  slew 120.6
+
+The banks' buffers hung on the port net itself, 360 um of wire, and made up 150 ps of the first
+hop. The probes, all on T11's placement except C4, at SS in ps:
+
+====  ==============================================  =============  ==============  ==============
+ID    tree                                            gate pins      free registers  gated registers
+                                                      min/mean/max   min/mean/max    min/mean/max
+====  ==============================================  =============  ==============  ==============
+P0    T12's settings                                  706/909/1020   919/1034/1134   924/1011/1128
+P1    one tree for gates and registers                599/672/771    560/668/782     724/885/1003
+P2    gates clustered by 10 within 50 um              530/748/829    750/865/964     744/826/936
+P3    P2, tree buffers every 100 um                   542/730/811    702/834/910     759/823/911
+P5    P2 with ``BUFx16f`` and ``BUFx24`` in the tree  543/746/823    757/863/978     747/831/941
+C1    P3, legalized                                   564/754/837    756/921/1111    779/848/937
+C3    P3 with column blockages                        523/763/836    709/868/1000    769/847/959
+C3    the same, legalized                             548/786/858    729/886/1029    788/869/982
+C4    P3 with a buffer for each slice (T13)           557/783/854    907/949/1015    871/921/980
+C4    the same, legalized                             643/880/962    1018/1074/1141  966/1028/1114
+====  ==============================================  =============  ==============  ==============
+
+One tree for gates and registers (P1, ``-no_insertion_delay``) puts the gated registers 220 ps
+behind the free ones on average, which hold repair would have to make up on every path between
+them, so the gates keep their own tree. Clustering the gates by ten within 50 um took 170 ps off,
+and a buffer distance of 100 um another 30 ps. Larger buffers gained nothing.
+
+The clock-tree stage now gives the top's gates this clustering and buffer distance from the
+level's settings, and three steps run only where hardened blocks are present:
+
+* blockages over the bank columns while the tree is built, since the columns have no rows,
+* legalization of the tree buffers within the placement stage's displacement limits (90 um across,
+  20 um up and down) before timing is read, so that the bank taps and repair see the tree where it
+  stays. T12 stopped in the final legalization on a tree buffer that the default limit of
+  27 um could not place (``DPL-0036`` on ``clkbuf_2_1_0_clk_regs``).
+* a tap for each bank pin. Its target is the top registers' mean arrival less the bank's insertion
+  delay, taken as the midpoint of the view's clock tree paths (301.3 and 380.5 ps at SS, 340.9 ps).
+  A ``BUFx12`` at the row site nearest to the pin is fed from the free-running tree net whose
+  arrival plus an estimated stage delay comes nearest the target. The stage delay is corrected by
+  the arrival measured at each pin, and the tap chosen a second time.
+
+The final legalization uses the same limits. T14 built the tree on T13 and finished the stage. From
+``logs/4_cts.log``:
+
+.. code-block:: text
+
+   cts: top registers' mean clock arrival 863.7 ps at SS
+   cts: u_bank0/clk clock pin at 551.2 ps (SS) and 307.5 ps (FF early), target 522.8
+   cts: u_bank1/clk clock pin at 513.8 ps (SS) and 291.0 ps (FF early), target 522.8
+   cts: u_bank2/clk clock pin at 551.0 ps (SS) and 307.3 ps (FF early), target 522.8
+   cts: u_bank3/clk clock pin at 517.7 ps (SS) and 294.4 ps (FF early), target 522.8
+   cts before repair: setup and hold over SS, FF
+   worst slack max -399.35
+   tns max -99453.56
+   worst slack min -207.48
+   tns min -99355.94
+   ...
+   cts: setup and hold over SS, FF
+   worst slack max -207.20
+   tns max -8912.03
+   worst slack min -64.59
+   tns min -277.03
+   Design area 111094 um^2 67% utilization.
+   cells SL   5453    5.4%
+
+Clock arrivals after repair, read from ``4_cts.odb`` in a probe session (placement parasitics,
+in ps):
+
+============================== ===================== ====================
+Sinks                          SS, min/mean/max      FF early, min/mean/max
+============================== ===================== ====================
+free-running registers (4,291) 753/904/988           387/487/542
+gated registers (10,512)       776/853/959           411/452/502
+clock gate pins (183)          559/762/844           324/410/445
+============================== ===================== ====================
+
+The mean over all registers is 868 ps at SS, against 1.03 ns (free-running) in T12. The bank pins
+after repair, with each bank's registers taken at the pin plus 340.9 ps:
+
+======== ============ ============ =============================
+Bank     pin, SS      pin, FF      registers at SS (top: 868)
+======== ============ ============ =============================
+u_bank0  550.1        306.8        891
+u_bank1  513.4        290.9        854
+u_bank2  549.9        306.7        891
+u_bank3  517.3        294.3        858
+======== ============ ============ =============================
+
+Across the bank edges, paths into the banks meet setup by 0.3 ps (``u_bank1/fill_line[221]``) and
+hold by 6.8 ps (``u_bank0/look_slot[4]``). Paths out of the banks meet hold by 7.6 ps and miss setup
+by up to 77.3 ps, all of them from ``rd_line`` into the line spine register
+(``u_crossbar/line_data_q``).
+
+=== ====================================== ========== ========== =========== ========== =========
+Run Tree                                   WNS (ps)   TNS (ns)   Hold (ps)   Insertion  Result
+=== ====================================== ========== ========== =========== ========== =========
+T12 T12's settings, banks from the root    -492.11    -279.4     -261.57     1.03 ns    DPL-0036
+T14 gates clustered, bank taps             -207.20    -8.91      -64.59 (FF) 0.87 ns    finished
+=== ====================================== ========== ========== =========== ========== =========
+
+T12's figures are before repair, T14's after it. The stage finishes, but setup and hold are not
+near zero. What is left:
+
+* The clock gate enables. Every setup miss over 100 ps ends at a clock gate's ``ENA``. A gate of a
+  512- or 520-register group is clocked 250 to 390 ps ahead of the registers, because its own tree
+  lies below it, while input delays count from the registers' mean arrival. ``line_ready`` reaches the
+  output queue's gates through three SLVT cells and still misses by 214 ps, since the east input
+  budget of 445 ps counts from 881 ps and the gate's clock arrives at 493 ps. The
+  response queue gates of the west port miss by up to 189 ps on ``response_valid`` from the
+  spine. Neither a tree setting nor repair can give these paths the lead back. Splitting the wide
+  gates so that each drives one level of buffers, or registering ``line_ready`` and the response
+  valids before they reach a gate enable, would.
+* The spread of the tree. Registers are clocked from 753 to 988 ps at SS. The slices are joined
+  only across the bank columns, which have no rows, and the latency balancing of the tree builder
+  does not even out the slices once the buffers near the columns are legalized. Without blockages
+  the free-running registers spread over 208 ps before legalization and 355 ps after it (P3 and
+  C1), with them over 291 and 300 ps (C3). The hold misses left after repair (-64.6 ps at FF) are
+  at west port registers (``u_west_port/data_cqid[7]``, ``data_valid``), clocked up to 120 ps
+  after the mean from which their inputs count. Sign-off holds port registers to 30 ps of the
+  mean, which this tree does not meet. Feeding each slice from a buffer of its own, so that the
+  tree builder built one tree per slice (C4), held the free-running registers within 108 ps before
+  legalization, but legalization then added 120 ps to every slice. It was not followed further.
+* The line spine register misses setup by 77 ps from the banks' ``rd_line``.
+* These figures use placement parasitics and the bank's views from its clock-tree database, so they
+  are estimates. The probes use the same flow settings as the stage but are not part of the flow.

@@ -47,8 +47,51 @@ foreach {slice x0 x1} $fences {
 # hold check, so that repair does not buffer a net of 14,000 scan enables for a setup that no mode has.
 set_false_path -setup -from [get_ports $scan_enable_port]
 
+# fill spine registers at mid-height
+# Bit j of the fill line enters the north banks near their outer edge and the south banks equally
+# far from theirs, so its four pins span almost the whole die height. The placer sees the same
+# wire length for any height of the register and left many near the north end, from where one
+# driver reached the south pins over 290 um of wire (T11). They are placed in the middle of the
+# spine, in every other row, held during global placement and released to legalization and repair.
+set spine_x0 [expr {[$west_bank xMax] + $halo}]
+set spine_x1 [expr {[$east_bank xMin] - $halo}]
+set fill_registers {}
+for {set bit 0} {$bit < 512} {incr bit} {
+    set inst [$block findInst "u_crossbar/bank_fill_line\\\[$bit\\\]_reg"]
+    if {$inst eq "NULL"} { error "global_place: no fill spine register $bit" }
+    lappend fill_registers $inst
+}
+set spine_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} { lappend spine_rows [list [$box yMin] $row] }
+}
+set spine_rows [lmap item [lsort -integer -index 0 $spine_rows] {lindex $item 1}]
+set site [[[lindex $spine_rows 0] getSite] getWidth]
+set register_width [expr {[[[lindex $fill_registers 0] getMaster] getWidth] + 4 * $site}]
+set per_row [expr {([[[lindex $spine_rows 0] getBBox] dx]) / $register_width}]
+set band_rows [expr {2 * (([llength $fill_registers] + $per_row - 1) / $per_row)}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set first 0
+foreach row $spine_rows {
+    if {[[$row getBBox] yMin] < $middle} { incr first }
+}
+set first [expr {$first - $band_rows / 2}]
+set index 0
+foreach inst $fill_registers {
+    set row [lindex $spine_rows [expr {$first + 2 * ($index / $per_row)}]]
+    set box [$row getBBox]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + ($index % $per_row) * $register_width}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts [format "global_place: %d fill spine registers in %d rows from %.1f um" $index [expr {$band_rows / 2}] \
+    [ord::dbu_to_microns [[[lindex $spine_rows $first] getBBox] yMin]]]
+
 # not timing driven: its trial buffers join no fence and overfill the lanes (GPL-0305)
 global_placement -density $place_density -pad_left 1 -pad_right 1
+foreach inst $fill_registers { $inst setPlacementStatus PLACED }
 
 # every fenced cell must have stayed in its slice
 # Global placement lets a few cells overhang a fence edge by part of their width, which

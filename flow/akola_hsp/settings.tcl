@@ -64,3 +64,10 @@ set setup_margin_ps 10
 # width to reach the spine or a strip
 set detailed_place_displacement_um {90 20}
 set hold_margin_ps 6
+
+# clock tree
+# The tree builder gives the 183 clock gates a tree of their own. Left to its own clustering it
+# grouped them four at a time over up to 309 um, and every register was then delayed to match
+# (1.1 ns of insertion in run T12).
+set cts_gate_clustering {10 50}
+set cts_buffer_distance_um 100

@@ -23,14 +23,42 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
+# columns of hardened blocks kept clear of the tree
+# A block's column has no rows, and a tree buffer that the builder puts in its channel or edge
+# margin is moved up to half a column away by legalization, which unbalanced the top's tree by
+# 200 ps. Blockages over the columns make the builder put its buffers where rows are.
+set column_blockages {}
+set block_column_insts {}
+foreach term $macro_clocks {
+    if {[[[$term getInst] getMaster] getName] ni $macro_cells} { lappend block_column_insts [$term getInst] }
+}
+if {[llength $block_column_insts]} {
+    set core [$block getCoreArea]
+    foreach inst $block_column_insts {
+        set box [$inst getBBox]
+        set halo [ord::microns_to_dbu $macro_halo_um]
+        lappend column_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$core yMin] \
+            [expr {[$box xMax] + $halo}] [$core yMax]]
+    }
+}
+
 # clock tree
 # RVT buffers only; without the tree's non-default rule, since repair after the tree can stop on it (ODB-0445)
 restrict_vt
 repair_clock_inverters
+set tree_args {}
+if {[info exists cts_gate_clustering]} {
+    lappend tree_args -macro_clustering_size [lindex $cts_gate_clustering 0] \
+        -macro_clustering_max_diameter [lindex $cts_gate_clustering 1]
+}
+if {[info exists cts_buffer_distance_um]} {
+    lappend tree_args -distance_between_buffers $cts_buffer_distance_um
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none {*}$tree_args
+foreach blockage $column_blockages { odb::dbBlockage_destroy $blockage }
 
 # macro clock pins on the register tree
 # each joins the leaf net whose driving buffer is nearest to its pin, among the leaves that no
@@ -50,27 +78,15 @@ proc driven_from_root {net} {
 
 set clock_root_net [[[$block findBTerm clk] getNet] getName]
 
-# hardened blocks off the root
-# A block's views already carry its own tree, so its registers would trail the top's by that
-# insertion delay on a leaf net, and every port register beside it would miss hold. Each block's
-# clock pin gets a buffer of its own beside the pin, fed from the clock root.
+# hardened blocks wait for the tree's timing
+set block_clocks {}
 set leaf_clocks {}
 foreach term $macro_clocks {
-    set inst [$term getInst]
-    if {[[$inst getMaster] getName] in $macro_cells} {
+    if {[[[$term getInst] getMaster] getName] in $macro_cells} {
         lappend leaf_clocks $term
-        continue
+    } else {
+        lappend block_clocks $term
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] "[$inst getName]_clock_buffer"]
-    set pin_box [$term getBBox]
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$block findNet $clock_root_net]
-    set net [odb::dbNet_create $block "[$inst getName]_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $term connect $net
-    puts "cts: [$inst getName] clocked from the root through [$buffer getName]"
 }
 set macro_clocks $leaf_clocks
 
@@ -104,6 +120,13 @@ foreach term $macro_clocks {
     puts [format "cts: %s on %s, %.1f um from its buffer" [[$term getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# The tree builder places some buffers over the bank columns and channels, which have no rows.
+# They are legalized now, with the placement stage's displacement limits, so that the bank taps
+# and the repair below see the tree where it will stay.
+if {[llength $block_clocks]} {
+    detailed_placement -max_displacement $detailed_place_displacement_um
+}
+
 # post-tree timing repair
 # the SDC is read again so that the port delays count from the tree's mean arrival
 read_constraints_propagated
@@ -115,6 +138,104 @@ read_constraints_propagated
 set_false_path -setup -from [get_ports $scan_enable_port]
 
 estimate_parasitics -placement
+
+# hardened blocks on the tree
+# A block's views carry its own tree, so its clock pin must lead the top's registers by that
+# insertion delay (the midpoint of the view's min and max clock tree paths). Each pin gets a
+# BUFx12 at the row site nearest to it, fed from the free-running tree net whose estimated
+# arrival at the pin is nearest that target. The estimate is then corrected by the measured
+# arrival, and the tap chosen again once.
+if {[llength $block_clocks]} {
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+        incr count
+    }
+    set register_arrival [expr {$sum / $count}]
+
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || ![driven_from_root $net]} continue
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        lappend taps [list $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise] $x $y]
+    }
+
+    set block_buffers {}
+    set block_targets {}
+    set block_corrections {}
+    foreach term $block_clocks {
+        set inst [$term getInst]
+        set lib [lindex $extra_libs [lsearch -glob $extra_libs "*/[[$inst getMaster] getName]_SS.lib"]]
+        set view [read [open $lib]]
+        set insertion 0.0
+        foreach kind {min max} {
+            if {![regexp "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)\"" $view -> value]} {
+                error "cts: no $kind clock tree path for [[$inst getMaster] getName] in $lib"
+            }
+            set insertion [expr {$insertion + $value / 2}]
+        }
+        lappend block_targets [expr {$register_arrival - $insertion}]
+        lappend block_corrections 0.0
+
+        set pin_box [$term getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set site ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [[[ord::get_db] findMaster BUFx12_ASAP7_75t_R] getWidth])}]
+            set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+            if {$site eq "" || $distance < [lindex $site 2]} { set site [list $x [$box yMin] $distance] }
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] "[$inst getName]_clock_buffer"]
+        $buffer setLocation [lindex $site 0] [lindex $site 1]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "[$inst getName]_clock"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $term connect $net
+        lappend block_buffers $buffer
+    }
+
+    # a BUFx12 stage with its wire and the load it adds to its tap
+    set stage_ps 110.0
+    foreach pass {1 2} {
+        foreach term $block_clocks buffer $block_buffers target $block_targets correction $block_corrections {
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set best ""
+            foreach tap $taps {
+                lassign $tap net arrival x y
+                set length [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+                set estimate [expr {$arrival + $stage_ps + 0.35 * $length + $correction}]
+                set cost [expr {abs($estimate - $target) + 0.2 * $length}]
+                if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $estimate] }
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [lindex $best 0]
+            puts [format "cts: pass %d, %s fed from %s, estimate %.1f ps for %.1f" $pass [[$term getInst] getName] \
+                [[lindex $best 0] getName] [lindex $best 2] $target]
+        }
+        estimate_parasitics -placement
+        set corrections {}
+        foreach term $block_clocks target $block_targets correction $block_corrections {
+            set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            lappend corrections [expr {$correction + [get_property $pin arrival_max_rise] - $target}]
+        }
+        set block_corrections $corrections
+    }
+    detailed_placement -max_displacement $detailed_place_displacement_um
+    estimate_parasitics -placement
+
+    puts [format "cts: top registers' mean clock arrival %.1f ps at SS" $register_arrival]
+    foreach term $block_clocks target $block_targets {
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        puts [format "cts: %s clock pin at %.1f ps (SS) and %.1f ps (FF early), target %.1f" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $target]
+    }
+}
 report_corner_slacks "cts before repair"
 report_clock_skew -setup
 report_clock_skew -hold
@@ -122,7 +243,7 @@ report_clock_skew -hold
 release_vt
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
+detailed_placement {*}[expr {[info exists detailed_place_displacement_um] ? [list -max_displacement $detailed_place_displacement_um] : {}}]
 optimize_mirroring
 check_placement -verbose
 
