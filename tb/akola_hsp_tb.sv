@@ -1658,10 +1658,23 @@ module akola_hsp_tb;
     end
   endfunction
 
+  // The set bits 4, 2 and 0 come from the batch number, so every batch holds two sets of each group
+  // of four, two groups of four in each quarter, and two quarters, and its recalls wait at every level
+  // of each bank's refetch picker at once.
+  function automatic int batch_index(input int position);
+    int batch;
+    int free;
+    int set;
+    batch = position / 128;
+    free = (position % 128) / 16;
+    set = (free / 4) * 32 + (batch / 4) * 16 + (free / 2 % 2) * 8 + (batch / 2 % 2) * 4 + (free % 2) * 2 + batch % 2;
+    return set * 16 + position % 16;
+  endfunction
+
   // every line of the batch has been read as often as expected
   function automatic bit batch_read(input int first, input int count);
     for (int k = 0; k < count; k++) begin
-      if (!case_reads.exists(sweep_lines[first + k]) || case_reads[sweep_lines[first + k]] < sweep_reads[first + k]) return 1'b0;
+      if (!case_reads.exists(sweep_lines[batch_index(first + k)]) || case_reads[sweep_lines[batch_index(first + k)]] < sweep_reads[batch_index(first + k)]) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1684,7 +1697,7 @@ module akola_hsp_tb;
       slot_of[other] = swap;
     end
     ready_level = 1'b0;
-    for (int k = 0; k < count; k++) push_fetch(slot_of[k], sweep_lines[first + k]);
+    for (int k = 0; k < count; k++) push_fetch(slot_of[k], sweep_lines[batch_index(first + k)]);
     waited = 0;
     while (sched_queue.size() != 0 || offer_valid) begin
       @(negedge clk);
@@ -1702,14 +1715,14 @@ module akola_hsp_tb;
       for (int k = 0; k < count; k++) begin
         uqid[k] = allocate_uqid();
         expect_code[uqid[k]] = allowed;
-        push_snoop(SNP_INV, sweep_lines[first + k], uqid[k]);
+        push_snoop(SNP_INV, sweep_lines[batch_index(first + k)], uqid[k]);
       end
       for (int k = 0; k < count; k++) wait_response(uqid[k], 3000, label);
       if (starve) begin
         wait_cycles(150);
         req_cap = 32;
       end
-      for (int k = 0; k < count; k++) if (snp_code[uqid[k]] == RSP_IHITSE) sweep_reads[first + k]++;
+      for (int k = 0; k < count; k++) if (snp_code[uqid[k]] == RSP_IHITSE) sweep_reads[batch_index(first + k)]++;
       waited = 0;
       while (open_reads != 0 || !batch_read(first, count)) begin
         @(negedge clk);
@@ -1723,7 +1736,7 @@ module akola_hsp_tb;
     end
     for (int k = 0; k < count; k++) begin
       logic [45:0] line;
-      line = sweep_lines[first + k];
+      line = sweep_lines[batch_index(first + k)];
       expect_version[slot_of[k]] = line_version(line);
       if (recall && snp_code[uqid[k]] == RSP_IHITI) expect_version[slot_of[k]] = line_version(line) - 1;
     end
