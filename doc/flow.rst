@@ -529,7 +529,11 @@ builder's own clustering had grouped the 183 gates of the top four at a time ove
 blocks are present, blockages cover their columns while the tree is built, because the
 columns have no rows, and the tree buffers are legalized with the placement stage's
 displacement limits (``detailed_place_displacement_um``) before the block taps are
-chosen and timing is repaired.
+chosen and timing is repaired. Also where hardened blocks are present, every clock gate
+with more than 64 registers is copied before the tree is built, with the same inputs, and
+each copy drives a band of about 64 of its registers. Below a gate of 512 registers the
+tree builder puts two or three levels of buffers, and the gate was clocked up to 390 ps
+ahead of its registers, which its enable could not meet (runs T14 and T15).
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that the port
 delays count from the registers' mean clock arrival (``at_mean_arrival``). Setup is

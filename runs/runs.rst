@@ -346,3 +346,13 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - 111,094 (67%)
      - :doc:`top_placement`
+   * - T15
+     - akola_hsp
+     - clock tree of T13, finished; T14 with the wide clock gates split
+     - -186.97
+     - -17.35
+     - -8.42 (SS and FF)
+     - n/a
+     - n/a
+     - 111,537 (67%)
+     - :doc:`top_placement`

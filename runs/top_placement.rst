@@ -413,3 +413,106 @@ near zero. What is left:
 * The line spine register misses setup by 77 ps from the banks' ``rd_line``.
 * These figures use placement parasitics and the bank's views from its clock-tree database, so they
   are estimates. The probes use the same flow settings as the stage but are not part of the flow.
+
+Run T15: wide clock gates split
+-------------------------------
+
+Every setup miss of T14 over 100 ps ended at a clock gate's enable, and the worst at the gates of
+the 512- and 520-register groups, which the tree below them clocks 250 to 390 ps ahead of their
+registers. Where hardened blocks are present, the stage now copies every gate with more than 64
+registers before the tree is built, with the same ``CLK``, ``ENA`` and ``SE`` nets, once for each
+further 64 registers, and gives each copy a band of the group along its longer side. The 15 wide
+gates became 131, from ``logs/4_cts.log``:
+
+.. code-block:: text
+
+   cts: u_crossbar/u_fill_gate.u_icg split into 8 gates of about 64 registers
+   cts: u_line_out/g_entry\[0\].u_gate.u_icg split into 9 gates of about 57 registers
+   ...
+   cts: top registers' mean clock arrival 857.2 ps at SS
+   cts: u_bank0/clk clock pin at 516.8 ps (SS) and 303.3 ps (FF early), target 516.3
+   cts: u_bank1/clk clock pin at 514.4 ps (SS) and 290.6 ps (FF early), target 516.3
+   cts: u_bank2/clk clock pin at 508.0 ps (SS) and 285.0 ps (FF early), target 516.3
+   cts: u_bank3/clk clock pin at 518.4 ps (SS) and 294.2 ps (FF early), target 516.3
+   cts before repair: setup and hold over SS, FF
+   worst slack max -764.20
+   worst slack min -213.24
+   ...
+   cts: setup and hold over SS, FF
+   worst slack max -186.97
+   tns max -17354.52
+   worst slack min -8.42
+   tns min -31.86
+   Design area 111537 um^2 67% utilization.
+   cells SL   4958    4.7%
+
+Before repair the enables of the copies were unbuffered, which the first figure shows. Clock
+arrivals after repair, in ps:
+
+============================== ===================== ====================
+Sinks                          SS, min/mean/max      FF early, min/mean/max
+============================== ===================== ====================
+free-running registers (4,291) 742/896/980           381/483/538
+gated registers (10,512)       794/848/910           424/449/476
+clock gate pins (299)          678/732/803           372/398/424
+============================== ===================== ====================
+
+The gates now lead their registers by about 115 ps at SS. The mean over all registers is 862 ps,
+and the banks' pins after repair are within 14 ps of their targets:
+
+======== ============ ============ =============================
+Bank     pin, SS      pin, FF      registers at SS (top: 862)
+======== ============ ============ =============================
+u_bank0  515.4        302.3        856
+u_bank1  514.3        290.6        855
+u_bank2  507.3        284.6        848
+u_bank3  518.6        294.4        860
+======== ============ ============ =============================
+
+Across the bank edges, paths into the banks miss setup by 4.7 ps (``u_bank1/fill_line[243]``) and
+meet hold by 7.2 ps. Out of the banks, the data paths miss setup by up to 45.4 ps
+(``u_crossbar/line_data_q``) and meet hold by 6.8 ps. The banks' scan outputs miss their functional
+budget of 222 ps at the top's ``scan_out`` ports by up to 121.5 ps.
+
+Setup misses after repair at SS, by endpoint group (the 400 worst paths):
+
+================================================================= =========== ===========
+Endpoints                                                         T14 (ps)    T15 (ps)
+================================================================= =========== ===========
+``u_line_out/g_entry[*]`` gates                                   -214.4      -51.1
+``u_line_out/u_out_gate``                                         -180.2      met
+``u_west_port/g_response[*].g_entry[*]`` gates                    -188.8      -187.0
+``u_west_port/g_snoop_entry[*]`` gates                            -7.6        -127.7
+``scan_out[*]``                                                   met         -121.5
+``u_crossbar/announce_east_veto[*]``                              -84.4       -96.0
+``line_valid``, ``sched_ready``                                   met         -95.5
+``u_west_port/data_low[*]``, ``data_high[*]``                     -81.1       -13.8
+``u_crossbar/line_data_q[*]``                                     -77.3       -45.4
+``u_release_scheduler/g_packet[*].stored_q[*]``                   -72.2       met
+``u_west_port/response_count_q[*]``                               -28.4       -77.6
+endpoints missing                                                 215         228
+================================================================= =========== ===========
+
+=== ====================================== ========== ========== =========== ============
+Run Tree                                   WNS (ps)   TNS (ns)   Hold (ps)   Mean arrival
+=== ====================================== ========== ========== =========== ============
+T12 T12's settings, banks from the root    -492.11    -279.4     -261.57     1.03 ns
+T14 gates clustered, bank taps             -207.20    -8.91      -64.59      0.87 ns
+T15 T14 with the wide gates split          -186.97    -17.35     -8.42       0.86 ns
+=== ====================================== ========== ========== =========== ============
+
+T12's figures are before repair, T14's and T15's after it, all at SS for setup and over SS and FF
+for hold. T15 is the top's clock tree from now on. Hold is within 10 ps. Setup is not near zero:
+
+* The response queue gates of the west port (16 registers each, so not split) miss by 187 ps on
+  ``response_valid`` from the spine, which crosses the west bank column and passes seven levels of
+  logic, and the snoop entry gates by 128 ps. Their enables need the logic moved ahead of a
+  register, or the valids registered in the west strip, which is RTL work.
+* The east outputs ``line_valid`` and ``sched_ready`` and the banks' scan outputs miss their port
+  budgets by 92 to 122 ps. They did not fail in T14. Hold repair, which had 213 ps to make up on
+  port paths in T15 against 65 ps left over in T14, is the likely cause, but the paths were not
+  compared.
+* TNS doubled, to -17.4 ns, while hold went from -64.6 to -8.4 ps.
+* The tree's spread of 240 ps at SS, the port registers outside the 30 ps that sign-off allows, and
+  the drain compare of T13 are as in T14. These figures use placement parasitics and the bank's
+  views from its clock-tree database, so they are estimates.

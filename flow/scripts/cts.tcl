@@ -42,6 +42,52 @@ if {[llength $block_column_insts]} {
     }
 }
 
+# wide clock gates split
+# Below a gate of 512 registers the tree builder puts a tree of two or three levels, so the gate is
+# clocked 250 to 390 ps ahead of its registers, and the enables that reach it from ports and from
+# across the die missed setup by up to 214 ps (run T14). Where hardened blocks are present, every
+# gate with more than 64 registers is copied, with the same inputs, once for each further 64
+# registers in a band across its group, and each copy drives one band.
+if {[llength $block_column_insts]} {
+    set gate_fanout 64
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach term [$gated_net getITerms] {
+            if {![$term isOutputSignal]} { lappend sinks $term }
+        }
+        set parts [expr {([llength $sinks] + $gate_fanout - 1) / $gate_fanout}]
+        if {$parts < 2} continue
+        set box [$gated_net getTermBBox]
+        set axis [expr {[$box dy] > [$box dx] ? 2 : 1}]
+        set sinks [lsort -integer -index 1 [lmap term $sinks {list $term [lindex [$term getAvgXY] $axis]}]]
+        for {set part 1} {$part < $parts} {incr part} {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set part_net [odb::dbNet_create $block "[$gated_net getName]_part$part"]
+            $part_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $part_net
+            set first [expr {$part * [llength $sinks] / $parts}]
+            set last [expr {($part + 1) * [llength $sinks] / $parts - 1}]
+            set x 0
+            set y 0
+            foreach item [lrange $sinks $first $last] {
+                set term [lindex $item 0]
+                lassign [$term getAvgXY] ok term_x term_y
+                incr x $term_x
+                incr y $term_y
+                $term disconnect
+                $term connect $part_net
+            }
+            set count [expr {$last - $first + 1}]
+            $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+            $copy setPlacementStatus PLACED
+        }
+        puts "cts: [$gate getName] split into $parts gates of about [expr {[llength $sinks] / $parts}] registers"
+    }
+}
+
 # clock tree
 # RVT buffers only; without the tree's non-default rule, since repair after the tree can stop on it (ODB-0445)
 restrict_vt
