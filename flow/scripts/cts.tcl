@@ -25,8 +25,9 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # columns of hardened blocks kept clear of the tree
 # A block's column has no rows, and a tree buffer that the builder puts in its channel or edge
-# margin is moved up to half a column away by legalization, which unbalanced the top's tree by
-# 200 ps. Blockages over the columns make the builder put its buffers where rows are.
+# margin is moved up to half a column away by legalization, which widened the spread of the top's
+# registers from 208 to 355 ps in a probe. Blockages over the columns make the builder put its
+# buffers where rows are.
 set column_blockages {}
 set block_column_insts {}
 foreach term $macro_clocks {
@@ -215,7 +216,9 @@ if {[llength $block_clocks]} {
     foreach term $block_clocks {
         set inst [$term getInst]
         set lib [lindex $extra_libs [lsearch -glob $extra_libs "*/[[$inst getMaster] getName]_SS.lib"]]
-        set view [read [open $lib]]
+        set channel [open $lib]
+        set view [read $channel]
+        close $channel
         set insertion 0.0
         foreach kind {min max} {
             if {![regexp "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)\"" $view -> value]} {
