@@ -458,7 +458,7 @@ clock gate pins (299)          678/732/803           372/398/424
 ============================== ===================== ====================
 
 The gates now lead their registers by about 115 ps at SS. The mean over all registers is 862 ps,
-and the banks' pins after repair are within 14 ps of their targets:
+and the banks' registers, taken at the pin plus 340.9 ps, are within 14 ps of it:
 
 ======== ============ ============ =============================
 Bank     pin, SS      pin, FF      registers at SS (top: 862)
@@ -509,9 +509,8 @@ for hold. T15 is the top's clock tree from now on. Hold is within 10 ps. Setup i
   logic, and the snoop entry gates by 128 ps. Their enables need the logic moved ahead of a
   register, or the valids registered in the west strip, which is RTL work.
 * The east outputs ``line_valid`` and ``sched_ready`` and the banks' scan outputs miss their port
-  budgets by 92 to 122 ps. They did not fail in T14. Hold repair, which had 213 ps to make up on
-  port paths in T15 against 65 ps left over in T14, is the likely cause, but the paths were not
-  compared.
+  budgets by 92 to 122 ps. They did not fail in T14. Hold repair, which closed hold to -8 ps here
+  where it left -65 ps in T14, is the likely cause, but the paths were not compared.
 * TNS doubled, to -17.4 ns, while hold went from -64.6 to -8.4 ps.
 * The tree's spread of 240 ps at SS, the port registers outside the 30 ps that sign-off allows, and
   the drain compare of T13 are as in T14. These figures use placement parasitics and the bank's
