@@ -512,6 +512,7 @@ for hold. T15 is the top's clock tree from now on. Hold is within 10 ps. Setup i
   budgets by 92 to 122 ps. They did not fail in T14. Hold repair, which closed hold to -8 ps here
   where it left -65 ps in T14, is the likely cause, but the paths were not compared.
 * TNS doubled, to -17.4 ns, while hold went from -64.6 to -8.4 ps.
-* The tree's spread of 240 ps at SS, the port registers outside the 30 ps that sign-off allows, and
-  the drain compare of T13 are as in T14. These figures use placement parasitics and the bank's
+* The tree's spread of 240 ps at SS and the port registers outside the 30 ps that sign-off allows
+  are as in T14. The drain compare that set T13's worst slack meets setup after this stage's
+  repair (+8.3 ps). These figures use placement parasitics and the bank's
   views from its clock-tree database, so they are estimates.
