@@ -48,8 +48,12 @@ write_db $out_dir/5_1_global_route.odb
 write_guides $out_dir/5_1_global_route.guide
 
 # detailed routing starts only from a nearly met design
-# a setup miss of more than 45 ps or a hold miss of more than 10 ps is left to be read, not routed
-if {$setup_slack < -45 || $hold_slack < -10} {
+# A setup miss of more than 45 ps or a hold miss of more than 10 ps is left to be read, not
+# routed. A level may set a wider gate in its own route_gate.tcl, with the reason there.
+set route_gate_setup_ps -45
+set route_gate_hold_ps -10
+if {[file exists flow/$level/route_gate.tcl]} { source flow/$level/route_gate.tcl }
+if {$setup_slack < $route_gate_setup_ps || $hold_slack < $route_gate_hold_ps} {
     error "route: setup $setup_slack ps, hold $hold_slack ps after global route; not routed in detail"
 }
 
