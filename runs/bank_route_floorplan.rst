@@ -97,3 +97,51 @@ M4 and M5, double width and spacing         not finished   not finished
 =========================================  =============  ==========
 
 More layers made it worse. The probe with a non-default rule had not ended when this record was written; the router dropped the rule on 112 clock nets to reduce congestion (``GRT-0273``). No route setting is chosen yet. The remedies left are less congestion where the clock-gate tree runs (the band above the tag channel) and a tree that keeps gated and ungated leaves of one area on the same buffers.
+
+Run B20
+-------
+
+B19's global routes were read net by net. Of its 4,336 overflowed edges, about 2,100 had no capacity at all: horizontal edges over the last data SRAM, used by fill and read nets that run from the crossbar edge (x = 151 um) to the mouth registers (y = 88 to 90 um). Every one of the 1,024 line nets ends in the two mouth blocks, which were packed into the lowest 7 um of the band, so the horizontal tracks at that height could not take them and the router pushed the rest through the tag channel and over the SRAM. The other large group lay along the line pins, whose M4 stubs fill 77% of the M4 tracks in their stretch of the edge while global routing kept only 75% of M4.
+
+B20 made three changes:
+
+* The mouth registers take every third row, so that each block is 21 um tall rather than 7 um (``flow/hsp_bank/global_place.tcl``).
+* Global routing keeps 90% of the tracks on M4 and M5, which carry no cell pins, and 75% on M2 as before (``flow/scripts/route.tcl``).
+* Scan links are stitched within each group of flops that share a clock net, and a chain steps to another group only at the group's end (``flow/scripts/scan_stitch.tcl``). In B18's placement 3,157 of 6,839 scan links joined flops on different clock nets, and in B20's 65 of 7,240.
+
+.. code-block:: text
+
+   B20 global route on the clock tree (logs/5_route.log)
+   M2              421231        187827           44.59%             4 /  0 / 80
+   M3              720499        410906           57.03%             0 /  5 / 41
+   M4              496319        218982           44.12%             3 /  0 / 59
+   M5              473581        149292           31.52%             0 /  2 /  6
+   Total          2111630        967007           45.79%             7 /  7 / 186
+
+===================================  =============  =============
+Figure                               B19            B20
+===================================  =============  =============
+Overflow, placed design (probe)      3,709 (B17)    104
+Overflow, on the clock tree          5,106          186
+Setup after the tree (SS)            +7.39 ps       +9.08 ps
+Hold after the tree (SS and FF)      +2.96 ps       +4.31 ps
+Setup on global-route parasitics     -673.33 ps     -118.08 ps
+Hold on global-route parasitics      -116.01 ps     -37.13 ps
+===================================  =============  =============
+
+Placement itself read -38.32 ps (from +9.11 ps in B18), on the fan-out of ``release_read_way`` to the taller mouth blocks, and the clock tree's repair brought it to +9.08 ps. A probe of the same database with OpenROAD's other global router (``global_route -use_cugr``) left 113,160 units of wire overflow in ten seconds and was not pursued.
+
+B20's route stage then repaired once on global-route parasitics, to -8.23 ps setup and +6.03 ps hold, but legalizing its 1,061 new buffers and rerouting their nets left -45.09 ps setup and -27.51 ps hold (``fill_line_in[459]_reg/D`` at SS), so the stage stopped before detailed routing.
+
+Run B21
+-------
+
+B21 is B20 with the route stage split in two. The global-route stage now repairs in up to three rounds, each followed by legalization, incremental global routing and a new estimate, and saves its database and guides for the detailed-route stage (``logs/5_1_global_route.log``):
+
+=======  ===============  ============  ===============================
+Round    Setup (SS)       Hold          Buffers inserted (timing, hold)
+=======  ===============  ============  ===============================
+1        -45.09 ps        -27.51 ps     266, 409
+2        +10.15 ps        -7.90 ps      22, 181
+3        +10.15 ps        +1.43 ps      0, 12
+=======  ===============  ============  ===============================

@@ -206,6 +206,26 @@ One row for each implementation run that reached a stage worth recording. Timing
      - not reached
      - n/a
      - :doc:`bank_route_floorplan`
+   * - B20
+     - hsp_bank
+     - taller mouth blocks, M4 and M5 at 90%, scan grouped by clock net; global route with one repair round, stopped at the route gate
+     - -45.09 (global route, after repair)
+     - -1.06
+     - -27.51 (SS, global route, after repair)
+     - 186
+     - not reached
+     - n/a
+     - :doc:`bank_route_floorplan`
+   * - B21
+     - hsp_bank
+     - B20 with three repair rounds at global route, then detailed route
+     - +10.15 (global route)
+     - 0
+     - +1.43 (SS and FF, global route)
+     - 186 (before repair)
+     - see record
+     - n/a
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
