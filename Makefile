@@ -72,7 +72,8 @@ check-scan: scan-shift-hsp_bank scan-shift-akola_hsp
 check-latency: bank-latency
 
 # sign-off of every level, the project's own checks across levels, and the hand-off views
-SIGNOFF_FULL ?= build/signoff_full
+# full runs go to the command's own folder, where the top's levels check looks for the bank's run
+SIGNOFF_FULL ?= build/signoff
 SIGNOFF_RUNS ?= build/signoff
 FLAT_OUT ?= build/flat
 REPORT_OUT ?= build/reports

@@ -7,7 +7,7 @@ The block is signed off when one run of ``make signoff`` gives SIGNOFF PASS at b
 Step                What it runs
 =================== ======================================================================
 build               ``finish-hsp_bank``, ``abstract-hsp_bank``, then ``finish-akola_hsp``
-sign-off            ``signoff run signoff/NAME.toml --out build/signoff_full/NAME``, bank first
+sign-off            ``signoff run signoff/NAME.toml``, bank first
 ``check-flat``      flat timing of the top with its four banks (``scripts/flat_timing.tcl``)
 ``check-slvt``      SLVT share of each level (``scripts/slvt_share.py``)
 ``check-ir``        static IR drop across both levels (``scripts/flat_ir_drop.py``)
@@ -17,7 +17,7 @@ sign-off            ``signoff run signoff/NAME.toml --out build/signoff_full/NAM
 ``check-latency``   snoop and release latency of each bank
 =================== ======================================================================
 
-Both sign-off runs write to ``build/signoff_full``, so the top's check of its hardened bank finds the bank's run in the folder next to its own. The project's checks read what the sign-off command wrote, so that they judge exactly the signed-off netlists and parasitics: ``OUT/layout/final.v``, ``OUT/layout/final.odb``, ``OUT/parasitics/CORNER.spef`` and ``OUT/report.json`` of each level. Each target takes ``SIGNOFF_RUNS`` (default ``build/signoff``) to name another pair of runs, and ``CHECK_CPUS`` to pin the tools to a set of cores.
+Both sign-off runs write to the command's own folder, ``build/signoff/NAME``, where the top's check of its hardened bank looks for the bank's run. The project's checks read what the sign-off command wrote, so that they judge exactly the signed-off netlists and parasitics: ``OUT/layout/final.v``, ``OUT/layout/final.odb``, ``OUT/parasitics/CORNER.spef`` and ``OUT/report.json`` of each level. Each target takes ``SIGNOFF_RUNS`` (default ``build/signoff``) to name another pair of runs, and ``CHECK_CPUS`` to pin the tools to a set of cores.
 
 The sign-off command judges each level on its own: slack in both modes at SS and FF with extracted parasitics, the port budgets, the skew of port registers, each level's own IR drop against its share, and the rest of its list. The project's checks cover what it leaves out. It does not time the levels together, does not count threshold flavours, and judges each level's drop against that level's share only.
 
