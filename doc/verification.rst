@@ -85,7 +85,7 @@ The response opcode is checked against the fills the host has sent. Let *d* be t
 
 Where the state is ambiguous by timing (a line between its release commit and its launch, a staged line that may have been evicted), both RspIHitI and the hit opcode are accepted.
 
-The coded scenarios of ``sweep`` and ``storm`` add exact expectations: the opcode of every snoop, the version of every line and the number of reads of every address. ``sweep`` also checks the grant order that the top-level design document gives. Each batch of 128 FETCHes is sent with ``line_ready`` low, so the output queue takes the first 10 grants and every other slot is ready before ``line_ready`` rises. The lines after the first 10 must then leave in slot order, starting after the slot of the tenth line and wrapping at 127. The slots of a batch are drawn in random order, so the slot granted last before the queue fills differs from batch to batch.
+The coded scenarios of ``sweep`` and ``storm`` add exact expectations: the opcode of every snoop, the version of every line and the number of reads of every address. ``sweep`` also checks the grant order that the top-level design document gives. Each batch of 128 FETCHes is sent with ``line_ready`` low, so the output queue takes the first 10 grants and every other slot is ready before ``line_ready`` rises. The lines after the first 10 must then leave in slot order, starting after the slot of the tenth line and wrapping at 127. The slots of a batch are drawn in random order, so the slot granted last before the queue fills differs from batch to batch. The eight sets of a batch take set bits 4, 2 and 0 from the batch number, so every batch holds two sets of each group of four sets, two such groups in each quarter of the sets and two quarters. The recalls of a batch then wait together at every level of each bank's refetch picker.
 
 Runs
 ----
@@ -101,11 +101,11 @@ Runs
      - sustained workload, prints the two rate figures
      - about 10,300
    * - ``+test=latency``
-     - per-bank snoop and release latency without contention, prints the latency figures
-     - about 2,500
+     - per-bank snoop and release latency without contention, prints the latency figures, then snoop pairs and the slot grid (see Grant and lookup timing)
+     - about 4,400
    * - ``+test=reset +seed=1`` and ``+seed=2``
-     - reset in mid-traffic, resets of minimum length from random states, close resets, first-cycle accesses
-     - 4,300 to 6,000
+     - reset in mid-traffic, resets of minimum length from random states, close resets, first-cycle accesses, snoop credits after resets from idle
+     - about 5,000
    * - ``+test=directed_a``
      - cases 1 to 4
      - about 2,000
@@ -125,8 +125,8 @@ Runs
      - every way of every set of every bank staged, snooped, fetched in batches that fill the output queue, recalled with request credits held back, evicted by a fifth line per set, and snooped with response credits held back, with one fill in two poisoned
      - about 18,500
    * - ``+test=storm``
-     - 64 FETCHes refused because their lines are bound to other slots, released one by one in slot order, twice
-     - about 2,800
+     - 64 FETCHes refused because their lines are bound to other slots, released one by one in slot order, twice, then stale ready bits in all 128 slots and retries taking turns with new lookups
+     - about 8,600
 
 Every run checks the whole scoreboard. The random traffic offers FETCH (45%), STAGE (15%), ``READ_LIMIT`` writes (1%, values 0, 4, 64, 128, 256 and 300), reserved packets and writes to unused registers, one snoop in six cycles of every opcode including reserved codes, and random ``line_ready``. A quarter of the lines are drawn from the eight shared sets. In periods of 20 to 120 cycles the host gives no request credits, or only 2, or no response credits, or only 1, so that requests, responses and snoops queue inside the block.
 
@@ -157,8 +157,36 @@ The reset run keeps random traffic going while it resets the block.
 * Minimum length from a random start state: four more resets of exactly 8 cycles at random points, the first one within the drain of the previous reset.
 * Close resets: two resets of 8 cycles with 2 cycles of ``rst_n`` high between them.
 * First cycle: the edge at which the block becomes ready is measured on one reset and, on the next, a FETCH, one request credit and one response credit are registered at the first edge after ``sched_ready`` is launched high. The FETCH must be taken at that edge and its line delivered with no other request credit given.
+* Snoop credits after a reset from idle: eight resets follow, each with no response credit given after it, and then twelve snoops to absent lines of one bank. The bank takes four into its tag pipeline and holds four more, and the rest wait at the west port until response credits are given 60 cycles later. Every snoop must then be answered RspIHitI. Each bank has two such rounds, one after an odd and one after an even number of these resets, in the order 0, 1, 2, 3, 1, 0, 3, 2. A credit counter that kept its count through a reset would let the west port send the bank more snoops than it can hold, or, with its count wrapped to zero, none at all.
 
 The run fails if no snoop was presented again or no old fill was sent after a reset.
+
+Grant and lookup timing
+-----------------------
+
+The scoreboard checks what leaves the block, and the grant is inside it. Four coded scenarios therefore hold the release scheduler and the tag port to times that are visible at the ports. They use the fixed times of the interface specification (FETCH of a filled, unbound line to its line 18 edges, snoop 9 edges) and the rules of the top-level and bank design documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Scenario
+     - Run
+     - Stimulus and check
+   * - slot grid
+     - ``latency``
+     - 512 lines are staged, one for each slot in each bank, two to a set. Then four rounds of 128 FETCHes, one a cycle, in runs of three to one bank, so that every slot meets every bank once. Each line must be launched exactly 18 edges after its FETCH is taken. The samples count in the per-bank release latency figures.
+   * - snoop pairs
+     - ``latency``
+     - In each bank, two snoops to absent lines of two sets, registered 1, 2 and 3 edges apart. Both must be answered in 9 cycles, because the set interlock holds back only an op of the same set.
+   * - stale ready bits
+     - ``storm``
+     - 16 groups of 8 target slots. Ten filler FETCHes take every output queue entry while ``line_ready`` is low, the targets are reported ready, and a SnpInv recalls each target. One line is taken 5 edges after each refill is registered, so each target is granted 6 edges after its refill and released, and its refill's ready report arrives after the grant and sets the ready bit again. Ten cover FETCHes take the next ten entries, every target's line among the lines taken. Each target is then fetched again, to a line the host answers late, and a probe slot, next after the targets in slot order, is fetched to a filled line while the queue is full. ``line_ready`` rises for the take 9 edges after the probe's FETCH. The probe must be launched exactly 18 edges after its FETCH. A target whose FETCH did not clear its ready bit is granted first, without a report, and delays the probe.
+   * - turns
+     - ``storm``
+     - A FETCH is refused because its line is bound to another slot, whose data the host sends 250 cycles later, while a STAGE that hits in another bank is offered in every cycle for 600 cycles. The refused FETCH's read must be launched within 40 edges of the line that blocked it. Then 32 refused FETCHes keep retries going for 400 cycles while more FETCHes are offered. Throughout the storm run no packet may wait 20 cycles at the schedule port, which it does only if retries hold the lookup register for many cycles in a row.
+
+The probe's delay in the stale ready scenario is the only effect of a grant without a report at the ports, because the bank cancels a release whose line is not bound to the granted slot. The bounds of 40 and 20 cycles are the bench's own. With turns taken, a retry waits at most one cycle for the lookup register, so a refused FETCH goes out within a retry round trip of about 10 edges. The design shows 6 edges and waits of at most 1 cycle. Like ``sweep``, these scenarios are coded in the bench and are not generated by the reference model, whose grant is oldest first with fixed delays.
 
 Directed tests
 --------------
@@ -304,7 +332,7 @@ Reference model
 Results
 -------
 
-Measured by ``signoff run signoff/akola_hsp.toml --only lock,design,bench`` on the RTL, all twelve runs passing in 15 s of simulation together:
+Measured by ``signoff run signoff/akola_hsp.toml --only lock,design,bench,coverage,mutants`` on the sources of commit 5534f90, all twelve runs passing in 15 s of simulation together:
 
 =================================== ======== =======
 Figure                              Result   Bound
@@ -317,24 +345,54 @@ Figure                              Result   Bound
 ``release_latency_spread_cycles``   0        0
 =================================== ======== =======
 
-Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample. The rates depend on the state the block starts from.
+Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample, the 512 samples of the slot grid included. The rates depend on the state the block starts from.
 
-Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit 14b37e0. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone.
+Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit 5534f90, the top and then the bank, and commit f4642e2 gave the same. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone. The draw is the default one. Before the grant and lookup timing scenarios and the snoop credit rounds, on commit f0789a6, the top caught 28 of 30 and 14 of 20.
 
 ================================= ======================= ======================= =====================================
 Check                             ``akola_hsp``           ``hsp_bank``            ``hsp_bank``, top-level bench alone
 ================================= ======================= ======================= =====================================
-lines                             95.9% (912 of 951)      99.6% (504 of 506)      92.3%
-branches                          93.4% (309 of 331)      99.4% (168 of 169)      87.0%
-mutants, all modules              28 of 30                27 of 30                26 of 30
-mutants, control logic            15 of 20                18 of 20                16 of 20
+lines                             96.0% (929 of 968)      99.6% (504 of 506)      92.3%
+branches                          93.5% (315 of 337)      99.4% (168 of 169)      87.0%
+mutants, all modules              29 of 30                27 of 30                26 of 30
+mutants, control logic            18 of 20                18 of 20                16 of 20
 ================================= ======================= ======================= =====================================
 
 Both levels pass coverage (at least 90% of lines and of branches) and mutants. The bank's branches reach only 87.0% with the top-level bench alone, which is below the bar that binds at a release, because the hold queue cannot be reached from the top's ports (see Not covered). No test at the top's ports can close this.
 
-Both levels ran side by side, as ``make ci`` runs them, pinned to two shared cores. The whole took 45 min (2,725 s). The top took bench 714 s, coverage 907 s and mutants 2,723 s, and the bank bench 619 s, coverage 599 s and mutants 1,331 s, each check timed by sign-off while the others ran. Alone on the same two cores, the bank's five checks took 596 s. The top's mutants set the time, and CI meets its aim of 20 minutes only on a machine with several times these cores.
+The two levels ran one after the other on three cores with ``-j 3``. The top took bench 235 s and coverage 248 s side by side, then mutants 991 s, and the bank bench and coverage 176 s each, side by side, then mutants 384 s. In an earlier run of commit 14b37e0, both levels side by side on two shared cores took 45 min, the top's mutants alone 2,723 s. The top's mutants set the time, and CI meets its aim of 20 minutes only on a machine with several times these cores.
 
-Every line and branch that the top-level runs miss is in the hold and replay path (``hsp_hold_queue``, the hold and unhold flags of ``hsp_line_state`` and the replay arms of ``hsp_tag_pipe``). With the extra bench only the branch in which a replay finds its line waiting for a second fill is missed. The surviving mutants of the top-level draw are three in the hold queue, which no top-level run reaches, two in the choice between a retry and a new lookup, which change only how long a retry or a new lookup waits, a lost reset of the snoop credit counter of bank 2, and the set interlock of snoops. The lost reset shows only when a reset comes while that bank holds snoop credits and more than four snoops to the bank then queue behind withheld response credits, which no run does. The survivors of the bank draw are the arrival bypass of the set view, the arrival flag and the hold flag of single lines, the refetch picker's payload and the set interlock of refetches.
+Every line and branch that the top-level runs miss is in the hold and replay path (``hsp_hold_queue``, the hold and unhold flags of ``hsp_line_state`` and the replay arms of ``hsp_tag_pipe``). With the extra bench only the branch in which a replay finds its line waiting for a second fill is missed. Three survivors of the top-level draw remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it survives
+   * - ``hsp_hold_queue``, reset value of an entry's busy flag in bank 2
+     - the hold queue cannot be reached from the top's ports
+   * - ``hsp_hold_queue``, count of held entries in bank 1
+     - the same
+   * - ``hsp_release_scheduler``, the turn between a retry and a new lookup is lost in a cycle in which neither goes
+     - After such a cycle a new lookup goes ahead of a waiting retry, and the retry goes in the next cycle. It changes one wait by one cycle, in a cycle that is not visible at the ports, and no rule at the ports fixes that order. The turns scenario catches the mutants that let either side wait for many cycles.
+
+The survivors that the grant and lookup timing scenarios and the snoop credit rounds now catch are the eligibility of slot 64 for a report from bank 0 (``latency``, slot grid), the ready bit of slot 123 kept by its FETCH (``storm``, stale ready bits), the lost reset of the snoop credit counter of bank 2 (``reset`` seed 1), the turn kept by retries for good (``storm``, schedule port wait) and the set interlock of snoops in bank 1 (``latency``, snoop pairs).
+
+The survivors of the bank draw are the same as before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it survives
+   * - ``hsp_line_state``, arrival bypass of the set view, arrival flag and hold flag of single lines
+     - Only held snoops use them. The top never holds a snoop, and the four scenarios of ``hsp_bank_tb`` do not reach these cases.
+   * - ``hsp_line_state``, one inverter in a four-way choice of the refetch picker
+     - The sweep's recalls now wait at every level of the picker at once, and planted faults at two levels are caught. A fault that lets the fourth member of a group be picked together with the first, when the two between are empty, passes every run, because no run leaves exactly that pattern of recalls waiting. The drawn mutant behaves as if it were one of these.
+   * - ``hsp_tag_pipe``, set interlock of refetches
+     - A refetch reads only its own way's tag, which no op of the same set ahead of it can change, so the interlock changes only when the refetch's read is issued, by a cycle or two.
 
 Planted faults
 --------------
@@ -347,6 +405,39 @@ Fault                                            Result
 snoop delay register removed from the west strip caught by ``latency`` (snoop latency 8), ``directed_a``, ``directed_b``, ``directed_c``, ``poison``, ``random`` (both seeds), ``workload`` and ``reset`` seed 2 (a snoop answered RspIHitI while the line filled before it stayed until its release), not by ``sweep``, ``storm`` and ``reset`` seed 1
 fill veto removed from the grant                 caught by the crossbar's assertion in every run except ``latency``, ``directed_a`` and ``sweep``, and with assertions off by the line data check (data of no version of the line) of ``workload``, ``directed_b``, ``random`` seed 1 and ``storm``, the runs repeated that way
 ================================================ ========================================================================================
+
+The faults below stand for the mutants that survived the default draw on commit f0789a6, and for a few relatives of them. Each was applied to a copy of the RTL outside the repository, built with assertions off as in the mutant runs, and run through all twelve runs of commit f4642e2, the refetch picker faults also with commit 5534f90. Every new check failed at least once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Result
+   * - slot 64 not eligible in the cycle after a report from bank 0 (top mutant 21)
+     - caught by ``latency`` only: slot 64 in bank 0 launched 19 edges after its FETCH in the slot grid
+   * - FETCH of slot 123 keeps its ready bit (top mutant 106)
+     - caught by ``storm`` only: the probe of stale ready group 15 (slot 0) launched 19 edges after its FETCH
+   * - every FETCH keeps its ready bit
+     - ``storm``: the probe of every group launched 26 edges after its FETCH, behind its eight stale targets
+   * - snoop credit counter of bank 2 not reset (top mutant 92)
+     - ``reset`` seeds 1 and 2 (snoops to bank 2 not answered after a reset from idle), ``directed_a``, ``directed_b`` and ``poison``, from a start state of zeros. From a start state of ones, as in the mutant runs, ``reset`` seeds 1 and 2 (a response for a UQID with no snoop open).
+   * - new lookups always ahead of retries
+     - ``storm``: the refused FETCH was read 358 edges after the line that blocked it left
+   * - retries always ahead of new lookups once one has gone (top mutant 96)
+     - ``storm``: a packet waited 20 cycles at the schedule port
+   * - snoop set interlock that matches any op in the data stage, all banks (top mutant 105)
+     - ``latency``: in every bank, two snoops 2 edges apart answered in 9 and 10 cycles
+   * - lookup set interlock that matches any op in the data stage, all banks
+     - ``latency``: slot grid lines launched 21 edges after their FETCH
+   * - turn lost in a cycle in which neither goes (top mutant 94)
+     - none, all twelve runs pass, and it survives (see Results)
+   * - refetch picker, top-level four-way choice with its first member's inverter stuck at 1
+     - ``sweep`` with the batches of commit 5534f90 (a second read of a line while its first is outstanding), and all runs pass with the batches of commit f4642e2
+   * - the same at the level of groups of four sets
+     - ``sweep`` with the batches of commit 5534f90
+   * - refetch picker, lowest level, that inverter stuck at 1 in the fourth member's term only (a guess at bank mutant 25)
+     - none, all twelve runs of commit 5534f90 pass
 
 Reset, scan and latency scripts
 -------------------------------
@@ -430,9 +521,10 @@ Not covered
 -----------
 
 * No snoop is held in the top-level runs. A fill registered at *d* commits at *d* + 6 in every bank, so a snoop that sees the fill-arriving mark commits in or after the fill's cycle and finds the line filled. The hold queue is reached only by ``hsp_bank_tb`` at the bank pins, where the mark can lead the fill by many cycles, and there only by four directed scenarios without a reference model.
-* The choice of victim way and the internal delays are not checked, only their effect at the ports. The grant order is checked only in ``sweep``, in batches with no fill in flight.
+* The choice of victim way and the internal delays are not checked, only their effect at the ports. The grant order is checked only in ``sweep``, in batches with no fill in flight. The grant and lookup timing scenarios fix the internal times only where they show at the ports without contention.
 * A SnpInv to a bound line answered RspIHitI instead of RspIHitSE, with the line read again afterwards, is caught only in the directed cases and ``sweep``, not in the random and workload runs.
-* How long a refused FETCH waits while new lookups keep arriving is not bounded by any check.
+* How long a refused FETCH waits while new lookups keep arriving is bounded only in the turns scenario, for one retry against a STAGE in every cycle, and by the bench's own bound of 40 edges.
+* A grant without a ready report is seen only as a late probe in the stale ready scenario. In other runs the bank cancels it and it costs one cycle of grant and one output queue entry for a few cycles, which no check measures.
 * The data freshness of a line that waited in the output queue is checked against a bound taken from its FETCH, not from its release.
 * ``READ_LIMIT`` values above 511 are not written, so whether the block clamps the 32-bit value or its low 9 bits is not tested. More than 256 reads outstanding cannot occur with 256 CQIDs.
 * The fill veto (no release reads a bank in its fill's write cycle) is seen only through the line data check.

@@ -21,7 +21,7 @@ The placed top (run T9 in `runs/runs.rst`): the four banks in two columns turned
 | Latency spread across banks | 0 | 0 and 0 | bench `latency` |
 | Bank cells | ceiling 48,000 (planned 24,000) | 31,983 at synthesis, HOLD_DEPTH 8 | runs/bank_hold_depth.rst |
 | Top's own cells | size bar 1.5 x 30,000 at synthesis | 41,985 standard cells at synthesis (planned 15,000) | run T9 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 and 14, bank 27 and 18 | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18, bank 27 and 18 (commit 5534f90) | `signoff --only mutants` |
 | Coverage | 90% lines and branches | top 95.9% and 93.4%; bank 99.6% and 99.4% with its bank-pin bench, 87.0% branches with the top's bench alone | `signoff --only coverage` |
 | SLVT share | at most 28% per level | bank 1.7% after its clock tree (B18), top 2.6% placed (T11) | `report_vt_mix` in the stage logs |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | not run | open |
@@ -44,7 +44,7 @@ Open:
 - Bank routing. Global routing leaves 4,000 to 5,000 overflowed edges (0.2% of resources), which the route stage hands to the detailed router. On global-routing parasitics the bank then read -673 ps setup and -116 ps hold (B19). The hold misses come from the clock nets: a leaf that feeds the tag pipeline's clock gates has a global route far longer than its placement estimate, so gated and ungated registers drift apart by about 140 ps. Routing the clock on M2 to M5 made it worse (-219 ps). The run was stopped in hold repair, so no level has been routed in detail, and there is no GDS, extracted timing, power, IR drop, DRC, LVS or hand-off view.
 - The top on the bank's 154.3 um views places at -97.95 ps (T11), from -43.8 ps on the earlier views, on the spine's fill registers into the banks. Its first clock tree (T12) has 1.1 ns of insertion at the top's registers against 0.33 ns at the banks' pins, which the banks, fed from the root, do not match; repair then stopped on `DPL-0036`. The insertion delay and the banks' clock balance are the next work at the top.
 - With the top's bench alone the bank's branch coverage is 87.0%, because the hold queue cannot be reached from the top's ports under the specified link order.
-- Two mutants survive in the scheduler's grant logic; a bench check of FETCH-to-grant time for every slot and bank would catch them.
+- Mutants that survive (`doc/verification.rst`, Results): at the top two in the hold queue, which the top's ports cannot reach, and one that changes by a cycle whether a retry or a new lookup goes first. In the bank, flags that only held snoops use, one pattern of the refetch picker that no run produces, and the set interlock of refetches.
 - CI (`.ci/run`) passed in 12 minutes on eleven cores and in 31 minutes on three, where the top's mutants alone took 1,859 s, against the aim of 20.
 - Nothing is signed off. `make signoff` and `make handoff` exist and have not been run. `signoff/pending` is empty because no full run has been made to list misses from.
 
