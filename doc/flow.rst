@@ -24,6 +24,7 @@ target                             output                                       
 ``make floorplan-hsp_bank``        ``build/flow/hsp_bank/2_floorplan.odb``         ``logs/2_floorplan.log``
 ``make place-hsp_bank``            ``build/flow/hsp_bank/3_place.odb``             ``logs/3_place.log``
 ``make cts-hsp_bank``              ``build/flow/hsp_bank/4_cts.odb``               ``logs/4_cts.log``
+``make global_route-hsp_bank``     ``build/flow/hsp_bank/5_1_global_route.odb``    ``logs/5_1_global_route.log``
 ``make route-hsp_bank``            ``build/flow/hsp_bank/5_route.odb``             ``logs/5_route.log``
 ``make finish-hsp_bank``           ``build/flow/hsp_bank/6_final.odb``, ``.gds``,  ``logs/6_finish.log``,
                                    ``.def``, ``.v``, ``.spef``                     ``logs/6_gds.log``
@@ -56,30 +57,31 @@ Each stage script reads the level from the environment variable ``LEVEL`` and it
 output directory from ``FLOW_OUT``, sources ``flow/LEVEL/settings.tcl`` and then
 the level's hooks at the points below.
 
-==============================  ==========================================================
-script                          work, in order
-==============================  ==========================================================
-``flow/scripts/synth.tcl``      read Liberty and RTL, cell count by module, flat mapping,
-                                ``1_synth.v``
-``flow/scripts/floorplan.tcl``  read netlist and constraints, remove the mapper's buffers,
-                                **hook** ``flow/LEVEL/floorplan.tcl``, taps,
-                                **hook** ``flow/LEVEL/pdn.tcl``, ``pdngen``, grid check,
-                                scan flop swap, ``2_floorplan.odb``
-``flow/scripts/place.tcl``      timing-driven global placement or **hook**
-                                ``flow/LEVEL/global_place.tcl``, scan stitching, port
-                                buffers, design repair, timing repair, detailed placement,
-                                reports, ``3_place.odb``
-``flow/scripts/cts.tcl``        macro clock pins taken off, clock tree, macro clock pins
-                                on the register tree, constraints read again, setup and
-                                hold repair at SS and FF, detailed placement, ``4_cts.odb``
-``flow/scripts/route.tcl``      global route, design and timing repair, incremental global
-                                route, slack gate, detailed route, antenna check,
-                                ``5_route.odb``
-``flow/scripts/finish.tcl``     filler cells, ``6_final.odb``, DEF, netlist, GDS,
-                                extraction, final reports and layout picture
-``flow/scripts/abstract.tcl``   one corner a session: Liberty view, and the LEF abstract
-                                in the SS session
-==============================  ==========================================================
+==================================  ==========================================================
+script                              work, in order
+==================================  ==========================================================
+``flow/scripts/synth.tcl``          read Liberty and RTL, cell count by module, flat mapping,
+                                    ``1_synth.v``
+``flow/scripts/floorplan.tcl``      read netlist and constraints, remove the mapper's buffers,
+                                    **hook** ``flow/LEVEL/floorplan.tcl``, taps,
+                                    **hook** ``flow/LEVEL/pdn.tcl``, ``pdngen``, grid check,
+                                    scan flop swap, ``2_floorplan.odb``
+``flow/scripts/place.tcl``          timing-driven global placement or **hook**
+                                    ``flow/LEVEL/global_place.tcl``, scan stitching, port
+                                    buffers, design repair, timing repair, detailed placement,
+                                    reports, ``3_place.odb``
+``flow/scripts/cts.tcl``            macro clock pins taken off, clock tree, macro clock pins
+                                    on the register tree, constraints read again, setup and
+                                    hold repair at SS and FF, detailed placement, ``4_cts.odb``
+``flow/scripts/global_route.tcl``   global route, design repair, up to three rounds of
+                                    timing repair and incremental global route, slack gate,
+                                    ``5_1_global_route.odb`` and guides
+``flow/scripts/route.tcl``          detailed route, antenna check, ``5_route.odb``
+``flow/scripts/finish.tcl``         filler cells, ``6_final.odb``, DEF, netlist, GDS,
+                                    extraction, final reports and layout picture
+``flow/scripts/abstract.tcl``       one corner a session: Liberty view, and the LEF abstract
+                                    in the SS session
+==================================  ==========================================================
 
 A level may also have ``flow/LEVEL/global_place.tcl``. The placement stage then
 sources it in place of its own ``global_placement`` command, for example to set fences
@@ -552,28 +554,37 @@ for that reason, in the flow only.
 Routing
 -------
 
-``flow/scripts/route.tcl`` routes signals on M2 to M5 and clocks on M4 and M5, so
-nothing of the bank lies above M5. Global routing keeps 95 % of the M3 tracks
-(adjustment 0.05) and 75 % of the others (the platform's 0.25). M3 is the vertical
-layer nearest the pins, and with M5 it is the only way out of the three SRAM channels,
-whose mouths must pass about 520 nets each. Global routing has ten iterations and keeps
-the overflow that is left, about 0.2% of the bank's resources, because 50 iterations left
-as much (runs B18 and B19). The detailed router, which sees the real tracks, is left to
-resolve it. Design and timing repair then run on global-route parasitics
-at SS and FF, followed by legalization and an incremental global route.
+Routing is two stages. ``flow/scripts/global_route.tcl`` routes signals on M2 to M5
+and clocks on M4 and M5, so nothing of the bank lies above M5. Global routing keeps
+95 % of the M3 tracks (adjustment 0.05), 90 % of M4 and M5 (0.10) and 75 % of M2 (the
+platform's 0.25). M3 is the vertical layer nearest the pins, and with M5 it is the only
+way out of the three SRAM channels, whose mouths must pass about 520 nets each. M4 and
+M5 carry no cell pins, and the bank's 1,024 line pins fill 77 % of the M4 tracks along
+their stretch of the edge. M2 is where the cells' pins are reached. Global routing has
+ten iterations and keeps whatever overflow is left (186 edges in run B21), since 50
+iterations left no less in run B18.
+
+Design repair and then setup and hold repair run on global-route parasitics at SS and FF,
+each round followed by legalization, an incremental global route and a new estimate.
+Legalization and rerouting undo part of a round (run B20), so there are up to three
+rounds, and the loop ends early once both slacks are met. The stage writes
+``5_1_global_route.odb`` and the guides ``5_1_global_route.guide``.
 
 Detailed routing starts only from a design that is nearly met: with setup worse than
--45 ps or hold worse than -10 ps after repair, the stage writes
-``5_1_global_route.odb`` and stops, so that the paths and the congestion can be read
-first. The detailed router stops after 30 passes, and its markers are in
-``reports/5_route_drc.rpt``. ``check_antennas``
-runs after routing, but the ASAP7 technology LEF has no antenna rules, so it can't
-find a violation.
+-45 ps or hold worse than -10 ps after repair, the global-route stage stops with an
+error, so that the paths and the congestion can be read first. A level can set another
+gate in ``flow/LEVEL/route_gate.tcl``, with its reason there. The top's first full pass
+routes with the west port's gate-enable misses (gate at -250 ps setup and -30 ps hold).
+
+``flow/scripts/route.tcl`` reads the global-route database and guides and routes in
+detail. The detailed router stops after 30 passes, and its markers are in
+``reports/5_route_drc.rpt``. ``check_antennas`` runs after routing, but the ASAP7
+technology LEF has no antenna rules, so it can't find a violation.
 
 Finishing
 ---------
 
-``flow/scripts/finish.tcl`` fills every row with ``FILLER`` and ``FILLERxp5`` cells
+``flow/scripts/finish.tcl`` fills every row with ``FILLER`` and ``FILLERxp5`` cells of all three threshold flavours (the filler placer matches them by implant layer)
 and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v`` (fillers and taps
 left out of the netlist). Decap cells are not used, because decaps put in after
 routing can break spacing to the wires.
