@@ -88,13 +88,13 @@ That leaf feeds the clock gates of the tag pipeline through ``delaybuf_6_clk``. 
 
 Two probes on the same clock-tree database, with ten global-routing iterations and no repair, looked for a setting that keeps the clock nets short:
 
-=========================================  =============  ==========
-Clock routing                               Hold WNS (FF)  Hold skew
-=========================================  =============  ==========
-M4 and M5 (as routed in B19)               -129.46 ps     -272.55 ps
-M2 to M5                                    -218.71 ps     -350.08 ps
-M4 and M5, double width and spacing         not finished   not finished
-=========================================  =============  ==========
+===================================  =============  ============
+Clock routing                        Hold WNS (FF)  Hold skew
+===================================  =============  ============
+M4 and M5 (as routed in B19)         -129.46 ps     -272.55 ps
+M2 to M5                             -218.71 ps     -350.08 ps
+M4 and M5, double width and spacing  not finished   not finished
+===================================  =============  ============
 
 More layers made it worse. The probe with a non-default rule had not ended when this record was written; the router dropped the rule on 112 clock nets to reduce congestion (``GRT-0273``). No route setting is chosen yet. The remedies left are less congestion where the clock-gate tree runs (the band above the tag channel) and a tree that keeps gated and ungated leaves of one area on the same buffers.
 
