@@ -145,3 +145,12 @@ Round    Setup (SS)       Hold          Buffers inserted (timing, hold)
 2        +10.15 ps        -7.90 ps      22, 181
 3        +10.15 ps        +1.43 ps      0, 12
 =======  ===============  ============  ===============================
+
+The detailed router (30 passes allowed, eight threads) then ran from 02:51. Its marker count after each pass:
+
+.. code-block:: text
+
+   pass     0      1      2     3     4     5     6     7     8     9    10   11   12   13
+   markers  42029  20737  20773 7352  4375  3496  2812  2396  2098  1791 1267 868  816  777
+
+The first ten passes took 50 minutes. From the tenth on, each pass took 7 to 14 minutes, mostly on one thread, for about 5% fewer markers, so that the remaining 16 passes would have run past three hours. The run was stopped in pass 14, and no routed database was written. The markers of pass 12 were spread over M2 to M4 (133, 104 and 92 shorts, 84, 55 and 98 end-of-line keep-outs). The router writes its markers only at the end, so where they lay was not seen.

@@ -218,12 +218,12 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B21
      - hsp_bank
-     - B20 with three repair rounds at global route, then detailed route
+     - B20 with three repair rounds at global route, then detailed route, stopped in pass 14
      - +10.15 (global route)
      - 0
      - +1.43 (SS and FF, global route)
      - 186 (before repair)
-     - see record
+     - 777 markers after pass 13
      - n/a
      - :doc:`bank_route_floorplan`
    * - T1
