@@ -538,7 +538,23 @@ tree builder puts two or three levels of buffers, and the gate was clocked up to
 ahead of its registers, which its enable could not meet (runs T14 and T15).
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that the port
-delays count from the registers' mean clock arrival (``at_mean_arrival``). Setup is
+delays count from the registers' mean clock arrival (``at_mean_arrival``). Where hardened
+blocks are present, the clock is first set as propagated and timed, and only then is the
+SDC read. Read while the clock was still timed as ideal, it took as its reference a
+register 100 ps ahead of the mean at SS on the tree of run T15, so every output budget was
+100 ps too tight and every input budget as much too loose.
+
+Where hardened blocks are present, a clock gate that was not split and whose enable misses
+setup before repair gets a chain of ``BUFx2`` cells on its clock pin. The chain is worth the
+miss and the setup margin, but no more than the setup slack of the paths from the gate's
+registers less that margin, and no more than the hold slack at their data pins less the hold
+margin. It is measured and lengthened in up to three rounds. The tree builder ignores
+latencies set on pins, so the delay is built this way. The gates concerned are those of the
+west port's response and snoop queues, whose enables come from spine and port registers that
+the register tree clocks late. Without the hold limit the chains reached 400 ps, and hold
+repair then inserted only 60 buffers and stopped at -86 ps (run T16).
+
+Setup is
 repaired at SS with the 10 ps margin, and hold at SS and FF together with the
 ``hold_margin_ps`` of 6 ps. The fakeram inputs need about 50 ps of hold, which the
 repair meets with buffers in the SRAM channels. Cells are then legalized again, within

@@ -376,3 +376,23 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - 111,537 (67%)
      - :doc:`top_placement`
+   * - T16
+     - akola_hsp
+     - clock tree of T13, finished; port reference timed as propagated, west port gate clocks delayed up to 400 ps; hold repair stopped early
+     - -177.13
+     - -16.95
+     - -86.39 (SS and FF)
+     - n/a
+     - n/a
+     - 111,322 (67%)
+     - :doc:`top_placement`
+   * - T17
+     - akola_hsp
+     - clock tree of T13, finished; T16 with the gate delays held to the hold slack of their registers' data pins
+     - -175.12
+     - -16.02
+     - -16.67 (SS and FF)
+     - n/a
+     - n/a
+     - 111,533 (67%)
+     - :doc:`top_placement`

@@ -516,3 +516,143 @@ for hold. T15 is the top's clock tree from now on. Hold is within 10 ps. Setup i
   are as in T14. The drain compare that set T13's worst slack meets setup after this stage's
   repair (+8.3 ps). These figures use placement parasitics and the bank's
   views from its clock-tree database, so they are estimates.
+
+Run T16: port reference and gate delays
+---------------------------------------
+
+The output misses of T15 (``line_valid``, ``sched_ready`` and the banks' scan outputs) were not
+made by hold repair. The SDC counts every port delay from the register nearest the mean clock
+arrival (``at_mean_arrival``), and the clock-tree stage read it while the clock was still timed as
+ideal. It then took ``u_crossbar/announce_east_veto[1]_reg``, whose clock arrives 100 ps ahead of
+the mean at SS and 79 ps at FF, where a register within 1 ps of the mean at both corners exists.
+Read a second time in the same session, the SDC takes that register. A probe on T15's database
+that sets the clock propagated and times it before reading the SDC:
+
+.. code-block:: text
+
+   probe: mean SS 807.3 FF 491.6
+   probe: chosen clk,u_crossbar/bank_look_valid[0]_reg/CLK
+   line_valid (output)                  1276.04 1264.60   11.44 (MET)
+   sched_ready (output)                 1276.04 1260.64   15.40 (MET)
+   scan_out[11] (output)                1499.04 1513.54  -14.50 (VIOLATED)
+   d2h_rsp_valid (output)               1366.04 1297.46   68.58 (MET)
+
+Every output gained 107 ps and every input lost as much. The inputs that now miss, such as
+``line_ready`` into the output queue's gates (-158 ps) and ``sched_data`` into the packet queue
+(-64 ps), were repaired in T15 against a budget 107 ps too loose. The stage now sets the clock
+propagated and times it before the SDC is read, where hardened blocks are present.
+
+The west port's response and snoop gates were clocked at 600 to 800 ps, on the gates' own
+tree, and their enables came from ``u_crossbar/response_valid`` and ``u_west_port/snoop_in_q``,
+clocked at 975 to 980 ps near the end of the register tree. The response path has six levels of
+logic (the rotating priority, the link credit and the queue's bypass) and 134 ps of wire across
+the west bank column. T16 gives each gate that was not split and whose enable misses before
+repair a chain of ``BUFx2`` on its clock pin, worth the miss and the setup margin, at most the
+setup slack of the paths from its registers less that margin. Before repair the response enables
+missed by 230 to 350 ps, more than the 187 ps left after repair in T15, so the chains reached 400
+ps (16 buffers). From ``logs/4_cts.log``:
+
+.. code-block:: text
+
+   cts: port delays count from {clk,u_release_scheduler/u_retry_arbiter.above_q[57]_reg/CLK}
+   cts: u_west_port/g_response\[3\].g_entry\[3\].u_gate.u_icg enable slack -349.9 ps, 460.7 ps from its registers
+   cts: round 1 of gate delays, 173 buffers
+   cts: u_west_port/g_response\[3\].g_entry\[3\].u_gate.u_icg clock 685.5 -> 1086.2 ps by 16 buffers, enable slack 3.7 ps
+   ...
+   [INFO RSZ-0046] Found 2478 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 60 hold buffers.
+   cts: setup and hold over SS, FF
+   worst slack max -177.13
+   tns max -16950.02
+   worst slack min -86.39
+   tns min -25318.79
+
+The response gates met setup within 3 ps, but hold repair, which inserted 8,617 buffers in T15,
+started from -245 ps at the delayed registers' data pins, inserted 60 buffers and stopped, so hold
+ended at -86 ps with 25 ns of TNS over the whole design. Why it stopped was not traced. The snoop
+gates got no chain, since the paths from their registers had too little setup slack before
+repair. T16 is not kept.
+
+Run T17: gate delays held to the hold slack of the data pins
+------------------------------------------------------------
+
+T17 keeps the port reference of T16 and limits each chain also by the hold slack at the data
+pins of the gate's registers, less the hold margin, counted with the chain's delay at FF. It ran
+the clock-tree stage on T13's placement (the placement of T15) with ``make cts-akola_hsp``. From
+``logs/4_cts.log``:
+
+.. code-block:: text
+
+   cts: u_west_port/g_response\[3\].g_entry\[3\].u_gate.u_icg enable slack -349.9 ps, 460.7 ps from its registers, hold 82.3 ps at their data pins
+   cts: u_west_port/g_snoop_entry\[0\].u_gate.u_icg enable slack -367.0 ps, -14.7 ps from its registers, hold 108.3 ps at their data pins
+   cts: round 1 of gate delays, 104 buffers
+   cts: u_west_port/g_response\[3\].g_entry\[3\].u_gate.u_icg clock 685.5 -> 842.7 ps (SS) by 6 buffers, enable slack -208.6 ps
+   ...
+   [INFO RSZ-0032] Inserted 9251 hold buffers.
+   cts: setup and hold over SS, FF
+   worst slack max -175.12
+   tns max -16017.41
+   worst slack min -16.67
+   tns min -29.96
+   Design area 111533 um^2 67% utilization.
+   cells SL   5186    4.9%
+
+The 16 response gates got 3 to 10 buffers (80 to 250 ps at SS), and hold repair worked as in
+T15. The snoop gates got none, because before repair the paths from their registers missed
+setup themselves (by 15 to 34 ps).
+
+The figures below are read from each database in one probe session that times the clock as
+propagated before the SDC is read, so T15 is shown against the same reference as T16 and T17
+(placement parasitics, SS for setup, SS and FF for hold):
+
+================================================================= =========== =========== ===========
+Endpoints (400 worst at SS)                                       T15 (ps)    T16 (ps)    T17 (ps)
+================================================================= =========== =========== ===========
+``u_west_port/g_response[*].g_entry[*]`` gates                    -187.0      -3.0        -90.2
+``u_west_port/g_snoop_entry[*]`` gates                            -127.7      -125.9      -118.9
+``u_west_port/response_count_q[*]``                               -77.6       -6.8        -13.1
+``line_valid``, ``sched_ready``                                   +11.4       +15.4       +15.5
+``scan_out[*]``                                                   -14.5       -21.9       -22.1
+``u_line_out/g_entry[*]`` gates (``line_ready``)                  -158.1      -170.9      -169.0
+``u_line_out/u_out_gate``                                         -108.1      -168.4      -163.0
+``u_crossbar/announce_east_veto[*]``                              -96.0       -90.1       -89.3
+``u_west_port/data_low[*]``, ``data_high[*]``                     -54.6       -84.3       -83.9
+``u_crossbar/line_data_q[*]``                                     -45.4       -87.5       -56.9
+hold, worst endpoint (SS and FF)                                  -5.8        -86.4       -16.4
+================================================================= =========== =========== ===========
+
+=== ============================================ ========== ========== =========== ===============
+Run Change                                       WNS (ps)   TNS (ns)   Hold (ps)   Response gates
+=== ============================================ ========== ========== =========== ===============
+T15 wide gates split                             -186.97    -17.35     -8.42       -187.0
+T16 port reference timed, gate delays            -177.13    -16.95     -86.39      -3.0
+T17 T16 with the gate delays held to hold slack  -175.12    -16.02     -16.67      -90.2
+=== ============================================ ========== ========== =========== ===============
+
+WNS, TNS and hold are the stage's own figures after repair. T17 is the top's clock tree from
+now on. What it leaves:
+
+* The worst paths are now the inputs that T15 had measured against a budget 107 ps too loose:
+  ``line_ready`` into the output queue's gates (-169 ps), the output register's gates (-163 ps),
+  and the west data inputs into ``data_low`` and ``data_high`` (-84 ps). They need the same
+  treatment as the response enables, or ``line_ready`` registered before it reaches a gate.
+* The response gates miss by up to 90 ps and the snoop gates by 119 ps. The chains stop at the
+  hold slack of the data pins (82 to 186 ps at FF), so delaying the gates further needs hold
+  buffers on nets that the queue's bypass shares. The next step is in the RTL of
+  ``hsp_west_port``: an entry can be written whenever a response arrives for its bank at the
+  write pointer, whether or not it bypasses an empty queue, because an entry that is written
+  without moving the pointer is never read. That takes the rotating priority, the link credit
+  and the bypass out of the enable (OR4, OR5, INV, AOI21, NAND2 and OA21 with two buffers, 285 ps
+  of the 613 ps path in T15), and the same holds for the snoop entries, whose enable passes the
+  address hash and the bank credit. It keeps the ports' behaviour but needs a new synthesis and
+  placement and another pass of the bench, coverage and mutants, which were not run here.
+* Hold repair ended at -16.7 ps (T15: -8.4 ps) on ``u_west_port/data_high``, an input port
+  register, with 9,251 buffers against 8,617.
+* The bank taps moved with the tree: ``u_bank2/clk`` is 28 ps later than its target at SS.
+* T16 and T17 ran on a copy of T13's build. The copy's floorplan and placement stamps were
+  written again with the current file list, which adds the route gate file that neither stage
+  reads, so that make ran the clock-tree stage only. The comments of the clock-tree script
+  changed after T17 started, and its commands did not.
+* All figures use placement parasitics and the bank's views from its clock-tree database, so they
+  are estimates. Sign-off picks its own reference register, from extracted parasitics.

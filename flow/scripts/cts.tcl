@@ -49,6 +49,7 @@ if {[llength $block_column_insts]} {
 # across the die missed setup by up to 214 ps (run T14). Where hardened blocks are present, every
 # gate with more than 64 registers is copied, with the same inputs, once for each further 64
 # registers in a band across its group, and each copy drives one band.
+set split_gates {}
 if {[llength $block_column_insts]} {
     set gate_fanout 64
     foreach gate [$block getInsts] {
@@ -84,7 +85,9 @@ if {[llength $block_column_insts]} {
             set count [expr {$last - $first + 1}]
             $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
             $copy setPlacementStatus PLACED
+            lappend split_gates [$copy getName]
         }
+        lappend split_gates [$gate getName]
         puts "cts: [$gate getName] split into $parts gates of about [expr {[llength $sinks] / $parts}] registers"
     }
 }
@@ -174,9 +177,22 @@ if {[llength $block_clocks]} {
     detailed_placement -max_displacement $detailed_place_displacement_um
 }
 
+# propagated arrivals timed before the constraints
+# The SDC counts the port delays from the register nearest the mean clock arrival. Read while the
+# clock was still timed as ideal, it took a register 100 ps ahead of the mean at SS (run T15), and
+# every port budget was off by that much.
+if {[llength $block_clocks]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
 # post-tree timing repair
 # the SDC is read again so that the port delays count from the tree's mean arrival
 read_constraints_propagated
+if {[llength $block_clocks]} {
+    puts "cts: port delays count from [array names ::clock_arrival::chosen]"
+}
 
 # scan enable setup
 # sign-off holds scan_en at one value in each mode and never times it as data, while here its
@@ -185,6 +201,95 @@ read_constraints_propagated
 set_false_path -setup -from [get_ports $scan_enable_port]
 
 estimate_parasitics -placement
+
+# small gated branches delayed
+# The gates of the west port's response and snoop queues are clocked early on the gates' own tree,
+# while their enables come from the spine and the port registers, which the register tree clocks
+# late, so the enables missed setup by up to 187 ps (run T15). Where an enable misses, the gate's
+# clock pin gets a chain of buffers worth the miss, as far as the setup paths from its registers
+# and the hold paths into their data pins allow. Without the hold limit the chains reached 400 ps
+# and hold repair stopped at -86 ps (run T16). The tree builder ignores latencies set on pins, so
+# the chain is built here.
+if {[llength $block_clocks]} {
+    set delay_cell BUFx2_ASAP7_75t_R
+    set delayed_gates {}
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $split_gates} continue
+        set outputs {}
+        set data_pins {}
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                set inst [$term getInst]
+                if {[$inst findITerm D] ne "NULL"} { lappend data_pins [get_pins [$inst getName]/D] }
+                foreach inst_term [$inst getITerms] {
+                    if {![$inst_term isOutputSignal] || [$inst_term getNet] eq "NULL"} continue
+                    if {[string match BUF* [[$inst getMaster] getName]]} {
+                        lappend nets [$inst_term getNet]
+                    } else {
+                        lappend outputs [get_pins [$inst getName]/[[$inst_term getMTerm] getName]]
+                    }
+                }
+            }
+        }
+        set clock_pin [get_pins [$gate getName]/CLK]
+        dict set delayed_gates $gate [list $outputs $data_pins [get_property $clock_pin arrival_max_rise] \
+            [get_property $clock_pin arrival_min_rise] 0]
+    }
+
+    # up to three rounds, each measuring the stage delay of the chain so far at SS and FF
+    set delay_stage_ps {25.0 12.0}
+    for {set round 1} {$round <= 3} {incr round} {
+        set additions {}
+        dict for {gate item} $delayed_gates {
+            lassign $item outputs data_pins late early count
+            set clock_pin [get_pins [$gate getName]/CLK]
+            set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+            set register_slack 1e3
+            foreach pin $outputs { set register_slack [expr {min($register_slack, [get_property $pin slack_max])}] }
+            set hold_slack 1e3
+            foreach pin $data_pins { set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}] }
+            if {$count} {
+                set stage_late [expr {([get_property $clock_pin arrival_max_rise] - $late) / $count}]
+                set stage_early [expr {([get_property $clock_pin arrival_min_rise] - $early) / $count}]
+            } else {
+                lassign $delay_stage_ps stage_late stage_early
+            }
+            set wanted [expr {min($setup_margin_ps - $enable_slack, $register_slack - $setup_margin_ps) / $stage_late}]
+            set allowed [expr {($hold_slack - $hold_margin_ps) / $stage_early}]
+            set more [expr {int(floor(min($wanted, $allowed)))}]
+            if {$round == 1 && $enable_slack < 0} {
+                puts [format "cts: %s enable slack %.1f ps, %.1f ps from its registers, hold %.1f ps at their data pins" \
+                    [$gate getName] $enable_slack $register_slack $hold_slack]
+            }
+            if {$more < 1} continue
+            lappend additions $gate $more
+        }
+        set added 0
+        foreach {gate more} $additions {
+            incr added $more
+            for {set index 0} {$index < $more} {incr index} {
+                insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$gate getName]/CLK] \
+                    -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
+                    -buffer_name "[$gate getName]_delay" -net_name "[$gate getName]_delay"
+            }
+            dict set delayed_gates $gate [lreplace [dict get $delayed_gates $gate] 4 4 [expr {[lindex [dict get $delayed_gates $gate] 4] + $more}]]
+        }
+        estimate_parasitics -placement
+        puts "cts: round $round of gate delays, $added buffers"
+        if {!$added} break
+    }
+
+    dict for {gate item} $delayed_gates {
+        lassign $item outputs data_pins late early count
+        if {!$count} continue
+        set clock_pin [get_pins [$gate getName]/CLK]
+        puts [format "cts: %s clock %.1f -> %.1f ps (SS) by %d buffers, enable slack %.1f ps" [$gate getName] $late \
+            [get_property $clock_pin arrival_max_rise] $count [get_property [get_pins [$gate getName]/ENA] slack_max]]
+    }
+}
 
 # hardened blocks on the tree
 # A block's views carry its own tree, so its clock pin must lead the top's registers by that
