@@ -396,3 +396,13 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - 111,533 (67%)
      - :doc:`top_placement`
+   * - T18
+     - akola_hsp
+     - T15's flow (commit 3aa2096) on the views of B21's clock tree: placement, tree, global route; stopped in the first repair round
+     - -170.19 (tree), -503.44 (global route)
+     - -14.45 (tree)
+     - -4.79 (tree), -226.02 (global route)
+     - 93,771
+     - not reached
+     - 111,420 (67%)
+     - :doc:`top_placement`
