@@ -154,3 +154,17 @@ The detailed router (30 passes allowed, eight threads) then ran from 02:51. Its 
    markers  42029  20737  20773 7352  4375  3496  2812  2396  2098  1791 1267 868  816  777
 
 The first ten passes took 50 minutes. From the tenth on, each pass took 7 to 14 minutes, mostly on one thread, for about 5% fewer markers, so that the remaining 16 passes would have run past three hours. The run was stopped in pass 14, and no routed database was written. The markers of pass 12 were spread over M2 to M4 (133, 104 and 92 shorts, 84, 55 and 98 end-of-line keep-outs). The router writes its markers only at the end, so where they lay was not seen.
+
+Run B22
+-------
+
+B22 repeated B21's detailed route from the same global-route database and guides, with the router stopped after twelve passes and its markers written after each (``flow/scripts/route.tcl`` of commit 9bf3957, with the other scripts of commit eac1830). The passes gave the same counts as in B21, ending at 816 markers, in 1 h 32 min on eight threads:
+
+.. code-block:: text
+
+   pass     0      1      2     3     4     5     6     7     8     9    10   11   12
+   markers  42029  20737  20773 7352  4375  3496  2812  2396  2098  1791 1267 868  816
+
+The per-pass reports show where the markers lie. After pass 7, 2,086 of the 2,396 lay in a window of 35 x 40 um above the last data SRAM and the mouth of the tag SRAM's channel (x = 80 to 115 um, y = 80 to 120 um). There the east end of the second channel's mouth block, the line nets that enter it from the crossbar edge, the tag channel's nets and the shared SRAM address and enable nets from the tag pipeline all meet. The markers were shorts and end-of-line keep-outs on M2 to M4 (333, 226 and 140 shorts), cut spacing on V3 and V4, 102 against the supply rails and 24 against the last data SRAM's obstruction. Elsewhere the bank routed nearly clean (about 300 markers over the rest of the core).
+
+The window is the next fix at the bank, judged again at global route and in the router's first ten passes: fewer cells in it (a partial placement blockage), the mouth block of the second channel moved west, away from the tag channel's mouth, and the shared SRAM address registers placed west of it.

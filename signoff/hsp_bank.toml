@@ -25,6 +25,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are inserted by the flow after placement, and scan_en is low in func"
 
+# the bank answers snoops with RspIHitI (0x4), RspSHitSE (0x1) and RspIHitSE (0x5) only
+[[allow]]
+what = "constant_output"
+names = ["rsp_opcode[1]", "rsp_opcode[3]"]
+reason = "the port carries the link's 4-bit response opcode, and the three responses a bank sends (0x1, 0x4, 0x5) all have bits 1 and 3 at zero"
+
 # the top never lets a fill lag its arrival mark by more than one edge, so held snoops are driven at the bank pins
 [[extra_bench]]
 top = "hsp_bank_tb"
