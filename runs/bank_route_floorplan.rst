@@ -168,3 +168,20 @@ B22 repeated B21's detailed route from the same global-route database and guides
 The per-pass reports show where the markers lie. After pass 7, 2,086 of the 2,396 lay in a window of 35 x 40 um above the last data SRAM and the mouth of the tag SRAM's channel (x = 80 to 115 um, y = 80 to 120 um). There the east end of the second channel's mouth block, the line nets that enter it from the crossbar edge, the tag channel's nets and the shared SRAM address and enable nets from the tag pipeline all meet. The markers were shorts and end-of-line keep-outs on M2 to M4 (333, 226 and 140 shorts), cut spacing on V3 and V4, 102 against the supply rails and 24 against the last data SRAM's obstruction. Elsewhere the bank routed nearly clean (about 300 markers over the rest of the core).
 
 The window is the next fix at the bank, judged again at global route and in the router's first ten passes: fewer cells in it (a partial placement blockage), the mouth block of the second channel moved west, away from the tag channel's mouth, and the shared SRAM address registers placed west of it.
+
+The finish stage filled the rows, wrote the GDS and extracted the bank (``logs/6_finish.log``: -63.46 ps setup at SS, -4.77 ps hold at SS and -5.51 ps at FF), and the views for the top were written from it one corner a session. The first full sign-off run (``signoff run signoff/hsp_bank.toml --record``) ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed
+   FAIL  structure    5 of 6 items passed    (rsp_opcode[1], rsp_opcode[3] constant)
+   FAIL  routing      4 of 27 items passed   (829 markers, 309 shorts)
+   FAIL  drc          3 of 10 items passed   (61 markers in 7 rules)
+   FAIL  lvs          6 of 7 items passed    (87 shorts)
+   FAIL  slack        33 of 36 items passed  (-63.5 ps setup SS, -5.5 ps hold FF)
+   FAIL  clocks       7 of 10 items passed   (port skew 45.9 ps, clock slew 114.5 ps at TT)
+   FAIL  electrical   7 of 13 items passed   (129 data pins over the slew limit at SS)
+   PASS  ir           static drop 0.35% (2.4 mV)
+   PASS  power        55.9 mW
+
+Every miss stands in ``signoff/pending``. Every gate-level run fails at its first clock edge, from random and all-ones starts alike, on an assertion in the crossbar's RTL that is guarded by the crossbar's own reset register, which itself starts random. The two constant response opcode bits are constant by design and are now listed with their reason; a run of the structure check alone then passes. The markers of routing, DRC and LVS lie in the window named above. The bank's own checks on the routed database: scan shift passes through all four chains of 1,847 flops (``make scan-shift-hsp_bank SCAN_SOURCE=6_final``), and the SLVT share is 4.1% (``make check-slvt``).

@@ -226,6 +226,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 777 markers after pass 13
      - n/a
      - :doc:`bank_route_floorplan`
+   * - B22
+     - hsp_bank
+     - B21's detailed route again, stopped after 12 passes; finish, GDS, views and the first full sign-off run
+     - -63.46 (extracted, sign-off)
+     - -12.08
+     - -5.51 (FF, sign-off)
+     - 186 (before repair)
+     - 816 router markers; sign-off 829, DRC 61, LVS 87 shorts
+     - 59.3% (sign-off)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
