@@ -51,7 +51,7 @@ Open (every miss of the bank's run is in `signoff/pending` with its figure):
 - Top timing after its tree: -175 ps (T17), on the output queue's gate enables from `line_ready` and the west port's response gates (-90 ps); an RTL change to the west port's enables is proposed in run record T17 and not made. RTL freeze waits for it.
 - The top's placed timing is -69.9 ps (T18), outside the -45 ps target of the trial netlist.
 - With the top's bench alone the bank's branch coverage is 87.0%, because the hold queue cannot be reached from the top's ports under the specified link order. Surviving mutants and their reasons are listed in `doc/verification.rst`.
-- CI (`.ci/run`) passed at commit 3187d3a in 27 minutes on three cores shared with other runs, against the aim of 20; on eleven cores it took 12 minutes.
+- CI (`.ci/run`) passed at commit ec8f02e in 10 minutes on eleven cores, from a fresh clone with an empty HOME; at commit 3187d3a it took 27 minutes on three cores shared with other runs, against the aim of 20.
 - `make signoff` and `make handoff` have not been run end to end.
 
 ## Layout of the repository
