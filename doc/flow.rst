@@ -593,8 +593,9 @@ gate in ``flow/LEVEL/route_gate.tcl``, with its reason there. The top's first fu
 routes with the west port's gate-enable misses (gate at -250 ps setup and -30 ps hold).
 
 ``flow/scripts/route.tcl`` reads the global-route database and guides and routes in
-detail. The detailed router stops after 30 passes, and its markers are in
-``reports/5_route_drc.rpt``. ``check_antennas`` runs after routing, but the ASAP7
+detail. The detailed router stops after 12 passes, since in run B21 each pass after the
+tenth took 7 to 14 minutes, mostly on one thread, for about 5 % fewer markers. Its markers
+are in ``reports/5_route_drc.rpt``, and after each pass in ``reports/5_route_drc.rpt-N.rpt``. ``check_antennas`` runs after routing, but the ASAP7
 technology LEF has no antenna rules, so it can't find a violation.
 
 Finishing
