@@ -121,7 +121,7 @@ variable                        ``hsp_bank``                      use
 ``tap_distance_um``             25                                tap cell distance
 ``min_routing_layer``           M2                                lowest signal layer
 ``max_routing_layer``           M5                                highest signal layer
-``scan_chains``                 4                                 chains stitched by location
+``scan_chains``                 4                                 chains stitched by location and clock
 ``place_density``               0.62                              global placement target density
 ``max_fanout``                  24                                fanout limit of the flow (not of sign-off)
 ``setup_margin_ps``             10                                setup margin of timing repair
@@ -384,8 +384,10 @@ The fill registers (``fill_line_in``) and read registers (``release_data_line``)
 each SRAM pair, 512 a pair, are placed in rows just north of the pair's channel by
 ``flow/hsp_bank/global_place.tcl`` before global placement. The rows span the channel
 and 8 um over the SRAM edges on either side, with four sites between neighbours for the
-inverters behind their ``QN``, about 31 rows. They are held while global placement runs
-and then released to legalization and repair. An inclusive fence for the same registers
+inverters behind their ``QN``, about 31 rows. Only every third row takes them, so that each
+block stands about 25 um tall and the 512 nets that reach it from the crossbar edge arrive
+at many heights (run B20; packed into 7 um they overflowed global routing there). They are
+held while global placement runs and then released to legalization and repair. An inclusive fence for the same registers
 made global placement diverge (``GPL-0305``).
 
 Halos and keep-outs
@@ -477,8 +479,11 @@ After global placement, ``flow/scripts/scan_stitch.tcl`` stitches the chains by
 location. The scan flops are sorted by x and cut into four quarters of equal count,
 one chain each. A chain runs north through the west half of its quarter and back
 south through the east half, in bands of ten rows whose direction alternates, so
-that it starts at ``scan_in[k]`` and ends at ``scan_out[k]`` on the south edge. The
-tie cell that drove the scan outputs in the RTL is removed. The placed bank has
+that it starts at ``scan_in[k]`` and ends at ``scan_out[k]`` on the south edge. Within
+each half the flops are grouped by clock net, the groups taken in order of their mean
+height, so that a chain steps from one clock gate's registers to another's only between
+groups (65 of the bank's 7,240 scan links in run B20, from 3,157 when stitched by location
+alone). The tie cell that drove the scan outputs in the RTL is removed. The placed bank has
 four chains of 1,918 flops.
 
 Placement
