@@ -79,5 +79,15 @@ foreach pair {0 1} {
         [ord::dbu_to_microns [expr {$x1 - $x0}]] $pair]
 }
 
+# congested corner
+# B22's router left most of its markers in this window above the last data SRAM and the tag
+# channel's mouth, so the placer may fill it to 40% only
+create_blockage -region {85 80 115 120} -max_density 40
+
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# the blockage guides global placement only, since check_placement flags the taps inside it
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
 foreach inst $held { $inst setPlacementStatus PLACED }
