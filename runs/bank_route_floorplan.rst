@@ -185,3 +185,30 @@ The finish stage filled the rows, wrote the GDS and extracted the bank (``logs/6
    PASS  power        55.9 mW
 
 Every miss stands in ``signoff/pending``. Every gate-level run fails at its first clock edge, from random and all-ones starts alike, on an assertion in the crossbar's RTL that is guarded by the crossbar's own reset register, which itself starts random. The two constant response opcode bits are constant by design and are now listed with their reason; a run of the structure check alone then passes. The markers of routing, DRC and LVS lie in the window named above. The bank's own checks on the routed database: scan shift passes through all four chains of 1,847 flops (``make scan-shift-hsp_bank SCAN_SOURCE=6_final``), and the SLVT share is 4.1% (``make check-slvt``).
+
+Run B23
+-------
+
+B23 is B22's flow with a partial placement blockage at 40% over the window of B22's markers (x = 85 to 115 um, y = 80 to 120 um) during global placement (``flow/hsp_bank/global_place.tcl``). A first try that kept the blockage stopped in placement with ``DPL-0033``, because ``check_placement`` counts the taps inside a blockage as violations, whatever its density, so the blockage is now removed once global placement has run. Built in a build folder of its own on the sources of commit f3d71d0 with that change, at eight threads:
+
+.. code-block:: text
+
+   B23 global route on the clock tree (logs/5_1_global_route.log)
+   M2              421319        193965           46.04%             3 /  0 / 12
+   M3              720499        424625           58.93%             0 /  7 / 25
+   M4              496319        225114           45.36%             1 /  0 /  8
+   M5              473581        154817           32.69%             0 /  1 /  2
+   Total          2111718        998521           47.28%             4 /  8 / 47
+
+======================================  ============  ============
+Figure                                  B21           B23
+======================================  ============  ============
+Placement (SS)                          -38.32 ps     -17.42 ps
+After the tree, setup and hold          +9.08, +4.31  +8.79, +4.47
+Overflow on the clock tree              186           47
+Edges with no capacity overflowed       452           29
+Setup on global-route parasitics        -118.08 ps    -109.08 ps
+Hold on global-route parasitics         -37.13 ps     -58.46 ps
+======================================  ============  ============
+
+The remaining overflow lies at the mouth of the second channel (x = 60 to 90 um, y = 75 to 90 um).

@@ -236,6 +236,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 816 router markers; sign-off 829, DRC 61, LVS 87 shorts
      - 59.3% (sign-off)
      - :doc:`bank_route_floorplan`
+   * - B23
+     - hsp_bank
+     - B22's flow with a 40% placement blockage over the congested corner during global placement; global route
+     - -109.08 (global route, before repair)
+     - -28.45
+     - -58.46 (global route, before repair)
+     - 47
+     - see record
+     - n/a
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
