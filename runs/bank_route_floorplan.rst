@@ -212,3 +212,13 @@ Hold on global-route parasitics         -37.13 ps     -58.46 ps
 ======================================  ============  ============
 
 The remaining overflow lies at the mouth of the second channel (x = 60 to 90 um, y = 75 to 90 um).
+
+The three repair rounds at global route then ended at +10.08 ps setup and +6.02 ps hold (B21: +10.15 ps and +1.43 ps):
+
+=======  ===============  ============
+Round    Setup (SS)       Hold
+=======  ===============  ============
+1        -56.94 ps        -25.04 ps
+2        +6.97 ps         -0.68 ps
+3        +10.08 ps        +6.02 ps
+=======  ===============  ============

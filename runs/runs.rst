@@ -238,10 +238,10 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B23
      - hsp_bank
-     - B22's flow with a 40% placement blockage over the congested corner during global placement; global route
-     - -109.08 (global route, before repair)
-     - -28.45
-     - -58.46 (global route, before repair)
+     - B22's flow with a 40% placement blockage over the congested corner during global placement; global route with three repair rounds
+     - +10.08 (global route, after repair)
+     - 0
+     - +6.02 (SS and FF, global route, after repair)
      - 47
      - see record
      - n/a
