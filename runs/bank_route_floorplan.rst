@@ -222,3 +222,13 @@ Round    Setup (SS)       Hold
 2        +6.97 ps         -0.68 ps
 3        +10.08 ps        +6.02 ps
 =======  ===============  ============
+
+The detailed route of B23 (twelve passes) ended at 483 markers, against 816 in B22, and the finish stage wrote the GDS and extracted the bank (``logs/6_finish.log``: -57.88 ps setup at SS, 6.31 ns in all; hold -3.19 ps at SS and -6.49 ps at FF):
+
+.. code-block:: text
+
+   pass     0      1      2     3     4     5     6     7     8     9    10   11   12
+   B22      42029  20737  20773 7352  4375  3496  2812  2396  2098  1791 1267 868  816
+   B23      41121  16871  16435 5183  3390  2370  1987  1691  1571  1300 789  592  483
+
+B23's database was built in a build folder of its own and has not had a sign-off run; B22's run is the one recorded in ``signoff/pending``.

@@ -238,12 +238,12 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B23
      - hsp_bank
-     - B22's flow with a 40% placement blockage over the congested corner during global placement; global route with three repair rounds
-     - +10.08 (global route, after repair)
-     - 0
-     - +6.02 (SS and FF, global route, after repair)
+     - B22's flow with a 40% placement blockage over the congested corner during global placement; route, finish and extraction, no sign-off run
+     - -57.88 (extracted, flow)
+     - -6.31
+     - -6.49 (FF, extracted, flow)
      - 47
-     - see record
+     - 483 router markers
      - n/a
      - :doc:`bank_route_floorplan`
    * - T1

@@ -45,7 +45,7 @@ Closed:
 Open (every miss of the bank's run is in `signoff/pending` with its figure):
 
 - Bank gate-level simulation fails in every run at the first clock edge from random and all-ones starts: the crossbar's assertions in the top's RTL are guarded by a register that itself starts random. The guard must not rely on register state before reset; what the runs show after the first edge is not known yet.
-- Bank routing: 829 router markers, 61 DRC markers in seven rules and 87 LVS shorts (VDD to VSS among them), nearly all in one 35 x 40 um window above the last data SRAM and the tag channel's mouth (run B22). A 40% placement blockage over the window during global placement, now in the flow, cuts global-route overflow on the clock tree from 186 to 47 (run B23); the bank has not yet been routed in detail with it, so B22's GDS and sign-off run predate it.
+- Bank routing: 829 router markers, 61 DRC markers in seven rules and 87 LVS shorts (VDD to VSS among them), nearly all in one 35 x 40 um window above the last data SRAM and the tag channel's mouth (run B22). A 40% placement blockage over the window during global placement, now in the flow, cuts global-route overflow on the clock tree from 186 to 47 and the router's markers from 816 to 483, at -57.9 ps setup and -6.5 ps hold extracted in the flow (run B23). B23 has not had a sign-off run, so the figures of `signoff/pending` are B22's.
 - Bank timing: -63.5 ps setup at SS (725 endpoints), -5.5 ps hold at FF, 129 data pins over the slew limit and 113 clock pins over the clock slew limit at TT, port-register skew 45.9 ps against 44.45 ps. No repair runs after detailed routing yet.
 - Top routing: global routing leaves 93,771 overflowed edges, beside the east bank column where the line data comes down to the east strip's output queue, and in the middle of the spine (T18). The top has no detailed route, GDS, extraction, power, IR, DRC, LVS or full sign-off run, so flat timing and flat IR drop have not run on real data either.
 - Top timing after its tree: -175 ps (T17), on the output queue's gate enables from `line_ready` and the west port's response gates (-90 ps); an RTL change to the west port's enables is proposed in run record T17 and not made. RTL freeze waits for it.
