@@ -56,7 +56,14 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 
 # placement
-set place_density 0.40
+# Every long net of the top crosses a bank column, where only M6 and M7 are free, or runs along the
+# spine or a strip on M7. Estimated on the platform's mean of M2 and M3 (32 ohm/um against 12) they
+# took 34,850 repair buffers in 7,643 nets (T18), which could stand only at the columns' edges and
+# packed the east strip's west half to 78%.
+set signal_wire_layers {M6 M7}
+# The strips' own logic fills about a fifth of them. At 0.40 the east strip's logic packed into the
+# half next to the bank column, where global routing then overflowed (T18).
+set place_density 0.30
 set max_fanout 24
 set setup_margin_ps 10
 

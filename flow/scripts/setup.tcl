@@ -25,6 +25,7 @@ proc read_constraints {} {
     read_sdc $::sdc_file
     foreach port $::flow_free_ports { unset_case_analysis [get_ports $port] }
     source $::kit_dir/setRC.tcl
+    if {[info exists ::signal_wire_layers]} { set_wire_rc -signal -layers $::signal_wire_layers }
     set_dont_use $::dont_use
     set_max_fanout $::max_fanout [current_design]
 }
