@@ -5,7 +5,7 @@ source flow/$level/settings.tcl
 
 # targets of the specification for each level
 set targets {
-    hsp_bank {utilization 0.54 placed_max 0.70 halo 2.0 max_layer M5 chains 4}
+    hsp_bank {utilization 0.54 placed_max 0.70 halo 2.0 max_layer M5 chains 4 scan_link_mean 4.0 scan_long_share 0.005}
 }
 if {![dict exists $targets $level]} {
     puts "check_floorplan: no targets for level $level"
@@ -258,6 +258,8 @@ if {$plain_flops} { miss "$plain_flops flops without scan" }
 
 set stitched 0
 set lengths {}
+set link_total 0.0
+set long_links 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [expr {$scan_first_port + $chain}]
     set start [$block findBTerm "$scan_in_port\[$port\]"]
@@ -274,6 +276,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[llength $flops] > 1} { miss "chain $chain forks after $length flops"; break }
         if {[llength $flops] == 1} {
             incr length
+            lassign [[lindex $flops 0] getLocation] x y
+            if {$length > 1} {
+                set link [um [expr {abs($x - $previous_x) + abs($y - $previous_y)}]]
+                set link_total [expr {$link_total + $link}]
+                if {$link > 50.0} { incr long_links }
+            }
+            lassign [list $x $y] previous_x previous_y
             if {$length > $scan_flops} { miss "chain $chain loops"; break }
             set net [[[lindex $flops 0] findITerm QN] getNet]
             if {$net eq "NULL"} { miss "chain $chain stops at [[lindex $flops 0] getName]"; break }
@@ -297,6 +306,21 @@ if {[llength $lengths] == $scan_chains && $stitched == $scan_flops} {
     pass "$scan_chains chains of [join $lengths {, }] flops cover all $scan_flops scan flops"
 } else {
     miss "chains hold $stitched of $scan_flops scan flops ([join $lengths {, }])"
+}
+
+# scan links
+# a chain in band order steps a few microns from flop to flop, and a link over 50 um is rare
+set links [expr {$stitched - [llength $lengths]}]
+if {$links <= 0} {
+    miss "no scan links to measure"
+} else {
+    set mean [expr {$link_total / $links}]
+    set summary [format "scan links: %.1f mm in all, mean %.2f um, %d over 50 um" [expr {$link_total / 1000.0}] $mean $long_links]
+    if {$mean > [dict get $target scan_link_mean] || $long_links > [dict get $target scan_long_share] * $links} {
+        miss "$summary (at most [dict get $target scan_link_mean] um mean and [expr {100 * [dict get $target scan_long_share]}]% over 50 um)"
+    } else {
+        pass $summary
+    }
 }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     miss "chain lengths differ by more than one flop"
