@@ -486,6 +486,12 @@ groups (65 of the bank's 7,240 scan links in run B20, from 3,157 when stitched b
 alone). The tie cell that drove the scan outputs in the RTL is removed. The placed bank has
 four chains of 1,918 flops.
 
+Up to run B23 and T19 the band order sorted each group by x alone, because the two sorts were
+nested the wrong way round. The bank's scan links then added up to 114.8 mm (332 links over
+50 um) where band order gives 16.7 mm, and the top's to 814 mm, whose 5,304 links over 50 um
+took about 12,400 repair buffers at placement. The floorplan check now measures the links
+(mean at most 4 um, at most 0.5% of them over 50 um).
+
 Placement
 ---------
 
