@@ -75,7 +75,7 @@ $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/finish.tcl > $(@D)/logs/6_finish.log 2>&1 || (tail -20 $(@D)/logs/6_finish.log; exit 1)
 
-# the views come from the finished block; ABSTRACT_SOURCE=4_cts writes them from the tree, with
+# the views come from the finished block, with its layout beside them; ABSTRACT_SOURCE=4_cts writes them from the tree, with
 # placement parasitics, so that the top can start before the block is routed
 ABSTRACT_SOURCE ?= 6_final
 $(FLOW_BUILD)/%/stamps/abstract: $(FLOW_BUILD)/%/$(ABSTRACT_SOURCE).odb FORCE
@@ -87,6 +87,8 @@ $(FLOW_BUILD)/%/stamps/abstract: $(FLOW_BUILD)/%/$(ABSTRACT_SOURCE).odb FORCE
 flow_views = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/$(level).lef)
 $(flow_views): $$(@D)/stamps/abstract
 	@mkdir -p $(@D)/logs
+	rm -f $(@D)/$(notdir $(@D)).gds
+	if [ -f $(@D)/$(ABSTRACT_SOURCE).gds ]; then cp $(@D)/$(ABSTRACT_SOURCE).gds $(@D)/$(notdir $(@D)).gds; fi
 	for corner in SS FF TT; do \
 	    $(call flow_env,$(notdir $(@D))) VIEW_CORNER=$$corner VIEW_SOURCE=$(ABSTRACT_SOURCE) $(call flow_run,$(notdir $(@D))) openroad -no_init -exit flow/scripts/abstract.tcl > $(@D)/logs/7_abstract_$$corner.log 2>&1 || { tail -20 $(@D)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done

@@ -34,6 +34,13 @@ close $handle
 
 # the kit has no layout for fakeram and fakeregfile macros, which stay empty cells in the GDS
 set cell_gds [lmap flavour {R L SL} {string cat $kit_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds}]
+
+# a hardened block's layout stands beside its LEF under the same name
+foreach lef $extra_lefs {
+    set block_gds [file rootname $lef].gds
+    if {![file exists $block_gds]} { error "finish: no layout $block_gds for [file tail $lef]" }
+    lappend cell_gds $block_gds
+}
 exec env GDS_ALLOW_EMPTY=fake.* klayout -zz \
     -rd design_name=$top -rd in_def=$out_dir/6_final.def -rd in_files=[join $cell_gds " "] \
     -rd seal_file= -rd layer_map= -rd tech_file=$out_dir/klayout.lyt -rd out_file=$out_dir/6_final.gds \
