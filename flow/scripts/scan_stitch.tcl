@@ -21,7 +21,7 @@ proc band_order {flops direction} {
         set along [expr {($row % 2 == 0) ? $x : -$x}]
         lappend keyed [list [expr {$direction * $row}] $along $inst]
     }
-    return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 # flops grouped by clock net
