@@ -34,3 +34,8 @@ set mouth_overhang_um 8.0
 set max_fanout 24
 set setup_margin_ps 10
 set hold_margin_ps 6
+
+# clock tree
+# Leaves of 30 sinks over 50 um reached 108 ps of clock slew at TT in the mouth blocks (run B23),
+# against the specification's 60 ps, so the bank's leaves are smaller.
+set cts_sink_clustering {20 40}

@@ -104,9 +104,11 @@ if {[info exists cts_gate_clustering]} {
 if {[info exists cts_buffer_distance_um]} {
     lappend tree_args -distance_between_buffers $cts_buffer_distance_um
 }
+set sink_clustering [expr {[info exists cts_sink_clustering] ? $cts_sink_clustering : {30 50}}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+    -sink_clustering_enable -sink_clustering_size [lindex $sink_clustering 0] \
+    -sink_clustering_max_diameter [lindex $sink_clustering 1] \
     -repair_clock_nets -apply_ndr none {*}$tree_args
 foreach blockage $column_blockages { odb::dbBlockage_destroy $blockage }
 
@@ -397,6 +399,7 @@ report_clock_skew -hold
 release_vt
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin_ps
+if {[file exists flow/$level/hold_buffers.tcl]} { source flow/$level/hold_buffers.tcl }
 detailed_placement {*}[expr {[info exists detailed_place_displacement_um] ? [list -max_displacement $detailed_place_displacement_um] : {}}]
 optimize_mirroring
 check_placement -verbose

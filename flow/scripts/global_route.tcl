@@ -33,6 +33,7 @@ repair_design -slew_margin 20 -cap_margin 20
 for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin_ps
+    if {[file exists flow/$level/hold_buffers.tcl]} { source flow/$level/hold_buffers.tcl }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_congestion_repair.rpt
