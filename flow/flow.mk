@@ -68,7 +68,14 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/stamps/route
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/route.tcl > $(@D)/logs/5_route.log 2>&1 || (tail -20 $(@D)/logs/5_route.log; exit 1)
 
-$(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/5_route.odb FORCE
+$(FLOW_BUILD)/%/stamps/eco: $(FLOW_BUILD)/%/5_route.odb FORCE
+	$(call flow_stamp,$< flow/scripts/eco.tcl $(call flow_stage_inputs,$*))
+
+$(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
+	@mkdir -p $(@D)/logs
+	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/eco.tcl > $(@D)/logs/5_3_eco.log 2>&1 || (tail -20 $(@D)/logs/5_3_eco.log; exit 1)
+
+$(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/5_3_eco.odb FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl $(call flow_stage_inputs,$*))
 
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish
@@ -91,10 +98,10 @@ $(flow_views): $$(@D)/stamps/abstract
 	    $(call flow_env,$(notdir $(@D))) VIEW_CORNER=$$corner VIEW_SOURCE=$(ABSTRACT_SOURCE) $(call flow_run,$(notdir $(@D))) openroad -no_init -exit flow/scripts/abstract.tcl > $(@D)/logs/7_abstract_$$corner.log 2>&1 || { tail -20 $(@D)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
 
-.PRECIOUS: $(foreach stage,synth floorplan place cts global_route route finish abstract,$(FLOW_BUILD)/%/stamps/$(stage))
-.PRECIOUS: $(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_global_route.odb 5_route.odb 6_final.odb,$(FLOW_BUILD)/%/$(stage))
+.PRECIOUS: $(foreach stage,synth floorplan place cts global_route route eco finish abstract,$(FLOW_BUILD)/%/stamps/$(stage))
+.PRECIOUS: $(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_global_route.odb 5_route.odb 5_3_eco.odb 6_final.odb,$(FLOW_BUILD)/%/$(stage))
 
-flow_targets = synth floorplan place cts global_route route finish abstract check-floorplan
+flow_targets = synth floorplan place cts global_route route eco finish abstract check-floorplan
 .PHONY: $(foreach level,$(FLOW_LEVELS),$(foreach target,$(flow_targets),$(target)-$(level)))
 $(foreach level,$(FLOW_LEVELS),synth-$(level)): synth-%: $(FLOW_BUILD)/%/1_synth.v
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb
@@ -102,6 +109,7 @@ $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: $(FLOW_BUILD)/%/3_place
 $(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%: $(FLOW_BUILD)/%/4_cts.odb
 $(foreach level,$(FLOW_LEVELS),global_route-$(level)): global_route-%: $(FLOW_BUILD)/%/5_1_global_route.odb
 $(foreach level,$(FLOW_LEVELS),route-$(level)): route-%: $(FLOW_BUILD)/%/5_route.odb
+$(foreach level,$(FLOW_LEVELS),eco-$(level)): eco-%: $(FLOW_BUILD)/%/5_3_eco.odb
 $(foreach level,$(FLOW_LEVELS),finish-$(level)): finish-%: $(FLOW_BUILD)/%/6_final.odb
 $(foreach level,$(FLOW_LEVELS),abstract-$(level)): abstract-%: $(FLOW_BUILD)/%/$$*.lef
 
