@@ -232,3 +232,59 @@ The detailed route of B23 (twelve passes) ended at 483 markers, against 816 in B
    B23      41121  16871  16435 5183  3390  2370  1987  1691  1571  1300 789  592  483
 
 B23's database was built in a build folder of its own and has not had a sign-off run; B22's run is the one recorded in ``signoff/pending``.
+
+Run B24
+-------
+
+B23's markers were read by location. Of the 483, 263 lay at the east end of the second channel's mouth block (x = 72 to 85 um, y = 100 to 110 um), just west of B23's blockage, and 172 at the top edge of that channel (y = 86 to 87 um), where its read data leaves the channel. The placed cells of B23's routed database, binned by 10 um, stood at 82 to 89% over the second mouth block and 72 to 84% over the first, while the channels below them held almost nothing. Of the bank's 3,920 hold buffers, 1,050 stood in the window x = 60 to 120 um, y = 80 to 120 um, and 1,630 over the first mouth. Nearly all were on the chains from the mouth registers to the SRAMs' write data pins, which need about 50 ps of hold. Hold repair puts its buffers next to the driver, so the chains filled the mouths. The channels' soft blockages keep only global placement out, so legalization can still use their rows.
+
+The clock slew of B23 was measured at TT on its own extraction: 155 clock pins over 60 ps, worst 108.1 ps. They lie on leaves of 24 and 25 sinks driven by ``BUFx8``, most of them in and around the mouth blocks (``clknet_leaf_174_clk_regs`` at 80.8, 98.3 um, ``clknet_leaf_9_release_commit_clk`` at 107.1 ps). The late port register of B22's sign-off run, ``fill_line_in[314]``, is on such a leaf.
+
+B24 made two changes. After every hold repair (clock tree, each global-route round, the ECO stage), each chain of buffers and inverters that ends on a macro input is moved beside its pin, and legalization puts it in the channel (``flow/hsp_bank/hold_buffers.tcl``). On B23's clock-tree database this moved 3,090 cells, with a largest displacement of 5.1 um, and took the second mouth from 82 to 89% down to 62 to 70%. The bank's clock leaves are clustered at 20 sinks within 40 um instead of 30 within 50 (``cts_sink_clustering``). Built from synthesis on cores 0 to 3 at four threads, with the scripts of commit 0613c7d:
+
+.. code-block:: text
+
+   B24 global route on the clock tree (logs/5_1_global_route.log)
+   M2              421256        202790           48.14%             2 /  0 / 13
+   M3              720499        332767           46.19%             0 /  6 / 10
+   M4              496319        228921           46.12%             1 /  0 /  6
+   M5              473581         77600           16.39%             0 /  1 /  2
+   Total          2111655        842078           39.88%             3 /  7 / 31
+
+======================================  ================  ================
+Figure                                  B23               B24
+======================================  ================  ================
+After the tree, setup and hold          +8.79, +4.47      -32.37, +4.50
+Overflow on the clock tree              47                31
+Global-route usage                      998,521           842,078
+Setup and hold before repair            -109.08, -58.46   -136.43, -39.30
+After repair round 1                    -56.94, -25.04    -114.81, -32.29
+After repair round 2                    +6.97, -0.68      -86.02, -13.90
+After repair round 3                    +10.08, +6.02     +10.07, -13.05
+Router markers after 12 passes          483               85
+Detailed route time                     55 min, 8 threads 58 min, 4 threads
+======================================  ================  ================
+
+.. code-block:: text
+
+   pass     0      1      2     3     4     5     6     7     8     9    10   11   12
+   B23      41121  16871  16435 5183  3390  2370  1987  1691  1571  1300 789  592  483
+   B24      30533  10885  9267  2284  1250  714   489   387   320   255  163  91   85
+
+Of B24's 85 markers, 45 lie at the east corner of the second channel's mouth (x = 80 to 90 um, y = 80 to 90 um): 42 shorts, 18 end-of-line keep-outs and 16 spacing, on M2 to M4.
+
+The setup miss after the tree came from ordinary buffers on the tag SRAM's address nets (``probe_set[5]`` into ``u_tag_array``), which the move also took to the pins. The move should be limited to the cells of hold repair, and that is not yet done. The global-route stage then stopped at its hold gate at -13.05 ps against -10 ps, on four input-port paths (``fill_line[367]`` to ``fill_line_in[367]_reg``, 34 ps in all), which the ECO stage's hold repair is meant to take. Detailed routing was started from the database that the stage had written before its gate: make took that database as up to date, so a stage that fails at its gate is not rerun unless its output is removed. That is a weakness of the flow and is listed here. B24 has not been finished or extracted, so its timing after detailed routing, its clock slew at TT and its port skew were not measured. Its resynthesis also wrote a netlist that differs from B23's (first at line 32,242), and the difference was not examined.
+
+Run B25
+-------
+
+B25 ran the new ECO stage (``flow/scripts/eco.tcl``, commit 5a14963) on a copy of B23's routed database, on cores 8 to 11. The stage extracts the routed bank with the kit's rules and reads the result for SS, FF and TT. On that extraction B23 read -57.88 ps setup at SS, -6.49 ps hold at FF and -2.18 ps at TT, with 138 pins over the slew limit at SS. The stage then sized up tree buffers whose pins saw more than 52 ps at TT. Over three passes the clock nets over that target went from 16 to 11 to 10, for 34 buffers sized up, and three leaves stayed over it with ``BUFx24`` drivers. On those the wire sets the slew, so a leaf would have to be split. Design repair then inserted 360 buffers and resized 33 cells, and hold repair at a 10 ps margin inserted 902 hold buffers. In all 1,267 cells were added and 399 resized, and only those were legalized.
+
+The first try kept the routed wires of unchanged nets and destroyed those of the 2,140 changed nets that had wires. The detailed router assigned tracks to every net from its guides on top of the old wires, ended its first pass at 3,321,928 markers and stopped on ``checkConnectivity break`` for 5,863 nets. The stage now destroys every signal and clock wire (44,343 nets) and routes the whole block from the kept guides. That second try did not converge as B23's own route had:
+
+.. code-block:: text
+
+   pass     0      1      2      3      4     5     6     7     8     9     10    11
+   B25      48888  24665  24865  11817  8690  7401  6544  5932  5383  4505  3235  2629
+
+The run was stopped in its twelfth pass, and no ECO database was written. The ECO's new cells landed in the same congested mouths. The chain move found nothing to move, because every chain into an SRAM pin ends on an unchanged, locked cell. The ECO stage on B24's routed database, with 85 markers, was started and stopped within a minute, when the time for this work ran out. No finish, views or sign-off run followed either database, so the figures of ``signoff/pending`` are still B22's.

@@ -246,6 +246,26 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 483 router markers
      - n/a
      - :doc:`bank_route_floorplan`
+   * - B24
+     - hsp_bank
+     - B23's flow with hold chains on SRAM inputs moved beside their pins and clock leaves of 20 sinks within 40 um; global route stopped at its hold gate, detailed route run from its database; no finish
+     - +10.07 (global route)
+     - 0.00 (global route)
+     - -13.05 (SS, global route)
+     - 31
+     - 85 router markers
+     - n/a
+     - :doc:`bank_route_floorplan`
+   * - B25
+     - hsp_bank
+     - ECO stage on a copy of B23's routed database; stopped in its twelfth detailed-routing pass
+     - -57.88 (extracted, before repair)
+     - n/a
+     - -6.49 (FF, extracted, before repair)
+     - n/a
+     - 2,629 router markers after pass 11
+     - n/a
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
