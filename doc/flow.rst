@@ -26,6 +26,7 @@ target                             output                                       
 ``make cts-hsp_bank``              ``build/flow/hsp_bank/4_cts.odb``               ``logs/4_cts.log``
 ``make global_route-hsp_bank``     ``build/flow/hsp_bank/5_1_global_route.odb``    ``logs/5_1_global_route.log``
 ``make route-hsp_bank``            ``build/flow/hsp_bank/5_route.odb``             ``logs/5_route.log``
+``make eco-hsp_bank``              ``build/flow/hsp_bank/5_3_eco.odb``             ``logs/5_3_eco.log``
 ``make finish-hsp_bank``           ``build/flow/hsp_bank/6_final.odb``, ``.gds``,  ``logs/6_finish.log``,
                                    ``.def``, ``.v``, ``.spef``                     ``logs/6_gds.log``
 ``make abstract-hsp_bank``         ``build/flow/hsp_bank/hsp_bank.lef``,           ``logs/7_abstract_CORNER.log``
@@ -77,11 +78,20 @@ script                              work, in order
                                     timing repair and incremental global route, slack gate,
                                     ``5_1_global_route.odb`` and guides
 ``flow/scripts/route.tcl``          detailed route, antenna check, ``5_route.odb``
-``flow/scripts/finish.tcl``         filler cells, ``6_final.odb``, DEF, netlist, GDS,
+``flow/scripts/eco.tcl``            extraction, clock-pin slew at TT, design, setup and
+                                    hold repair, legalization of changed cells, detailed
+                                    route, extraction, ``5_3_eco.odb``
+``flow/scripts/finish.tcl``         reads ``5_3_eco.odb``, filler cells, ``6_final.odb``, DEF, netlist, GDS,
                                     extraction, final reports and layout picture
 ``flow/scripts/abstract.tcl``       one corner a session: Liberty view, and the LEF abstract
                                     in the SS session
 ==================================  ==========================================================
+
+A level may also have ``flow/LEVEL/hold_buffers.tcl``, which the clock-tree stage, each
+repair round of the global-route stage and the ECO stage source right after hold repair,
+before legalization. The bank's moves every chain of buffers and inverters that ends on a
+macro input next to that pin, so that legalization puts the hold buffers of the SRAM inputs
+in the channels instead of the mouth blocks (run B24).
 
 A level may also have ``flow/LEVEL/global_place.tcl``. The placement stage then
 sources it in place of its own ``global_placement`` command, for example to set fences
@@ -126,6 +136,8 @@ variable                        ``hsp_bank``                      use
 ``max_fanout``                  24                                fanout limit of the flow (not of sign-off)
 ``setup_margin_ps``             10                                setup margin of timing repair
 ``hold_margin_ps``              6                                 hold margin of hold repair
+``cts_sink_clustering``         20 sinks, 40 um                   leaf clusters of the tree (optional,
+                                                                  30 sinks and 50 um if not set)
 ``synth_blackboxes``            not set                           modules kept as black boxes, such as a
                                                                   hardened block (optional)
 ``scan_first_port``             not set (0)                       index of the first scan port of the level's
@@ -602,6 +614,31 @@ detail. The detailed router stops after 12 passes, since in run B21 each pass af
 tenth took 7 to 14 minutes, mostly on one thread, for about 5 % fewer markers. Its markers
 are in ``reports/5_route_drc.rpt``, and after each pass in ``reports/5_route_drc.rpt-N.rpt``. ``check_antennas`` runs after routing, but the ASAP7
 technology LEF has no antenna rules, so it can't find a violation.
+
+ECO after routing
+-----------------
+
+``flow/scripts/eco.tcl`` reads ``5_route.odb`` with SS, FF and TT loaded. It extracts the
+routed block with the kit's ``rcx_patterns.rules``, as finishing and sign-off do, and reads
+the result for every corner (``5_route.spef``). The clock-pin slew limit of the specification,
+60 ps at TT, is not a Liberty or SDC limit, so the stage measures the slew at TT at the pins of
+every clock net that a tree buffer drives, and sizes the buffer up one step (``BUFx4`` to
+``BUFx24``) while its pins see more than 52 ps, in up to three passes. Slew, capacitance, setup
+at SS and hold are then repaired, hold with 4 ps more than ``hold_margin_ps`` because hold inside
+a block reads 4 to 6 ps worse in flat timing. Every cell that the repair neither added nor
+resized is locked while the others are legalized.
+
+The stage then destroys every signal and clock wire, keeps the guides and routes the block
+in detail again, with the same twelve passes as the route stage. The guides of untouched
+nets are those that their wires followed, and the incremental global route gives new ones to
+the nets that changed. A route that kept the old wires of untouched nets assigned tracks to
+every net on top of them, ended its first pass at 3.3 million markers and stopped on broken
+connectivity (run B25). The full reroute costs as much as the route stage. If the router stops
+with ``DRT-1231`` (a pin without an access point), the wires of the nets named in its message are
+destroyed too and it runs again, at most three times. The stage extracts the result once more,
+reports slack, slew and clock nets over 60 ps at TT, and writes ``5_3_eco.odb``, which
+``flow/scripts/finish.tcl`` reads. Fill is put in by the finish stage, so the ECO stage has no
+fillers to remove.
 
 Finishing
 ---------
