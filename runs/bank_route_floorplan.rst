@@ -240,7 +240,7 @@ B23's markers were read by location. Of the 483, 263 lay at the east end of the 
 
 The clock slew of B23 was measured at TT on its own extraction: 155 clock pins over 60 ps, worst 108.1 ps. They lie on leaves of 24 and 25 sinks driven by ``BUFx8``, most of them in and around the mouth blocks (``clknet_leaf_174_clk_regs`` at 80.8, 98.3 um, ``clknet_leaf_9_release_commit_clk`` at 107.1 ps). The late port register of B22's sign-off run, ``fill_line_in[314]``, is on such a leaf.
 
-B24 made two changes. After every hold repair (clock tree, each global-route round, the ECO stage), each chain of buffers and inverters that ends on a macro input is moved beside its pin, and legalization puts it in the channel (``flow/hsp_bank/hold_buffers.tcl``). On B23's clock-tree database this moved 3,090 cells, with a largest displacement of 5.1 um, and took the second mouth from 82 to 89% down to 62 to 70%. The bank's clock leaves are clustered at 20 sinks within 40 um instead of 30 within 50 (``cts_sink_clustering``). Built from synthesis on cores 0 to 3 at four threads, with the scripts of commit 0613c7d:
+B24 holds three changes to B23's flow. The first is not part of this work: scan stitching orders each clock group's flops in bands again (commit 99e4b31). Its two sorts had been nested the wrong way round, so B23's chains ran by x alone, with 114.8 mm of scan links against 16.7 mm in band order, about 98 mm of wire on M2 to M5. Second, after every hold repair (clock tree, each global-route round, the ECO stage), each chain of buffers and inverters that ends on a macro input is moved beside its pin, and legalization puts it in the channel (``flow/hsp_bank/hold_buffers.tcl``). On B23's clock-tree database this moved 3,090 cells, with a largest displacement of 5.1 um, and took the second mouth from 82 to 89% down to 62 to 70%. Third, the bank's clock leaves are clustered at 20 sinks within 40 um instead of 30 within 50 (``cts_sink_clustering``). Built from synthesis on cores 0 to 3 at four threads, with the scripts of commit 0613c7d. The three changes went into one run, so the figures below do not show how much each one gave. The lower global-route usage fits the shorter scan links at least as well as the emptier mouths.
 
 .. code-block:: text
 

@@ -248,7 +248,7 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B24
      - hsp_bank
-     - B23's flow with hold chains on SRAM inputs moved beside their pins and clock leaves of 20 sinks within 40 um; global route stopped at its hold gate, detailed route run from its database; no finish
+     - B23's flow with scan links in band order (commit 99e4b31), hold chains on SRAM inputs moved beside their pins and clock leaves of 20 sinks within 40 um; global route stopped at its hold gate, detailed route run from its database; no finish
      - +10.07 (global route)
      - 0.00 (global route)
      - -13.05 (SS, global route)
