@@ -75,7 +75,9 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/eco.tcl > $(@D)/logs/5_3_eco.log 2>&1 || (tail -20 $(@D)/logs/5_3_eco.log; exit 1)
 
-$(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/5_3_eco.odb FORCE
+# The ECO stage has not yet ended in a converged route (runs B25 and B24), so finish reads the
+# detailed route and the ECO stays a target of its own.
+$(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/5_route.odb FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl $(call flow_stage_inputs,$*))
 
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish

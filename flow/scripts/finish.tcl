@@ -2,7 +2,7 @@ set flow_corners {SS FF}
 source flow/scripts/setup.tcl
 source flow/scripts/report.tcl
 
-read_db $out_dir/5_3_eco.odb
+read_db $out_dir/5_route.odb
 read_constraints_propagated
 set_false_path -setup -from [get_ports $scan_enable_port]
 
