@@ -446,3 +446,23 @@ One row for each implementation run that reached a stage worth recording. Timing
      - not reached
      - 111,420 (67%)
      - :doc:`top_placement`
+   * - T19
+     - akola_hsp
+     - commit 3dafef7 (wire estimate on M6 and M7, density 0.30) on B22's views: placement; stopped in the tree once the scan fault was found
+     - -50.71 (placement)
+     - -0.47 (placement)
+     - n/a
+     - not reached
+     - not reached
+     - 108,977 (66%)
+     - :doc:`top_placement`
+   * - T20
+     - akola_hsp
+     - commit 7082d46 (T19 and the scan band-order fix) on B22's views: placement, tree, global route; stopped in the first repair round after 3 hours
+     - -50.71 (placement), -186.71 (tree), -563.94 (global route)
+     - -1.16 (placement), -28.51 (tree)
+     - -26.57 (tree), -439.75 (global route)
+     - 2,490
+     - not reached
+     - 108,852 (66%)
+     - :doc:`top_placement`
