@@ -268,20 +268,34 @@ module hsp_crossbar (
 
   assign line_data_n = ~line_data_q;
 
+  // assertions are armed once reset_q has been seen low for the minimum reset length, because
+  // every register may start at any value; both variables start at zero in simulation only
+  logic [3:0] reset_low_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
   always @(posedge clk) begin
     if (reset_q)
+      reset_low_cycles <= 4'd0;
+    else if (reset_low_cycles != 4'd8)
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    if (reset_low_cycles == 4'd8)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && reset_q)
       assert (line_select == bank_rd_valid);
   end
 
   // one released line a cycle
   always @(posedge clk) begin
-    if (reset_q)
+    if (checks_armed && reset_q)
       assert ((bank_rd_valid & (bank_rd_valid - 4'd1)) == 4'd0);
   end
 
   // a bank never captures a fill and a release at one edge
   always @(posedge clk) begin
-    if (reset_q)
+    if (checks_armed && reset_q)
       assert ((bank_fill_valid & bank_rel_valid) == 4'd0);
   end
 
