@@ -56,7 +56,9 @@ module hsp_line_out #(
     logic         gated_clk_entry;
     logic [519:0] stored_q;
 
-    assign write_enable = push && write_q[index];
+    // written also when the line goes straight to the output register, so that line_ready stays
+    // out of the gate enable; the pointer does not move, so that entry is never read
+    assign write_enable = in_valid && write_q[index];
 
     hsp_clock_gate u_gate (
       .clk         (clk),

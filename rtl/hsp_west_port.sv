@@ -187,7 +187,9 @@ module hsp_west_port (
     logic        gated_clk_entry;
     logic [58:0] stored_q;
 
-    assign write_enable = snoop_push && snoop_write_q == index;
+    // an entry is also written when its snoop bypasses the empty queue, which keeps the hash and
+    // the bank credit out of the gate enable; it is never read, as the pointer does not move
+    assign write_enable = snoop_in_valid_q && snoop_write_q == index;
 
     hsp_clock_gate u_gate (
       .clk         (clk),
@@ -316,7 +318,9 @@ module hsp_west_port (
       logic        gated_clk_entry;
       logic [15:0] stored_q;
 
-      assign write_enable = push && response_write_q[bank] == index;
+      // written also when the response bypasses the empty queue, so that the arbiter and the
+      // link credit stay out of the gate enable; the pointer does not move, so it is never read
+      assign write_enable = response_valid[bank] && response_write_q[bank] == index;
 
       hsp_clock_gate u_gate (
         .clk         (clk),
