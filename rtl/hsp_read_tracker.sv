@@ -101,8 +101,22 @@ module hsp_read_tracker (
       end
     end
 
+  // assertions are armed once rst_n has been seen low for the minimum reset length, because
+  // every register may start at any value; both variables start at zero in simulation only
+  logic [3:0] reset_low_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_low_cycles <= 4'd0;
+    else if (reset_low_cycles != 4'd8)
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    if (reset_low_cycles == 4'd8)
+      checks_armed <= 1'b1;
+  end
+
     always @(posedge clk) begin
-      if (rst_n)
+      if (checks_armed && rst_n)
         assert (!fetch_valid[bank] || fetch_count_q[bank] != 3'(FETCH_DEPTH) || pop);
     end
 

@@ -208,6 +208,20 @@ module hsp_release_scheduler #(
   logic [1:0]        retry_picked_bank;
   logic [1:0]        retry_read_bank_q;
 
+  // assertions are armed once reset_q has been seen low for the minimum reset length, because
+  // every register may start at any value; both variables start at zero in simulation only
+  logic [3:0] reset_low_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_q)
+      reset_low_cycles <= 4'd0;
+    else if (reset_low_cycles != 4'd8)
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    if (reset_low_cycles == 4'd8)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar slot = 0; slot < 128; slot++) begin : g_retry
     logic [3:0] hit;
     logic [1:0] bank_q;
@@ -381,7 +395,7 @@ module hsp_release_scheduler #(
     end
 
     always @(posedge clk) begin
-      if (reset_q)
+      if (checks_armed && reset_q)
         assert (!(grant_fire && grant_select[slot] && |hit) || reported == location_q);
     end
 
@@ -447,7 +461,7 @@ module hsp_release_scheduler #(
   assign line_available = line_credit_q != '0;
 
   always @(posedge clk) begin
-    if (reset_q)
+    if (checks_armed && reset_q)
       assert (line_credit_q <= 4'(LINE_ENTRIES));
   end
 
