@@ -187,7 +187,9 @@ module hsp_west_port (
     logic        gated_clk_entry;
     logic [58:0] stored_q;
 
-    assign write_enable = snoop_push && snoop_write_q == index;
+    // an entry is also written when its snoop bypasses the empty queue, which keeps the hash and
+    // the bank credit out of the gate enable; it is never read, as the pointer does not move
+    assign write_enable = snoop_in_valid_q && snoop_write_q == index;
 
     hsp_clock_gate u_gate (
       .clk         (clk),
@@ -215,8 +217,22 @@ module hsp_west_port (
     end
   end
 
+  // assertions are armed once rst_n has been seen low for the minimum reset length, because
+  // every register may start at any value; both variables start at zero in simulation only
+  logic [3:0] reset_low_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n)
+      reset_low_cycles <= 4'd0;
+    else if (reset_low_cycles != 4'd8)
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    if (reset_low_cycles == 4'd8)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n)
       assert (!snoop_push || snoop_count_q != 4'(SNOOP_DEPTH) || snoop_pop);
   end
 
@@ -302,7 +318,9 @@ module hsp_west_port (
       logic        gated_clk_entry;
       logic [15:0] stored_q;
 
-      assign write_enable = push && response_write_q[bank] == index;
+      // written also when the response bypasses the empty queue, so that the arbiter and the
+      // link credit stay out of the gate enable; the pointer does not move, so it is never read
+      assign write_enable = response_valid[bank] && response_write_q[bank] == index;
 
       hsp_clock_gate u_gate (
         .clk         (clk),
@@ -331,7 +349,7 @@ module hsp_west_port (
     end
 
     always @(posedge clk) begin
-      if (rst_n)
+      if (checks_armed && rst_n)
         assert (!push || response_count_q[bank] != 3'(RESPONSE_DEPTH) || pop);
     end
 
