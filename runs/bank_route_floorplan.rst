@@ -288,3 +288,63 @@ The first try kept the routed wires of unchanged nets and destroyed those of the
    B25      48888  24665  24865  11817  8690  7401  6544  5932  5383  4505  3235  2629
 
 The run was stopped in its twelfth pass, and no ECO database was written. The ECO's new cells landed in the same congested mouths. The chain move found nothing to move, because every chain into an SRAM pin ends on an unchanged, locked cell. The ECO stage on B24's routed database, with 85 markers, was started and stopped within a minute, when the time for this work ran out. No finish, views or sign-off run followed either database, so the figures of ``signoff/pending`` are still B22's.
+
+Run B24: finish and sign-off
+----------------------------
+
+B24's detailed route (85 markers) was finished without the ECO stage, by ``flow/scripts/finish.tcl``
+and ``flow/scripts/abstract.tcl`` of commit 876aaf5, run as stage commands in B24's build folder.
+``make finish-hsp_bank`` there had started to redo the floorplan and placement, because the stage
+inputs' content differs from the branch that built B24 by one line of ``flow/scripts/setup.tcl`` that
+only the top reads, so it was stopped and the two stages were run by hand. B24's 4_cts, global-route
+and detailed-route databases were not touched. The flow's own extraction read -52.78 ps setup at SS,
+-16.36 ps hold at SS on one endpoint and -5.81 ps at FF.
+
+The full ``signoff run signoff/hsp_bank.toml`` on commit f96ad34 (the RTL of the merged assertion
+guards) ended SIGNOFF FAIL with 20 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - B22
+     - B24
+   * - router markers (routing)
+     - 829
+     - 89
+   * - DRC markers in judged rules
+     - 61
+     - 2
+   * - LVS shorts
+     - 87
+     - 15
+   * - setup at SS
+     - -63.5 ps, 725 endpoints
+     - -52.8 ps, 564 endpoints
+   * - hold at FF
+     - -5.5 ps, 43 endpoints
+     - -5.8 ps, 9 endpoints
+   * - hold at SS
+     - +5.6 ps
+     - -5.6 ps, 1 endpoint (``fill_line[255]``)
+   * - port-register skew at SS
+     - 45.9 ps, 5 registers
+     - 63.1 ps, 698 registers
+   * - clock slew at TT
+     - 114.5 ps, 113 pins
+     - 98.6 ps, 85 pins
+   * - data slew at SS
+     - 129 pins
+     - 222 pins, worst 1.07 ns at ``fill_line_in[156]``
+   * - gatesim
+     - fails at the first edge
+     - passes
+   * - wire length
+     - 584,320 um
+     - 523,846 um
+
+The remaining markers sit in two spots beside the last data SRAM: its pins at x = 82 to 85 um,
+y = 86 to 88 um, and its east edge at x = 84.8 um. The port-register skew got worse with the smaller
+leaves, which spread the input registers' arrivals (the limit is 5% of the period), and the data
+slew misses are on the input-port registers' nets. Both need the ECO stage or a port-register
+clock group of their own, and neither was tried here.

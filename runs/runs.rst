@@ -248,12 +248,12 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B24
      - hsp_bank
-     - B23's flow with scan links in band order (commit 99e4b31), hold chains on SRAM inputs moved beside their pins and clock leaves of 20 sinks within 40 um; global route stopped at its hold gate, detailed route run from its database; no finish
-     - +10.07 (global route)
-     - 0.00 (global route)
-     - -13.05 (SS, global route)
+     - B23's flow with scan links in band order (commit 99e4b31), hold chains on SRAM inputs moved beside their pins and clock leaves of 20 sinks within 40 um; global route stopped at its hold gate, detailed route run from its database; finish and views by the stage scripts of commit 876aaf5, full sign-off run of commit f96ad34
+     - +10.07 (global route), -52.78 (extracted, sign-off)
+     - 0.00 (global route), -7.99 (sign-off)
+     - -13.05 (SS, global route), -5.81 (FF, sign-off)
      - 31
-     - 85 router markers
+     - 85 router markers, 89 in sign-off, 2 DRC markers, 15 LVS shorts
      - n/a
      - :doc:`bank_route_floorplan`
    * - B25
