@@ -81,7 +81,7 @@ script                              work, in order
 ``flow/scripts/eco.tcl``            extraction, clock-pin slew at TT, design, setup and
                                     hold repair, legalization of changed cells, detailed
                                     route, extraction, ``5_3_eco.odb``
-``flow/scripts/finish.tcl``         reads ``5_3_eco.odb``, filler cells, ``6_final.odb``, DEF, netlist, GDS,
+``flow/scripts/finish.tcl``         reads ``5_route.odb``, filler cells, ``6_final.odb``, DEF, netlist, GDS,
                                     extraction, final reports and layout picture
 ``flow/scripts/abstract.tcl``       one corner a session: Liberty view, and the LEF abstract
                                     in the SS session
@@ -642,9 +642,10 @@ every net on top of them, ended its first pass at 3.3 million markers and stoppe
 connectivity (run B25). The full reroute costs as much as the route stage. If the router stops
 with ``DRT-1231`` (a pin without an access point), the wires of the nets named in its message are
 destroyed too and it runs again, at most three times. The stage extracts the result once more,
-reports slack, slew and clock nets over 60 ps at TT, and writes ``5_3_eco.odb``, which
-``flow/scripts/finish.tcl`` reads. Fill is put in by the finish stage, so the ECO stage has no
-fillers to remove.
+reports slack, slew and clock nets over 60 ps at TT, and writes ``5_3_eco.odb``. Its reroute has
+not yet converged (run B25), so ``flow/scripts/finish.tcl`` still reads ``5_route.odb`` and the ECO
+stage is run on its own with ``make eco-hsp_bank``. Fill is put in by the finish stage, so the ECO
+stage has no fillers to remove.
 
 Finishing
 ---------

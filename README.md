@@ -4,9 +4,9 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 ![routed bank](runs/hsp_bank_final.png)
 
-The routed bank (run B22 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The placed top is in `runs/akola_hsp_place.png`.
+The routed bank (run B24 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The placed top is in `runs/akola_hsp_place.png`.
 
-**Status: not signed off.** The bank has been routed to GDS and has had its first full `signoff run` (SIGNOFF FAIL, every miss in `signoff/pending`). The top has been placed, given its clock tree and routed globally on views of the bank's clock-tree database (run T18); global routing overflowed beside the east bank column, so the top has no detailed route, GDS or full sign-off run. RTL freeze is not declared. The bank's sign-off run read the sources of commit 63dab51, and its layout was built with the stage scripts of commit eac1830 and the detailed-route stage of commit 9bf3957. Other figures come from the runs named in `runs/runs.rst`.
+**Status: not signed off.** The bank has been routed to GDS and run through the full `signoff run` (run B24, SIGNOFF FAIL with 20 checks passing, every miss in `signoff/pending`). The top has been placed, given its clock tree and routed globally (run T20: 2,490 overflowed edges, down from 93,771), but its timing on global-route parasitics is far off, so it has no detailed route, GDS or full sign-off run. RTL freeze is not declared. The bank's sign-off run read the sources of commit f96ad34, and its layout was built by the stage scripts of branch commit 4303d62 up to detailed routing and of commit 876aaf5 for finish and views. Other figures come from the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -36,23 +36,25 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels in CI. The two scheduler mutants that survived before are caught by per-slot FETCH-to-line timing and stale-ready checks.
-- The bank's route: global-route overflow from 5,106 to 186 (runs B20 and B21), by taller mouth blocks of the SRAM-side registers, 90% of the M4 and M5 tracks for global routing, and scan chains stitched within each clock group; three repair rounds at global route reach +10.2 ps setup and +1.4 ps hold (B21). Detailed routing (B22) ends after twelve passes at 816 markers, GDS and extraction follow, and the views for the top are written one corner a session.
-- The bank's first full sign-off run: lock, design, bench, coverage, mutants, size, equiv, rtl, crossings, placement, macros, grid, power, IR, parasitics, corners, sdc, constrained and exceptions pass. Structure failed on the two response opcode bits that are constant by design (bits 1 and 3); with them listed and their reason, a run of that check alone passes.
-- The top's clock tree (T14 to T17): gates clustered and split, bank pins tapped at the top's mean arrival less the bank's own insertion, port reference timed as propagated; the stage finishes and the banks' registers sit within 14 ps of the top's mean (T15).
-- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input. On the bank's routed database and sign-off outputs: scan shift through all four chains of 1,847 flops, SLVT share 4.1%, clock insertion and skew (`make check-clocks`); four-state reset simulation passes on the RTL and the synthesized netlist, and the per-bank latency check gives 9 and 8 cycles in every bank. Flat timing and flat IR drop need the top's extracted layout and have not run on real data.
+- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels in CI (top 29 of 30 and 18 of 20, bank 27 of 30 and 18 of 20, on commit f96ad34).
+- RTL changes called for by the runs (record "RTL changes before freeze" in `runs/top_placement.rst`): the assertions of the top's units are armed only after reset has been seen low for the minimum reset length, so that a random start state no longer fires them, and queue entries are written whenever an entry arrives at the write pointer, which takes the bypass decision out of the clock-gate enables (9 to 1 logic levels for the west port's response gates, 13 to 2 for its snoop gates, `line_ready` out of the output queue's entry gates).
+- Scan stitching: the band order sorted each clock group by x alone, so the bank's chains ran 114.8 mm and the top's 814 mm. In band order the bank's run 17.0 mm (mean link 2.31 um), and the floorplan check now fails a placement whose links are long.
+- The bank's route (runs B20 to B24): global-route overflow from 5,106 to 31, and detailed-route markers from 816 (B22) to 483 (B23, a placement blockage over the first marker window) and 85 (B24, scan links in band order, hold chains on the SRAM inputs moved beside their pins, clock leaves of 20 sinks).
+- The bank's full sign-off run on B24: lock, design, bench, coverage, mutants, size, equiv, rtl, gatesim, structure, crossings, placement, macros, grid, power, IR, parasitics, corners, sdc, constrained and exceptions pass. Gate-level simulation now passes from every start state.
+- The top's clock tree (T14 to T17) and the top's global route: T20 cut the repair buffers at placement from 34,850 to 14,419 (long nets estimated on M6 and M7, scan links in band order) and global-route overflow from 93,771 to 2,490 (21% of the resources used).
+- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift through all four chains of the routed bank (B22), SLVT share, clock insertion and skew (`make check-clocks`), four-state reset simulation on the RTL and the synthesized netlists, per-bank latency (9 and 8 cycles in every bank), and scan link length in the floorplan check.
 
 Open (every miss of the bank's run is in `signoff/pending` with its figure):
 
-- Bank gate-level simulation fails in every run at the first clock edge from random and all-ones starts: the crossbar's assertions in the top's RTL are guarded by a register that itself starts random. The guard must not rely on register state before reset; what the runs show after the first edge is not known yet.
-- Bank routing: 829 router markers, 61 DRC markers in seven rules and 87 LVS shorts (VDD to VSS among them), nearly all in one 35 x 40 um window above the last data SRAM and the tag channel's mouth (run B22). A 40% placement blockage over the window during global placement, now in the flow, cuts global-route overflow on the clock tree from 186 to 47 and the router's markers from 816 to 483, at -57.9 ps setup and -6.5 ps hold extracted in the flow (run B23). B23 has not had a sign-off run, so the figures of `signoff/pending` are B22's.
-- Bank timing: -63.5 ps setup at SS (725 endpoints), -5.5 ps hold at FF, 129 data pins over the slew limit and 113 clock pins over the clock slew limit at TT, port-register skew 45.9 ps against 44.45 ps. No repair runs after detailed routing yet.
-- Top routing: global routing leaves 93,771 overflowed edges, beside the east bank column where the line data comes down to the east strip's output queue, and in the middle of the spine (T18). The top has no detailed route, GDS, extraction, power, IR, DRC, LVS or full sign-off run, so flat timing and flat IR drop have not run on real data either.
-- Top timing after its tree: -175 ps (T17), on the output queue's gate enables from `line_ready` and the west port's response gates (-90 ps); an RTL change to the west port's enables is proposed in run record T17 and not made. RTL freeze waits for it.
-- The top's placed timing is -69.9 ps (T18), outside the -45 ps target of the trial netlist.
+- Bank routing: 89 router markers, 2 DRC markers and 15 LVS shorts (VDD to VSS among them), in two spots beside the last data SRAM (run B24).
+- Bank timing: -52.8 ps setup at SS (564 endpoints), -5.8 ps hold at FF (9 endpoints) and -5.6 ps at SS (1 endpoint), 222 data pins over the slew limit on the input-port registers' nets, clock slew 98.6 ps against 60 ps at TT (85 pins), port-register skew 63.1 ps against 44.45 ps at SS (698 registers, worse than B22's 45.9 ps with B24's smaller clock leaves). The ECO stage after detailed routing (`make eco-hsp_bank`) is written, but its reroute has not converged (B25), so finish reads the detailed route.
+- Top timing: on global-route parasitics T20 read -563.9 ps setup and -439.8 ps hold (2,537 endpoints, at scan inputs), against -186.7 and -26.6 ps after its tree; the cause, most likely the clock nets' routed parasitics, has not been traced, and the run was stopped in its first repair round. The repair buffers of the two buses that cross the bank columns still stand in piles at the column edges. The RTL changes above have not been placed at the top, and the output register's gate keeps `line_ready` in its enable (-163 ps in T17).
+- The top has no detailed route, GDS, extraction, power, IR, DRC, LVS or full sign-off run, so flat timing and flat IR drop have not run on real data either.
+- Gate-level simulation at the top from random starts would fail on the bank's own assertions (`hsp_tag_pipe`, `hsp_hold_queue`), which need the same guard. RTL freeze is not declared.
+- The top's own logic is 41,985 cells at synthesis against a plan of 15,000 (the size bar is 45,000).
 - With the top's bench alone the bank's branch coverage is 87.0%, because the hold queue cannot be reached from the top's ports under the specified link order. Surviving mutants and their reasons are listed in `doc/verification.rst`.
-- CI (`.ci/run`) passed at commit ec8f02e in 10 minutes on eleven cores, from a fresh clone with an empty HOME; at commit 3187d3a it took 27 minutes on three cores shared with other runs, against the aim of 20.
-- `make signoff` and `make handoff` have not been run end to end.
+- `make finish-hsp_bank` in a build folder made by other stage scripts redoes every stage whose inputs' content changed, so B24 was finished by its stage commands (record B24). A failed global route leaves its database behind, and make then takes it as up to date (record B24).
+- `make signoff` and `make handoff` have not been run end to end. `make checks` has not been run on the RTL of commit f96ad34 or on B24.
 
 ## Layout of the repository
 
