@@ -497,7 +497,10 @@ scan shift, ``akola_hsp``           top ``3_place.odb``, bank ``4_cts.odb``     
 latency                             log of ``+test=latency`` in the CI run            pass, snoop 9 and release 8 cycles in every bank
 =================================== ================================================= ====================================================
 
+
 The bank has four chains of 1,847 flops each, all inverting, and all 7,388 scan flops are on a chain. Chains 0 to 2 pass. Chain 3 fails because ``scan_out[3]`` has two drivers in the written netlist: the chain's output buffer and a tie-low cell. Synthesis gives the bank's constant-0 net the name ``scan_out[3]``, since the RTL ties the scan outputs low, and the net keeps that name when the chain is stitched to the port through a net of another name. In the database the port is on the chain's net, but ``write_verilog`` writes the old net by its name, which is the port's, so the tie-low cell drives the port as well. A netlist handed off from this database has the same fault. The placed and the clock-tree databases gave the same result, and each run took 3.5 min on two shared cores. The stitching script now renames the tied net when it moves a scan output to its chain (commit 1355695). On the bank rebuilt with it (run B18, ``4_cts.odb``), ``make scan-shift-hsp_bank`` passes: four inverting chains of 1,847 flops, each pattern arriving after exactly 1,847 cycles. On the routed bank of run B22, whose chains are stitched within each clock group, ``make scan-shift-hsp_bank SCAN_SOURCE=6_final`` passes in the same way, 7,388 flops shifted for 2,103 cycles.
+
+On the RTL of commit f96ad34 and the routed bank of run B24 (``make reset-sim-hsp_bank reset-sim-akola_hsp scan-shift-hsp_bank bank-latency`` with ``SCAN_SOURCE=6_final``, top netlist from a synthesis of the same commit): the bank's reset simulation passes on the RTL and on B24's synthesized netlist, the top's passes on the two synthesized netlists, the scan shift passes through four chains of 1,847 flops of B24's final database, and the latency check gives 9 and 8 cycles in every bank. The top's reset simulation of the RTL does not compile in Icarus Verilog: ``hsp_crossbar`` indexes a packed array by a loop variable and then selects bits of the element (``bank_retry_slot[bank][6:4]``, since commit d3676d7), which Icarus rejects in a constant expression. The check therefore fails at the RTL and the top's RTL has not had a four-state reset run since commit 14b37e0.
 
 The top has 20 chains with 43,545 flops, all of them scan flops on a chain: 1,847 in each bank chain and 3,498, 3,498, 3,498 and 3,499 in chains 16 to 19, of which only chain 19 inverts. With the bank chain models, the pattern arrives at every ``scan_out`` after exactly its chain's length, in 9 min on two shared cores. That run failed only on the trace of the bank's ``scan_out[3]``, the same fault. On the top placed in run T11 with the rebuilt bank (``make scan-shift-akola_hsp SCAN_SOURCE=3_place``), all 20 chains of 44,355 flops shift and every pattern arrives after exactly its chain's length.
 

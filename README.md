@@ -42,7 +42,7 @@ Closed:
 - The bank's route (runs B20 to B24): global-route overflow from 5,106 to 31, and detailed-route markers from 816 (B22) to 483 (B23, a placement blockage over the first marker window) and 85 (B24, scan links in band order, hold chains on the SRAM inputs moved beside their pins, clock leaves of 20 sinks).
 - The bank's full sign-off run on B24: lock, design, bench, coverage, mutants, size, equiv, rtl, gatesim, structure, crossings, placement, macros, grid, power, IR, parasitics, corners, sdc, constrained and exceptions pass. Gate-level simulation now passes from every start state.
 - The top's clock tree (T14 to T17) and the top's global route: T20 cut the repair buffers at placement from 34,850 to 14,419 (long nets estimated on M6 and M7, scan links in band order) and global-route overflow from 93,771 to 2,490 (21% of the resources used).
-- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift through all four chains of the routed bank (B22), SLVT share, clock insertion and skew (`make check-clocks`), four-state reset simulation on the RTL and the synthesized netlists, per-bank latency (9 and 8 cycles in every bank), and scan link length in the floorplan check.
+- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift through all four chains of the routed bank (B24), SLVT share, clock insertion and skew (`make check-clocks`), four-state reset simulation (the bank's RTL and netlist, the top's netlists, on commit f96ad34), per-bank latency (9 and 8 cycles in every bank), and scan link length in the floorplan check.
 
 Open (every miss of the bank's run is in `signoff/pending` with its figure):
 
@@ -54,7 +54,8 @@ Open (every miss of the bank's run is in `signoff/pending` with its figure):
 - The top's own logic is 41,985 cells at synthesis against a plan of 15,000 (the size bar is 45,000).
 - With the top's bench alone the bank's branch coverage is 87.0%, because the hold queue cannot be reached from the top's ports under the specified link order. Surviving mutants and their reasons are listed in `doc/verification.rst`.
 - `make finish-hsp_bank` in a build folder made by other stage scripts redoes every stage whose inputs' content changed, so B24 was finished by its stage commands (record B24). A failed global route leaves its database behind, and make then takes it as up to date (record B24).
-- `make signoff` and `make handoff` have not been run end to end. `make checks` has not been run on the RTL of commit f96ad34 or on B24.
+- The top's four-state reset simulation does not compile the RTL in Icarus Verilog (a loop-variable index followed by a bit select in `hsp_crossbar`, since commit d3676d7), so the top's RTL has had no reset run since commit 14b37e0; its synthesized netlists pass.
+- `make signoff` and `make handoff` have not been run end to end.
 
 ## Layout of the repository
 
