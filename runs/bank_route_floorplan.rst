@@ -301,7 +301,10 @@ and detailed-route databases were not touched. The flow's own extraction read -5
 -16.36 ps hold at SS on one endpoint and -5.81 ps at FF.
 
 The full ``signoff run signoff/hsp_bank.toml`` on commit f96ad34 (the RTL of the merged assertion
-guards) ended SIGNOFF FAIL with 20 checks passing:
+guards) ended SIGNOFF FAIL with 20 checks passing, the failures being gatesim's stale pending row
+and the new misses that had no row yet. With ``signoff/pending`` updated (commit 18e9da0), the run
+was repeated with ``--record`` and ended SIGNOFF OPEN, 21 checks passing and every miss in a
+pending row:
 
 .. list-table::
    :header-rows: 1

@@ -6,14 +6,14 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The routed bank (run B24 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The placed top is in `runs/akola_hsp_place.png`.
 
-**Status: not signed off.** The bank has been routed to GDS and run through the full `signoff run` (run B24, SIGNOFF FAIL with 20 checks passing, every miss in `signoff/pending`). The top has been placed, given its clock tree and routed globally (run T20: 2,490 overflowed edges, down from 93,771), but its timing on global-route parasitics is far off, so it has no detailed route, GDS or full sign-off run. RTL freeze is not declared. The bank's sign-off run read the sources of commit f96ad34, and its layout was built by the stage scripts of branch commit 4303d62 up to detailed routing and of commit 876aaf5 for finish and views. Other figures come from the runs named in `runs/runs.rst`.
+**Status: not signed off.** The bank has been routed to GDS and run through the full `signoff run` (run B24: SIGNOFF OPEN, 21 checks pass and every miss stands in `signoff/pending`). The top has been placed, given its clock tree and routed globally (run T20: 2,490 overflowed edges, down from 93,771), but its timing on global-route parasitics is far off, so it has no detailed route, GDS or full sign-off run. RTL freeze is not declared. The bank's sign-off run read the sources of commit f96ad34, and its layout was built by the stage scripts of commit 4303d62 up to detailed routing and of commit 876aaf5 for finish and views; the run recorded into `runs/signoff.csv` was made on commit 18e9da0. Other figures come from the runs named in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, func at SS | 889 ps | bank routed and extracted: -63.5 ps (725 endpoints); top after its tree: -170.2 ps (T18), -175.1 ps with the corrected port reference (T17) | `signoff run` on the bank (B22), runs T17, T18 |
-| Hold at SS and FF | 0 ps | bank routed: -5.5 ps at FF (43 endpoints), +5.6 ps at SS; top after its tree: -4.8 ps (T18) | `signoff run` on the bank, run T18 |
+| Clock, func at SS | 889 ps | bank routed and extracted: -52.8 ps (564 endpoints); top after its tree: -186.7 ps (T20), on global-route parasitics -563.9 ps (T20) | `signoff run` on the bank (B24), run T20 |
+| Hold at SS and FF | 0 ps | bank routed: -5.8 ps at FF (9 endpoints), -5.6 ps at SS (1 endpoint); top after its tree: -26.6 ps, on global-route parasitics -439.8 ps (T20) | `signoff run` on the bank (B24), run T20 |
 | Fill lines per cycle, sustained workload | at least 0.875 | 0.99 | bench `workload` |
 | Release lines per cycle, sustained workload | at least 0.875 | 0.94 | bench `workload` |
 | Snoop latency, worst bank | at most 11 | 9 in every bank | bench `latency`, `make bank-latency` |
@@ -21,13 +21,13 @@ The routed bank (run B24 in `runs/runs.rst`, M3 to M5 shown): the four data SRAM
 | Latency spread across banks | 0 | 0 and 0 | bench `latency` |
 | Bank cells | ceiling 48,000 (planned 24,000) | 31,978 at synthesis, HOLD_DEPTH 8 | `signoff run` size, runs/bank_hold_depth.rst |
 | Top's own cells | size bar 1.5 x 30,000 at synthesis | 41,985 standard cells at synthesis (planned 15,000) | run T9 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18, bank 27 and 18 (commit 5534f90) | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18, bank 27 and 18 (commit f96ad34) | `signoff run` on each level |
 | Coverage | 90% lines and branches | top 96.0% and 93.5%; bank 99.6% and 99.4% with its bank-pin bench, 87.0% branches with the top's bench alone | `signoff --only coverage` |
-| SLVT share | at most 28% per level | bank 4.1% of 44,296 cells routed (B22); top 4.6% after its tree (T18) | `make check-slvt`, stage logs |
-| Clock at the bank's registers | port-register skew at most 5% of the period | insertion 403 to 476 ps (mean 430) at SS, register skew 72.7 ps; port-register skew 45.9 ps against 44.45 ps | `make check-clocks` and `signoff run` on the bank (B22) |
-| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.35% (2.4 mV) at its M5 pins; top and flat drop not run | `signoff run` on the bank |
-| Bank power | none | 55.9 mW on the top's workload, 36.4 mW of it in the SRAMs (typical Liberty only) | `signoff run` on the bank |
-| Bank outline | near-square at 54% starting utilization | 149.96 x 150.12 um core, 53.9% with the scan netlist, 59.3% routed | `make check-floorplan-hsp_bank`, `signoff run` |
+| SLVT share | at most 28% per level | bank 4.5% of 44,638 cells routed (B24); top 4.0% placed (T20) | `scripts/slvt_share.py`, stage logs |
+| Clock at the bank's registers | port-register skew at most 5% of the period | port-register skew 63.1 ps at SS against 44.45 ps (B24; 45.9 ps in B22); clock slew 98.6 ps against 60 ps at TT | `signoff run` on the bank (B24) |
+| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.38% (2.7 mV, VSS) at its M5 pins; top and flat drop not run | `signoff run` on the bank (B24) |
+| Bank power | none | 56.3 mW on the top's workload (typical Liberty only for the SRAMs) | `signoff run` on the bank (B24) |
+| Bank outline | near-square at 54% starting utilization | 149.96 x 150.12 um core, 53.9% with the scan netlist | `make check-floorplan-hsp_bank` |
 | Top outline | 1.6:1, channels at most 12 um | 526.2 x 328.9 um die on the 154.3 um bank | run T11 |
 
 ## Closed and open
