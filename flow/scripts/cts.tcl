@@ -87,6 +87,17 @@ if {[llength $block_column_insts]} {
             $copy setPlacementStatus PLACED
             lappend split_gates [$copy getName]
         }
+        # the gate itself keeps the first band and moves to its centroid: left where the placer put
+        # it for all its registers, its own part's first buffer saw up to 612 ps of slew (run T21)
+        set x 0
+        set y 0
+        set count [expr {[llength $sinks] / $parts}]
+        foreach item [lrange $sinks 0 [expr {$count - 1}]] {
+            lassign [[lindex $item 0] getAvgXY] ok term_x term_y
+            incr x $term_x
+            incr y $term_y
+        }
+        $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
         lappend split_gates [$gate getName]
         puts "cts: [$gate getName] split into $parts gates of about [expr {[llength $sinks] / $parts}] registers"
     }
@@ -310,7 +321,9 @@ if {[llength $block_clocks]} {
     set delay_cell BUFx2_ASAP7_75t_R
     set delayed_gates {}
     foreach gate [$block getInsts] {
-        if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $split_gates} continue
+        # split gates too: the builder clocked the output queue's parts up to 680 ps ahead of the
+        # register tree, and their enables missed by up to 426 ps (run T21)
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
         set outputs {}
         set data_pins {}
         set nets [list [[$gate findITerm GCLK] getNet]]
