@@ -561,12 +561,13 @@ Run B27: detailed route again
 
 B27's global-route database was routed again on cores 8 to 11 at four threads, with the stage
 scripts of commit f2054b3 (the same route, finish and view scripts as B27's own flow). The router
-ended after its fourteenth pass at 34 markers, against B24's 85:
+ran its first pass and the twenty passes after it (``route_passes``), and ended at 34 markers,
+against B24's 85 (``logs/5_route.log``):
 
 .. code-block:: text
 
-   pass     0      1      2     3     4     5    6    7    8    9    10   11   12   13
-   B27      30805  12646  12360  3101  1575  1130 747  565  491  358  175  121  66   34
+   pass     0      1      2     3     4     5    6    7    8    9    10   11   12   13-17   18  19  20
+   B27      30805  12646  12360  3101  1575  1130 747  565  491  358  175  121  66   61-60   40  34  34
 
 Finish, the views (one corner a session, with the bloated abstract of that commit) and a full
 ``signoff run`` without ``--record`` followed, in B27's build folder. The flow's own extraction
