@@ -621,3 +621,36 @@ area (6,638.8 against 6,118 um2), power (57.9 against 56.3 mW) and setup differ 
 recorded figures. Routing, drc (4 markers of M4.S.1 at x = 84.85 um, y = 108.8 and 132.0 um),
 lvs and electrical stay open under B24's rows. ``signoff/pending`` and ``runs/signoff.csv`` still
 hold B24's recorded run; B27 is the candidate for the next recorded run and for the top's views.
+
+Run B27: views with the unbloated abstract, and the recorded sign-off run
+-------------------------------------------------------------------------
+
+B27's finished database was given new views by ``flow/scripts/abstract.tcl`` of commit 0988656
+(the abstract without bloating, with each obstruction that overlaps a single pin moved into that
+pin's port), one corner a session, each session in a folder of its own on four cores. The SS
+session moved 39 shapes into the ports of 12 pins. The views' clock tree paths at SS are 269.9 ps
+(min) and 438.2 ps (max), and at FF 167.4 and 261.7 ps. These views replace the bloated ones in
+B27's build folder and are the views of top run T22.
+
+``signoff/pending`` was then written for B27's figures (commit f6874fd): hold rows at TT were added,
+the port-skew row at FF was dropped, and every other row carries B27's figure. ``signoff run
+signoff/hsp_bank.toml --record -j 7`` on that commit, on cores 8 to 14, read B27's layout. B27's
+netlist was synthesised from the bank RTL of commit f2054b3, which differs from that commit's only
+in the assertion guards of ``hsp_tag_pipe`` and ``hsp_hold_queue``; equiv, rtl and gatesim pass on
+it. From the run's log:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 270 s
+   OPEN  electrical   9 of 13 items passed, 547 s
+   OPEN  slack        29 of 36 items passed, 549 s
+   OPEN  routing      4 of 14 items passed, 672 s
+   OPEN  drc          3 of 4 items passed, 916 s
+   PASS  mutants      2 of 2 items passed, 1039 s
+   OPEN  clocks       6 of 10 items passed, 1100 s
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hsp_bank (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every miss stands under its pending row, with B27's figure. ``runs/signoff.csv`` now holds B27's
+figures (cell area 6,638.8 um2, 57.9 mW, -34.1 ps setup and -11.0 ps hold at SS), and
+``runs/hsp_bank_final.png`` is B27's finished layout.

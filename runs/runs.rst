@@ -278,12 +278,12 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B27
      - hsp_bank
-     - B26's flow with the east mouth block back over its channel (commit 5e2a502), cores 12 to 14; detailed route ended by mistake in its fourth pass, routed again from global route on cores 8 to 11 (34 markers after 14 passes), finished, sign-off run without --record: -34.1 ps setup, 3 LVS shorts
-     - -1.09 (tree), +1.47 (global route)
+     - B26's flow with the east mouth block back over its channel (commit 5e2a502), cores 12 to 14; detailed route ended by mistake in its fourth pass, routed again from global route on cores 8 to 11 (34 markers after 21 passes), finished; views written again with the unbloated abstract (commit 0988656); recorded sign-off run on commit f6874fd: SIGNOFF OPEN, 21 checks pass, -34.1 ps setup, 3 LVS shorts
+     - -1.09 (tree), +1.47 (global route), -34.14 (sign-off)
      - 0.00 (global route)
-     - +2.76 (global route)
+     - +2.76 (global route), -10.97 (sign-off, SS)
      - 11
-     - 34 router markers after pass 13 (B24: 85)
+     - 34 router markers after pass 20 (B24: 85)
      - util 0.60 (tree)
      - :doc:`bank_route_floorplan`
    * - B28
