@@ -84,3 +84,9 @@ set global_route_repair_rounds 0
 # (1.1 ns of insertion in run T12).
 set cts_gate_clustering {10 50}
 set cts_buffer_distance_um 100
+
+# detailed route
+# The bank's first router pass took 59 minutes of processor time on a sixteenth of the top's cell
+# area (B27). The top's first full route stops after the pass numbered 5, so that it ends in a
+# working session with a database, GDS and sign-off run; its markers are then listed as they stand.
+set route_passes 5

@@ -12,7 +12,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # The router stops after 12 search and repair passes, and its markers are written after every
 # pass. In B21 the passes after the tenth took 7 to 14 minutes each, mostly on one thread, and
 # took off about 5% of the markers each (1,267 to 777).
-# A level may allow more passes in route_passes, with its reason there.
+# A level may set another pass count in route_passes, with its reason there.
 set passes [expr {[info exists route_passes] ? $route_passes : 12}]
 detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
 
