@@ -654,3 +654,17 @@ it. From the run's log:
 Every miss stands under its pending row, with B27's figure. ``runs/signoff.csv`` now holds B27's
 figures (cell area 6,638.8 um2, 57.9 mW, -34.1 ps setup and -11.0 ps hold at SS), and
 ``runs/hsp_bank_final.png`` is B27's finished layout.
+
+The project's own checks then ran on the recorded run's files (commit 3f70178, cores 8 to 14):
+``make scan-shift-hsp_bank SCAN_SOURCE=6_final`` shifted a pattern through the four chains of
+B27's finished netlist (7,388 flops, 1,847 a chain, each arriving after exactly 1,847 cycles),
+``make check-slvt`` read 6.6 % SLVT of 48,836 standard cells, and ``make check-clocks`` read, on
+the sign-off run's extraction:
+
+.. code-block:: text
+
+   corner   insertion min / mean / max (ps)   register skew   macro clock pins
+   SS       312.0 / 403.3 / 467.4             155.4 ps        436.2 to 457.6 ps
+   FF       183.3 / 216.2 / 270.9              87.6 ps        230.5 to 247.4 ps
+
+   utilization 61.78 % (6,733.4 um2 of cells and 7,174.0 um2 of macros in 22,511.7 um2 of core)
