@@ -85,6 +85,10 @@ set global_route_repair_rounds 0
 set cts_gate_clustering {10 50}
 set cts_buffer_distance_um 100
 
+# registers on the banks' port paths are balanced to the top's mean register arrival after the
+# tree, within this window (flow/akola_hsp/port_clocks.tcl)
+set port_clock_window_ps 15
+
 # detailed route
 # The bank's first router pass took 59 minutes of processor time on a sixteenth of the top's cell
 # area (B27). The top's first full route stops after the pass numbered 5, so that it ends in a
