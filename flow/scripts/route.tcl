@@ -7,6 +7,9 @@ read_guides $out_dir/5_1_global_route.guide
 read_constraints_propagated
 set_false_path -setup -from [get_ports $scan_enable_port]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+# a level's own step before the router, with its reason there
+if {[file exists flow/$level/pre_route.tcl]} { source flow/$level/pre_route.tcl }
 
 # detailed route
 # The router stops after 12 search and repair passes, and its markers are written after every
