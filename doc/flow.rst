@@ -584,9 +584,12 @@ parasitics, and hold at the scan inputs missed by 440 ps (runs T20 and T21). Aft
 the loads of any clock net that lie across a column from its driver are moved to one
 ``BUFx12`` repeater at the near edge of their slice, so that the crossing wire drives a single
 pin. With the slice roots this finds two nets. The builder pads the register trees with delay
-chains to match the gated branches, so the top's mean insertion delay is about 1.39 ns at SS
-(run T21), and the clock gates of the output queue are clocked up to 750 ps ahead of the
-registers that drive their enables. Both are open.
+chains to match the gated branches. In run T21 the mean insertion delay was 1.39 ns at SS and
+the output queue's clock gates were clocked up to 750 ps ahead of the registers that drive
+their enables. In T21 the first part of each split gate stayed where the placer had put it for
+all of its registers, and its first buffer saw 612 ps of slew; each split gate now moves to the
+centroid of the band that it keeps. In run T22, with that change and the gate delays below
+applied to split gates as well, the mean insertion delay was 1.02 ns at SS.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that the port
 delays count from the registers' mean clock arrival (``at_mean_arrival``). Where hardened
@@ -595,8 +598,10 @@ SDC read. Read while the clock was still timed as ideal, it took as its referenc
 register 100 ps ahead of the mean at SS on the tree of run T15, so every output budget was
 100 ps too tight and every input budget as much too loose.
 
-Where hardened blocks are present, a clock gate that was not split and whose enable misses
-setup before repair gets a chain of ``BUFx2`` cells on its clock pin. The chain is worth the
+Where hardened blocks are present, a clock gate whose enable misses setup before repair gets
+a chain of ``BUFx2`` cells on its clock pin. Split gates were left out until run T21, where the
+output queue's parts were clocked up to 680 ps ahead of the register tree and their enables
+missed by 426 ps after repair; from run T22 they take part. The chain is worth the
 miss and the setup margin, but no more than the setup slack of the paths from the gate's
 registers less that margin, and no more than the hold slack at their data pins less the hold
 margin. It is measured and lengthened in up to three rounds. The tree builder ignores
@@ -622,6 +627,19 @@ hung on a branch net, gets ``BUFx2`` cells ahead of it where it arrives early. L
 left alone, since the early ones raise the mean. On the tree of run B26 this took the port
 register furthest from the mean from 51.5 to 21.8 ps, with 14 buffers ahead of leaves and 16
 on single registers.
+
+The balancing itself is shared by the levels (``flow/scripts/port_balance.tcl``); each
+level's ``port_clocks.tcl`` only collects its port registers. The top sets
+``port_clock_window_ps`` too. Its port registers are those on the banks' port paths, reached
+from each bank pin through up to eight combinational cells: forward from the bank's outputs to
+register data pins, and back from its inputs to the registers that drive them. Their target is
+the top's mean register arrival, at which each bank's clock pin was set, since the banks' port
+budgets count from it. In run T22, without this step, the crossbar's line data registers,
+which take the banks' read data, were clocked up to 93 ps ahead of the top's mean register
+arrival (1,023.9 ps at SS), and setup after the tree was -174.7 ps on those registers. On the same placement with the step
+(probe T23) the 1,692 port registers went from 927.8 to 1,037.7 ps to 1,009.8 to 1,041.7 ps at
+SS (mean 1,023.8 ps), with 68 buffers ahead of leaves and 317 on single registers, and setup
+after the tree was -101.4 ps.
 
 Where a level sets ``max_wire_length_um``, design repair after the tree puts repeaters on
 every net longer than that, and so does the global-route stage. The bank's fill registers
@@ -677,8 +695,17 @@ routes whatever its slack (T21: -490.3 ps setup and -117.4 ps hold on global-rou
 parasitics), so that its GDS and full sign-off reports exist, and every miss stays open.
 
 ``flow/scripts/route.tcl`` reads the global-route database and guides and routes in
-detail. At the top, pin access does not reach every bank pin through the bank's abstract
-(record T21), which is open. The detailed router stops after 12 passes, since in run B21 each pass after the
+detail. A level may run a step of its own first, ``flow/LEVEL/pre_route.tcl``. At the top,
+pin access did not reach every bank pin through the bank's bloated abstract (record T21); the
+views now use the abstract described under the views stage. In run T22 every M4 pin of the
+banks then lay 6 nm off the top's M4 tracks, pin access found via access points only, and the
+router found no path for 26 nets on the east edge of the two west banks, whose pins share one
+M5 track (DRT-0255, 14 minutes into the first pass). The top's ``pre_route.tcl`` therefore
+moves each bank by the least step in y that puts its M4 pins on the tracks (-42 nm for the
+north banks, +6 nm for the south ones). Only y changes, so the top's vias stay on the banks'
+upright M5 supply pins; the register files keep their places, since their supply pins lie
+along M4. The top's first full route is bounded at four passes (``route_passes`` 3), so that
+its database, GDS and sign-off run fit in one working session. The detailed router stops after 12 passes, since in run B21 each pass after the
 tenth took 7 to 14 minutes, mostly on one thread, for about 5 % fewer markers. A level may
 allow more in ``route_passes``. The bank allows 20, because B24's router was still taking
 markers off when it stopped (163, 91 and 85 after passes 10 to 12), at one to two minutes a
