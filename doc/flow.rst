@@ -704,8 +704,10 @@ M5 track (DRT-0255, 14 minutes into the first pass). The top's ``pre_route.tcl``
 moves each bank by the least step in y that puts its M4 pins on the tracks (-42 nm for the
 north banks, +6 nm for the south ones). Only y changes, so the top's vias stay on the banks'
 upright M5 supply pins; the register files keep their places, since their supply pins lie
-along M4. The top's first full route is bounded at four passes (``route_passes`` 3), so that
-its database, GDS and sign-off run fit in one working session. The detailed router stops after 12 passes, since in run B21 each pass after the
+along M4. The top's first full route runs the router's first pass only (``route_passes`` 0):
+in T22 that pass took 50 minutes on twelve threads and left 61,551 markers, and the second went
+at the same pace, so that more passes would not have left time for the GDS and the sign-off run
+in the same working session. The detailed router stops after 12 passes, since in run B21 each pass after the
 tenth took 7 to 14 minutes, mostly on one thread, for about 5 % fewer markers. A level may
 allow more in ``route_passes``. The bank allows 20, because B24's router was still taking
 markers off when it stopped (163, 91 and 85 after passes 10 to 12), at one to two minutes a

@@ -91,7 +91,8 @@ set port_clock_window_ps 15
 
 # detailed route
 # The bank's first router pass took 59 minutes of processor time on a sixteenth of the top's cell
-# area (B27), and the top's first pass reached 10% in 4.4 minutes on 12 threads (T22). The top's
-# first full route stops after the pass numbered 3, so that it ends in a working session with a
-# database, GDS and sign-off run; its markers are then listed as they stand.
-set route_passes 3
+# area (B27). The top's first pass took 50 minutes on 12 threads and left 61,551 markers, and its
+# second went at the same pace (T22). The top's first full route stops after that first pass, so
+# that its database, GDS and sign-off run fit in one working session; its markers are listed as
+# they stand, and a later run routes on.
+set route_passes 0
