@@ -793,8 +793,9 @@ abstract of B24 every pin lay under the obstruction of M1 to M5, and with the pl
 ``clk`` pin lay under its own wire, and in both cases the top's pin access found no access point
 for one pin of every bank (record T21). The unbloated abstract leaves gaps on M1 to M5, so the
 top's floorplan obstructs those layers over each bank but for 2 um along its crossbar edge and
-its channel edge. This abstract has been written from B24's final database and passed pin access
-in a probe on T21's placement; no top has yet been placed or routed on it. With ``ABSTRACT_SOURCE=4_cts`` on the make command line the
+its channel edge. This abstract passed pin access in a probe on T21's placement (from B24's
+final database), and B27's views are written with it; top run T22 was placed, given its tree and
+routed on them (record T22). With ``ABSTRACT_SOURCE=4_cts`` on the make command line the
 views are written from the clock tree database with placement parasitics, so that
 the top can start before the bank is routed. Such views are estimates.
 

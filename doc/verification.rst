@@ -502,6 +502,8 @@ The bank has four chains of 1,847 flops each, all inverting, and all 7,388 scan 
 
 On the RTL of commit f96ad34 and the routed bank of run B24 (``make reset-sim-hsp_bank reset-sim-akola_hsp scan-shift-hsp_bank bank-latency`` with ``SCAN_SOURCE=6_final``, top netlist from a synthesis of the same commit): the bank's reset simulation passes on the RTL and on B24's synthesized netlist, the top's passes on the two synthesized netlists, the scan shift passes through four chains of 1,847 flops of B24's final database, and the latency check gives 9 and 8 cycles in every bank. The top's reset simulation of the RTL does not compile in Icarus Verilog: ``hsp_crossbar`` indexes a packed array by a loop variable and then selects bits of the element (``bank_retry_slot[bank][6:4]``, since commit d3676d7), which Icarus rejects in a constant expression. The check therefore fails at the RTL and the top's RTL has not had a four-state reset run since commit 14b37e0.
 
+On the recorded bank run B27 (commit 3f70178, ``make scan-shift-hsp_bank SCAN_SOURCE=6_final``), the scan shift passes through the four inverting chains of 1,847 flops of B27's final database, each pattern arriving after exactly 1,847 cycles, 7,388 flops shifted for 2,103 cycles.
+
 The top has 20 chains with 43,545 flops, all of them scan flops on a chain: 1,847 in each bank chain and 3,498, 3,498, 3,498 and 3,499 in chains 16 to 19, of which only chain 19 inverts. With the bank chain models, the pattern arrives at every ``scan_out`` after exactly its chain's length, in 9 min on two shared cores. That run failed only on the trace of the bank's ``scan_out[3]``, the same fault. On the top placed in run T11 with the rebuilt bank (``make scan-shift-akola_hsp SCAN_SOURCE=3_place``), all 20 chains of 44,355 flops shift and every pattern arrives after exactly its chain's length.
 
 Each script was seen to fail on a bad input:
