@@ -54,9 +54,23 @@ module hsp_data_array (
         read_line <= macro_data;
     end
 
-    // fill and release never meet at the port
+    // assertions are armed once reset_n has been seen low for the minimum reset length, because
+    // every register may start at any value; both variables start at zero in simulation only
+    logic [3:0] reset_low_cycles = 4'd0;
+    logic       checks_armed = 1'b0;
+
     always @(posedge clk) begin
         if (reset_n)
+            reset_low_cycles <= 4'd0;
+        else if (reset_low_cycles != 4'd8)
+            reset_low_cycles <= reset_low_cycles + 4'd1;
+        if (reset_low_cycles == 4'd8)
+            checks_armed <= 1'b1;
+    end
+
+    // fill and release never meet at the port
+    always @(posedge clk) begin
+        if (checks_armed && reset_n)
             assert (!(write_valid && read_valid));
     end
 

@@ -15,6 +15,20 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# net names apart from cell names
+# insert_buffer numbers a buffer and its net from separate counters, so a delay buffer of the
+# clock-tree stage and another's net could share one name (T22: u_out_gate.u_icg_delay16617),
+# and a netlist with a cell and a wire of one name does not read in Yosys. Such a net is renamed.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[[ord::get_db_block] findInst [$net getName]] eq "NULL"} continue
+    set name "[$net getName]_net"
+    while {[[ord::get_db_block] findNet $name] ne "NULL"} { append name _ }
+    $net rename $name
+    incr renamed
+}
+puts "finish: $renamed nets renamed apart from cells of the same name"
+
 # database, DEF and netlist, written before extraction drops the router's patches
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
