@@ -668,3 +668,12 @@ the sign-off run's extraction:
    FF       183.3 / 216.2 / 270.9              87.6 ps        230.5 to 247.4 ps
 
    utilization 61.78 % (6,733.4 um2 of cells and 7,174.0 um2 of macros in 22,511.7 um2 of core)
+
+The recorded run was repeated on commit 64a0af3, whose only change to the bank is the assertion
+guard of ``hsp_data_array`` (the top's gate-level simulation had failed on that assertion from
+random and all-ones starts), so that the bank's run and the top's read the same RTL. It ran on
+cores 0 to 11 (``-j 12``) in 718 s and ended as before: ``SIGNOFF OPEN hsp_bank (not signed
+off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical``. Its 26 figures equal the
+first recorded run's, so ``runs/signoff.csv`` is unchanged. Mutants: 27 of 30 and 18 of 20 in
+control; coverage with the bank-pin bench 99.6 % of lines and 99.5 % of branches (92.7 % and
+88.0 % by the top's bench alone).
