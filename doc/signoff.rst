@@ -96,15 +96,40 @@ clock report        SPEF of another design                                      
 Status
 ------
 
-No level is routed yet, so neither sign-off run exists and no check has run on signed-off data. The scripts were tried on trial builds that are not runs of the run table: the bank's clock-tree database of the last bank build and the top placed on that bank's views, both with parasitics estimated from placement, and the top with no clock tree. Their figures are estimates that only show the scripts working.
+Both levels have a routed, finished layout and a full sign-off run: the bank's recorded run B27
+and the top's run T22 (record T22 in ``runs/top_placement.rst``). The project's checks ran on
+those runs' files (``build/signoff/LEVEL``) on commit 64a0af3:
 
 =============================================== ===========================================================
 Check and input                                 Result
 =============================================== ===========================================================
-SLVT share, bank after its clock tree           2.7 % of 43,611 cells (R 95.5 %, L 1.8 %)
-clock report, bank after its clock tree, SS     utilization 61.6 %, insertion 387 to 447 ps, spread 59 ps, tool's setup skew 270 ps, SRAM clock pins 432 to 454 ps
-clock report, top placed, FF                    utilization 66.0 % with the banks as macros, 13,993 registers, insertion meaningless without a tree
-flat timing, ``func`` at SS, top placed         8.7 minutes on one core, 8 drivers partly annotated, all on ``scan_out[3]`` of the trial bank, which that database both ties and buffers. Slack and budgets meaningless without the top's clock tree (mean arrival 15 to 26 ns)
-flat timing, ``shift`` at FF, top placed        runs to the end, 153 input and 91 output pins of each bank timed, the rest carry no clocked path with ``scan_en`` high
-flat IR drop                                    hand-made reports only, since neither level has an ir run
+scan shift, bank B27, ``6_final``               pass: 4 inverting chains of 1,847 flops, 7,388 flops shifted for 2,103 cycles
+scan shift, top T22, ``6_final``, bank models   pass: 20 chains of 44,355 flops shifted for 3,957 cycles, each pattern after exactly its chain's length
+SLVT share, bank B27                            6.6 % of 48,836 standard cells
+SLVT share, top T22                             5.8 % of 68,168 standard cells
+clock report, bank B27, SS and FF               utilization 61.8 %; insertion 312.0 / 403.3 / 467.4 ps at SS, 183.3 / 216.2 / 270.9 ps at FF; SRAM clock pins 436.2 to 457.6 ps at SS
+clock report, top T22                           cannot run (exit 2): the sign-off run's SPEF names 2,073 drivers, such as
+                                                ``clkbuf_0_u_crossbar/gated_clk_fill/Y``, by names with escaped brackets that the
+                                                database does not match, so they read as unannotated. Open.
+flat timing, T22 on B27, four sessions          MISS in every session (exit 1), see below
+flat IR drop                                    see below
 =============================================== ===========================================================
+
+Flat timing (``make check-flat``, cores 12 to 14, about 5 minutes a session), worst slack over
+both levels with each level's extracted parasitics:
+
+=============== ==================================== ====================================
+Mode, corner    setup                                hold
+=============== ==================================== ====================================
+func, SS        -373.3 ps (TNS -172.5 ns)            -12.7 ps (TNS -0.05 ns)
+func, FF        +30.4 ps                             -95.4 ps (TNS -7.63 ns)
+shift, SS       +2,250.8 ps                          +1.9 ps
+shift, FF       +2,484.4 ps                          -95.4 ps (TNS -2.68 ns)
+=============== ==================================== ====================================
+
+In every session 6 drivers are not or only partly annotated (``u_bankN/cell_29411/L``, a tie
+cell of the bank whose net the bank's extraction leaves without parasitics), which the script
+counts as a miss. Every bank misses its input budgets (max and min) and its output max budget in
+every session, and meets its output min budget; the reports are ``build/flat/MODE_CORNER.rpt``.
+The worst setup path at SS runs from ``u_bank1/rd_line[123]_reg`` through the bank's output
+buffers and the crossbar's read multiplexer into ``u_crossbar/line_data_q[123]``.
