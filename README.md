@@ -6,7 +6,7 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The routed bank (run B27 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The routed top (run T22) is in `runs/akola_hsp_final.png`, the placed top in `runs/akola_hsp_place.png`.
 
-**Status: not signed off.** Both levels have been routed to GDS and run through the full `signoff run`. The bank's recorded run (B27) ends SIGNOFF OPEN: 21 checks pass, and every miss stands in `signoff/pending` with its figure. The top (run T22, on B27's views) was routed with the router's first pass only and still has @@TOP_MARKERS@@; its sign-off run @@TOP_VERDICT@@. RTL freeze is declared at commit 64a0af3 (see below).
+**Status: not signed off.** Both levels have been routed to GDS and run through the full `signoff run`. The bank's recorded run (B27) ends SIGNOFF OPEN: 21 checks pass, and every miss stands in `signoff/pending` with its figure. The top (run T22, on B27's views) was routed with the router's first pass only and still has 61,551 router markers, 2,713 LVS shorts (VDD to VSS among them) and 2 open nets; its sign-off run @@TOP_VERDICT@@. RTL freeze is declared at commit 64a0af3 (see below).
 
 Where the figures come from: the bank's layout was built from the bank RTL of commit f2054b3 by the stage scripts of that commit, and its views by the views step of commit 0988656; its recorded sign-off run read commit 64a0af3 (whose bank RTL differs from f2054b3's only in assertion guards). The top's layout (T22) was built from the RTL of commit 0d853e0 (T21's synthesized netlist) by the stage scripts of commits 5d9ee4d (floorplan to global route), 8de0f64 (detailed route) and 64a0af3 (finish); its sign-off run read commit 64a0af3. Other figures name their runs in `runs/runs.rst`.
 
@@ -14,8 +14,8 @@ Where the figures come from: the bank's layout was built from the bank RTL of co
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, func at SS | 889 ps | bank routed and extracted: -34.1 ps (57 endpoints); top @@TOP_SETUP@@ | `signoff run` on each level (B27, T22) |
-| Hold at SS, TT and FF | 0 ps | bank: -11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF (1 endpoint each); top @@TOP_HOLD@@ | `signoff run` on each level (B27, T22) |
+| Clock, func at SS | 889 ps | bank routed and extracted: -34.1 ps (57 endpoints); top routed and extracted (T22): -425.3 ps (2,295 endpoints, 159.2 ns in all); flat across both levels -373.3 ps | `signoff run` on each level (B27, T22) |
+| Hold at SS, TT and FF | 0 ps | bank: -11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF (1 endpoint each); top -44.2 ps at SS, -50.8 ps at TT, -60.4 ps at FF (572 endpoints), all into the banks' scan inputs; flat -95.4 ps at FF | `signoff run` on each level (B27, T22) |
 | Fill lines per cycle, sustained workload | at least 0.875 | 0.99 | bench `workload` |
 | Release lines per cycle, sustained workload | at least 0.875 | 0.94 | bench `workload` |
 | Snoop latency, worst bank | at most 11 | 9 in every bank | bench `latency`, `make bank-latency` |
@@ -25,7 +25,7 @@ Where the figures come from: the bank's layout was built from the bank RTL of co
 | Top's own cells | size bar 1.5 x 30,000 at synthesis | 41,985 standard cells at synthesis (planned 15,000) | run T9 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18 (commit 4c6aa66), bank 27 and 18 (B27's run on commit 64a0af3) | `signoff run` on each level |
 | Coverage | 90% lines and branches | top 96.0% and 93.5%; bank 99.6% and 99.5% with its bank-pin bench, 88.0% branches with the top's bench alone | `signoff run` on each level |
-| SLVT share | at most 28% per level | bank 6.6% of 48,836 cells (B27); top @@TOP_SLVT@@ | `make check-slvt` |
+| SLVT share | at most 28% per level | bank 6.6% of 48,836 cells (B27); top 5.8% of 68,168 cells (T22) | `make check-slvt` |
 | Clock at the bank's registers | port-register skew at most 5% of the period | 82.7 ps at SS, 49.4 ps at TT against 44.45 ps; clock slew 84.1 ps against 60 ps at TT | `signoff run` on the bank (B27) |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.30% (2.1 mV, VSS) at its M5 pins; top @@TOP_IR@@ | `signoff run` on each level, `make check-ir` |
 | Bank power | none | 57.9 mW on the top's workload (typical Liberty only for the SRAMs) | `signoff run` on the bank (B27) |
@@ -47,9 +47,11 @@ Closed:
 - The top's pin access to the banks: an unbloated abstract with each pin's own metal in its port (B27's views), and the banks moved onto the top's M4 tracks before routing, after the first routing try stopped on 26 west-bank pins (DRT-0255, record T22).
 - Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift, SLVT share, clock insertion and skew, four-state reset simulation, per-bank latency, scan link length in the floorplan check, flat timing and flat IR drop.
 
-Open (every miss of the bank's run is in `signoff/pending` with its figure; @@TOP_PENDING@@):
+Open (every miss of the bank's run is in `signoff/pending` with its figure; so is every miss of the top's run):
 
-@@TOP_OPEN@@
+- Top routing (T22): the router ran its first pass only and left 61,551 markers; sign-off traces 2,713 shorts (VDD to VSS among them) and 2 open nets at the east banks' crossbar edge, and 22 DRC rules fail on the windows drawn. The next top run routes on from a design that is nearly met.
+- Top timing (T22): -425.3 ps setup at SS (2,295 endpoints) from the banks' read data through the crossbar's read multiplexer; hold misses of 44 to 60 ps into the banks' scan inputs; 1,597 pins over the slew limit at SS; port-register skew 148.0 ps at SS (the output register late behind its gate's delay chain) and clock slew 139.9 ps at TT. The top does no timing repair at global route or after routing: design repair at global route ran past 30 minutes (T21), and a probe of setup repair alone crashed (T23). On global-route parasitics the setup TNS grows from -6.4 to -113 ns, since long nets estimated on M6 and M7 are routed partly lower. Probe T23 (the banks' port registers balanced to the top's mean arrival) took the tree's worst setup from -174.7 to -101.4 ps and is in the flow, but not yet in a routed run.
+- Flat timing (`make check-flat`) misses in every session: -373.3 ps setup at SS, -95.4 ps hold at FF, every bank's input budgets and output max budget, and 6 tie-cell nets of the banks without parasitics. The top's clock report (`make check-clocks`) cannot run: the sign-off SPEF's escaped names leave 2,073 of the database's drivers unannotated.
 - Bank routing: 34 router markers (9 shorts), 3 LVS shorts (VDD and VSS to signal nets among them) and 4 DRC markers (M4.S.1), 28 of the markers along the last data SRAM's east edge (run B27).
 - Bank timing: -34.1 ps setup at SS (57 endpoints), one hold miss at each corner (-11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF), 23 data pins over the slew limit at SS, port-register skew 82.7 ps at SS and 49.4 ps at TT against 44.45 ps (the lookup entries' registers early on the routed tree), clock slew 84.1 ps against 60 ps at TT (105 pins). The ECO stage after detailed routing (`make eco-hsp_bank`) is written, but has not converged on a routed database (B25, B28), so finish reads the detailed route.
 - The top's own logic is 41,985 cells at synthesis against a plan of 15,000 (the size bar is 45,000).
