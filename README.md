@@ -27,7 +27,7 @@ Where the figures come from: the bank's layout was built from the bank RTL of co
 | Coverage | 90% lines and branches | top 96.0% and 93.5%; bank 99.6% and 99.5% with its bank-pin bench, 88.0% branches with the top's bench alone | `signoff run` on each level |
 | SLVT share | at most 28% per level | bank 6.6% of 48,836 cells (B27); top 5.8% of 68,168 cells (T22) | `make check-slvt` |
 | Clock at the bank's registers | port-register skew at most 5% of the period | 82.7 ps at SS, 49.4 ps at TT against 44.45 ps; clock slew 84.1 ps against 60 ps at TT | `signoff run` on the bank (B27) |
-| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.30% (2.1 mV, VSS) at its M5 pins; top @@TOP_IR@@ | `signoff run` on each level, `make check-ir` |
+| Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.30% (2.1 mV, VSS) at its M5 pins; top 6.22% on VDD (43.6 mV at `u_bank2`) and 3.49% on VSS against 2.5% (T22) | `signoff run` on each level, `make check-ir` |
 | Bank power | none | 57.9 mW on the top's workload (typical Liberty only for the SRAMs) | `signoff run` on the bank (B27) |
 | Bank outline | near-square at 54% starting utilization | 149.96 x 150.12 um core, 53.9% with the scan netlist | `make check-floorplan-hsp_bank` |
 | Top outline | 1.6:1, channels at most 12 um | 526.2 x 328.9 um die on the 154.3 um bank | run T11 |
