@@ -507,3 +507,23 @@ One row for each implementation run that reached a stage worth recording. Timing
      - not reached
      - 108,408 (65%)
      - :doc:`top_placement`
+   * - T22
+     - akola_hsp
+     - T21's netlist (RTL 0d853e0) on B27's views with the unbloated abstract, split gates in the gate-delay step (commit 5d9ee4d); banks moved onto the M4 tracks before routing (5759807); router's first pass only (8de0f64); finish (64a0af3); full sign-off run: 15 checks pass, structure, lvs, drc, electrical, parasitics, slack, clocks and ir fail
+     - -4.87 (placement), -174.72 (tree), -285.65 (global route), -425.30 (finish and sign-off)
+     - -6.35 (tree), -113.0 (global route), -159.2 (sign-off)
+     - +23.71 (placement), -20.36 (tree), -45.97 (global route), -60.4 FF (sign-off)
+     - 277
+     - 61,551 router markers after pass 0; 2,713 LVS shorts, 2 opens
+     - 108,269 (65%)
+     - :doc:`top_placement`
+   * - T23
+     - akola_hsp
+     - probe: T22's placement with the banks' port registers balanced to the top's mean arrival (commit da8f8e4), tree and global route
+     - -101.44 (tree), -389.21 (global route)
+     - -2.18 (tree), -132.9 (global route)
+     - -20.36 (tree), -49.30 (global route)
+     - 295
+     - not routed
+     - 108,288 (65%)
+     - :doc:`top_placement`
