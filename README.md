@@ -6,7 +6,7 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The routed bank (run B27 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The routed top (run T22) is in `runs/akola_hsp_final.png`, the placed top in `runs/akola_hsp_place.png`.
 
-**Status: not signed off.** Both levels have been routed to GDS and run through the full `signoff run`. The bank's recorded run (B27) ends SIGNOFF OPEN: 21 checks pass, and every miss stands in `signoff/pending` with its figure. The top (run T22, on B27's views) was routed with the router's first pass only and still has 61,551 router markers, 2,713 LVS shorts (VDD to VSS among them) and 2 open nets; its full sign-off run (commit 64a0af3) passes 18 checks and fails structure, lvs, drc, electrical, parasitics, slack, clocks and ir; every one of those misses now stands in `signoff/pending` with its figure, and structure's reserved port bits are listed under `[[allow]]` (its check passes alone on the new configuration). The run's routing, levels and record checks had not reported when this was written. Flat timing, flat IR drop and the top's clock report have run on real data for the first time and miss (see Open). RTL freeze is declared at commit 64a0af3 (see below).
+**Status: not signed off.** Both levels have been routed to GDS and run through the full `signoff run`. The bank's recorded run (B27) ends SIGNOFF OPEN: 21 checks pass, and every miss stands in `signoff/pending` with its figure. The top (run T22, on B27's views) was routed with the router's first pass only and still has 61,551 router markers, 2,713 LVS shorts (VDD to VSS among them) and 2 open nets; its full sign-off run (commit 64a0af3) passes 18 checks and fails structure, lvs, drc, electrical, parasitics, slack, clocks and ir; every one of those misses now stands in `signoff/pending` with its figure, and structure's reserved port bits are listed under `[[allow]]` (its check passes alone on the new configuration). The run's routing, levels and record checks had not reported when this was written. Flat timing ran on both levels' extracted layouts for the first time and misses, and the top's clock report cannot run (see Open); flat IR drop reads the top's finished report and has not run. RTL freeze is declared at commit 64a0af3 (see below).
 
 Where the figures come from: the bank's layout was built from the bank RTL of commit f2054b3 by the stage scripts of that commit, and its views by the views step of commit 0988656; its recorded sign-off run read commit 64a0af3 (whose bank RTL differs from f2054b3's only in assertion guards). The top's layout (T22) was built from the RTL of commit 0d853e0 (T21's synthesized netlist) by the stage scripts of commits 5d9ee4d (floorplan to global route), 8de0f64 (detailed route) and 64a0af3 (finish); its sign-off run read commit 64a0af3. Other figures name their runs in `runs/runs.rst`.
 
