@@ -112,7 +112,7 @@ clock report, top T22                           cannot run (exit 2): the sign-of
                                                 ``clkbuf_0_u_crossbar/gated_clk_fill/Y``, by names with escaped brackets that the
                                                 database does not match, so they read as unannotated. Open.
 flat timing, T22 on B27, four sessions          MISS in every session (exit 1), see below
-flat IR drop                                    see below
+flat IR drop, T22 on B27                        MISS (exit 1): VDD 6.470 % (top 6.223 % at ``u_bank2``, bank 0.247 %), VSS 3.495 %, against 3 %
 =============================================== ===========================================================
 
 Flat timing (``make check-flat``, cores 12 to 14, about 5 minutes a session), worst slack over

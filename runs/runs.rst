@@ -509,7 +509,7 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`top_placement`
    * - T22
      - akola_hsp
-     - T21's netlist (RTL 0d853e0) on B27's views with the unbloated abstract, split gates in the gate-delay step (commit 5d9ee4d); banks moved onto the M4 tracks before routing (5759807); router's first pass only (8de0f64); finish (64a0af3); full sign-off run: 18 checks pass; structure, lvs, drc, electrical, parasitics, slack, clocks and ir fail (routing, levels and record had not reported at this writing)
+     - T21's netlist (RTL 0d853e0) on B27's views with the unbloated abstract, split gates in the gate-delay step (commit 5d9ee4d); banks moved onto the M4 tracks before routing (5759807); router's first pass only (8de0f64); finish (64a0af3); full sign-off run SIGNOFF FAIL: 19 checks pass; structure, routing, ir, drc, lvs, parasitics, slack, clocks and electrical fail, levels open, record cannot run (no recorded top run)
      - -4.87 (placement), -174.72 (tree), -285.65 (global route), -425.30 (finish and sign-off)
      - -6.35 (tree), -113.0 (global route), -159.2 (sign-off)
      - +23.71 (placement), -20.36 (tree), -45.97 (global route), -60.4 FF (sign-off)

@@ -6,7 +6,7 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The routed bank (run B27 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The routed top (run T22) is in `runs/akola_hsp_final.png`, the placed top in `runs/akola_hsp_place.png`.
 
-**Status: not signed off.** Both levels have been routed to GDS and run through the full `signoff run`. The bank's recorded run (B27) ends SIGNOFF OPEN: 21 checks pass, and every miss stands in `signoff/pending` with its figure. The top (run T22, on B27's views) was routed with the router's first pass only and still has 61,551 router markers, 2,713 LVS shorts (VDD to VSS among them) and 2 open nets; its full sign-off run (commit 64a0af3) passes 18 checks and fails structure, lvs, drc, electrical, parasitics, slack, clocks and ir; every one of those misses now stands in `signoff/pending` with its figure, and structure's reserved port bits are listed under `[[allow]]` (its check passes alone on the new configuration). The run's routing, levels and record checks had not reported when this was written. Flat timing ran on both levels' extracted layouts for the first time and misses, and the top's clock report cannot run (see Open); flat IR drop reads the top's finished report and has not run. RTL freeze is declared at commit 64a0af3 (see below).
+**Status: not signed off.** Both levels have been routed to GDS and run through the full `signoff run`. The bank's recorded run (B27) ends SIGNOFF OPEN: 21 checks pass, and every miss stands in `signoff/pending` with its figure. The top (run T22, on B27's views) was routed with the router's first pass only and still has 61,551 router markers, 2,713 LVS shorts (VDD to VSS among them) and 2 open nets; its full sign-off run (commit 64a0af3) ends SIGNOFF FAIL: 19 checks pass; structure, routing, ir, drc, lvs, parasitics, slack, clocks and electrical fail, levels is open (the bank's run is OPEN), and record cannot run until the top has a recorded run. Every miss now stands in `signoff/pending` with its figure, and structure's reserved port bits are listed under `[[allow]]` (its check passes alone on the new configuration). Flat timing and flat IR drop ran on both levels' finished layouts for the first time and miss, and the top's clock report cannot run (see Open). RTL freeze is declared at commit 64a0af3 (see below).
 
 Where the figures come from: the bank's layout was built from the bank RTL of commit f2054b3 by the stage scripts of that commit, and its views by the views step of commit 0988656; its recorded sign-off run read commit 64a0af3 (whose bank RTL differs from f2054b3's only in assertion guards). The top's layout (T22) was built from the RTL of commit 0d853e0 (T21's synthesized netlist) by the stage scripts of commits 5d9ee4d (floorplan to global route), 8de0f64 (detailed route) and 64a0af3 (finish); its sign-off run read commit 64a0af3. Other figures name their runs in `runs/runs.rst`.
 
@@ -38,7 +38,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels.
+- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels; `make ci` passed on commit 4159da2 (24 minutes on three cores).
 - RTL freeze at commit 64a0af3. The last RTL changes were called for by runs and tests: the units' assertions are armed only after the minimum reset length (the last one, `hsp_data_array`, after the top's gate-level simulation failed on it), queue entries are written whenever an entry arrives at the write pointer (gate enables), and the crossbar's slot fields are split by a generate loop (Icarus). From here an RTL change needs a reason from a report, a review or a failing test (record "RTL freeze" in `runs/top_placement.rst`).
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B27's final netlist (7,388 flops) and through all 20 chains of the top's final netlist with the banks' chain models (44,355 flops, run T22).
 - The bank's route (runs B20 to B27): detailed-route markers from 816 (B22) to 34 (B27).
@@ -51,6 +51,8 @@ Open (every miss of the bank's run is in `signoff/pending` with its figure; so i
 
 - Top routing (T22): the router ran its first pass only and left 61,551 markers; sign-off traces 2,713 shorts (VDD to VSS among them) and 2 open nets at the east banks' crossbar edge, and 22 DRC rules fail on the windows drawn. The next top run routes on from a design that is nearly met.
 - Top timing (T22): -425.3 ps setup at SS (2,295 endpoints) from the banks' read data through the crossbar's read multiplexer; hold misses of 44 to 60 ps into the banks' scan inputs; 1,597 pins over the slew limit at SS; port-register skew 148.0 ps at SS (the output register late behind its gate's delay chain) and clock slew 139.9 ps at TT. The top does no timing repair at global route or after routing: design repair at global route ran past 30 minutes (T21), and a probe of setup repair alone crashed (T23). On global-route parasitics the setup TNS grows from -6.4 to -113 ns, since long nets estimated on M6 and M7 are routed partly lower. Probe T23 (the banks' port registers balanced to the top's mean arrival) took the tree's worst setup from -174.7 to -101.4 ps and is in the flow, but not yet in a routed run.
+- Flat IR drop (`make check-ir`) misses: 6.47% on VDD (the top's 6.22% at `u_bank2` and the bank's 0.25%) and 3.50% on VSS, against 3%.
+- The top has no recorded sign-off run (`--record`), so its record check cannot run; the next full top run records.
 - Flat timing (`make check-flat`) misses in every session: -373.3 ps setup at SS, -95.4 ps hold at FF, every bank's input budgets and output max budget, and 6 tie-cell nets of the banks without parasitics. The top's clock report (`make check-clocks`) cannot run: the sign-off SPEF's escaped names leave 2,073 of the database's drivers unannotated.
 - Bank routing: 34 router markers (9 shorts), 3 LVS shorts (VDD and VSS to signal nets among them) and 4 DRC markers (M4.S.1), 28 of the markers along the last data SRAM's east edge (run B27).
 - Bank timing: -34.1 ps setup at SS (57 endpoints), one hold miss at each corner (-11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF), 23 data pins over the slew limit at SS, port-register skew 82.7 ps at SS and 49.4 ps at TT against 44.45 ps (the lookup entries' registers early on the routed tree), clock slew 84.1 ps against 60 ps at TT (105 pins). The ECO stage after detailed routing (`make eco-hsp_bank`) is written, but has not converged on a routed database (B25, B28), so finish reads the detailed route.
