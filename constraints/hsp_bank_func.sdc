@@ -16,7 +16,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports scan_en]
 
 set crossbar_inputs [get_ports -filter "direction == input" {look_* snp_* arrive_* fill_* rel_* fetch_credit rsp_credit rst_n}]
-set crossbar_outputs [get_ports -filter "direction == output" {fetch_* retry_* rsp_* ready_* rd_* look_credit snp_credit}]
+set crossbar_outputs [get_ports -filter "direction == output" {fetch_* retry_* rsp_* ready_* look_credit snp_credit}]
+# the read data goes through the crossbar's read multiplexer, which gathers all four banks
+set read_outputs [get_ports -filter "direction == output" {rd_*}]
 
 # spine drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -30,6 +32,10 @@ set_input_delay {*}$outside -max 195 $crossbar_inputs
 set_input_delay {*}$outside -min 15 $crossbar_inputs
 set_output_delay {*}$outside -max 125 $crossbar_outputs
 set_output_delay {*}$outside -min -25 $crossbar_outputs
+# Read data: the crossbar multiplexes it from all four banks before its register, which took
+# 474 to 489 ps after the bank pin at SS in run T24 (Port budgets in the Flow chapter)
+set_output_delay {*}$outside -max 540 $read_outputs
+set_output_delay {*}$outside -min -25 $read_outputs
 
 # scan ports carry the crossbar budget here, so that the flow, which leaves scan_en free, times them
 set_input_delay {*}$outside -max 195 [get_ports {scan_in* scan_en}]

@@ -273,8 +273,33 @@ foreach term $macro_clocks {
         }
     }
     if {$best eq ""} { error "cts: no leaf clock net for [[$term getInst] getName]" }
-    $term connect $best
-    puts [format "cts: %s on %s, %.1f um from its buffer" [[$term getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    # A macro's clock pin takes 25 fF, about as much as 40 register clock pins. Hung on a leaf of
+    # 22 registers it slowed that leaf's edges to 84 ps at TT against the specification's 60 ps
+    # (run B27). Each macro therefore gets a BUFx12 of its own at the row site nearest its pin,
+    # fed from the net that feeds the chosen leaf's buffer, so that it is clocked at about the
+    # leaf's own arrival and the leaf keeps its registers' load alone.
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+    set site ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [$buffer_master getWidth])}]
+        set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+        if {$site eq "" || $distance < [lindex $site 2]} { set site [list $x [$box yMin] $distance] }
+    }
+    set macro_name [flat_name [[$term getInst] getName]]
+    set buffer [odb::dbInst_create $block $buffer_master "${macro_name}_clock_buffer"]
+    $buffer setLocation [lindex $site 0] [lindex $site 1]
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block "${macro_name}_clock"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $macro_net
+    $term connect $macro_net
+    puts [format "cts: %s on its own buffer from %s (the parent of %s, %.1f um away), buffer %.1f um from the pin" \
+        [[$term getInst] getName] [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance] \
+        [ord::dbu_to_microns [lindex $site 2]]]
 }
 
 # The tree builder places some buffers over the bank columns and channels, which have no rows.
@@ -514,6 +539,8 @@ report_corner_slacks "cts before repair"
 report_clock_skew -setup
 report_clock_skew -hold
 
+set clock_cells [protect_clock_tree]
+set clock_cell_masters [clock_masters $clock_cells]
 release_vt
 
 # long nets
@@ -529,6 +556,7 @@ if {[file exists flow/$level/hold_buffers.tcl]} { source flow/$level/hold_buffer
 detailed_placement {*}[expr {[info exists detailed_place_displacement_um] ? [list -max_displacement $detailed_place_displacement_um] : {}}]
 optimize_mirroring
 check_placement -verbose
+report_clock_changes $clock_cells $clock_cell_masters
 
 estimate_parasitics -placement
 report_corner_slacks "cts"

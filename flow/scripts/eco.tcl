@@ -97,9 +97,12 @@ if {[info exists port_clock_window_ps]} {
 # Nets that the repair creates or changes have no extracted parasitics until the second extraction
 # (EST-0027), which then judges the round. Hold gets a wider margin than in the earlier stages,
 # because hold inside the bank read 4 to 6 ps worse in flat timing than in the bank alone.
+set clock_cells [protect_clock_tree]
+set clock_cell_masters [clock_masters $clock_cells]
 repair_design {*}[expr {[info exists max_wire_length_um] ? [list -max_wire_length $max_wire_length_um] : {}}] -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
 repair_timing -hold -hold_margin [expr {$hold_margin_ps + 4}]
+report_clock_changes $clock_cells $clock_cell_masters
 
 # legalization of new and resized cells only
 set locked {}

@@ -6,6 +6,8 @@ read_db $out_dir/4_cts.odb
 read_constraints_propagated
 set_false_path -setup -from [get_ports $scan_enable_port]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set clock_cells [protect_clock_tree]
+set clock_cell_masters [clock_masters $clock_cells]
 
 # global route
 # M3 keeps 95% of its tracks, because with the SRAM row on the south edge every net of a data or tag
@@ -61,6 +63,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     if {$setup_slack >= 0 && $hold_slack >= 0} break
 }
+report_clock_changes $clock_cells $clock_cell_masters
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_hold.txt
 write_db $out_dir/5_1_global_route.odb

@@ -71,3 +71,56 @@ proc report_vt_mix {} {
 proc flat_name {name} {
     return [string map {/ _ \\ {}} $name]
 }
+
+# The clock network stays as the tree stage left it. Setup repair at global route swapped five of
+# the bank's root buffers (clkbuf_0_clk, delaybuf_10_clk to delaybuf_13_clk, clkbuf_1_1__f_clk)
+# from RVT to SLVT, which clocked the half of the tree below them, the lookup entries' port
+# registers among it, about 100 ps earlier, and port skew at sign-off read 82.7 ps against
+# 44.45 ps (run B27). Every buffer and inverter reached from the clock port, through clock gates
+# too, is therefore set dont_touch before each repair after the tree; the gates themselves are
+# dont_use, so repair has no master to swap them for. Returns the list of those buffers.
+proc protect_clock_tree {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm clk] getNet]]
+    set seen {}
+    set cells {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                if {[[$term getMTerm] getName] ne "CLK"} continue
+            } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                lappend cells $inst
+            } else {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    foreach inst $cells { $inst setDoNotTouch 1 }
+    puts "clock tree: [llength $cells] buffers and inverters set dont_touch"
+    return $cells
+}
+
+# masters of the protected clock cells, to show afterwards that repair left them alone
+proc clock_masters {cells} {
+    return [lmap inst $cells {[$inst getMaster] getName}]
+}
+proc report_clock_changes {cells masters} {
+    set changed 0
+    foreach inst $cells master $masters {
+        if {[[$inst getMaster] getName] ne $master} {
+            incr changed
+            if {$changed <= 5} { puts "clock tree: [$inst getName] changed from $master to [[$inst getMaster] getName]" }
+        }
+    }
+    puts "clock tree: $changed of [llength $cells] clock cells changed by repair"
+    if {$changed} { error "clock tree: repair changed $changed clock cells" }
+}
