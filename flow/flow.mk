@@ -29,7 +29,7 @@ $(FLOW_BUILD)/%/1_synth.v: $(FLOW_BUILD)/%/stamps/synth
 	$(call flow_env,$*) $(call flow_run,$*) yosys -c flow/scripts/synth.tcl > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; exit 1)
 
 # the top places on the bank's views, so a new view redoes the top from its floorplan
-flow_views_akola_hsp = $(foreach view,hsp_bank.lef hsp_bank_SS.lib hsp_bank_FF.lib hsp_bank_TT.lib,$(FLOW_BUILD)/hsp_bank/$(view))
+flow_views_akola_hsp = $(foreach view,hsp_bank.lef hsp_bank_SS.lib hsp_bank_FF.lib hsp_bank_TT.lib hsp_bank_clock_SS.txt,$(FLOW_BUILD)/hsp_bank/$(view))
 
 $(FLOW_BUILD)/%/stamps/floorplan: $(FLOW_BUILD)/%/1_synth.v FORCE
 	$(call flow_stamp,$< $(flow_views_$*) flow/scripts/floorplan.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_swap.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
@@ -45,7 +45,7 @@ $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/stamps/place
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/place.tcl > $(@D)/logs/3_place.log 2>&1 || (tail -20 $(@D)/logs/3_place.log; exit 1)
 
-flow_stage_inputs = flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/report.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1)_*.sdc)
+flow_stage_inputs = flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/report.tcl flow/scripts/block_clocks.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1)_*.sdc)
 
 $(FLOW_BUILD)/%/stamps/cts: $(FLOW_BUILD)/%/3_place.odb FORCE
 	$(call flow_stamp,$< flow/scripts/cts.tcl $(call flow_stage_inputs,$*))

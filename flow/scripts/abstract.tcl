@@ -29,6 +29,14 @@ if {[file exists $out_dir/$view_source.spef]} {
 report_worst_slack -max
 report_worst_slack -min
 
+# the mean clock arrival at the block's registers, from which its port budgets count, for the tree
+# of a level above it (flow/scripts/block_clocks.tcl)
+set mean_arrival [mean_clock_arrival clk]
+set handle [open $out_dir/${top}_clock_$view_corner.txt w]
+puts $handle [format %.1f $mean_arrival]
+close $handle
+puts [format "abstract: mean register clock arrival %.1f ps at %s" $mean_arrival $view_corner]
+
 # one corner in this session, so that each view keeps its own clock-to-output times
 write_timing_model -library_name ${top}_$view_corner -cell_name $top $out_dir/${top}_$view_corner.lib
 # The abstract is written without bloating, and each obstruction that overlaps a single pin goes

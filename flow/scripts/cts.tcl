@@ -1,6 +1,7 @@
 set flow_corners {SS FF}
 source flow/scripts/setup.tcl
 source flow/scripts/report.tcl
+source flow/scripts/block_clocks.tcl
 
 read_db $out_dir/3_place.odb
 read_constraints
@@ -220,18 +221,6 @@ if {[llength $block_column_insts]} {
 # macro clock pins on the register tree
 # each joins the leaf net whose driving buffer is nearest to its pin, among the leaves that no
 # clock gate drives, since the macros take the free-running clock
-proc driven_from_root {net} {
-    while {[$net getName] ne $::clock_root_net} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver [$term getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 1
-}
 
 set clock_root_net [[[$block findBTerm clk] getNet] getName]
 
@@ -427,27 +416,13 @@ if {[llength $block_clocks]} {
 
 # hardened blocks on the tree
 # A block's views carry its own tree, so its clock pin must lead the top's registers by that
-# insertion delay (the midpoint of the view's min and max clock tree paths). Each pin gets a
+# insertion delay (block_insertion in flow/scripts/block_clocks.tcl). Each pin gets a
 # BUFx12 at the row site nearest to it, fed from the free-running tree net whose estimated
 # arrival at the pin is nearest that target. The estimate is then corrected by the measured
 # arrival, and the tap chosen again once.
 if {[llength $block_clocks]} {
-    set sum 0.0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-        incr count
-    }
-    set register_arrival [expr {$sum / $count}]
-
-    set taps {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || ![driven_from_root $net]} continue
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] x y
-        lappend taps [list $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise] $x $y]
-    }
+    set register_arrival [register_mean_arrival]
+    set taps [free_running_taps]
 
     set block_buffers {}
     set block_targets {}
@@ -455,16 +430,7 @@ if {[llength $block_clocks]} {
     foreach term $block_clocks {
         set inst [$term getInst]
         set lib [lindex $extra_libs [lsearch -glob $extra_libs "*/[[$inst getMaster] getName]_SS.lib"]]
-        set channel [open $lib]
-        set view [read $channel]
-        close $channel
-        set insertion 0.0
-        foreach kind {min max} {
-            if {![regexp "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)\"" $view -> value]} {
-                error "cts: no $kind clock tree path for [[$inst getMaster] getName] in $lib"
-            }
-            set insertion [expr {$insertion + $value / 2}]
-        }
+        set insertion [block_insertion [[$inst getMaster] getName] $lib]
         lappend block_targets [expr {$register_arrival - $insertion}]
         lappend block_corrections 0.0
 
