@@ -65,3 +65,69 @@ proc free_running_taps {} {
     }
     return $taps
 }
+
+# Hardened blocks' clock pins tapped again on global-route parasitics
+# The tree stage taps each block's pin on placement estimates. On global-route parasitics the
+# banks' pins came 290 to 300 ps later than there, the top's registers about 110 ps later, since
+# the banks' taps hang on long nets across the bank columns; the banks were then clocked about
+# 170 ps after the top's mean, and their read data missed setup by up to 338 ps (run T24). Each
+# pin further than window_ps from its target moves to the free-running net whose arrival, with
+# the measured stage from the old tap and 0.35 ps for each um of added distance, comes nearest,
+# in up to three passes with the routes and parasitics renewed after each.
+proc retap_block_clocks {extra_libs window_ps} {
+    set block [ord::get_db_block]
+    set items {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        set index [lsearch -glob $extra_libs "*/${master}_SS.lib"]
+        if {$index < 0} continue
+        set buffer [$block findInst "[$inst getName]_clock_buffer"]
+        if {$buffer eq "NULL"} { error "block clocks: [$inst getName] has no clock buffer" }
+        lappend items [list $inst $buffer [block_insertion $master [lindex $extra_libs $index]]]
+    }
+    if {![llength $items]} return
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set mean [register_mean_arrival]
+        set taps [free_running_taps]
+        set moves {}
+        foreach item $items {
+            lassign $item inst buffer insertion
+            set pin [get_pins [$inst getName]/clk]
+            set arrival [get_property $pin arrival_max_rise]
+            set target [expr {$mean - $insertion}]
+            set error [expr {$arrival - $target}]
+            puts [format "block clocks: pass %d, %s clock pin at %.1f ps for %.1f (top registers' mean %.1f ps)" \
+                $pass [$inst getName] $arrival $target $mean]
+            if {abs($error) <= $window_ps} continue
+            set tap_net [[$buffer findITerm A] getNet]
+            set tap_driver [[$tap_net getFirstOutput] getInst]
+            set tap_arrival [get_property [get_pins [$tap_driver getName]/Y] arrival_max_rise]
+            lassign [$buffer getLocation] buffer_x buffer_y
+            lassign [$tap_driver getLocation] x y
+            set length_now [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+            set stage [expr {$arrival - $tap_arrival}]
+            set best ""
+            foreach tap $taps {
+                lassign $tap net tap_net_arrival x y
+                set length [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+                set estimate [expr {$tap_net_arrival + $stage + 0.35 * ($length - $length_now)}]
+                set cost [expr {abs($estimate - $target) + 0.2 * $length}]
+                if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $estimate] }
+            }
+            if {[lindex $best 0] eq $tap_net} continue
+            lappend moves [list $buffer [lindex $best 0]]
+            puts [format "block clocks: pass %d, %s moves from %s to %s, estimate %.1f ps" $pass [$inst getName] \
+                [$tap_net getName] [[lindex $best 0] getName] [lindex $best 2]]
+        }
+        if {![llength $moves]} break
+        global_route -start_incremental
+        foreach move $moves {
+            lassign $move buffer net
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+        }
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+    }
+}

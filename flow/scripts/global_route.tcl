@@ -1,6 +1,7 @@
 set flow_corners {SS FF}
 source flow/scripts/setup.tcl
 source flow/scripts/report.tcl
+source flow/scripts/block_clocks.tcl
 
 read_db $out_dir/4_cts.odb
 read_constraints_propagated
@@ -28,6 +29,13 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 
 estimate_parasitics -global_routing
 report_corner_slacks "global route"
+
+# hardened blocks' clock pins tapped again on these parasitics (flow/scripts/block_clocks.tcl)
+if {[llength $extra_libs]} {
+    set clock_root_net [[[[ord::get_db_block] findBTerm clk] getNet] getName]
+    retap_block_clocks $extra_libs 15
+    report_corner_slacks "global route after the blocks' clock taps"
+}
 
 # repair on global-route parasitics
 # Legalizing the repair's buffers and rerouting their nets undoes part of it (B20's first round
