@@ -284,13 +284,41 @@ hold margin for flat timing                     0        -6
 **output delay (ps)**                           **125**  **-25**
 ==============================================  =======  =======
 
+The read data outputs (``rd_valid``, ``rd_cancel``, ``rd_poison``, ``rd_slot`` and
+``rd_line``) are the exception. The crossbar does not register them straight from one bank:
+its read multiplexer (an ``AO222`` and an ``AO21`` for each bit) gathers the four banks'
+buses before ``line_data_q``, and the farthest bank's pin lies across the spine and a bank
+height from that register. In run T24 that path took 474 to 489 ps at SS after routing,
+from the bank pin to the register's data pin, against the 125 ps above, and it was the
+top's worst setup path (-337.8 ps). The read outputs therefore carry 540 ps, derived as
+follows, and the bank delivers its read data within 889 - 540 - 27 = 322 ps of its mean
+clock arrival, which only output registers at the crossbar edge with a strong output
+buffer meet.
+
+=============================================================  =======
+read output path, outside the bank                             max
+=============================================================  =======
+wire from the bank pin, multiplexer and wire to the register   480
+spine register setup (SS)                                      +30
+skew between spine and bank registers                          +30
+**output delay (ps)**                                          **540**
+=============================================================  =======
+
+The first row is T24's routed path (474 to 489 ps) taken as 480 ps: T24 routed with 13,176
+router markers left, most of them in the spine's middle, where the multiplexer stands, so
+its wires are expected to come shorter once the spine routes clean. That is a judgement,
+and the top's routed runs are its test.
+The minimum stays at -25 ps, as for the other outputs. Before run B28 the read outputs
+had 125 ps, and the bank delivered them 435 ps after its mean arrival (B27), with 301 ps
+of slack in the bank and none left at the top.
+
 The skew term is the 30 ps within which the registers on port paths must lie around
 the mean arrival. The hold margin is there because hold inside a block has read 4 to
 6 ps worse in flat timing than in the block alone, so the bank closes hold 6 ps
 harder at its ports and inside (``hold_margin_ps``). Maxima are rounded up and minima
 down to 5 ps. The bank then has 889 - 195 - 27 = 667 ps from an input pin to the
 capture register, setup included, and 889 - 125 - 27 = 737 ps from its clock to an
-output pin, so every port path has a wide margin. The same budgets apply in both
+output pin (322 ps for the read outputs), so every other port path has a wide margin. The same budgets apply in both
 modes, and they apply to ``rst_n`` too, which comes from the second reset register of
 the top.
 
@@ -551,15 +579,36 @@ macro) on a tree of its own that is balanced against the registers. The SRAM clo
 pins on that tree were clocked well ahead of the registers, which costs hold buffers
 on every SRAM input. The stage therefore disconnects every macro pin on the clock
 port's net before the tree is built (``clk`` of the SRAMs, ``wclk`` and ``rclk`` of the
-register files), and joins each to the leaf net nearest to its pin among the leaves
-that no clock gate drives, since the SRAMs take the free-running clock.
+register files), and finds for each the leaf net nearest to its pin among the leaves
+that no clock gate drives, since the SRAMs take the free-running clock. Up to run B27
+the pin joined that leaf. A macro clock pin takes 25 fF, about as much as 40 register
+clock pins, and the leaves that carried an SRAM reached 84 ps of clock slew at TT against
+the specification's 60 ps (B27 at sign-off: 105 pins over, worst the line-state
+registers on the last data SRAM's leaf). From run B28 each macro clock pin gets a
+``BUFx12`` of its own at the row site nearest the pin, fed from the net that feeds the
+chosen leaf's buffer, so that the macro is clocked at about the leaf's arrival and the
+leaf keeps its registers' load alone.
+
+Every repair after the tree leaves the tree alone. B27's setup repair at global route
+swapped five of the bank's root buffers (``clkbuf_0_clk``, ``delaybuf_10_clk`` to
+``delaybuf_13_clk`` and ``clkbuf_1_1__f_clk``) from RVT to SLVT, which clocked the half
+of the tree below them about 100 ps earlier: the lookup entries' port registers arrived
+at 344 ps at SS on B27's extracted layout, where the tree stage had left them at 450 ps
+on placement estimates, and port skew at sign-off read 82.7 ps against 44.45 ps.
+``protect_clock_tree`` (``flow/scripts/setup.tcl``) therefore marks every buffer and
+inverter reached from the clock port, through the clock gates, dont_touch before each
+repair of the tree, global-route and ECO stages, and each of those stages stops with an
+error if a repair has still changed one of them (``report_clock_changes``). The ECO
+stage's own sizing of tree buffers for clock slew runs before the mark.
 
 A hardened block (any macro that is not a kit SRAM or register file, here ``hsp_bank``
 at the top) carries its own tree in its views, and its registers are clocked that
 insertion delay after its clock pin, so the pin must lead the top's registers by it.
-The stage takes the insertion delay as the midpoint of the view's
-``min_clock_tree_path`` and ``max_clock_tree_path`` (301 and 381 ps at SS for the
-current bank views). Each block pin gets a ``BUFx12`` at the row site nearest to it,
+The stage takes the insertion delay as the block's mean register clock arrival at SS,
+which the block's views stage writes beside its views (``hsp_bank_clock_SS.txt``), since the
+block's port budgets count from that mean. Where the file is missing it takes the midpoint of
+the view's ``min_clock_tree_path`` and ``max_clock_tree_path``; for B27 that midpoint was
+354.0 ps against a mean of 359.5 ps. Each block pin gets a ``BUFx12`` at the row site nearest to it,
 fed from the free-running tree net whose estimated arrival at the pin comes nearest to
 the top registers' mean arrival less that delay. The estimate is then corrected by the
 arrival measured at each pin, and the tap is chosen once more. The log lists each pin's
@@ -693,6 +742,17 @@ with a wider margin, ``global_route_setup_margin_ps``. The bank uses 30 ps, beca
 63 ps of setup between global route (+10.1 ps after repair) and extraction (-52.8 ps). The
 stage writes ``5_1_global_route.odb`` and the guides ``5_1_global_route.guide``.
 
+Where a level has hardened blocks, the stage taps their clock pins again on global-route
+parasitics before any repair (``retap_block_clocks`` in ``flow/scripts/block_clocks.tcl``).
+In T24 the tree stage set each bank pin within 20 ps of its target on placement estimates,
+about 650 ps at SS, but on global-route parasitics the pins came at about 954 ps while the
+top's registers came only about 110 ps later than before, since the bank taps hang on long
+nets across the bank columns; the banks were then clocked about 170 ps after the top's mean,
+and their read data missed setup by up to 338 ps. Each pin further than 15 ps from its
+target moves to the free-running tree net whose arrival, with the stage measured from the
+old tap and 0.35 ps for each um of added distance, comes nearest; the routes and parasitics
+are renewed after each pass, and there are up to three passes.
+
 Detailed routing starts only from a design that is nearly met: with setup worse than
 -45 ps or hold worse than -10 ps after repair, the global-route stage stops with an
 error, so that the paths and the congestion can be read first. A level can set another
@@ -792,7 +852,9 @@ misses at the top. Each session reads ``6_final.odb`` and ``6_final.spef`` and a
 run-time copy of the level's SDC without ``set_driving_cell``, because
 ``write_timing_model`` would count the clock port's driving cell into every arc. It
 writes ``LEVEL_CORNER.lib``, and the SS session also writes the LEF abstract
-``LEVEL.lef``. It is written by ``write_abstract_lef`` without bloating, and
+``LEVEL.lef``. Each session also writes the level's mean register clock arrival at that corner
+(``LEVEL_clock_CORNER.txt``, from ``mean_clock_arrival clk``), from which its port budgets
+count, for the tree of the level above. The LEF is written by ``write_abstract_lef`` without bloating, and
 ``flow/scripts/abstract_pins.py`` then moves each obstruction that overlaps exactly one pin on
 its layer into that pin's port, since such a shape is the pin's own metal. With the bloated
 abstract of B24 every pin lay under the obstruction of M1 to M5, and with the plain one the

@@ -34,7 +34,7 @@ The session fails on any of these:
 * negative setup or hold slack anywhere in the flat design (WNS and TNS are printed)
 * a bank pin outside the budget that the bank's own SDC gives it
 
-The budgets are read from the bank's SDC of the same mode, so they never drift from it. In both modes the crossbar ports and ``rst_n`` have 195 ps maximum and 15 ps minimum input delay, and -25 ps to 125 ps output delay. The scan ports have the crossbar budget in ``func`` and 1300 ps and 0 ps in ``shift``. A budget counts from the mean clock arrival at the bank's own registers, the mean of the early and late latency of every register clock pin of that instance, SRAMs left out, as the bank's SDC counts it. For each pin the script computes the budget that the top actually uses:
+The budgets are read from the bank's SDC of the same mode, so they never drift from it. In both modes the crossbar ports and ``rst_n`` have 195 ps maximum and 15 ps minimum input delay, and -25 ps to 125 ps output delay (540 ps maximum on the read data outputs ``rd_*``). The scan ports have the crossbar budget in ``func`` and 1300 ps and 0 ps in ``shift``. A budget counts from the mean clock arrival at the bank's own registers, the mean of the early and late latency of every register clock pin of that instance, SRAMs left out, as the bank's SDC counts it. For each pin the script computes the budget that the top actually uses:
 
 ============ ======================================================================================
 Figure       Definition, times at the corner of the session

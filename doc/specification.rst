@@ -84,7 +84,7 @@ The snoop path carries one register more than the plan first gave it, so that a 
 Partitions and budgets
 ----------------------
 
-The bank is hardened on M1 to M5 with its power pins on M5 straps. Every crossbar pin is on the bank's east edge, and each placement is turned so that this edge faces the spine. Bank port budgets, derived in the Flow chapter, count from the mean clock arrival at the bank's registers: 195 ps on inputs and 125 ps on outputs in both modes. The top's port budgets are the specification's: 355 ps on the west ports and ``rst_n``, 445 ps on the east ports, and 1.0 ns on every port in ``shift``.
+The bank is hardened on M1 to M5 with its power pins on M5 straps. Every crossbar pin is on the bank's east edge, and each placement is turned so that this edge faces the spine. Bank port budgets, derived in the Flow chapter, count from the mean clock arrival at the bank's registers: 195 ps on inputs and 125 ps on outputs in both modes, except the read data outputs (``rd_*``), which pass the crossbar's read multiplexer and carry 540 ps. The top's port budgets are the specification's: 355 ps on the west ports and ``rst_n``, 445 ps on the east ports, and 1.0 ns on every port in ``shift``.
 
 The static IR-drop limit of 3% is shared as 0.5% for the bank and 2.5% for the top.
 

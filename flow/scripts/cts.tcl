@@ -259,6 +259,7 @@ foreach term $macro_clocks {
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
+            set leaf_driver $driver
         }
     }
     if {$best eq ""} { error "cts: no leaf clock net for [[$term getInst] getName]" }
@@ -267,8 +268,8 @@ foreach term $macro_clocks {
     # (run B27). Each macro therefore gets a BUFx12 of its own at the row site nearest its pin,
     # fed from the net that feeds the chosen leaf's buffer, so that it is clocked at about the
     # leaf's own arrival and the leaf keeps its registers' load alone.
-    set leaf_driver [[$best getFirstOutput] getInst]
     set parent [[$leaf_driver findITerm A] getNet]
+    if {$parent eq "NULL"} { error "cts: leaf buffer [$leaf_driver getName] has no input net" }
     set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
     set site ""
     foreach row [$block getRows] {
@@ -277,8 +278,10 @@ foreach term $macro_clocks {
         set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
         if {$site eq "" || $distance < [lindex $site 2]} { set site [list $x [$box yMin] $distance] }
     }
-    set macro_name [flat_name [[$term getInst] getName]]
+    # a macro may have more than one clock pin (a register file's read and write clocks)
+    set macro_name [flat_name [[$term getInst] getName]_[[$term getMTerm] getName]]
     set buffer [odb::dbInst_create $block $buffer_master "${macro_name}_clock_buffer"]
+    if {$buffer eq "NULL"} { error "cts: cannot create ${macro_name}_clock_buffer" }
     $buffer setLocation [lindex $site 0] [lindex $site 1]
     $buffer setPlacementStatus PLACED
     set macro_net [odb::dbNet_create $block "${macro_name}_clock"]
@@ -286,8 +289,8 @@ foreach term $macro_clocks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $macro_net
     $term connect $macro_net
-    puts [format "cts: %s on its own buffer from %s (the parent of %s, %.1f um away), buffer %.1f um from the pin" \
-        [[$term getInst] getName] [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance] \
+    puts [format "cts: %s/%s on its own buffer from %s (the parent of %s, %.1f um away), buffer %.1f um from the pin" \
+        [[$term getInst] getName] [[$term getMTerm] getName] [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance] \
         [ord::dbu_to_microns [lindex $site 2]]]
 }
 
