@@ -1,4 +1,7 @@
 NUM_THREADS ?= 4
+
+# the finish and views rules name their prerequisites through variables of the level
+.SECONDEXPANSION:
 FLOW_BUILD ?= build/flow
 FLOW_LEVELS ?= hsp_bank akola_hsp
 
@@ -75,14 +78,18 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/eco.tcl > $(@D)/logs/5_3_eco.log 2>&1 || (tail -20 $(@D)/logs/5_3_eco.log; exit 1)
 
-# The ECO stage has not yet ended in a converged route (runs B25 and B24), so finish reads the
-# detailed route and the ECO stays a target of its own.
-$(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/5_route.odb FORCE
+# Finishing reads the detailed route, or the ECO round where a level names it here. The bank's
+# repair after routing (setup, hold and slew on extracted parasitics) is its ECO round from run
+# B28 on; the top finishes its detailed route.
+FINISH_SOURCE_hsp_bank ?= 5_3_eco
+finish_source = $(or $(FINISH_SOURCE_$(1)),5_route)
+
+$(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/$$(call finish_source,$$*).odb FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl $(call flow_stage_inputs,$*))
 
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/stamps/finish
 	@mkdir -p $(@D)/logs
-	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/finish.tcl > $(@D)/logs/6_finish.log 2>&1 || (tail -20 $(@D)/logs/6_finish.log; exit 1)
+	$(call flow_env,$*) FINISH_SOURCE=$(call finish_source,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/finish.tcl > $(@D)/logs/6_finish.log 2>&1 || (tail -20 $(@D)/logs/6_finish.log; exit 1)
 
 # the views come from the finished block, with its layout beside them; ABSTRACT_SOURCE=4_cts writes them from the tree, with
 # placement parasitics, so that the top can start before the block is routed
@@ -92,7 +99,6 @@ $(FLOW_BUILD)/%/stamps/abstract: $(FLOW_BUILD)/%/$(ABSTRACT_SOURCE).odb FORCE
 
 # one session for each corner, since a view written with several corners loaded takes the
 # slow corner's clock-to-output times
-.SECONDEXPANSION:
 flow_views = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/$(level).lef)
 $(flow_views): $$(@D)/stamps/abstract
 	@mkdir -p $(@D)/logs

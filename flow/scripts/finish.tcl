@@ -2,7 +2,9 @@ set flow_corners {SS FF}
 source flow/scripts/setup.tcl
 source flow/scripts/report.tcl
 
-read_db $out_dir/5_route.odb
+# the detailed route, or the level's ECO round (FINISH_SOURCE, set by flow/flow.mk)
+set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "5_route"}]
+read_db $out_dir/$finish_source.odb
 read_constraints_propagated
 set_false_path -setup -from [get_ports $scan_enable_port]
 
