@@ -48,7 +48,7 @@ $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/stamps/place
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/place.tcl > $(@D)/logs/3_place.log 2>&1 || (tail -20 $(@D)/logs/3_place.log; exit 1)
 
-flow_stage_inputs = flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/report.tcl flow/scripts/block_clocks.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1)_*.sdc)
+flow_stage_inputs = flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/report.tcl flow/scripts/block_clocks.tcl flow/scripts/hold_fix.tcl $(wildcard flow/$(1)/*.tcl) $(wildcard constraints/$(1)_*.sdc)
 
 $(FLOW_BUILD)/%/stamps/cts: $(FLOW_BUILD)/%/3_place.odb FORCE
 	$(call flow_stamp,$< flow/scripts/cts.tcl $(call flow_stage_inputs,$*))

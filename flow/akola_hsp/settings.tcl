@@ -83,12 +83,12 @@ set global_route_critical_nets_percent 10
 # T20's first round ran past three hours; it still ran 3,000 iterations in T24 and 2,900 in T25,
 # in 18 and about 20 minutes, and took T24's setup TNS from -144.4 to -25.5 ns. Hold repair on
 # global-route parasitics (953 endpoints, -58.0 ps, most of them scan inputs) ran 38 minutes
-# without an end in T24 and was stopped; hold is repaired in the tree stage only, and what global
-# routing costs it is listed.
+# without leaving its first iteration in T24 and was stopped. From run T27 on, hold is mended
+# at its endpoints by delay buffers after the repair round (flow/scripts/hold_fix.tcl).
 set global_route_repair_rounds 1
 set global_route_design_repair 0
 set global_route_setup_repair_args {-max_iterations 400}
-set global_route_hold_repair 0
+set global_route_hold_repair endpoints
 
 # clock tree
 # The tree builder gives the 183 clock gates a tree of their own. Left to its own clustering it

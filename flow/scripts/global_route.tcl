@@ -58,7 +58,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_timing -setup -setup_margin $route_setup_margin_ps -skip_gate_cloning {*}$setup_repair_args
     report_corner_slacks "global route after setup repair in round $round"
     # a level may leave hold to the earlier stages (global_route_hold_repair 0), with its reason there
-    if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+    if {![info exists global_route_hold_repair] || $global_route_hold_repair eq "1"} {
         repair_timing -hold -hold_margin $hold_margin_ps
         if {[file exists flow/$level/hold_buffers.tcl]} { source flow/$level/hold_buffers.tcl }
     }
@@ -70,6 +70,16 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     if {$setup_slack >= 0 && $hold_slack >= 0} break
+}
+# a level may mend hold at the endpoints instead (global_route_hold_repair "endpoints",
+# flow/scripts/hold_fix.tcl), with its reason in its settings
+if {[info exists global_route_hold_repair] && $global_route_hold_repair eq "endpoints"} {
+    source flow/scripts/hold_fix.tcl
+    set displacement [expr {[info exists detailed_place_displacement_um] ? $detailed_place_displacement_um : {0 0}}]
+    fix_hold_endpoints $hold_margin_ps 10.0 25.0 [expr {$setup_margin_ps + 20}] $displacement
+    report_corner_slacks "global route after the hold fix"
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 report_clock_changes $clock_cells $clock_cell_masters
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_setup.txt
