@@ -308,7 +308,7 @@ The first row is T24's routed path (474 to 489 ps) taken as 480 ps: T24 routed w
 router markers left, most of them in the spine's middle, where the multiplexer stands, so
 its wires are expected to come shorter once the spine routes clean. That is a judgement,
 and the top's routed runs are its test.
-The minimum stays at -25 ps, as for the other outputs. Before run B28 the read outputs
+The minimum stays at -25 ps, as for the other outputs. Before run B29 the read outputs
 had 125 ps, and the bank delivered them 435 ps after its mean arrival (B27), with 301 ps
 of slack in the bank and none left at the top.
 
@@ -584,7 +584,7 @@ that no clock gate drives, since the SRAMs take the free-running clock. Up to ru
 the pin joined that leaf. A macro clock pin takes 25 fF, about as much as 40 register
 clock pins, and the leaves that carried an SRAM reached 84 ps of clock slew at TT against
 the specification's 60 ps (B27 at sign-off: 105 pins over, worst the line-state
-registers on the last data SRAM's leaf). From run B28 each macro clock pin gets a
+registers on the last data SRAM's leaf). From run B29 each macro clock pin gets a
 ``BUFx12`` of its own at the row site nearest the pin, fed from the net that feeds the
 chosen leaf's buffer, so that the macro is clocked at about the leaf's arrival and the
 leaf keeps its registers' load alone.

@@ -80,7 +80,7 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 
 # Finishing reads the detailed route, or the ECO round where a level names it here. The bank's
 # repair after routing (setup, hold and slew on extracted parasitics) is its ECO round from run
-# B28 on; the top finishes its detailed route.
+# B29 on; the top finishes its detailed route.
 FINISH_SOURCE_hsp_bank ?= 5_3_eco
 finish_source = $(or $(FINISH_SOURCE_$(1)),5_route)
 
