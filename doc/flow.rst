@@ -753,6 +753,17 @@ target moves to the free-running tree net whose arrival, with the stage measured
 old tap and 0.35 ps for each um of added distance, comes nearest; the routes and parasitics
 are renewed after each pass, and there are up to three passes.
 
+A level may mend hold at its endpoints instead of by ``repair_timing -hold``
+(``global_route_hold_repair endpoints``, ``flow/scripts/hold_fix.tcl``). On the top's
+global-route parasitics that command never left its first iteration in 38 minutes (T24:
+953 endpoints at -58.0 ps, most of them scan inputs behind balanced port registers). The
+step takes every data and scan input of a flop and every input of a macro or hardened block
+whose hold slack at any loaded corner is under the hold margin, and puts a chain of
+``BUFx2`` cells at the pin, as many as the miss needs at 10 ps a cell (the fast corner), but
+no more than the pin's setup slack less the setup margin and 20 ps allows at 25 ps a cell
+(the slow corner). The cells are legalized, their nets routed again, and the step repeats up
+to three rounds. The top uses it from run T27 on.
+
 Detailed routing starts only from a design that is nearly met: with setup worse than
 -45 ps or hold worse than -10 ps after repair, the global-route stage stops with an
 error, so that the paths and the congestion can be read first. A level can set another
