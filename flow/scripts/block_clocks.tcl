@@ -124,8 +124,12 @@ proc retap_block_clocks {extra_libs window_ps} {
         global_route -start_incremental
         foreach move $moves {
             lassign $move buffer net
+            # the clock buffers are dont_touch (protect_clock_tree), which odb holds against a new connection too
+            set protected [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $net
+            $buffer setDoNotTouch $protected
         }
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
