@@ -41,6 +41,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 release_vt
+protect_clock_tree 0
 
 # clock-pin slew at TT
 # The specification limits clock-pin slew to 60 ps at TT, which no Liberty or SDC limit of the

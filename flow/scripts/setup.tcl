@@ -79,7 +79,9 @@ proc flat_name {name} {
 # 44.45 ps (run B27). Every buffer and inverter reached from the clock port, through clock gates
 # too, is therefore set dont_touch before each repair after the tree; the gates themselves are
 # dont_use, so repair has no master to swap them for. Returns the list of those buffers.
-proc protect_clock_tree {} {
+# With value 0 it lifts the mark, for a stage's own deliberate changes to the tree (the ECO
+# stage's sizing for clock slew and its port-clock balancing), which odb would refuse otherwise.
+proc protect_clock_tree {{value 1}} {
     set block [ord::get_db_block]
     set nets [list [[$block findBTerm clk] getNet]]
     set seen {}
@@ -104,8 +106,8 @@ proc protect_clock_tree {} {
             }
         }
     }
-    foreach inst $cells { $inst setDoNotTouch 1 }
-    puts "clock tree: [llength $cells] buffers and inverters set dont_touch"
+    foreach inst $cells { $inst setDoNotTouch $value }
+    puts "clock tree: [llength $cells] buffers and inverters set [expr {$value ? {dont_touch} : {free to change}}]"
     return $cells
 }
 
