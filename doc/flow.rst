@@ -742,8 +742,13 @@ with a wider margin, ``global_route_setup_margin_ps``. The bank uses 30 ps, beca
 63 ps of setup between global route (+10.1 ps after repair) and extraction (-52.8 ps). The
 stage writes ``5_1_global_route.odb`` and the guides ``5_1_global_route.guide``.
 
-Where a level has hardened blocks, the stage taps their clock pins again on global-route
-parasitics before any repair (``retap_block_clocks`` in ``flow/scripts/block_clocks.tcl``).
+Where a level has hardened blocks and sets ``global_route_block_clock_taps``, the stage taps
+their clock pins again on global-route parasitics before any repair (``retap_block_clocks`` in
+``flow/scripts/block_clocks.tcl``). No level sets it at present: in run T27 the step moved the
+taps in three passes, but the setup repair after it stopped at once with ``EST-0104``
+(inconsistent parasitics state), which was not resolved, and on T27's tree the banks' pins lay
+within -37 to +51 ps of their targets on global-route parasitics anyway (717 to 805 ps for 754 ps,
+the top's registers' mean having moved from 1,024 to 1,111 ps).
 In T24 the tree stage set each bank pin within 20 ps of its target on placement estimates,
 about 650 ps at SS, but on global-route parasitics the pins came at about 954 ps while the
 top's registers came only about 110 ps later than before, since the bank taps hang on long

@@ -30,8 +30,11 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_corner_slacks "global route"
 
-# hardened blocks' clock pins tapped again on these parasitics (flow/scripts/block_clocks.tcl)
-if {[llength $extra_libs]} {
+# hardened blocks' clock pins tapped again on these parasitics (flow/scripts/block_clocks.tcl),
+# where a level asks for it (global_route_block_clock_taps). In run T27 the step itself ran, but
+# setup repair after it stopped with EST-0104 (inconsistent parasitics state), so no level asks
+# for it until that is resolved.
+if {[llength $extra_libs] && [info exists global_route_block_clock_taps] && $global_route_block_clock_taps} {
     set clock_root_net [[[[ord::get_db_block] findBTerm clk] getNet] getName]
     retap_block_clocks $extra_libs 15
     report_corner_slacks "global route after the blocks' clock taps"
