@@ -79,6 +79,62 @@ foreach pair {0 1} {
         [ord::dbu_to_microns [expr {$x1 - $x0}]] $pair]
 }
 
+# read output registers at the crossbar edge
+# The read data outputs (rd_*) have 322 ps from the bank's mean clock arrival to their pins, since
+# the crossbar's read multiplexer takes most of the cycle outside (Port budgets). Left to the placer,
+# rd_line[77]_reg stood at x = 47 um, 107 um from its pin, and that output missed by 84 ps on
+# global-route parasitics after repair (run B29). Each register that drives an rd_* port through
+# buffers and inverters is therefore placed before global placement in the row nearest its pin that
+# reaches the east edge, in the first free place from the edge inward with a gap of
+# mouth_spacing_sites sites, and held during global placement like the mouth blocks.
+set core_x1 [[$block getCoreArea] xMax]
+set edge_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] >= $core_x1} { lappend edge_rows $row }
+}
+set edge_next {}
+set edge_registers 0
+set edge_depth 0
+foreach bterm [$block getBTerms] {
+    if {![string match rd_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set register ""
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { set register $inst; break }
+        if {![regexp {^(BUF|INV|HB)} $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$register eq ""} { error "global_place: no register drives [$bterm getName]" }
+    if {[$register getPlacementStatus] eq "FIRM"} continue
+    set pin_box [$bterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach row $edge_rows {
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {![dict exists $edge_next $row]} { dict set edge_next $row [$box xMax] }
+        # a row whose free place lies deeper than two registers from the edge counts as further away
+        set depth [expr {[$box xMax] - [dict get $edge_next $row]}]
+        set cost [expr {$distance + 4 * $depth}]
+        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $row $cost] }
+    }
+    set row [lindex $best 0]
+    set site [[$row getSite] getWidth]
+    set x [expr {[dict get $edge_next $row] - [[$register getMaster] getWidth]}]
+    set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
+    $register setOrient [$row getOrient]
+    $register setLocation $x [[$row getBBox] yMin]
+    $register setPlacementStatus FIRM
+    lappend held $register
+    dict set edge_next $row [expr {$x - $mouth_spacing_sites * $site}]
+    set edge_depth [expr {max($edge_depth, [[$row getBBox] xMax] - $x)}]
+    incr edge_registers
+}
+puts [format "global_place: %d read output registers at the crossbar edge, up to %.1f um deep" $edge_registers \
+    [ord::dbu_to_microns $edge_depth]]
+
 # congested corner
 # B22's router left most of its markers in this window above the last data SRAM and the tag
 # channel's mouth, so the placer may fill it to 40% only
