@@ -449,6 +449,22 @@ of its channel alike. The east block, shifted west by its overhang so that it en
 last SRAM's halo, took the global-route overflow off that SRAM's pin corner and put more of it
 on the third SRAM's (run B26), so the shift was dropped.
 
+Read output registers at the crossbar edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read data outputs have 322 ps from the bank's mean clock arrival to their pins (Port
+budgets). Left to the placer, their registers stood up to about 107 um from the pins
+(``rd_line[77]_reg`` at x = 47 um in run B29), and after global-route repair that output still
+missed by 84.1 ps, so B29's global route ended short of the route gate. From run B30,
+``flow/hsp_bank/global_place.tcl`` finds the register behind each ``rd_*`` port (through
+buffers and inverters) and places it before global placement in the row nearest its pin among
+the rows that reach the east edge, in the first free place from the edge inward, with
+``mouth_spacing_sites`` sites between neighbours; a row whose free place lies deeper counts as
+further away (four times its depth). The 522 registers then stand within 4.5 um of the edge, and
+they are held during global placement and released to legalization and repair like the mouth
+blocks. The wire of about 100 um that they leave behind lies on the path from
+``release_commit_line``, which has the whole cycle.
+
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
 
