@@ -25,7 +25,7 @@ proc hold_endpoints {} {
     return $pins
 }
 
-proc fix_hold_endpoints {margin_ps fast_stage_ps slow_stage_ps setup_reserve_ps displacement} {
+proc fix_hold_endpoints {margin_ps fast_stage_ps slow_stage_ps setup_reserve_ps displacement {max_minutes 15}} {
     set buffer_cell BUFx2_ASAP7_75t_R
     set block [ord::get_db_block]
     set pins [hold_endpoints]
@@ -44,8 +44,16 @@ proc fix_hold_endpoints {margin_ps fast_stage_ps slow_stage_ps setup_reserve_ps 
         }
         puts [format "hold fix: round %d, %d endpoints under %.1f ps, worst %.1f ps" $round [llength $misses] $margin_ps $worst]
         if {![llength $misses]} break
+        # Inserted on global-route parasitics, each buffer had its nets routed again at once: the first
+        # round of T27 (704 endpoints) ran 25 minutes without an end. The buffers therefore go in on
+        # placement estimates, and the global router routes their nets once, at the end of the round.
+        # A round also stops inserting after max_minutes, and says so.
+        estimate_parasitics -placement
         global_route -start_incremental
+        set started [clock seconds]
+        set left 0
         foreach miss $misses {
+            if {[clock seconds] - $started > 60 * $max_minutes} { incr left; continue }
             lassign $miss pin term slack setup
             set wanted [expr {int(ceil(($margin_ps - $slack) / $fast_stage_ps))}]
             set allowed [expr {int(floor(($setup - $setup_reserve_ps) / $slow_stage_ps))}]
@@ -65,7 +73,7 @@ proc fix_hold_endpoints {margin_ps fast_stage_ps slow_stage_ps setup_reserve_ps 
         detailed_placement -max_displacement $displacement
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
-        puts "hold fix: round $round, $inserted buffers on $mended endpoints, $short endpoints held short by their setup slack"
+        puts "hold fix: round $round, $inserted buffers on $mended endpoints, $short endpoints held short by their setup slack, $left left when the round's $max_minutes minutes ran out"
         if {!$inserted} break
     }
 }
