@@ -782,8 +782,12 @@ step takes every data and scan input of a flop and every input of a macro or har
 whose hold slack at any loaded corner is under the hold margin, and puts a chain of
 ``BUFx2`` cells at the pin, as many as the miss needs at 10 ps a cell (the fast corner), but
 no more than the pin's setup slack less the setup margin and 20 ps allows at 25 ps a cell
-(the slow corner). The cells are legalized, their nets routed again, and the step repeats up
-to three rounds. The top uses it from run T27 on.
+(the slow corner). The cells go in on placement estimates: inserted on global-route
+parasitics, each one had its nets routed again at once, and the first round of T27 (704
+endpoints) ran 25 minutes without an end. The global router then routes the new nets once,
+the cells are legalized, and the step measures again on global-route parasitics, up to three
+rounds. A round stops inserting after 15 minutes and reports how many endpoints it left. The
+top uses the step from run T27 on.
 
 Detailed routing starts only from a design that is nearly met: with setup worse than
 -45 ps or hold worse than -10 ps after repair, the global-route stage stops with an
