@@ -901,7 +901,11 @@ its channel edge. This abstract passed pin access in a probe on T21's placement 
 final database), and B27's views are written with it; top run T22 was placed, given its tree and
 routed on them (record T22). With ``ABSTRACT_SOURCE=4_cts`` on the make command line the
 views are written from the clock tree database with placement parasitics, so that
-the top can start before the bank is routed. Such views are estimates.
+the top can start before the bank is routed. Such views are estimates, and they serve the top
+only up to global route: their pins have no wire of the bank's own, so each M5 pin on the
+channel edge is a 24 nm square at the edge, which the top's detailed router could not reach
+(DRT-0255 on three pins of ``u_bank0`` in run T27; with an 83 nm stub on each, as the routed
+bank's views have, the router passed that place).
 
 Floorplan check
 ---------------
