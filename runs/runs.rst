@@ -296,6 +296,26 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 1,930,536 router markers at 80 % of the first pass
      - n/a
      - :doc:`bank_route_floorplan`
+   * - B29
+     - hsp_bank
+     - B27's flow with the read outputs at 540 ps, the tree left alone by repair, each SRAM clock pin on its own buffer and the port registers balanced to the mean of all registers (commits ecb2cb9 and 36941ce); stopped in the third repair round of global route, since rd_line[77] (register 107 um from its pin) could not meet the read budget
+     - -2.52 (placement), +5.55 (tree), -144.04 (global route), -85.54 (after two repair rounds)
+     - 0.00 (tree), -9.19 (after round 1)
+     - +4.93 (tree), -15.16 (after round 2)
+     - 53
+     - not routed
+     - util 0.60 (tree)
+     - :doc:`bank_route_floorplan`
+   * - B30
+     - hsp_bank
+     - B29's netlist and floorplan with the 522 read output registers placed at the crossbar edge (commit 85e1dc8); in global route when these rows were written
+     - +1.56 (placement), -33.79 (tree), -170.06 (global route), +17.76 (after setup repair, round 1), -114.33 (after round 1)
+     - -0.10 (tree), -9.16 (after round 1)
+     - +2.94 (tree), -63.69 FF (global route), -46.67 FF (after round 1)
+     - 478, at the crossbar edge (x = 140 to 150 um)
+     - not routed
+     - util 0.60 (tree)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
@@ -556,4 +576,14 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 491
      - not routed
      - 108,180 (65%) after the tree
+     - :doc:`top_placement`
+   * - T27
+     - akola_hsp
+     - T22's netlist on B29's tree-stage views with the denser grid, the tree left alone by repair, register-file clock pins on their own buffers (commit 84cebb0); global route with one repair round and hold mended at its endpoints (commit 7db962c); detailed route stopped on DRT-0255 at three channel-edge pins of u_bank0 (tree-stage views have 24 nm pins)
+     - +4.58 (placement), -75.16 (tree), -442.33 (global route), -218.26 (after repair and the hold fix)
+     - -1.32 (tree), -173.7 (global route), -14.1 (after repair)
+     - -43.65 (tree), -36.95 (global route), -35.19 (after the hold fix, 2,058 buffers)
+     - 409
+     - not routed
+     - 108,152 (65%) after the tree
      - :doc:`top_placement`
