@@ -300,7 +300,7 @@ One row for each implementation run that reached a stage worth recording. Timing
      - hsp_bank
      - B27's flow with the read outputs at 540 ps, the tree left alone by repair, each SRAM clock pin on its own buffer and the port registers balanced to the mean of all registers (commits ecb2cb9 and 36941ce); stopped in the third repair round of global route, since rd_line[77] (register 107 um from its pin) could not meet the read budget
      - -2.52 (placement), +5.55 (tree), -144.04 (global route), -85.54 (after two repair rounds)
-     - 0.00 (tree), -9.19 (after round 1)
+     - 0.00 (tree), -9.19 (after round 1), -0.74 (after round 2)
      - +4.93 (tree), -15.16 (after round 2)
      - 53
      - not routed
@@ -310,7 +310,7 @@ One row for each implementation run that reached a stage worth recording. Timing
      - hsp_bank
      - B29's netlist and floorplan with the 522 read output registers placed at the crossbar edge (commit 85e1dc8); in global route when these rows were written
      - +1.56 (placement), -33.79 (tree), -170.06 (global route), +17.76 (after setup repair, round 1), -114.33 (after round 1)
-     - -0.10 (tree), -9.16 (after round 1)
+     - -0.10 (tree), -19.00 (after round 1)
      - +2.94 (tree), -63.69 FF (global route), -46.67 FF (after round 1)
      - 478, at the crossbar edge (x = 140 to 150 um)
      - not routed
