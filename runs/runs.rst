@@ -312,7 +312,7 @@ One row for each implementation run that reached a stage worth recording. Timing
      - +1.56 (placement), -33.79 (tree), -170.06 (global route), +17.76 (after setup repair, round 1), -114.33 (after round 1)
      - -0.10 (tree), -19.00 (after round 1)
      - +2.94 (tree), -63.69 FF (global route), -46.67 FF (after round 1)
-     - 478, at the crossbar edge (x = 140 to 150 um)
+     - 478, most at the crossbar edge (x = 135 to 150 um)
      - not routed
      - util 0.60 (tree)
      - :doc:`bank_route_floorplan`
