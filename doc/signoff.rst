@@ -68,7 +68,9 @@ whole current (57.9 mW, 83 mA) on one node at the bank's centre, and each regist
 node at its own: in run T22 the worst drop on VDD (43.6 mV, 6.22 %) was the node of ``u_bank2`` at
 its centre (165.474, 81.3 um), the next three were the other banks' centres, and the heaviest
 currents in ``ir/VDD.current.csv`` were the V6 vias of the one M6 strap nearest each bank's centre
-(4.4 mA in each, across the die), where the grid reaches that node. In silicon a bank draws its
+(4.4 mA in each, across the die), where the grid reaches that node. Tried again with signoff 1.6d
+on T24's layout, fed at the bump points (``signoff run --only ir``), it read 6.91 % (48.3 mV) on VDD
+at the same node of ``u_bank2``, so the fault stands. In silicon a bank draws its
 current through the top's 392 to 414 V5 vias on its M5 supply pins, each from the bank cells
 nearest to it.
 
