@@ -88,6 +88,8 @@ foreach pair {0 1} {
 # reaches the east edge, in the first free place from the edge inward with a gap of
 # mouth_spacing_sites sites, and held during global placement like the mouth blocks.
 set core_x1 [[$block getCoreArea] xMax]
+# a probe may start the registers further in (READ_REGISTER_EDGE_GAP_UM); the flow starts at the edge
+set edge_gap [ord::microns_to_dbu [expr {[info exists ::env(READ_REGISTER_EDGE_GAP_UM)] ? $::env(READ_REGISTER_EDGE_GAP_UM) : 0}]]
 set edge_rows {}
 foreach row [$block getRows] {
     if {[[$row getBBox] xMax] >= $core_x1} { lappend edge_rows $row }
@@ -114,9 +116,9 @@ foreach bterm [$block getBTerms] {
     foreach row $edge_rows {
         set box [$row getBBox]
         set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-        if {![dict exists $edge_next $row]} { dict set edge_next $row [$box xMax] }
-        # a row whose free place lies deeper than two registers from the edge counts as further away
-        set depth [expr {[$box xMax] - [dict get $edge_next $row]}]
+        if {![dict exists $edge_next $row]} { dict set edge_next $row [expr {[$box xMax] - $edge_gap}] }
+        # a row whose free place lies deeper counts as further away
+        set depth [expr {[$box xMax] - $edge_gap - [dict get $edge_next $row]}]
         set cost [expr {$distance + 4 * $depth}]
         if {$best eq "" || $cost < [lindex $best 1]} { set best [list $row $cost] }
     }
