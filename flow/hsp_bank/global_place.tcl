@@ -85,11 +85,13 @@ foreach pair {0 1} {
 # rd_line[77]_reg stood at x = 47 um, 107 um from its pin, and that output missed by 84 ps on
 # global-route parasitics after repair (run B29). Each register that drives an rd_* port through
 # buffers and inverters is therefore placed before global placement in the row nearest its pin that
-# reaches the east edge, in the first free place from the edge inward with a gap of
-# mouth_spacing_sites sites, and held during global placement like the mouth blocks.
+# reaches the east edge, in the first free place inward with a gap of mouth_spacing_sites sites,
+# and held during global placement like the mouth blocks.
 set core_x1 [[$block getCoreArea] xMax]
-# a probe may start the registers further in (READ_REGISTER_EDGE_GAP_UM); the flow starts at the edge
-set edge_gap [ord::microns_to_dbu [expr {[info exists ::env(READ_REGISTER_EDGE_GAP_UM)] ? $::env(READ_REGISTER_EDGE_GAP_UM) : 0}]]
+# They start read_register_edge_gap_um in from the edge (the level's settings), since packed against
+# it in B30 they left 478 overflowed edges in global routing, 170 of 225 congested windows within
+# 17 um of the edge; started 10 um in (probe B31) they left 36.
+set edge_gap [ord::microns_to_dbu $read_register_edge_gap_um]
 set edge_rows {}
 foreach row [$block getRows] {
     if {[[$row getBBox] xMax] >= $core_x1} { lappend edge_rows $row }

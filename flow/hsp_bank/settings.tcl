@@ -31,6 +31,8 @@ set scan_enable_port scan_en
 set place_density 0.62
 set mouth_spacing_sites 4
 set mouth_overhang_um 8.0
+# the read output registers stand from this far in from the crossbar edge (global_place.tcl)
+set read_register_edge_gap_um 10.0
 set max_fanout 24
 set setup_margin_ps 10
 set hold_margin_ps 6
