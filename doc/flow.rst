@@ -460,9 +460,13 @@ missed by 84.1 ps, so B29's global route ended short of the route gate. From run
 buffers and inverters) and places it before global placement in the row nearest its pin among
 the rows that reach the east edge, in the first free place from the edge inward, with
 ``mouth_spacing_sites`` sites between neighbours; a row whose free place lies deeper counts as
-further away (four times its depth). The 522 registers then stand within 4.5 um of the edge, and
-they are held during global placement and released to legalization and repair like the mouth
-blocks. The wire of about 100 um that they leave behind lies on the path from
+further away (four times its depth). They are held during global placement and released to
+legalization and repair like the mouth blocks. Packed against the edge (B30, within 4.5 um of it),
+they left 478 overflowed edges in global routing (B29: 53), 170 of the 225 congested windows within
+17 um of the edge and 206 of them horizontal, where the registers' cells and the fill inputs crowd
+the last rows before the pins. Started 10 um in from the edge (``read_register_edge_gap_um``,
+probe B31, up to 14.5 um deep) they left 36, and the tree stage ended at -5.9 ps instead of
+-33.8 ps. The wire of about 100 um that they leave behind lies on the path from
 ``release_commit_line``, which has the whole cycle.
 
 Halos and keep-outs
