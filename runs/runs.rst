@@ -308,11 +308,21 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B30
      - hsp_bank
-     - B29's netlist and floorplan with the 522 read output registers placed at the crossbar edge (commit 85e1dc8); in global route when these rows were written
+     - B29's netlist and floorplan with the 522 read output registers placed at the crossbar edge (commit 85e1dc8); stopped in the setup repair of its second global-route round, an hour without progress, once B31 showed the cause of its overflow
      - +1.56 (placement), -33.79 (tree), -170.06 (global route), +17.76 (after setup repair, round 1), -114.33 (after round 1)
      - -0.10 (tree), -19.00 (after round 1)
      - +2.94 (tree), -63.69 FF (global route), -46.67 FF (after round 1)
      - 478, most at the crossbar edge (x = 135 to 150 um)
+     - not routed
+     - util 0.60 (tree)
+     - :doc:`bank_route_floorplan`
+   * - B31
+     - hsp_bank
+     - B30 with the read output registers started 10 um in from the crossbar edge (probe variable on commit 1bb2a95, the flow's setting from 08c03fe); in global-route repair when these rows were written
+     - +5.34 (placement), -5.91 (tree), -124.52 (global route)
+     - -0.01 (tree)
+     - +4.57 (tree), -43.44 FF (global route)
+     - 36
      - not routed
      - util 0.60 (tree)
      - :doc:`bank_route_floorplan`
