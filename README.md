@@ -30,7 +30,7 @@ Where the figures come from: the bank's layout was built from the bank RTL of co
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18 (commit 4c6aa66), bank 27 and 18 (B27's run on commit 64a0af3) | `signoff run` on each level |
 | Coverage | 90% lines and branches | top 96.0% and 93.5%; bank 99.6% and 99.5% with its bank-pin bench, 88.0% branches with the top's bench alone | `signoff run` on each level |
 | SLVT share | at most 28% per level | bank 6.6% of 48,836 cells (B27); top 5.8% of 68,168 cells (T22) | `make check-slvt` |
-| Clock at the bank's registers | port-register skew at most 5% of the period | 82.7 ps at SS, 49.4 ps at TT against 44.45 ps; clock slew 84.1 ps against 60 ps at TT (B27); B29 and B30 keep every repair off the tree and put the SRAMs' clock pins on buffers of their own (1,593 port registers within 15.5 ps of their mean after B30's tree, placement estimates), not yet routed | `signoff run` on the bank (B27) |
+| Clock at the bank's registers | port-register skew at most 5% of the period | 82.7 ps at SS, 49.4 ps at TT against 44.45 ps; clock slew 84.1 ps against 60 ps at TT (B27); B29 and B30 keep every repair off the tree and put the SRAMs' clock pins on buffers of their own (B31: 1,593 port registers within 12.9 ps of their mean after the tree, placement estimates), not yet routed | `signoff run` on the bank (B27) |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank 0.30% (2.1 mV, VSS) at its M5 pins (B27); top: the sign-off command reads 6.22% on VDD at a bank's centre node (a `tool:` row, see Open) and 3.49% on VSS (T22, fed over the M9 straps); flat with the banks' currents over their vias (`make check-ir`, T22): VDD 3.60%, VSS 3.58% fed over the straps, 4.34% and 4.14% fed at the bump points; the twice denser grid now in the flow read 1.19% and 1.30% over the straps and 2.05% and 1.69% at the bump points on T22's layout (probe, record T24) | `signoff run` on each level, `make check-ir` |
 | Bank power | none | 57.9 mW on the top's workload (typical Liberty only for the SRAMs) | `signoff run` on the bank (B27) |
 | Bank outline | near-square at 54% starting utilization | 149.96 x 150.12 um core, 53.9% with the scan netlist | `make check-floorplan-hsp_bank` |
