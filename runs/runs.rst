@@ -319,9 +319,9 @@ One row for each implementation run that reached a stage worth recording. Timing
    * - B31
      - hsp_bank
      - B30 with the read output registers started 10 um in from the crossbar edge (probe variable on commit 1bb2a95, the flow's setting from 08c03fe); in global-route repair when these rows were written
-     - +5.34 (placement), -5.91 (tree), -124.52 (global route)
-     - -0.01 (tree)
-     - +4.57 (tree), -43.44 FF (global route)
+     - +5.34 (placement), -5.91 (tree), -124.52 (global route), +30.01 (after setup repair, round 1), -45.70 (after round 1)
+     - -0.01 (tree), -1.88 (after round 1)
+     - +4.57 (tree), -43.44 FF (global route), -57.64 (after round 1)
      - 36
      - not routed
      - util 0.60 (tree)
