@@ -151,7 +151,13 @@ variable                                ``hsp_bank``                      use
 ``global_route_design_repair``          not set (1)                       design repair at global route; the top: 0
 ``global_route_setup_repair_args``      not set                           extra arguments of setup repair at global route;
                                                                           the top: ``-max_iterations 400``
-``global_route_hold_repair``            not set (1)                       hold repair at global route; the top: 0
+``global_route_hold_repair``            not set (1)                       hold repair at global route: 1 by
+                                                                          ``repair_timing``, 0 none, ``endpoints``
+                                                                          by ``hold_fix.tcl``; the top: endpoints
+``global_route_block_clock_taps``       not set (0)                       hardened blocks' clock pins tapped again
+                                                                          on global-route parasitics (off: EST-0104)
+``read_register_edge_gap_um``           10.0                              distance of the read output registers
+                                                                          from the crossbar edge (bank only)
 ``global_route_critical_nets_percent``  not set                           nets given the upper layers first; the top: 10
 ``route_passes``                        20                                detailed-router passes (optional, 12)
 ``synth_blackboxes``                    not set                           modules kept as black boxes, such as a
