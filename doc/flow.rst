@@ -864,7 +864,10 @@ gate moves alone, and added 2,348 cells (2,042 repeaters and 294 hold buffers am
 resized 107. The incremental global route had removed the wires of 4,793 nets, and the
 router's first pass stood at 1,930,536 markers, spread over the whole block, when it had done
 80 % of the block after 29 minutes, so it was stopped. ``flow/scripts/finish.tcl`` therefore
-still reads ``5_route.odb``, and the ECO stage is run on its own with ``make eco-hsp_bank``.
+still reads ``5_route.odb`` by default; ``make finish-hsp_bank FINISH_SOURCE_hsp_bank=5_3_eco``
+finishes from the ECO round instead, once that converges, and the ECO stage is run on its own with
+``make eco-hsp_bank``. From B29 on the stage lifts the tree's dont_touch mark for its own sizing
+and port-clock balancing and sets it again before its repair.
 
 Finishing
 ---------

@@ -78,10 +78,10 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 	@mkdir -p $(@D)/logs
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/eco.tcl > $(@D)/logs/5_3_eco.log 2>&1 || (tail -20 $(@D)/logs/5_3_eco.log; exit 1)
 
-# Finishing reads the detailed route, or the ECO round where a level names it here. The bank's
-# repair after routing (setup, hold and slew on extracted parasitics) is its ECO round from run
-# B29 on; the top finishes its detailed route.
-FINISH_SOURCE_hsp_bank ?= 5_3_eco
+# Finishing reads the detailed route, or the ECO round where FINISH_SOURCE_LEVEL names it
+# (5_3_eco on the make command line). The ECO round has not yet ended in a converged route on a
+# routed bank (runs B25 and B28), so no level names it by default.
+FINISH_SOURCE_hsp_bank ?=
 finish_source = $(or $(FINISH_SOURCE_$(1)),5_route)
 
 $(FLOW_BUILD)/%/stamps/finish: $(FLOW_BUILD)/%/$$(call finish_source,$$*).odb FORCE
