@@ -18,8 +18,8 @@ Where the figures come from: the bank's layout was built from the bank RTL of co
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, func at SS | 889 ps | bank routed and extracted: -34.1 ps (57 endpoints); top routed and extracted (T22): -425.3 ps (2,295 endpoints, 159.2 ns in all); top T24 by the flow's extraction -337.8 ps (73.5 ns in all), sign-off timing not yet run; top T27 at global route (estimate) -218.3 ps (14.1 ns in all); flat across both levels -373.3 ps | `signoff run` on each level (B27, T22) |
-| Hold at SS, TT and FF | 0 ps | bank: -11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF (1 endpoint each); top -44.2 ps at SS, -50.8 ps at TT, -60.4 ps at FF (572 endpoints), all into the banks' scan inputs; flat -95.4 ps at FF; top T24 by the flow's extraction -66.3 ps at SS, -48.2 ps at FF; top T27 at global route after its hold fix -35.2 ps (34 endpoints held short by their setup slack) | `signoff run` on each level (B27, T22) |
+| Clock, func at SS | 889 ps | bank routed and extracted: -34.1 ps (57 endpoints); top routed and extracted (T22): -425.3 ps (2,295 endpoints, 159.2 ns in all); top T24 by the flow's extraction -337.8 ps (73.5 ns in all), sign-off timing not yet run; top T27 at global route (estimate) -218.3 ps (14.1 ns in all); bank B31 at global route (estimate) +30.0 ps; flat across both levels -373.3 ps | `signoff run` on each level (B27, T22) |
+| Hold at SS, TT and FF | 0 ps | bank: -11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF (1 endpoint each); top -44.2 ps at SS, -50.8 ps at TT, -60.4 ps at FF (572 endpoints), all into the banks' scan inputs; flat -95.4 ps at FF; top T24 by the flow's extraction -66.3 ps at SS, -48.2 ps at FF; top T27 at global route after its hold fix -35.2 ps (34 endpoints held short by their setup slack); bank B31 at global route -9.2 ps | `signoff run` on each level (B27, T22) |
 | Fill lines per cycle, sustained workload | at least 0.875 | 0.99 | bench `workload` |
 | Release lines per cycle, sustained workload | at least 0.875 | 0.94 | bench `workload` |
 | Snoop latency, worst bank | at most 11 | 9 in every bank | bench `latency`, `make bank-latency` |
