@@ -318,12 +318,12 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B31
      - hsp_bank
-     - B30 with the read output registers started 10 um in from the crossbar edge (probe variable on commit 1bb2a95, the flow's setting from 08c03fe); global route with three repair rounds, inside the route gate; detailed route started
+     - B30 with the read output registers started 10 um in from the crossbar edge (probe variable on commit 1bb2a95, the flow's setting from 08c03fe); global route with three repair rounds, inside the route gate; detailed route stopped in its sixteenth pass at the end of the session (118 markers after the fifteenth)
      - +5.34 (placement), -5.91 (tree), -124.52 (global route), -45.70 (after round 1), +8.61 (after round 2), +30.01 (after round 3)
      - -0.01 (tree), -1.88 (after round 1), 0.00 (after round 3)
      - +4.57 (tree), -43.44 FF (global route), -57.64 (after round 1), -38.21 (after round 2), -9.16 (after round 3)
      - 36
-     - not routed
+     - 118 router markers after pass 14 (stopped)
      - util 0.60 (tree)
      - :doc:`bank_route_floorplan`
    * - T1

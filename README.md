@@ -59,7 +59,7 @@ Open (every miss of the bank's run is in `signoff/pending` with its figure; so i
 - IR drop, top: the sign-off command's top run hangs each bank's whole current (57.9 mW) on one node at the bank's centre, and its VDD figure (6.22%, T22) is that node, so `drop/VDD` stands in `signoff/pending` as a `tool:` row and `make check-ir` stands in for it. That check spreads each bank's current over the vias on its supply pins by the bank's own power map and each register file's over its pin vias. On T22 it misses: VDD 3.60% and VSS 3.58% against 3% fed over the M9 straps, 4.34% and 4.14% fed at the bump points, worst at the register files' vias and in the spine's middle (3.26% and 3.53% at standard cells), where the core grid's M5 and M6 straps are too sparse. The grid in the flow is now twice as dense (M5 every 2.7 um, M6 and M7 every 5.4 um a rail; at global route, run T25, it takes 3.8% of the routing resources and leaves 491 overflowed edges against T24's 227; T25's setup repair ended worse than it began, which was not understood); on T22's layout with that grid the check reads 1.19% and 1.30% fed over the straps and 2.05% and 1.69% at the bump points, inside the top's 2.5% share (a probe, not a routed run). The sign-off configuration now includes the bump-point sources table, which T22's runs did not use. The drop inside a register file is not modelled.
 - Flat timing (`make check-flat`) misses in every session: -373.3 ps setup at SS, -95.4 ps hold at FF, every bank's input budgets and output max budget, and 6 tie-cell nets of the banks without parasitics. The top's clock report (`make check-clocks`) cannot run on T22 or T24: the gate-delay and port-delay buffers that the tree stage inserted were named after a unit's gate, so their names hold a slash inside the unit and no SPEF reader finds their nets (11 drivers with the flow's SPEF). The flow names them without a slash since commit 57015be, after T24's tree, and the check now reads the flow's own database and SPEF, with which B27's figures equal those read from the sign-off SPEF.
 - Bank routing: 34 router markers (9 shorts), 3 LVS shorts (VDD and VSS to signal nets among them) and 4 DRC markers (M4.S.1), 28 of the markers along the last data SRAM's east edge (run B27).
-- Bank timing: -34.1 ps setup at SS (57 endpoints), one hold miss at each corner (-11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF), 23 data pins over the slew limit at SS, port-register skew 82.7 ps at SS and 49.4 ps at TT against 44.45 ps (the lookup entries' registers early on the routed tree), clock slew 84.1 ps against 60 ps at TT (105 pins), all run B27. The causes of the port skew (repair at global route swapped five root clock buffers to SLVT) and of the clock slew (an SRAM's 25 fF clock pin on a register leaf) are fixed in the flow from B29 on, but no routed bank has the fixes yet. B29 stopped in global route: its `rd_line[77]` register stood 107 um from its pin and missed the new read budget by 84.1 ps. B30, with the read registers packed at the crossbar edge, met setup after its first setup repair at global route (+17.8 ps) and read -114.3 ps and -46.7 ps hold after legalization and the incremental route (`line_refetch[76]`, the path of B27's worst miss), but its global route left 478 overflowed edges at the edge, and it was stopped. B31 starts those registers 10 um in: 36 overflowed edges, -5.9 ps after the tree and -124.5 ps on global-route parasitics before repair; it ended global route at +30.0 ps setup and -9.2 ps hold after three repair rounds, inside the route gate, and its detailed route was started as the session ended. The ECO round after detailed routing (`make eco-hsp_bank`; `FINISH_SOURCE_hsp_bank=5_3_eco` makes finishing read it) has not yet converged on a routed bank (B25, B28 stopped), so finishing reads the detailed route.
+- Bank timing: -34.1 ps setup at SS (57 endpoints), one hold miss at each corner (-11.0 ps at SS, -1.1 ps at TT, -1.2 ps at FF), 23 data pins over the slew limit at SS, port-register skew 82.7 ps at SS and 49.4 ps at TT against 44.45 ps (the lookup entries' registers early on the routed tree), clock slew 84.1 ps against 60 ps at TT (105 pins), all run B27. The causes of the port skew (repair at global route swapped five root clock buffers to SLVT) and of the clock slew (an SRAM's 25 fF clock pin on a register leaf) are fixed in the flow from B29 on, but no routed bank has the fixes yet. B29 stopped in global route: its `rd_line[77]` register stood 107 um from its pin and missed the new read budget by 84.1 ps. B30, with the read registers packed at the crossbar edge, met setup after its first setup repair at global route (+17.8 ps) and read -114.3 ps and -46.7 ps hold after legalization and the incremental route (`line_refetch[76]`, the path of B27's worst miss), but its global route left 478 overflowed edges at the edge, and it was stopped. B31 starts those registers 10 um in: 36 overflowed edges, -5.9 ps after the tree and -124.5 ps on global-route parasitics before repair; it ended global route at +30.0 ps setup and -9.2 ps hold after three repair rounds, inside the route gate, and its detailed route was stopped at the session's end in its sixteenth pass at 118 markers (no database written). The ECO round after detailed routing (`make eco-hsp_bank`; `FINISH_SOURCE_hsp_bank=5_3_eco` makes finishing read it) has not yet converged on a routed bank (B25, B28 stopped), so finishing reads the detailed route.
 - The top's own logic is 41,985 cells at synthesis against a plan of 15,000 (the size bar is 45,000).
 - With the top's bench alone the bank's branch coverage is 88.0%, because the hold queue cannot be reached from the top's ports under the specified link order. Surviving mutants and their reasons are listed in `doc/verification.rst`.
 - `make finish-hsp_bank` in a build folder made by other stage scripts redoes every stage whose inputs' content changed, so runs were continued by their stage commands (records B24, T22). A failed global route leaves its database behind, and make then takes it as up to date (record B24).
