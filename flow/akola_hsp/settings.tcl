@@ -34,9 +34,15 @@ set flow_free_ports {scan_en}
 # floorplan
 set die_aspect 1.6
 set edge_margin_um 4.0
-set strip_width_um 80.0
-set spine_width_um 40.0
-# a probe may widen the spine at the strips' cost (SPINE_WIDTH_UM, STRIP_WIDTH_UM); the flow does not
+# The spine is 60 um wide and the strips about 74 um (the strips' width here is the least that the
+# floorplan accepts). With a 40 um spine, global routing left 531 overflowed edges, most in the
+# spine's middle where the bank channel meets it (run T29); at 60 um it left 77 (run T30), at a
+# cost of 31 ps of setup after the global-route round on the paths that cross the spine. The top's
+# detailed route needs the tracks more than those picoseconds: T24 left 13,176 router markers
+# after two passes with 227 overflowed edges, most of them in the spine's middle.
+set strip_width_um 74.0
+set spine_width_um 60.0
+# a probe may set other widths (SPINE_WIDTH_UM, STRIP_WIDTH_UM)
 if {[info exists ::env(SPINE_WIDTH_UM)]} { set spine_width_um $::env(SPINE_WIDTH_UM) }
 if {[info exists ::env(STRIP_WIDTH_UM)]} { set strip_width_um $::env(STRIP_WIDTH_UM) }
 set bank_channel_um 12.0
@@ -107,6 +113,7 @@ set port_clock_window_ps 15
 # detailed route
 # The bank's first router pass took 59 minutes of processor time on a sixteenth of the top's cell
 # area (B27). The top's first pass took 50 minutes on 12 threads and left 61,551 markers, and its
-# second went at the same pace (T22). The top's route is bounded so that its database, GDS and
-# sign-off run fit in one working session; the markers left are listed as they stand.
-set route_passes 1
+# second went at the same pace (T22); at 14 threads T24's two passes took 45 and 40 minutes
+# (42,901 and 13,176 markers). The top's route is bounded to five passes, so that its database,
+# GDS and sign-off run fit in one working session; the markers left are listed as they stand.
+set route_passes 4
