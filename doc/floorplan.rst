@@ -14,8 +14,8 @@ their north-south runs.
 
 The floorplan is written by ``flow/akola_hsp/floorplan.tcl``, which finds the banks, register files
 and ports by name and takes every size from the bank abstract and the placement site. The sizes
-below are those of the bank abstract of 150.912 x 150.960 um. A different abstract moves them by the
-same rules.
+below are those of the bank abstract of 154.368 x 154.464 um (run B31) and were read from run T30's
+floorplan. A different abstract moves them by the same rules.
 
 Slices
 ------
@@ -23,12 +23,12 @@ Slices
 ============== ============ ====================================================================
 Slice          Width (um)   Content
 ============== ============ ====================================================================
-west strip     82.458       ``u_west_port``, ``u_read_tracker`` (fill delay stages included) with
+west strip     74.646       ``u_west_port``, ``u_read_tracker`` (fill delay stages included) with
                             its two ``fakeregfile_128x64``, ``u_config``
-west column    150.912      ``u_bank0`` (north, R0) over ``u_bank2`` (south, MX)
-spine          40           ``u_crossbar``
-east column    150.912      ``u_bank1`` (north, MY) over ``u_bank3`` (south, R180)
-east strip     82.562       ``u_release_scheduler`` with its ``fakeregfile_128x64`` slot table,
+west column    154.368      ``u_bank0`` (north, R0) over ``u_bank2`` (south, MX)
+spine          59.976       ``u_crossbar``
+east column    154.368      ``u_bank1`` (north, MY) over ``u_bank3`` (south, R180)
+east strip     74.718       ``u_release_scheduler`` with its ``fakeregfile_128x64`` slot table,
                             ``u_line_out``
 ============== ============ ====================================================================
 
@@ -51,24 +51,33 @@ Sizes
 
 The die height holds two banks, the channel between them and an edge margin of 4.05 um at the
 north and south (the 4 um margin rounded up to whole rows and sites). The core height is the
-largest whole number of 0.27 um rows within two banks and a 12 um channel: 1,162 rows, 313.74 um.
-The channel then is 11.82 um, within the 12 um limit. The die is 321.84 um high.
+largest whole number of 0.27 um rows within two banks and a 12 um channel: 1,188 rows, 320.76 um.
+The channel then is 11.784 um, within the 12 um limit. The die is 328.86 um high.
 
-The die width is 1.6 times the height, 514.944 um. Less the margins the core is 506.844 um wide,
-which leaves 165.02 um for the two strips after both columns and a 40 um spine. The west strip
-takes its half rounded down to whole sites (82.458 um) and the east strip the rest (82.562 um).
+The die width is 1.6 times the height, 526.176 um. Less the margins the core is 518.076 um wide,
+which leaves 149.34 um for the two strips after both columns and the spine. The spine is 60 um
+wide (59.976 um once each bank stands on the M5 tracks), and each strip takes about half of the
+rest.
+
+The spine was 40 um wide up to run T29, with strips of about 82 um. T29's global route left 531
+overflowed edges, most of them in the spine's middle, where the bank channel meets it and the
+four banks' fill and read buses turn into the crossbar. Run T30, the same netlist with a 60 um
+spine, left 77, at a cost of 31 ps of setup after the global-route round on the paths that cross
+the spine (the run records, "T30: probe with a wider spine"). The top's detailed route needs those
+tracks more than the picoseconds: run T24 left 13,176 router markers after two passes with 227
+overflowed edges, most of them in the spine's middle.
 
 ======================== ==================== ========================
 Item                     Position (um)        Size (um)
 ======================== ==================== ========================
-die                      0, 0                 514.944 x 321.840
-core                     4.050, 4.050         506.844 x 313.740
-``u_bank0``, ``u_bank1`` x 86.508 and 277.420 150.912 x 150.960, y from
-                                              166.830
-``u_bank2``, ``u_bank3`` x 86.508 and 277.420 150.912 x 150.960, y from
-                                              4.050
-bank channels            y 155.010 to 166.830 11.82 wide
-spine                    x 237.420 to 277.420 40
+die                      0, 0                 526.176 x 328.860
+core                     4.050, 4.050         518.076 x 320.760
+``u_bank0``, ``u_bank1`` x 78.696 and 293.040 154.368 x 154.464, y from
+                                              170.304
+``u_bank2``, ``u_bank3`` x 78.696 and 293.040 154.368 x 154.464, y from
+                                              4.056
+bank channels            y 158.520 to 170.304 11.784 wide
+spine                    x 233.064 to 293.040 59.976
 ======================== ==================== ========================
 
 The register files have their pins on the west edge of their own frame (M4), and each faces the
