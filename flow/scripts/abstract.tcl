@@ -40,8 +40,9 @@ puts [format "abstract: mean register clock arrival %.1f ps at %s" $mean_arrival
 # one corner in this session, so that each view keeps its own clock-to-output times
 write_timing_model -library_name ${top}_$view_corner -cell_name $top $out_dir/${top}_$view_corner.lib
 # The abstract is written without bloating, and each obstruction that overlaps a single pin goes
-# into that pin's port. Bloated, the obstructions covered every pin, and at the top pin access
-# found no access point for one pin of each bank (run T21).
+# into that pin's port; one that lies inside the pin column across several pins is dropped
+# (flow/scripts/abstract_pins.py). Bloated, the obstructions covered every pin, and at the top pin
+# access found no access point for one pin of each bank (run T21).
 if {$view_corner eq "SS"} {
     write_abstract_lef $out_dir/$top.raw.lef
     exec python3 flow/scripts/abstract_pins.py $out_dir/$top.raw.lef $out_dir/$top.lef >@ stdout 2>@ stderr
