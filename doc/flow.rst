@@ -962,6 +962,24 @@ channel edge is a 24 nm square at the edge, which the top's detailed router coul
 (DRT-0255 on three pins of ``u_bank0`` in run T27; with an 83 nm stub on each, as the routed
 bank's views have, the router passed that place).
 
+An obstruction that overlaps two or more pins and lies wholly inside their column at the edge is
+dropped by the same script. B31's abstract had seven such slivers on M4, 5 nm wide (x = 154.356 to
+154.361 um) and up to 0.94 um long, across runs of neighbouring crossbar pins. B31's DEF has no
+metal there: every M4 wire of the bank that reaches the crossbar edge ends at x = 154.356 um, so
+the slivers come from the abstract's merging of shapes. One of them took the last access point of
+``rd_line[375]`` in all four banks (DRT-0073 when T30's detailed route started). Moving the banks
+in x by other steps than the route stage's 6 nm (0, 3, 9, 12 and 18 nm from the pin's outer edge)
+only moved the failure to ``fill_line[127]`` or ``fill_line[383]``. With the slivers dropped,
+pin access completed on T30's placement with the route stage's step (996 planar and 7,168 via
+access points on the banks' pins). The flow's abstract stage, run again on B31's final database,
+writes the same LEF byte for byte as the cleaned copy that T30 was routed on.
+
+A database keeps the abstract that it was built with, and OpenROAD does not take a master's
+obstructions out (``dbBox_destroy`` leaves them). ``flow/scripts/rebase_views.tcl`` (not a stage)
+moves a database onto new views: it writes the database as DEF in one session and reads it back
+on the kit, the macros and the views in ``BANK_VIEWS`` in a second. T30's global-route database
+was moved so before its detailed route; the guides stay in their own file.
+
 Floorplan check
 ---------------
 
