@@ -91,3 +91,54 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus $status
     puts "route: [$inst getName] moved by $dx nm in x with its $moved V5 vias"
 }
+
+# register files on the M4 track grid, with the grid's V4 vias on their supply pins
+# The register files' signal pins are 24 nm squares on M4 at their pin edge. On T30's floorplan
+# they lay 6, 18 and 24 nm off the top's horizontal M4 tracks (the slot table, and the read
+# tracker's locations 0 and 1), and the router's first pass stopped on three pins of the slot
+# table (DRT-0255, no path from the track 6 nm above the pin's centre, which the register file's
+# own M4 obstruction borders). Each register file moves by the least step in y that centres its
+# M4 signal pins on the tracks. Its supply pins lie along M4 too, so the V4 vias that join them to
+# the grid's M5 straps over the register file move with it, along those straps.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_cells} continue
+    set offsets {}
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+        set layer [[lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        if {[$layer getName] ne "M4"} continue
+        set box [$term getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict incr offsets [expr {(($centre - $origin) % $pitch + $pitch) % $pitch}]
+    }
+    if {[dict size $offsets] == 0} continue
+    if {[dict size $offsets] != 1} { error "route: the M4 pins of [$inst getName] lie at [dict size $offsets] offsets to the tracks: $offsets" }
+    set offset [lindex [dict keys $offsets] 0]
+    if {$offset == 0} continue
+    set dy [expr {$offset <= $pitch / 2 ? -$offset : $pitch - $offset}]
+    set box [$inst getBBox]
+    set moved 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} continue
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} { set via [$shape getTechVia] }
+                if {$via eq "NULL"} continue
+                if {[[$via getBottomLayer] getName] ne "M4"} continue
+                lassign [$shape getViaXY] x y
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+                set type [$shape getWireShapeType]
+                odb::dbSBox_destroy $shape
+                odb::dbSBox_create $swire $via $x [expr {$y + $dy}] $type
+                incr moved
+            }
+        }
+    }
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+    puts "route: [$inst getName] moved by $dy nm in y onto the M4 tracks ([dict get $offsets $offset] pins) with its $moved V4 vias"
+}
