@@ -8,6 +8,8 @@ read_constraints_propagated
 set_false_path -setup -from [get_ports $scan_enable_port]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+# hardened blocks' abstracts read again, for a database built on older views (flow/scripts/refresh_views.tcl)
+if {[info exists ::env(REFRESH_BLOCK_VIEWS)] && $::env(REFRESH_BLOCK_VIEWS)} { source flow/scripts/refresh_views.tcl }
 # a level's own step before the router, with its reason there
 if {[file exists flow/$level/pre_route.tcl]} { source flow/$level/pre_route.tcl }
 
