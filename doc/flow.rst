@@ -974,11 +974,17 @@ pin access completed on T30's placement with the route stage's step (996 planar 
 access points on the banks' pins). The flow's abstract stage, run again on B31's final database,
 writes the same LEF byte for byte as the cleaned copy that T30 was routed on.
 
-A database keeps the abstract that it was built with, and OpenROAD does not take a master's
-obstructions out (``dbBox_destroy`` leaves them). ``flow/scripts/rebase_views.tcl`` (not a stage)
-moves a database onto new views: it writes the database as DEF in one session and reads it back
-on the kit, the macros and the views in ``BANK_VIEWS`` in a second. T30's global-route database
-was moved so before its detailed route; the guides stay in their own file.
+A database keeps the abstract that it was built with. OpenROAD does not take a master's
+obstructions out (``dbBox_destroy`` leaves them), nor reads a LEF into a library that exists.
+``flow/scripts/refresh_views.tcl`` (not a stage; the route stage sources it when
+``REFRESH_BLOCK_VIEWS=1``) reads each view LEF from a copy under a library name of its own and
+swaps every instance of the old master to the new one of the same name, which keeps its place,
+orientation, connections and the module hierarchy. T30's global-route database was routed so. A
+first form wrote the database as DEF and read it back on the new views; that loses the module
+hierarchy, so that names such as ``u_read_tracker/cell_0`` stand flat with a slash, and the flow's
+timer found none of the units' nets in its own SPEF (STA-1650 after that route, whose threshold
+ECO and finishing timed the layout without those parasitics). It was taken out, and that route is
+not a run of record.
 
 Floorplan check
 ---------------
