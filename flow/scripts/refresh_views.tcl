@@ -13,7 +13,9 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 foreach lef $extra_lefs {
-    set copy [file join $out_dir [file rootname [file tail $lef]]_views.lef]
+    # the copy stays out of the level's folder, whose LEF files KLayout reads beside the DEF
+    file mkdir [file join $out_dir refreshed_views]
+    set copy [file join $out_dir refreshed_views [file rootname [file tail $lef]]_views.lef]
     file copy -force $lef $copy
     read_lef $copy
     set lib [$db findLib [file rootname [file tail $copy]]]
