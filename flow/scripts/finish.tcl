@@ -20,6 +20,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "finish: dont_touch lifted from $lifted cells"
 
+# masters that no instance uses, shadowed by a used master of the same name
+# After flow/scripts/refresh_views.tcl the database holds a hardened block's old abstract beside
+# the new one, under the same name. Sign-off's LEF check read the first, unused one and found five
+# differences from the block's LEF (T30's first sign-off run); the unused master is destroyed.
+set block [ord::get_db_block]
+set used_masters {}
+foreach inst [$block getInsts] { dict set used_masters [[$inst getMaster] getName] [$inst getMaster] }
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {![dict exists $used_masters $name] || [dict get $used_masters $name] eq $master} continue
+        set users 0
+        foreach inst [$block getInsts] { if {[$inst getMaster] eq $master} { incr users } }
+        if {$users} continue
+        odb::dbMaster_destroy $master
+        puts "finish: unused master $name of library [$lib getName] destroyed beside the one in use"
+    }
+}
+
 # fill
 # plain fillers only, since decap cells put in after routing can break spacing to the wires
 # each threshold flavour needs its own fillers, because the placer matches their implant layers

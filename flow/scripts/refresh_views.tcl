@@ -6,7 +6,8 @@
 # each view LEF named in extra_lefs is read from a copy under a library name of its own, and every
 # instance of the old master is swapped to the new one of the same name, which keeps its place,
 # orientation, connections and the design's hierarchy. The route stage sources this file when
-# REFRESH_BLOCK_VIEWS is 1.
+# REFRESH_BLOCK_VIEWS is 1. The old master stays in the database until finishing destroys it
+# (flow/scripts/finish.tcl), since sign-off's LEF check reads the first master of a name.
 # A first form wrote the database as DEF and read it back on the new views. That loses the
 # module hierarchy: names such as u_read_tracker/cell_0 then stand flat with a slash, and the
 # flow's timer found none of the units' nets in its SPEF (STA-1650 on T30's first route).
