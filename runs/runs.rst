@@ -639,11 +639,11 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`top_placement`
    * - T30
      - akola_hsp
-     - probe: T29 with the spine 60 um wide and the strips 74.4 um (probe variables on commit 7b83087), cores 0 to 7 at eight threads; floorplan to global route, not routed
-     - -44.80 (placement), -67.20 (tree), -294.78 (global route), -153.12 (after setup repair), -225.56 (after the round)
-     - -4.14 (placement), -1.10 (tree), -194.14 (global route), -27.79 (after the round)
-     - +24.55 (placement), -87.84 (tree), -58.29 (after the hold fix, 123 endpoints held short)
+     - T29's netlist with the spine 60 um wide and the strips 74 um (probe variables on commit 7b83087, the flow's widths since b2b7576), cores 0 to 7 at eight threads to global route; detailed route of that database on B31's final views with the cleaned abstract (d5fe476), the register files on the M4 tracks (576fd7b) and the abstract read again by master swap (dc0b321), five passes at twelve threads; threshold ECO (6,730 swaps); finish (608c424); sign-off on 7ab6eaf: lvs (63 shorts, 1 open), drc, parasitics, slack, electrical open, macros failed on the old abstract left in the database (fixed at finishing, 06aa784)
+     - -44.80 (placement), -67.20 (tree), -294.78 (global route), -153.12 (after setup repair), -225.56 (after the round), -314.15 (routed, flow's extraction), -286.46 (after the threshold ECO; sign-off -286.46)
+     - -4.14 (placement), -1.10 (tree), -194.14 (global route), -27.79 (after the round), -95.72 (routed), -12.80 (after the ECO), -11.1 (sign-off)
+     - +24.55 (placement), -87.84 (tree), -58.29 (after the hold fix, 123 endpoints held short), -106.98 FF (routed, flow's extraction), -179.82 SS and -124.96 FF (sign-off, 2,195 endpoints at FF)
      - 77
-     - not routed
-     - 44,657 cells at synthesis
+     - 3,268 router markers after pass 4 (3,033 in front of the slot table's pins); sign-off: 63 LVS shorts, 1 open net
+     - 44,657 cells at synthesis; SLVT 10.5 % of 71,541 cells after the ECO
      - :doc:`top_placement`
