@@ -139,16 +139,22 @@ Status
 ------
 
 Both levels have a routed, finished layout and a full sign-off run. The bank's recorded run is
-now B31 (sign-off on commit f3457f5, SIGNOFF OPEN, 23 checks passing; record B31 in
-``runs/bank_route_floorplan.rst``), and the top's is T22 (record T22 in
-``runs/top_placement.rst``), whose layout was built on B27's views. Of the project's own checks
-below, the scan shift, the SLVT share and the clock report were run on B31; the others ran on
-B27's and T22's files (``build/signoff/LEVEL``) on commit 64a0af3, the flat IR drop and the clock
-report again on commit c719954 and after it:
+B31 (sign-off on commit 05bc63d, SIGNOFF OPEN, 23 checks passing; record B31 in
+``runs/bank_route_floorplan.rst``). The top's latest full run is T30 (sign-off on commit 7ab6eaf,
+record "T30 routed" in ``runs/top_placement.rst``), on B31's final views; its earlier recorded run
+was T22, on B27's views. Of the project's own checks below, those on T30 ran on commit 7ab6eaf
+on T30's and B31's files (the flow's ``6_final`` databases, and ``build/signoff/LEVEL`` of T30's
+and B31's sign-off runs), the bank's on B31 at commit dba9589, and the older rows on B27 and T22:
 
 =============================================== ===========================================================
 Check and input                                 Result
 =============================================== ===========================================================
+scan shift, top T30, ``6_final``, bank models   pass: 20 chains of 44,364 flops shifted for 3,959 cycles, each pattern after exactly its chain's length
+reset simulation, top (commit f3457f5 netlists) pass: the 6 control outputs known from the end of an 8-cycle reset through 300 cycles after it
+SLVT share, top T30, flow's ``6_final.v``       10.5 % of 71,541 standard cells (after the threshold ECO's 6,730 swaps; LVT 9.9 %)
+clock report, top T30, SS and FF                cannot run (exit 2): the flow's SPEF leaves 1 driver without parasitics,
+                                                ``max_cap2598/Y``, which drives the open net ``bank_fill_line[380]``
+flat timing, T30 on B31, four sessions          MISS in every session (exit 1), see below
 scan shift, bank B31, ``6_final``               pass: 4 chains of 1,847 flops, 7,388 flops shifted for 2,103 cycles (commit dba9589)
 SLVT share, bank B31                            5.6 % of 48,313 standard cells (commit dba9589)
 clock report, bank B31, SS                      utilization 61.6 %; insertion 361.3 / 427.6 / 508.1 ps, register skew 146.8 ps; SRAM clock pins 416.1 to 461.5 ps (commit dba9589, flow's SPEF)
@@ -171,21 +177,30 @@ flat IR drop, T22 on B27                        MISS (exit 1), fed over the M9 s
                                                 (``u_crossbar/cell_3051``), against 3 %
 =============================================== ===========================================================
 
-Flat timing (``make check-flat``, cores 12 to 14, about 5 minutes a session), worst slack over
-both levels with each level's extracted parasitics:
+Flat timing (``make check-flat`` on commit 7ab6eaf, cores 12 to 14, about 5 minutes a session),
+worst slack over both levels of T30 on B31 with each level's extracted parasitics from their
+sign-off runs:
 
 =============== ==================================== ====================================
 Mode, corner    setup                                hold
 =============== ==================================== ====================================
-func, SS        -373.3 ps (TNS -172.5 ns)            -12.7 ps (TNS -0.05 ns)
-func, FF        +30.4 ps                             -95.4 ps (TNS -7.63 ns)
-shift, SS       +2,250.8 ps                          +1.9 ps
-shift, FF       +2,484.4 ps                          -95.4 ps (TNS -2.68 ns)
+func, SS        -286.5 ps (TNS -8.56 ns)             -133.4 ps (TNS -6.44 ns)
+func, FF        +56.8 ps                             -120.9 ps (TNS -100.16 ns)
+shift, SS       +2,403.1 ps                          -131.0 ps (TNS -6.03 ns)
+shift, FF       +2,513.3 ps                          -120.9 ps (TNS -26.35 ns)
 =============== ==================================== ====================================
 
-In every session 6 drivers are not or only partly annotated (``u_bankN/cell_29411/L``, a tie
-cell of the bank whose net the bank's extraction leaves without parasitics), which the script
-counts as a miss. Every bank misses its input budgets (max and min) and its output max budget in
-every session, and meets its output min budget; the reports are ``build/flat/MODE_CORNER.rpt``.
-The worst setup path at SS runs from ``u_bank1/rd_line[123]_reg`` through the bank's output
-buffers and the crossbar's read multiplexer into ``u_crossbar/line_data_q[123]``.
+In every session 5 drivers are not or only partly annotated: ``max_cap2598/Y``, which drives
+T30's open net ``bank_fill_line[380]``, and ``u_bankN/cell_29506/L``, a tie cell of each bank whose
+net the bank's extraction leaves without parasitics; the script counts them as a miss. Every bank
+misses its input budgets (max and min) and its output max budget in every session, and meets its
+output min budget; the reports are ``build/flat/MODE_CORNER.rpt``. The worst setup path at SS runs
+from ``u_release_scheduler/grant_select_q[15]`` into ``u_crossbar/bank_rel_valid[0]``, as in the
+top's own sign-off run. The four banks' mean register arrivals differ: 1,337.4 ps (``u_bank0``),
+1,450.5 ps (``u_bank1``), 1,338.7 ps (``u_bank2``) and 1,474.8 ps (``u_bank3``) at SS, so the east
+banks are clocked 112 to 137 ps after the west ones.
+
+The same check on T22 and B27 (earlier record): func SS setup -373.3 ps (TNS -172.5 ns) and hold
+-12.7 ps, func FF hold -95.4 ps (TNS -7.63 ns), shift FF hold -95.4 ps; the worst setup path ran
+from ``u_bank1/rd_line[123]_reg`` through the crossbar's read multiplexer into
+``u_crossbar/line_data_q[123]``.
