@@ -155,6 +155,9 @@ SLVT share, top T30, flow's ``6_final.v``       10.5 % of 71,541 standard cells 
 clock report, top T30, SS and FF                cannot run (exit 2): the flow's SPEF leaves 1 driver without parasitics,
                                                 ``max_cap2598/Y``, which drives the open net ``bank_fill_line[380]``
 flat timing, T30 on B31, four sessions          MISS in every session (exit 1), see below
+flat IR drop, T30 on B31                        pass (exit 0), fed at the bump points: VDD 1.771 % at the west read tracker
+                                                register file's vias (banks' vias 1.149 % plus the bank's 0.540 %: 1.689 %),
+                                                VSS 2.037 % at the same register file's vias (banks' vias 1.322 %), against 3 %
 scan shift, bank B31, ``6_final``               pass: 4 chains of 1,847 flops, 7,388 flops shifted for 2,103 cycles (commit dba9589)
 SLVT share, bank B31                            5.6 % of 48,313 standard cells (commit dba9589)
 clock report, bank B31, SS                      utilization 61.6 %; insertion 361.3 / 427.6 / 508.1 ps, register skew 146.8 ps; SRAM clock pins 416.1 to 461.5 ps (commit dba9589, flow's SPEF)

@@ -13,18 +13,18 @@ akola_hsp,bench_snoop_latency_bank2_cycles,9
 akola_hsp,bench_snoop_latency_bank3_cycles,9
 akola_hsp,bench_snoop_latency_cycles,9
 akola_hsp,bench_snoop_latency_spread_cycles,0
-akola_hsp,cell_area_um2,11755.7
+akola_hsp,cell_area_um2,12211.1
 akola_hsp,core_area_um2,166178
 akola_hsp,die_area_um2,173038
 akola_hsp,excepted_endpoints,0
 akola_hsp,exceptions,4
-akola_hsp,hold_slack_ns,-0.06039
+akola_hsp,hold_slack_ns,-0.179819
 akola_hsp,period_ns,0.889
-akola_hsp,power_mw,320.978
-akola_hsp,setup_slack_ns,-0.425298
-akola_hsp,synth_cells,41999
-akola_hsp,timed_endpoints,66572
-akola_hsp,wire_length_um,1.83658e+06
+akola_hsp,power_mw,327.18
+akola_hsp,setup_slack_ns,-0.286461
+akola_hsp,synth_cells,44657
+akola_hsp,timed_endpoints,66608
+akola_hsp,wire_length_um,1.89655e+06
 hsp_bank,bench_fill_lines_per_cycle,0.99
 hsp_bank,bench_release_latency_bank0_cycles,8
 hsp_bank,bench_release_latency_bank1_cycles,8

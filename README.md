@@ -9,7 +9,7 @@ The routed bank (run B31 in `runs/runs.rst`, M3 to M5 shown): the four data SRAM
 **Status: not signed off.** Both levels have been routed to GDS and have a full `signoff run`.
 
 - The bank's recorded run is B31 (sign-off on commit 05bc63d, SIGNOFF OPEN with 23 checks passing; excerpt in `runs/hsp_bank_b31_signoff.txt`). Setup (+10.3 ps at SS) and hold (+0.8 ps) are met in both modes at every corner; clock slew, DRC, grid, power, parasitics, equivalence, gate-level simulation, mutants and coverage pass. It misses routing (62 router markers, 24 shorts among them), LVS (10 shorts, no open net), static IR drop (0.540 % on VDD and 0.516 % on VSS against 0.5 %), port-register skew at SS (54.3 ps against 44.45 ps, 8 of 1,613 registers) and slew (5 data pins at SS, 1 at TT).
-- The top's latest full run is T30 (sign-off on commit 7ab6eaf with `--record`; excerpt in `runs/akola_hsp_t30_signoff.txt`), on B31's final views: the first top run with a converging detailed route (five passes, 3,268 markers, 93 % of them in front of one register file's pins). LVS has 63 shorts and one open net (T22: 2,713 and 2), setup at SS is -286.5 ps (T22: -425.3 ps) and hold -179.8 ps. Lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, mutants, crossings, grid, placement, power and corners pass; its misses stand in `signoff/pending` with T30's figures. Its `macros` check failed on the flow's own fault (the old bank abstract left in the database beside the new one), fixed at finishing since commit 06aa784, after which `--only macros` passes on the same layout; so T30's verdict is SIGNOFF FAIL.
+- The top's latest full run is T30 (sign-off on commit 7ab6eaf with `--record`, which wrote the top's figures to `runs/signoff.csv`; excerpt in `runs/akola_hsp_t30_signoff.txt`), on B31's final views: the first top run with a converging detailed route (five passes, 3,268 markers, 93 % of them in front of one register file's pins). LVS has 63 shorts and one open net (T22: 2,713 and 2), setup at SS is -286.5 ps (T22: -425.3 ps), hold -179.8 ps. Lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, mutants, crossings, grid, placement, power, corners, exceptions, constrained, sdc and goals pass (19); routing, DRC, LVS, parasitics, slack, clocks, electrical and levels are open with T30's figures in `signoff/pending`. The verdict is SIGNOFF FAIL on two checks: `macros` read the old bank abstract that the flow had left in the database beside the new one (fixed at finishing since commit 06aa784; `--only macros` then passes on the same layout), and `ir` failed on a stale pending row, T22's VSS row, since VSS now passes (the row is removed).
 - Every miss of both levels is in `signoff/pending` with its figure. The top's IR figure from the sign-off command is a `tool:` row: the command hangs each bank's whole current on one node at the bank's centre; the project's flat IR check stands in for it.
 
 The latest work (record "T30 routed" in `runs/top_placement.rst`):
@@ -38,7 +38,7 @@ Where the figures come from: the bank's layout B31 was built from the bank RTL a
 | Coverage | 90% lines and branches | top 96.4% and 94.4% (commit f3457f5); bank 99.6% and 99.5% with its bank-pin bench, 88.0% branches with the top's bench alone | `signoff run` on each level |
 | SLVT share | at most 28% per level | bank 5.6% of 48,313 standard cells (B31); top 10.5% of 71,541 cells (T30 after its threshold ECO; T22 5.8%) | `make check-slvt` (T30: its script on the flow's final netlist) |
 | Clock at the bank's registers | port-register skew at most 5% of the period | B31: 54.3 ps at SS against 44.45 ps (8 of 1,613 port registers, the tag pipeline's write-back tags early), met at TT and FF; clock slew met (B27: 84.1 ps against 60 ps at TT) | `signoff run` on the bank (B31) |
-| Static IR drop | 3% (0.5% bank, 2.5% top) | bank B31 0.540% on VDD and 0.516% on VSS (3.78 mV) at the first data SRAM's clock buffer (B27: 0.30%); top: the sign-off command reads 6.22% on VDD at a bank's centre node (a `tool:` row, see Open) and 3.49% on VSS (T22, fed over the M9 straps); flat with the banks' currents over their vias (`make check-ir`, T22): VDD 3.60%, VSS 3.58% fed over the straps, 4.34% and 4.14% fed at the bump points; the twice denser grid now in the flow read 1.19% and 1.30% over the straps and 2.05% and 1.69% at the bump points on T22's layout (probe, record T24) | `signoff run` on each level, `make check-ir` |
+| Static IR drop | 3% (0.5% bank, 2.5% top) | bank B31 0.540% on VDD and 0.516% on VSS (3.78 mV) at the first data SRAM's clock buffer (B27: 0.30%); top T30: flat with the banks' currents over their vias and fed at the bump points (`make check-ir`): VDD 1.771%, VSS 2.037%, both at the west read tracker's register file vias, inside 3% (T22 on the sparser grid: 4.34% and 4.14%); the sign-off command's own top run reads VSS within the top's share and VDD 3.53% at a bank's centre node, where it hangs the bank's whole current (a `tool:` row, see Open) | `signoff run` on each level, `make check-ir` |
 | Bank power | none | 58.1 mW on the top's workload (typical Liberty only for the SRAMs) | `signoff run` on the bank (B31) |
 | Bank outline | near-square at 54% starting utilization | 149.96 x 150.12 um core, 53.9% with the scan netlist | `make check-floorplan-hsp_bank` |
 | Top outline | 1.6:1, channels at most 12 um | 526.2 x 328.9 um die on the 154.3 um bank | run T11 |
@@ -64,8 +64,8 @@ Open (every miss of the bank's run is in `signoff/pending` with its figure; so i
 
 - Top routing (T30): five router passes left 3,268 markers (46,908 after the first), 3,033 of them in the 25 um square in front of the slot table's pin edge (208 pins on 33.6 um, the release scheduler's cells 2 um away) and 116 in the spine; sign-off traces 63 LVS shorts (VDD to VSS among them) and one open net, `bank_fill_line[380]` between `u_bank2` and `u_bank3` at the west banks' crossbar edge (the bit that T22 left open), which also leaves one net without parasitics; 13 of 16 DRC rules fail on the windows drawn, most in front of the slot table and M5 bends beside the west banks. The route is bounded to five passes so that a top run fits in a working session; after the second pass each took 5 to 8 minutes. Earlier runs: T22 (the earlier record, one pass: 61,551 markers, 2,713 shorts, 2 opens) and T24 (two passes, 13,176 markers, most in the 40 um spine's middle).
 - Top timing (T30, sign-off): setup -286.5 ps at SS (493 endpoints, TNS 11.1 ns) after a threshold ECO of 6,730 swaps (-314.2 ps before it by the flow's extraction, -225.6 ps at global route after its repair round), worst from the release scheduler's grant registers across the spine into the crossbar's `bank_rel_valid`; -58.2 ps at TT; the banks' `scan_out` into the top's `scan_out` in func -140.3 ps against the quarter-period bound of the scan ports. Hold -179.8 ps at SS and -125.0 ps at FF (2,195 endpoints), worst from `sched_valid` and `sched_data` into the release scheduler's configuration registers, which the tree clocks late through delay buffers; the global-route stage's endpoint fix held 123 endpoints short by their setup slack, and no stage after routing mends hold. Slew: 1,547 pins over 320 ps at SS, worst the output stage's clock-gate scan-enable pins (1.17 ns); one pin over the capacitance limit (`u_crossbar/cell_4517/Y`, 55.8 fF). The ECO stopped on its bound of twelve rounds. The top's tree-stage hold repair is erratic from run to run (5,958 buffers in T29, 89 in T30), which is not understood. Earlier figures by run are in `runs/top_placement.rst`.
-- IR drop, top: the sign-off command's top run hangs each bank's whole current (57.9 mW) on one node at the bank's centre, and its VDD figure (6.22%, T22) is that node, so `drop/VDD` stands in `signoff/pending` as a `tool:` row and `make check-ir` stands in for it. That check spreads each bank's current over the vias on its supply pins by the bank's own power map and each register file's over its pin vias. On T22 it misses: VDD 3.60% and VSS 3.58% against 3% fed over the M9 straps, 4.34% and 4.14% fed at the bump points, worst at the register files' vias and in the spine's middle (3.26% and 3.53% at standard cells), where the core grid's M5 and M6 straps are too sparse. The grid in the flow is now twice as dense (M5 every 2.7 um, M6 and M7 every 5.4 um a rail; at global route, run T25, it takes 3.8% of the routing resources and leaves 491 overflowed edges against T24's 227; T25's setup repair ended worse than it began, which was not understood); on T22's layout with that grid the check reads 1.19% and 1.30% fed over the straps and 2.05% and 1.69% at the bump points, inside the top's 2.5% share (a probe, not a routed run). The sign-off configuration now includes the bump-point sources table, which T22's runs did not use. The drop inside a register file is not modelled.
-- Flat timing (`make check-flat`) misses in every session: -373.3 ps setup at SS, -95.4 ps hold at FF, every bank's input budgets and output max budget, and 6 tie-cell nets of the banks without parasitics. The top's clock report (`make check-clocks`) cannot run on T22 or T24: the gate-delay and port-delay buffers that the tree stage inserted were named after a unit's gate, so their names hold a slash inside the unit and no SPEF reader finds their nets (11 drivers with the flow's SPEF). The flow names them without a slash since commit 57015be, after T24's tree, and the check now reads the flow's own database and SPEF, with which B27's figures equal those read from the sign-off SPEF.
+- IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre, and its VDD figure is that node (T30: 3.53% at `u_bank2`'s centre, fed at the bump points; T22: 6.22%), so `drop/VDD` stands in `signoff/pending` as a `tool:` row, tried again with signoff 1.6d on T30, and `make check-ir` stands in for it. That check spreads each bank's current over the vias on its supply pins by the bank's own power map and each register file's over its pin vias. On T30, with the twice denser core grid (M5 every 2.7 um, M6 and M7 every 5.4 um a rail), it passes fed at the bump points: VDD 1.771% and VSS 2.037% against 3%, worst at the west read tracker's register file vias (T22 on the sparser grid: 4.34% and 4.14%). The drop inside a register file is not modelled.
+- Flat timing (`make check-flat`, T30 on B31) misses in every session: -286.5 ps setup at SS, -133.4 ps hold at SS and -120.9 ps at FF, every bank's input budgets and output max budget, and 5 drivers without parasitics (the open net's and a tie cell's net in each bank). The four banks' mean register arrivals differ by up to 137 ps (the east banks later). The top's clock report (`make check-clocks`) cannot run on T30: the open net's driver has no parasitics in the flow's SPEF.
 - Bank routing (B31): 62 router markers (24 shorts), 46 of them along the data SRAMs' top and the last data SRAM's east edge (x = 79 to 85.5 um, as in B27) and 5 at the crossbar edge; sign-off traces 10 LVS shorts (VDD to one signal net, VSS to three at the crossbar edge) and no open net. No DRC marker (B27: 4).
 - Bank timing and power (B31): setup and hold are met at sign-off, setup by 10.3 ps only after the threshold ECO (the setup repair at global route, +30.0 ps, came out at -36.4 ps once routed). Port-register skew at SS is 54.3 ps against 44.45 ps (8 registers, the tag pipeline's write-back tags 54 ps early against a mean of 428.0 ps); 5 data pins exceed the slew limit at SS and 1 at TT (worst `release_commit_line[373]` at 0.511 ns, its driver `cell_30912` at 0.473 ns), and no stage after routing sizes cells; static IR drop is 0.540% on VDD against 0.5% at the first data SRAM's own clock buffer on the SRAM's top edge, where the clock buffers of B29's flow stand (B27: 0.30%). The ECO round that sizes and reroutes (`make eco-hsp_bank`) has not yet converged on a routed bank (B25, B28).
 - The top's own logic is 44,657 cell instances at synthesis against a plan of 15,000, about 340 under the size bar of 45,000, since the output registers' change added about 2,650.
