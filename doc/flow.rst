@@ -817,11 +817,14 @@ router found no path for 26 nets on the east edge of the two west banks, whose p
 M5 track (DRT-0255, 14 minutes into the first pass). The top's ``pre_route.tcl`` therefore
 moves each bank by the least step in y that puts its M4 pins on the tracks (-42 nm for the
 north banks, +6 nm for the south ones). Only y changes, so the top's vias stay on the banks'
-upright M5 supply pins; the register files keep their places, since their supply pins lie
-along M4. The top's first full route runs the router's first pass only (``route_passes`` 0):
-in T22 that pass took 50 minutes on twelve threads and left 61,551 markers, and the second went
-at the same pace, so that more passes would not have left time for the GDS and the sign-off run
-in the same working session. The detailed router stops after 12 passes, since in run B21 each pass after the
+upright M5 supply pins. The register files' M4 pins lay 6 to 24 nm off the tracks too, and
+T30's first route stopped on three pins of the slot table (DRT-0255); since commit 576fd7b each
+register file moves by the least step in y that centres its pins on the tracks, with the V4 vias
+that join its M4 supply pins to the grid's M5 straps. The top's route runs five passes
+(``route_passes`` 4): in T22 the first pass took 50 minutes on twelve threads and the second
+went at the same pace, and in T30 the first two took 43 and 48 minutes and the next three 5 to
+8 minutes each (46,908 to 3,268 markers), so that five passes leave time for the GDS and the
+sign-off run in one working session. The detailed router stops after 12 passes, since in run B21 each pass after the
 tenth took 7 to 14 minutes, mostly on one thread, for about 5 % fewer markers. A level may
 allow more in ``route_passes``. The bank allows 20, because B24's router was still taking
 markers off when it stopped (163, 91 and 85 after passes 10 to 12), at one to two minutes a
