@@ -4,7 +4,7 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 ![routed bank](runs/hsp_bank_final.png)
 
-The routed bank (run B31 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The routed top of run T30 is in `runs/akola_hsp_t30_final.png` (earlier: `runs/akola_hsp_final.png`, run T22; `runs/akola_hsp_t24_final.png`, run T24), the placed top in `runs/akola_hsp_place.png`.
+The routed bank (run B31 in `runs/runs.rst`, M3 to M5 shown): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The routed top of run T30 is in `runs/akola_hsp_t30_final.png`, as the finish stage draws it (`flow/scripts/finish.tcl`; earlier: `runs/akola_hsp_final.png`, run T22; `runs/akola_hsp_t24_final.png`, run T24), the placed top in `runs/akola_hsp_place.png`.
 
 **Status: not signed off.** Both levels have been routed to GDS and have a full `signoff run`.
 
