@@ -139,10 +139,12 @@ foreach bterm [$block getBTerms] {
 puts [format "global_place: %d read output registers at the crossbar edge, up to %.1f um deep" $edge_registers \
     [ord::dbu_to_microns $edge_depth]]
 
-# congested corner
-# B22's router left most of its markers in this window above the last data SRAM and the tag
-# channel's mouth, so the placer may fill it to 40% only
-create_blockage -region {85 80 115 120} -max_density 40
+# congested windows (place_density_windows in the settings: x0 y0 x1 y1 in um, and the most
+# that the placer may fill of each, in %)
+foreach window $place_density_windows {
+    lassign $window x0 y0 x1 y1 density
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density
+}
 
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 

@@ -29,6 +29,9 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.62
+# B22's router left most of its markers in the window above the last data SRAM and the tag
+# channel's mouth, so the placer may fill it to 40 % only (flow/hsp_bank/global_place.tcl)
+set place_density_windows {{85 80 115 120 40}}
 set mouth_spacing_sites 4
 set mouth_overhang_um 8.0
 # the read output registers stand from this far in from the crossbar edge (global_place.tcl)
@@ -36,6 +39,8 @@ set read_register_edge_gap_um 10.0
 set max_fanout 24
 set setup_margin_ps 10
 set hold_margin_ps 6
+# hold repair strings the kit's delay cells (setup.tcl, repair_hold)
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # clock tree
 # Leaves of 30 sinks over 50 um reached 108 ps of clock slew at TT in the mouth blocks (run B23),
@@ -52,9 +57,16 @@ set max_wire_length_um 60
 # B24 lost 63 ps of setup between global route (+10.1 ps after repair) and extraction (-52.8 ps),
 # so setup is repaired at global route with a 30 ps margin
 set global_route_setup_margin_ps 30
+# B33 met hold at global route with 6 ps of margin and missed it at sign-off by 7.7 ps at FF, on
+# scan links in the release registers (release_commit_line[384] to [388]), so hold is repaired
+# there with 15 ps
+set global_route_hold_margin_ps 15
 # B24's router was still taking markers off when it stopped (163, 91 and 85 after passes 10 to 12),
 # at one to two minutes a pass
 set route_passes 20
+# the threshold ECO moves the drivers of nets whose pins are over this slew at SS to a faster
+# flavour (flow/scripts/vt_eco.tcl), 10 % under the kit's 320 ps limit
+set vt_eco_slew_target_ps 288
 
 # ECO round (flow/scripts/eco.tcl), run on its own after the threshold ECO (ECO_SOURCE_LEVEL in
 # flow/flow.mk) and not part of the bank's flow: the SRAM clock buffers move beside a strap, the

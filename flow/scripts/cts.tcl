@@ -519,7 +519,7 @@ if {[info exists max_wire_length_um]} {
 }
 
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 if {[file exists flow/$level/hold_buffers.tcl]} { source flow/$level/hold_buffers.tcl }
 detailed_placement {*}[expr {[info exists detailed_place_displacement_um] ? [list -max_displacement $detailed_place_displacement_um] : {}}]
 optimize_mirroring

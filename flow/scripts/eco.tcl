@@ -135,7 +135,7 @@ if {![info exists eco_timing_repair] || $eco_timing_repair} {
         puts "eco: no setup repair in this round (eco_setup_repair 0)"
     }
     puts "eco: hold repair from [clock format [clock seconds] -format %T]"
-    repair_timing -hold -hold_margin [expr {$hold_margin_ps + 4}] {*}$eco_hold_args
+    repair_hold [expr {$hold_margin_ps + 4}] {*}$eco_hold_args
     puts "eco: repair ended at [clock format [clock seconds] -format %T]"
 } else {
     puts "eco: no design or timing repair in this round (eco_timing_repair 0)"

@@ -44,12 +44,14 @@ set setup_repair_args [expr {[info exists global_route_setup_repair_args] ? $glo
 # A level may repair setup here with a wider margin than in the earlier stages, where detailed
 # routing has cost it more than the margin, with the reason in its settings.
 set route_setup_margin_ps [expr {[info exists global_route_setup_margin_ps] ? $global_route_setup_margin_ps : $setup_margin_ps}]
+# likewise for hold (global_route_hold_margin_ps)
+set route_hold_margin_ps [expr {[info exists global_route_hold_margin_ps] ? $global_route_hold_margin_ps : $hold_margin_ps}]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_timing -setup -setup_margin $route_setup_margin_ps -skip_gate_cloning {*}$setup_repair_args
     report_corner_slacks "global route after setup repair in round $round"
     # a level may leave hold to the earlier stages (global_route_hold_repair 0), with its reason there
     if {![info exists global_route_hold_repair] || $global_route_hold_repair eq "1"} {
-        repair_timing -hold -hold_margin $hold_margin_ps
+        repair_hold $route_hold_margin_ps
         if {[file exists flow/$level/hold_buffers.tcl]} { source flow/$level/hold_buffers.tcl }
     }
     global_route -start_incremental

@@ -49,6 +49,20 @@ proc release_vt {} {
     set_dont_use $::dont_use
 }
 
+# Hold repair, with the kit's delay cells where a level names them (hold_delay_cells). The kit's
+# dont_use list bars every cell named *xp*, the delay cells HB1xp67 to HB4xp67 among them, so
+# that hold repair strung BUFx2 chains: the bank's tree stage inserted 1,846 hold buffers, and
+# 2,815 buffers and inverters stood in the chains beside the SRAM inputs (run B33), most of
+# them in the SRAM channels, whose mouths hold most of the router's markers. The delay cells are
+# released for the hold repair only, so that setup and design repair never pick them.
+proc repair_hold {margin_ps args} {
+    if {[info exists ::hold_delay_cells] && [llength $::hold_delay_cells]} {
+        unset_dont_use $::hold_delay_cells
+    }
+    repair_timing -hold -hold_margin $margin_ps {*}$args
+    set_dont_use $::dont_use
+}
+
 proc report_vt_mix {} {
     set counts {R 0 L 0 SL 0}
     set total 0

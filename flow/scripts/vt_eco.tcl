@@ -129,6 +129,69 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
     if {$swapped == 0} break
 }
 puts "vt eco: $swapped_total cells swapped in all"
+
+# slew
+# Routed nets carry more coupling than the estimates before routing: twelve pins of B33 were
+# over the kit's 320 ps limit at SS at sign-off (worst 466 ps, release_commit_line[493]_reg/D
+# behind an INVx1 over 46 um), where the placement estimate read 94 to 167 ps for them. The
+# driver of each net with a pin over the level's target (vt_eco_slew_target_ps, under the
+# limit, since sign-off extracts again) moves to a faster flavour, which drives harder on the
+# same footprint, a step a round; a swap that opens a hold miss is taken back.
+proc slew_violator_drivers {target_ps} {
+    set_max_transition $target_ps [current_design]
+    set report [file join $::out_dir reports 5_2_vt_eco_slew.txt]
+    report_check_types -max_slew -violators -format end > $report
+    set handle [open $report]
+    set lines [split [read $handle] \n]
+    close $handle
+    set drivers {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} continue
+        foreach net [get_nets -quiet -of_objects $pin] {
+            # a tie cell's nets hold a constant, which sign-off does not time for slew
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set cell [get_cells -of_objects $driver]
+                if {[string match TIE* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+                dict set drivers [get_full_name $cell] 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+if {[info exists vt_eco_slew_target_ps]} {
+    for {set round 1} {$round <= 2} {incr round} {
+        set swaps {}
+        foreach name [slew_violator_drivers $vt_eco_slew_target_ps] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_drivers $name]} continue
+            set master [[$inst getMaster] getName]
+            set faster [faster_master $master]
+            if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} continue
+            replace_cell $name $faster
+            lappend swaps $name $master
+        }
+        set restored 0
+        set hold_cells {}
+        dict for {scene floor_ps} $hold_floor_ps {
+            if {1e12 * [sta::worst_slack_scene $scene min] < $floor_ps} {
+                lappend hold_cells {*}[path_cells min $scene $floor_ps 1000]
+            }
+        }
+        foreach {name master} $swaps {
+            if {$name in $hold_cells} {
+                replace_cell $name $master
+                incr restored
+            }
+        }
+        puts [format "vt eco: slew round %d, %d drivers swapped, %d taken back for hold" $round \
+            [expr {[llength $swaps] / 2 - $restored}] $restored]
+        if {[llength $swaps] == 0} break
+    }
+    set left [slew_violator_drivers $vt_eco_slew_target_ps]
+    puts "vt eco: [llength $left] nets over $vt_eco_slew_target_ps ps left (reports/5_2_vt_eco_slew.txt)"
+}
 report_clock_changes $clock_cells $clock_cell_masters
 dict for {name master} $clock_drivers {
     if {[[[$block findInst $name] getMaster] getName] ne $master} { error "vt eco: clock cell $name changed" }
