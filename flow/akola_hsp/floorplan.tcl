@@ -145,8 +145,12 @@ foreach name $west_regfiles {
     set y [snap [expr {$mid_y - $regfile_gap / 2 - $regfile_h}] $row_h]
 }
 
+# the slot table stands at the west edge of the east strip, its centre slot_table_offset_um above
+# the die's centre line (below it when negative); at 0 it faces the mouth of the channel between
+# the east banks, through which the crossbar's lines reach the output stage
+set slot_table_offset [expr {[info exists slot_table_offset_um] ? $slot_table_offset_um : 0.0}]
 set x [snap [expr {$east_strip_x + $halo}] $site_w]
-set y [snap [expr {$mid_y - $regfile_h / 2}] $row_h]
+set y [snap [expr {$mid_y - $regfile_h / 2 + $slot_table_offset}] $row_h]
 set inst [$block findInst [lindex $east_regfiles 0]]
 $inst setOrient MY
 $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

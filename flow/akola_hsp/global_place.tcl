@@ -92,8 +92,29 @@ puts [format "global_place: %d fill spine registers in %d rows from %.1f um" $in
 # not timing driven: its trial buffers join no fence and overfill the lanes (GPL-0305)
 # Neither routability-driven placement nor a lower stopping overflow (5 %) changed the crowd in
 # front of the slot table's pin edge (run T32), so neither is used.
+# a partial blockage in front of the slot table's pin edge, where a level asks for it
+# (slot_table_front_window: depth in um beyond the halo, and the most the placer may fill, in %);
+# it reaches a halo beyond the file's ends, and guides global placement only, since
+# check_placement flags the taps inside it
+if {[info exists slot_table_front_window]} {
+    lassign $slot_table_front_window depth_um density
+    set slot_table ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [string match u_release_scheduler* [$inst getName]]} {
+            set slot_table $inst
+        }
+    }
+    if {$slot_table eq ""} { error "global_place: no slot table" }
+    set box [$slot_table getBBox]
+    set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo_um}]
+    create_blockage -region [list $x0 [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo_um}] \
+        [expr {$x0 + $depth_um}] [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo_um}]] -max_density $density
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1
 foreach inst $fill_registers { $inst setPlacementStatus PLACED }
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
 
 # every fenced cell must have stayed in its slice
 # Global placement lets a few cells overhang a fence edge by part of their width, which
