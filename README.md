@@ -17,7 +17,7 @@ The latest work (records "Why T30b's hold misses at FF", "T30c" and "T32" in `ru
 - The bank's ECO round was tried on B31 (B32). Routed over the kept wires it stopped twice on scan-enable pins without access points (`DRT-1231`) and converged slowly; routed again net by net after a fresh global route it came out at 71 markers, and its timing repair was undone (-74.8 ps setup, -26.6 ps hold at FF). Through the threshold ECO (B32v) its sign-off met port skew but missed hold, slew, DRC and IR worse than B31, so B31 stays the bank's record. The round stays out of both levels' flows.
 - B31's worst IR drop stood on SRAM clock buffers far from a strap that fed their row. The tree stage now puts each macro's clock buffer on the nearest site outside every halo within 0.5 um of a strap that crosses its row outside every halo (`flow/scripts/macro_clock_site.tcl`); B32v showed why the last condition is needed. Run B33 took B31's placement through that tree stage and the rest of the flow: its sign-off passes IR at 0.244 % (B31: 0.540 %), with 47 routing markers, 9 LVS shorts and port skew 46.6 ps, but misses hold at FF by 7.7 ps (a scan link) and DRC on two M4 bends, where B31 passed, so B31 stays the record (excerpt `runs/hsp_bank_b33_signoff.txt`).
 - T30b's hold misses at FF come from the slices' clocks: balanced at SS by the threshold ECO, they come apart at FF, where the east slice's trunk (about 300 um of wire across the east bank column) is relatively slower and the other slices' cells faster; the spine's reference register is 47 ps early and the east slice's registers up to 37 ps late there (`scripts/clock_groups.tcl`). Flat timing of T30b across both levels reads hold -49.4 ps at SS and -69.1 ps at FF, setup -192.4 ps at SS, with the four banks within 24.5 ps of each other (T30: 137 ps).
-- The crowd in front of the slot table is the file's own: 529 of the 761 cells in the first 4 um in front of its pin edge sit on its nets. Routability-driven placement and a lower stopping overflow changed nothing there (probe T32, taken back); it needs a register stage between the file and the scheduler's select logic, or another place for the file.
+- The crowd in front of the slot table is not the file's own (an earlier figure here, 529 of 761 cells on its nets, was wrong): of the 761 cells 2 to 6 um in front of its pin edge on T30b, 37 sit on its nets, 393 are the release scheduler's logic and 305 are buffers, 171 of them repeaters on the crossbar's nets that pass through the channel between the east banks, whose mouth the file faces (`scripts/regfile_front.tcl`, record "What stands in front of the slot table" in `runs/top_placement.rst`). Routability-driven placement and a lower stopping overflow changed nothing there (probe T32, taken back).
 - The top's tree stage now runs design repair after it copies the wide clock gates (their scan-enable pins had none; probe T32: 315 nets repaired).
 
 Where the figures come from (README at commit 92d6b8a and after): B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda from B31's placement; their sign-off runs are not the record. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
