@@ -140,9 +140,15 @@ variable                                ``hsp_bank``                      use
 ``max_routing_layer``                   M5                                highest signal layer
 ``scan_chains``                         4                                 chains stitched by location and clock
 ``place_density``                       0.62                              global placement target density
+``place_density_windows``               85 80 115 120, 40 %               windows where global placement may fill
+                                                                          only the share given (bank only)
 ``max_fanout``                          24                                fanout limit of the flow (not of sign-off)
 ``setup_margin_ps``                     10                                setup margin of timing repair
 ``hold_margin_ps``                      6                                 hold margin of hold repair
+``hold_delay_cells``                    HB1xp67 to HB4xp67 (RVT)          delay cells that hold repair may use
+                                                                          (optional; the top: not set)
+``global_route_hold_margin_ps``         15                                hold margin of repair at global route
+                                                                          (optional, ``hold_margin_ps`` if not set)
 ``cts_sink_clustering``                 20 sinks, 40 um                   leaf clusters of the tree (optional,
                                                                           30 sinks and 50 um if not set)
 ``port_clock_window_ps``                15                                window of the port-register balancing
@@ -164,6 +170,8 @@ variable                                ``hsp_bank``                      use
                                                                           from the crossbar edge (bank only)
 ``global_route_critical_nets_percent``  not set                           nets given the upper layers first; the top: 10
 ``route_passes``                        20                                detailed-router passes (optional, 12)
+``vt_eco_slew_target_ps``               288                               slew above which the threshold ECO
+                                                                          makes a net's driver faster (optional)
 ``synth_blackboxes``                    not set                           modules kept as black boxes, such as a
                                                                           hardened block (optional)
 ``scan_first_port``                     not set (0)                       index of the first scan port of the level's
@@ -490,6 +498,20 @@ The blockages are soft, so that legalization and repair can still place the hold
 buffers beside the SRAM pins. Partial blockages at half density over the channels had
 made detailed placement fail on 744 cells (``DPL-0036``).
 
+Global placement may also fill only a share of each window in ``place_density_windows``
+(``flow/hsp_bank/global_place.tcl``; the blockages are removed once it has run, since
+``check_placement`` counts the taps inside them). The bank keeps one, 40 % over the window above
+the last data SRAM and the tag channel's mouth (x = 85 to 115 um, y = 80 to 120 um), where B22's
+router left most of its markers. That window pushed its cells west, over the mouth of the second
+data channel: in B33's routed placement the 10 um bins there (x = 60 to 80 um, y = 90 to 110 um)
+held 61 to 72 % of cells, the bank's densest, and the router's first pass left 5,931 of its 11,454
+markers above that channel and 35 of its last 47 at the channel's top corners. B35 added a second
+window at 50 % over it (x = 58 to 85 um, y = 86 to 125 um). Its placement thinned those bins to
+32 to 47 % and global routing left 27 overflowed edges (B33: 51), but the release registers'
+logic was drawn apart: after three repair rounds setup read -40.3 ps, on a path from
+``release_read_way[1]`` through a chain of twelve repeaters to ``release_data_slot_match``, and
+hold -11.8 ps, so the route stage's gate stopped it. The bank keeps the one window.
+
 Pins
 ~~~~
 
@@ -748,7 +770,15 @@ B24). The bank caps nets at 60 um, which put 2,283 buffers on 2,061 nets of run 
 Setup is
 repaired at SS with the 10 ps margin, and hold at SS and FF together with the
 ``hold_margin_ps`` of 6 ps. The fakeram inputs need about 50 ps of hold, which the
-repair meets with buffers in the SRAM channels. Cells are then legalized again, within
+repair meets with buffers in the SRAM channels. The kit's list of cells not to use bars every
+cell named ``*xp*``, and with it the delay cells ``HB1xp67`` to ``HB4xp67``, so hold repair
+strung ``BUFx2`` chains: B33's tree stage inserted 1,846 hold buffers, and 2,815 buffers and
+inverters stood in the chains beside the SRAM inputs, most of them in the channels whose
+mouths hold most of the router's markers. Where a level names ``hold_delay_cells`` (the bank:
+the four RVT delay cells), hold repair may use them, and only it (``repair_hold`` in
+``flow/scripts/setup.tcl``): setup and design repair still find them barred. On B31's
+placement the repair took ``HB4xp67``, and B34's tree stage inserted 852 hold buffers, with
+1,977 cells in the SRAM chains. Cells are then legalized again, within
 ``detailed_place_displacement_um`` where the level sets it.
 
 The flow times ``scan_en`` as data only for hold from this stage on. Sign-off holds
@@ -781,7 +811,10 @@ rounds, and the loop ends early once both slacks are met. A level can set fewer 
 alone on the whole top ran past 30 minutes in run T21 and T20's first round past three hours,
 so the top is routed with the repair of its tree stage only. A level may repair setup here
 with a wider margin, ``global_route_setup_margin_ps``. The bank uses 30 ps, because B24 lost
-63 ps of setup between global route (+10.1 ps after repair) and extraction (-52.8 ps). The
+63 ps of setup between global route (+10.1 ps after repair) and extraction (-52.8 ps). Hold
+likewise takes ``global_route_hold_margin_ps``: the bank uses 15 ps, because B33 met hold at
+global route with the 6 ps of ``hold_margin_ps`` and missed it at sign-off by 7.7 ps at FF, on
+scan links between the release registers. The
 stage writes ``5_1_global_route.odb`` and the guides ``5_1_global_route.guide``.
 
 Where a level has hardened blocks and sets ``global_route_block_clock_taps``, the stage taps
@@ -957,6 +990,17 @@ the stage errors if one changed. After each round, hold at SS and FF may not fal
 below where it started; where it does, the round's swaps on the cells of the failing hold paths
 are taken back. ``FINISH_SOURCE_hsp_bank=5_route`` finishes from the detailed route as it
 stands.
+
+Where the level sets ``vt_eco_slew_target_ps`` (the bank, 288 ps, a tenth under the kit's
+320 ps), two more rounds follow for slew: the driver of each net with a pin over the target at
+SS or FF (``report_check_types -max_slew``, written to ``reports/5_2_vt_eco_slew.txt``) moves
+one flavour faster, which drives harder on the same footprint; tie cells are skipped, and a swap
+that opens a hold miss is taken back. The routed nets of B33's slew misses carried 2.6 to 3.5
+times the wire capacitance that the placement estimate gave them, since the router had taken
+them round the congested band to three times their half perimeter (``net13600``: 172 um routed,
+120 um of it on M3), so no margin before routing would have caught them. On B33's routed
+database the rounds moved 19 drivers and took the worst pin from 466 ps to 352 ps: a flavour
+does not mend the worst of them, which need a larger cell.
 
 Where the level sets ``vt_eco_clock_balance_window_ps`` (the top, 15 ps), the stage first makes
 the latest slice's clock tree faster (``flow/scripts/clock_vt_balance.tcl``). It averages the

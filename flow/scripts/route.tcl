@@ -21,6 +21,9 @@ if {[file exists flow/$level/pre_route.tcl]} { source flow/$level/pre_route.tcl 
 set passes [expr {[info exists route_passes] ? $route_passes : 12}]
 detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
 
+# a level's own step after the router (flow/LEVEL/post_route.tcl), with its reason there
+if {[file exists flow/$level/post_route.tcl]} { source flow/$level/post_route.tcl }
+
 # antennas
 # the ASAP7 technology LEF has no antenna rules, so this check can find nothing
 check_antennas -report_file $out_dir/reports/5_route_antenna.rpt
