@@ -94,12 +94,21 @@ foreach net [$block getNets] {
 if {![info exists port_clock_estimate]} { set port_clock_estimate {estimate_parasitics -placement} }
 set target [port_spread "before balancing"]
 if {[info exists port_clock_target]} { set target $port_clock_target }
+# A level may aim the registers of some gates earlier or later than the others
+# (port_clock_gate_offsets_ps: gate instance name to offset in ps), where the routed tree is
+# known to move them against the rest, with its reason in the level's settings.
+proc gate_offset {name} {
+    if {[info exists ::port_clock_gate_offsets_ps] && [dict exists $::port_clock_gate_offsets_ps $name]} {
+        return [dict get $::port_clock_gate_offsets_ps $name]
+    }
+    return 0.0
+}
 set moves {}
 for {set round 1} {$round <= 3} {incr round} {
     set changes 0
     dict for {name members} $port_gates {
         set mean [expr {[tcl::mathop::+ {*}[lmap inst $members {clock_arrival $inst}]] / [llength $members]}]
-        set error [expr {$mean - $target}]
+        set error [expr {$mean - $target - [gate_offset $name]}]
         if {abs($error) <= $port_clock_window_ps} continue
         set gate [$block findInst $name]
         set clock_pin [get_pins $name/CLK]
@@ -175,8 +184,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set delayed 0
     dict for {name members} $port_leaves {
         set mean [expr {[tcl::mathop::+ {*}[lmap inst $members {clock_arrival $inst}]] / [llength $members]}]
-        set more [expr {int(round(($target - $mean) / 30.0))}]
-        if {$target - $mean <= $port_clock_window_ps || $more < 1} continue
+        set gate [clock_gate_of [lindex $members 0]]
+        set leaf_target [expr {$target + ($gate eq "" ? 0.0 : [gate_offset [$gate getName]])}]
+        set more [expr {int(round(($leaf_target - $mean) / 30.0))}]
+        if {$leaf_target - $mean <= $port_clock_window_ps || $more < 1} continue
         set driver [[[$block findNet $name] getFirstOutput] getInst]
         for {set index 0} {$index < $more} {incr index} {
             insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$driver getName]/A] \
