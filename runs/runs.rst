@@ -356,6 +356,36 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 47 router markers after pass 20; sign-off: 9 LVS shorts, two M4.AUX.3
      - util 0.60 (B31's placement)
      - :doc:`bank_route_floorplan`
+   * - B34
+     - hsp_bank
+     - B31's placement through the flow of commit 26ef611: delay cells in hold repair, 15 ps of hold margin at global route, the threshold ECO's slew rounds (cores 0 to 6, seven threads); sign-off (not the record): SIGNOFF FAIL, 23 checks pass; slack, DRC and IR (0.226 %) pass; port skew (58.8 ps at SS, 47.6 ps at TT), slew (5 pins), routing (106) and LVS (20 shorts) miss
+     - -5.65 (tree), +14.85 (global route, after round 2), -24.42 (routed, flow's extraction), +10.33 (after the threshold ECO and at sign-off)
+     - 0.00 (after the threshold ECO)
+     - +4.32 (tree), +6.62 (global route), +8.87 FF (routed), +3.10 FF (after the threshold ECO and at sign-off)
+     - 48
+     - 106 router markers after pass 20; sign-off: 20 LVS shorts, no DRC marker
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
+   * - B34k
+     - hsp_bank
+     - B34's global route with routing keep-outs on M2 and M4 over the data SRAMs' pin-side top corners (cores 0 to 6, seven threads); stopped in pass 11
+     - n/a
+     - n/a
+     - n/a
+     - 48
+     - 579 router markers after pass 10 (B34: 312), 518 at the second channel's top corners
+     - n/a
+     - :doc:`bank_route_floorplan`
+   * - B35
+     - hsp_bank
+     - B34's flow placed again with a second density window at 50 % over the band above the second data channel (cores 7 to 13, seven threads); stopped by the route gate
+     - -29.64 (tree), -40.33 (global route, after round 3)
+     - n/a
+     - +5.75 (tree), -11.81 (global route)
+     - 27
+     - not routed
+     - n/a
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
