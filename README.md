@@ -12,15 +12,15 @@ The routed bank (run B31 in `runs/runs.rst`, M3 to M5 shown): the four data SRAM
 - The top's latest full run is T30b (sign-off on commit 8f25e13 with `--record`, which wrote the top's figures to `runs/signoff.csv`; excerpt in `runs/akola_hsp_t30b_signoff.txt`): T30's detailed route with a new threshold ECO that first balances the slices' clocks by making five clock buffers faster, then swaps 2,311 data cells. Setup at SS is -192.4 ps (T30: -286.5 ps), now worst at a clock gate's enable in the release scheduler; setup at TT passes; hold is -102.8 ps at SS and -100.3 ps at FF (T30: -179.8 and -125.0 ps); the banks' `scan_out` in func -86.7 ps (T30: -140.3 ps). Routing, DRC, LVS (63 shorts, one open net) and parasitics are T30's, since no wire changed. Port-register skew at SS is 49.8 ps against 44.45 ps (T30: 108.3 ps) and passes at TT. Lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, mutants, crossings, grid, placement, power, macros, corners, exceptions, constrained, sdc and goals pass (20); routing, drc, lvs, parasitics, ir, electrical and levels are open with their figures in `signoff/pending`. The verdict is SIGNOFF FAIL on two stale pending rows, both for items that now pass: setup at TT (T30's -58.2 ps) and port skew at TT (T30's 84.0 ps); slack and clocks also hold open items, and both rows are removed. T30 itself (commit 7ab6eaf) was SIGNOFF FAIL on two flow faults since fixed.
 - Every miss of both levels is in `signoff/pending` with its figure. The top's IR figure from the sign-off command is a `tool:` row: the command hangs each bank's whole current on one node at the bank's centre; the project's flat IR check stands in for it.
 
-The latest work (records "Why T30b's hold misses at FF", "T30c" and "T32" in `runs/top_placement.rst`, "B32" in `runs/bank_route_floorplan.rst`):
+The latest work (records "Runs B34, B34k and B35" in `runs/bank_route_floorplan.rst`, "What stands in front of the slot table" in `runs/top_placement.rst`):
 
-- The bank's ECO round was tried on B31 (B32). Routed over the kept wires it stopped twice on scan-enable pins without access points (`DRT-1231`) and converged slowly; routed again net by net after a fresh global route it came out at 71 markers, and its timing repair was undone (-74.8 ps setup, -26.6 ps hold at FF). Through the threshold ECO (B32v) its sign-off met port skew but missed hold, slew, DRC and IR worse than B31, so B31 stays the bank's record. The round stays out of both levels' flows.
-- B31's worst IR drop stood on SRAM clock buffers far from a strap that fed their row. The tree stage now puts each macro's clock buffer on the nearest site outside every halo within 0.5 um of a strap that crosses its row outside every halo (`flow/scripts/macro_clock_site.tcl`); B32v showed why the last condition is needed. Run B33 took B31's placement through that tree stage and the rest of the flow: its sign-off passes IR at 0.244 % (B31: 0.540 %), with 47 routing markers, 9 LVS shorts and port skew 46.6 ps, but misses hold at FF by 7.7 ps (a scan link) and DRC on two M4 bends, where B31 passed, so B31 stays the record (excerpt `runs/hsp_bank_b33_signoff.txt`).
-- T30b's hold misses at FF come from the slices' clocks: balanced at SS by the threshold ECO, they come apart at FF, where the east slice's trunk (about 300 um of wire across the east bank column) is relatively slower and the other slices' cells faster; the spine's reference register is 47 ps early and the east slice's registers up to 37 ps late there (`scripts/clock_groups.tcl`). Flat timing of T30b across both levels reads hold -49.4 ps at SS and -69.1 ps at FF, setup -192.4 ps at SS, with the four banks within 24.5 ps of each other (T30: 137 ps).
-- The crowd in front of the slot table is not the file's own (an earlier figure here, 529 of 761 cells on its nets, was wrong): of the 761 cells 2 to 6 um in front of its pin edge on T30b, 37 sit on its nets, 393 are the release scheduler's logic and 305 are buffers, 171 of them repeaters on the crossbar's nets that pass through the channel between the east banks, whose mouth the file faces (`scripts/regfile_front.tcl`, record "What stands in front of the slot table" in `runs/top_placement.rst`). Routability-driven placement and a lower stopping overflow changed nothing there (probe T32, taken back).
-- The top's tree stage now runs design repair after it copies the wide clock gates (their scan-enable pins had none; probe T32: 315 nets repaired).
+- Bank, B34 (B31's placement through the flow of commit 26ef611, not the record): hold repair now may use the kit's delay cells (852 hold buffers in the tree stage against B33's 1,846), global route repairs hold with 15 ps of margin, and the threshold ECO moves the drivers of nets over 288 ps of slew to a faster flavour. Its sign-off passes slack in both modes at every corner (hold +3.1 ps at FF, where B33 missed by 7.7 ps), DRC and IR (0.226 %), with 23 checks passing; it misses port skew (58.8 ps at SS, 47.6 ps at TT), slew (5 pins, worst 0.400 ns), routing (106 markers) and LVS (20 shorts). B31 stays the record (excerpt `runs/hsp_bank_b34_signoff.txt`).
+- The bank's markers sit above the second data channel and at its top corners (B33: 5,931 of 11,454 after the first pass, 45 of the last 47), where the band is the bank's densest. A second placement window there (B35) drew the release logic apart and failed the route gate (-40.3 ps); routing keep-outs at the SRAMs' top corners (B34k) crowded the corners further (518 markers there after pass 10 against 140). Both are dropped.
+- The port-skew miss has one cause in B33 and B34: once routed, the fill gate's 26 leaves arrive 12 to 51 ps after the port registers' mean, where the tree stage had them within 15 ps; on global-route parasitics they read early. The tree stage now aims the fill gate's registers 35 ps earlier (run B36).
+- The crowd in front of the slot table is not the file's own (an earlier figure here, 529 of 761 cells on its nets, was wrong): of the 761 cells 2 to 6 um in front of its pin edge on T30b, 37 sit on its nets, 393 are the release scheduler's logic and 305 are buffers, 171 of them repeaters on the crossbar's nets that pass through the channel between the east banks, whose mouth the file faces (`scripts/regfile_front.tcl`). Probe T33 moves the file 42 um below the centre line, out of that mouth, with a 50 % placement window in front of its pins.
+- The top's IR `tool:` row was tried again with signoff 1.6d on T30b: the same 3.5256 % at `u_bank2`'s centre node.
 
-Where the figures come from (README at commit 92d6b8a and after): B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda from B31's placement; their sign-off runs are not the record. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
+Where the figures come from (README at the commit that carries this sentence and after): B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda and B34 by commit 26ef611 from B31's placement, B34k by 86d2026 (keep-outs set in its own checkout) on B34's global route, B35 by 26ef611 with a second window set in its own checkout; their sign-off runs are not the record. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
 
 ## Targets and results
 
