@@ -67,8 +67,8 @@ Open (every miss of the bank's run is in `signoff/pending` with its figure; so i
 - Top timing (T30b, sign-off): setup -192.4 ps at SS (1,184 endpoints, TNS 32.0 ns), worst from `u_crossbar/ready_high[13]` into a clock gate's enable in the release scheduler (`g_slot[90].u_gate.u_icg/ENA`); the threshold ECO's rounds stopped gaining at -192.4 ps from their seventh on, and why was not examined. Setup at TT is met. The banks' `scan_out` into the top's `scan_out` in func: -86.7 ps against the quarter-period bound of the scan ports. Hold -102.8 ps at SS and -100.3 ps at FF (1,051 endpoints), worst from `sched_valid` into `u_release_scheduler/config_valid`, a register of the east slice's ungated branch; the global-route stage's endpoint fix held such endpoints short by their setup slack, and no stage after routing adds cells. Slew: 1,549 pins over 320 ps at SS, worst the output stage's clock-gate scan-enable pins (1.17 ns): the tree stage copies each wide clock gate up to nine times and hangs every copy's scan-enable on the original gate's net (47 pins over 297 um on one `BUFx2` in T30), after the last design repair; one pin over the capacitance limit (`u_crossbar/cell_4517/Y`, 55.8 fF). The tree stage builds the slices on estimates that the routed tree does not keep (east slice 153 ps late on T30's routed tree); the threshold ECO now makes up for it after routing. The top's tree-stage hold repair is erratic from run to run (5,958 buffers in T29, 89 in T30), which is not understood. Earlier figures by run are in `runs/top_placement.rst`.
 - IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre, and its VDD figure is that node (T30: 3.53% at `u_bank2`'s centre, fed at the bump points; T22: 6.22%), so `drop/VDD` stands in `signoff/pending` as a `tool:` row, tried again with signoff 1.6d on T30, and `make check-ir` stands in for it. That check spreads each bank's current over the vias on its supply pins by the bank's own power map and each register file's over its pin vias. On T30, with the twice denser core grid (M5 every 2.7 um, M6 and M7 every 5.4 um a rail), it passes fed at the bump points: VDD 1.771% and VSS 2.037% against 3%, worst at the west read tracker's register file vias (T22 on the sparser grid: 4.34% and 4.14%). The drop inside a register file is not modelled.
 - Flat timing (`make check-flat`) of T30b on B31 misses in every session: setup -192.4 ps at SS, hold -49.4 ps at SS and -69.1 ps at FF (the top's own sign-off, which times the banks by their views against the budgets, reads -102.8 and -100.3 ps), every bank's input budgets and output max budget, and 5 drivers without parasitics (the open net's and a tie cell's net in each bank). The four banks' mean register arrivals now lie within 24.5 ps (T30: 137 ps). The top's clock report (`make check-clocks`) cannot run on T30 or T30b: the open net's driver has no parasitics in the flow's SPEF. The flat IR check was not run on T30b; its wires are T30's. Scan shift (20 chains, 44,364 flops) and the four-state reset simulation pass on T30b's netlist.
-- Bank routing (B31): 62 router markers (24 shorts), 46 of them along the data SRAMs' top and the last data SRAM's east edge (x = 79 to 85.5 um, as in B27) and 5 at the crossbar edge; sign-off traces 10 LVS shorts (VDD to one signal net, VSS to three at the crossbar edge) and no open net. No DRC marker (B27: 4).
-- Bank timing and power (B31): setup and hold are met at sign-off, setup by 10.3 ps only after the threshold ECO (the setup repair at global route, +30.0 ps, came out at -36.4 ps once routed). Port-register skew at SS is 54.3 ps against 44.45 ps (8 registers, the tag pipeline's write-back tags 54 ps early against a mean of 428.0 ps); 5 data pins exceed the slew limit at SS and 1 at TT (worst `release_commit_line[373]` at 0.511 ns, its driver `cell_30912` at 0.473 ns), and no stage after routing sizes cells; static IR drop is 0.540% on VDD against 0.5% at the first data SRAM's own clock buffer, 4 um from the nearest strap that fed its row (B27: 0.30%); the tree stage now places such buffers beside a feeding strap, which B33 showed at 0.244% but with a hold miss of 7.7 ps at FF and two M4 bends. The ECO round after routing does not converge on the bank (B32, above).
+- Bank routing (B31): 62 router markers (24 shorts), 46 of them along the data SRAMs' top and the last data SRAM's east edge (x = 79 to 85.5 um, as in B27) and 5 at the crossbar edge; sign-off traces 10 LVS shorts (VDD to one signal net, VSS to three at the crossbar edge) and no open net. No DRC marker (B27: 4). Every later run left its last markers in the same place, the band above the second data channel and that channel's top corners (B33: 47, B34: 106 at seven threads); neither a second placement window (B35) nor routing keep-outs at the corners (B34k) helped, and the cause at the corners is not settled.
+- Bank timing and power (B31): setup and hold are met at sign-off, setup by 10.3 ps only after the threshold ECO (the setup repair at global route, +30.0 ps, came out at -36.4 ps once routed). Port-register skew at SS is 54.3 ps against 44.45 ps (8 registers, the tag pipeline's write-back tags 54 ps early against a mean of 428.0 ps); 5 data pins exceed the slew limit at SS and 1 at TT (worst `release_commit_line[373]` at 0.511 ns, its driver `cell_30912` at 0.473 ns), and no stage after routing sizes cells; static IR drop is 0.540% on VDD against 0.5% at the first data SRAM's own clock buffer, 4 um from the nearest strap that fed its row (B27: 0.30%). Fixed since in the flow, shown by runs that are not the record: the IR drop (B33 0.244 %, B34 0.226 %), hold with margin at global route (B34 +3.1 ps at FF). Still open there: slew on routed nets that the router detoured (B34: 5 pins, worst 0.400 ns; the threshold ECO's flavour swaps do not mend the worst, which need a larger driver), and port skew from the fill gate's leaves, which come out late once routed (B34: 58.8 ps at SS, 47.6 ps at TT; the tree stage's 35 ps pre-compensation is tried in B36). The ECO round after routing does not converge on the bank (B32, above).
 - The top's own logic is 44,657 cell instances at synthesis against a plan of 15,000, about 340 under the size bar of 45,000, since the output registers' change added about 2,650.
 - With the top's bench alone the bank's branch coverage is 88.0%, because the hold queue cannot be reached from the top's ports under the specified link order. Surviving mutants and their reasons are listed in `doc/verification.rst`.
 - `make finish-hsp_bank` in a build folder made by other stage scripts redoes every stage whose inputs' content changed, so runs were continued by their stage commands (records B24, T22). A failed global route leaves its database behind, and make then takes it as up to date (record B24).
