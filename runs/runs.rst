@@ -747,3 +747,13 @@ One row for each implementation run that reached a stage worth recording. Timing
      - not routed
      - 44,657 cells at synthesis (T30's netlist)
      - :doc:`top_placement`
+   * - T33
+     - akola_hsp
+     - probe: T30's netlist on B31's views with the slot table 42 um below the centre line and a 50 % placement window in front of its pins (commit 5b0cba1 and two settings, now the top's own); floorplan and placement on core 14, tree and global route on cores 7 to 13 at seven threads; detailed route stopped in its third pass
+     - -55.33 (placement), -82.54 (tree), -219.99 (global route)
+     - n/a
+     - -9.24 (tree), -72.13 (global route)
+     - 66
+     - 42,611 and 10,705 markers after the first two passes (T30: 46,908 and 14,451); 380 in front of the slot table (T30: 4,293)
+     - n/a
+     - :doc:`top_placement`

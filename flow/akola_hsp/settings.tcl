@@ -155,3 +155,14 @@ set eco_setup_repair_args {-max_iterations 400}
 # (11,288 nets to route in all, against about 4,000 for design and hold repair alone), for a
 # gain that the threshold ECO had already made by swaps alone (-210.5 ps against -192.4 ps).
 set eco_setup_repair 0
+
+# slot table
+# On T30b 305 of the 761 cells in front of the slot table's pins were repeaters, 171 of them on
+# the crossbar's nets, which enter the east strip through the channel between the east banks
+# right where the file stood, at the die's centre line (scripts/regfile_front.tcl). The file now
+# stands 42 um below the centre line, out of the channel's mouth, and global placement may fill
+# only half of the 15 um in front of its pins (flow/akola_hsp/floorplan.tcl, global_place.tcl).
+# Probe T33: after the router's second pass 380 markers in front of the file against T30's 4,293,
+# and 10,705 in all against 14,451.
+set slot_table_offset_um -42.0
+set slot_table_front_window {15.0 50}
