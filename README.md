@@ -17,7 +17,7 @@ The latest work (records "Runs B34, B34k and B35" in `runs/bank_route_floorplan.
 - Bank, B34 (B31's placement through the flow of commit 26ef611, not the record): hold repair now may use the kit's delay cells (852 hold buffers in the tree stage against B33's 1,846), global route repairs hold with 15 ps of margin, and the threshold ECO moves the drivers of nets over 288 ps of slew to a faster flavour. Its sign-off passes slack in both modes at every corner (hold +3.1 ps at FF, where B33 missed by 7.7 ps), DRC and IR (0.226 %), with 23 checks passing; it misses port skew (58.8 ps at SS, 47.6 ps at TT), slew (5 pins, worst 0.400 ns), routing (106 markers) and LVS (20 shorts). B31 stays the record (excerpt `runs/hsp_bank_b34_signoff.txt`).
 - The bank's markers sit above the second data channel and at its top corners (B33: 5,931 of 11,454 after the first pass, 45 of the last 47), where the band is the bank's densest. A second placement window there (B35) drew the release logic apart and failed the route gate (-40.3 ps); routing keep-outs at the SRAMs' top corners (B34k) crowded the corners further (518 markers there after pass 10 against 140). Both are dropped.
 - The port-skew miss has one cause in B33 and B34: once routed, the fill gate's 26 leaves arrive 12 to 51 ps after the port registers' mean, where the tree stage had them within 15 ps; on global-route parasitics they read early. The tree stage now aims the fill gate's registers 35 ps earlier (run B36).
-- The crowd in front of the slot table is not the file's own (an earlier figure here, 529 of 761 cells on its nets, was wrong): of the 761 cells 2 to 6 um in front of its pin edge on T30b, 37 sit on its nets, 393 are the release scheduler's logic and 305 are buffers, 171 of them repeaters on the crossbar's nets that pass through the channel between the east banks, whose mouth the file faces (`scripts/regfile_front.tcl`). Probe T33 moves the file 42 um below the centre line, out of that mouth, with a 50 % placement window in front of its pins.
+- The crowd in front of the slot table is not the file's own (an earlier figure here, 529 of 761 cells on its nets, was wrong): of the 761 cells 2 to 6 um in front of its pin edge on T30b, 37 sit on its nets, 393 are the release scheduler's logic and 305 are buffers, 171 of them repeaters on the crossbar's nets that pass through the channel between the east banks, whose mouth the file faces (`scripts/regfile_front.tcl`). Probe T33 moved the file 42 um below the centre line, out of that mouth, with a 50 % placement window in front of its pins: after the router's second pass 380 markers stood in front of the file against T30's 4,293, and 10,705 on the whole die against 14,451 (record T33 in `runs/top_placement.rst`; stopped there, not signed off). Both settings are now the top's own; no full top run has them yet.
 - The top's IR `tool:` row was tried again with signoff 1.6d on T30b: the same 3.5256 % at `u_bank2`'s centre node.
 
 Where the figures come from (README at the commit that carries this sentence and after): B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda and B34 by commit 26ef611 from B31's placement, B34k by 86d2026 (keep-outs set in its own checkout) on B34's global route, B35 by 26ef611 with a second window set in its own checkout; their sign-off runs are not the record. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
@@ -63,7 +63,7 @@ Closed:
 
 Open (every miss of the bank's run is in `signoff/pending` with its figure; so is every miss of the top's run):
 
-- Top routing (T30): five router passes left 3,268 markers (46,908 after the first), 3,033 of them in the 25 um square in front of the slot table's pin edge (208 pins on 33.6 um, the release scheduler's cells 2 um away) and 116 in the spine; sign-off traces 63 LVS shorts (VDD to VSS among them) and one open net, `bank_fill_line[380]` between `u_bank2` and `u_bank3` at the west banks' crossbar edge (the bit that T22 left open), which also leaves one net without parasitics; 13 of 16 DRC rules fail on the windows drawn, most in front of the slot table and M5 bends beside the west banks. The route is bounded to five passes so that a top run fits in a working session; after the second pass each took 5 to 8 minutes. Earlier runs: T22 (the earlier record, one pass: 61,551 markers, 2,713 shorts, 2 opens) and T24 (two passes, 13,176 markers, most in the 40 um spine's middle).
+- Top routing (T30): five router passes left 3,268 markers (46,908 after the first), 3,033 of them in the 25 um square in front of the slot table's pin edge (208 pins on 33.6 um, facing the mouth of the channel between the east banks) and 116 in the spine; the file's new place (probe T33, above) took that square from 4,293 markers to 380 after the second pass, but no top run has been routed to the end with it; sign-off traces 63 LVS shorts (VDD to VSS among them) and one open net, `bank_fill_line[380]` between `u_bank2` and `u_bank3` at the west banks' crossbar edge (the bit that T22 left open), which also leaves one net without parasitics; 13 of 16 DRC rules fail on the windows drawn, most in front of the slot table and M5 bends beside the west banks. The route is bounded to five passes so that a top run fits in a working session; after the second pass each took 5 to 8 minutes. Earlier runs: T22 (the earlier record, one pass: 61,551 markers, 2,713 shorts, 2 opens) and T24 (two passes, 13,176 markers, most in the 40 um spine's middle).
 - Top timing (T30b, sign-off): setup -192.4 ps at SS (1,184 endpoints, TNS 32.0 ns), worst from `u_crossbar/ready_high[13]` into a clock gate's enable in the release scheduler (`g_slot[90].u_gate.u_icg/ENA`); the threshold ECO's rounds stopped gaining at -192.4 ps from their seventh on, and why was not examined. Setup at TT is met. The banks' `scan_out` into the top's `scan_out` in func: -86.7 ps against the quarter-period bound of the scan ports. Hold -102.8 ps at SS and -100.3 ps at FF (1,051 endpoints), worst from `sched_valid` into `u_release_scheduler/config_valid`, a register of the east slice's ungated branch; the global-route stage's endpoint fix held such endpoints short by their setup slack, and no stage after routing adds cells. Slew: 1,549 pins over 320 ps at SS, worst the output stage's clock-gate scan-enable pins (1.17 ns): the tree stage copies each wide clock gate up to nine times and hangs every copy's scan-enable on the original gate's net (47 pins over 297 um on one `BUFx2` in T30), after the last design repair; one pin over the capacitance limit (`u_crossbar/cell_4517/Y`, 55.8 fF). The tree stage builds the slices on estimates that the routed tree does not keep (east slice 153 ps late on T30's routed tree); the threshold ECO now makes up for it after routing. The top's tree-stage hold repair is erratic from run to run (5,958 buffers in T29, 89 in T30), which is not understood. Earlier figures by run are in `runs/top_placement.rst`.
 - IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre, and its VDD figure is that node (T30: 3.53% at `u_bank2`'s centre, fed at the bump points; T22: 6.22%), so `drop/VDD` stands in `signoff/pending` as a `tool:` row, tried again with signoff 1.6d on T30, and `make check-ir` stands in for it. That check spreads each bank's current over the vias on its supply pins by the bank's own power map and each register file's over its pin vias. On T30, with the twice denser core grid (M5 every 2.7 um, M6 and M7 every 5.4 um a rail), it passes fed at the bump points: VDD 1.771% and VSS 2.037% against 3%, worst at the west read tracker's register file vias (T22 on the sparser grid: 4.34% and 4.14%). The drop inside a register file is not modelled.
 - Flat timing (`make check-flat`) of T30b on B31 misses in every session: setup -192.4 ps at SS, hold -49.4 ps at SS and -69.1 ps at FF (the top's own sign-off, which times the banks by their views against the budgets, reads -102.8 and -100.3 ps), every bank's input budgets and output max budget, and 5 drivers without parasitics (the open net's and a tie cell's net in each bank). The four banks' mean register arrivals now lie within 24.5 ps (T30: 137 ps). The top's clock report (`make check-clocks`) cannot run on T30 or T30b: the open net's driver has no parasitics in the flow's SPEF. The flat IR check was not run on T30b; its wires are T30's. Scan shift (20 chains, 44,364 flops) and the four-state reset simulation pass on T30b's netlist.
