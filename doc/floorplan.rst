@@ -83,8 +83,15 @@ spine                    x 233.064 to 293.040 59.976
 The register files have their pins on the west edge of their own frame (M4), and each faces the
 logic of its strip. The two of the read tracker stand R0 against the east side of the west strip,
 one above and one below the die centre line, 2 um from the bank column. The slot table stands MY
-against the west side of the east strip, centred on the die centre line, so that its pins face east
-toward the release scheduler and the schedule pins.
+against the west side of the east strip, so that its pins face east toward the release scheduler
+and the schedule pins, with its centre 42 um below the die centre line (``slot_table_offset_um``;
+y = 105.6 to 139.2 um). Centred on the line, as up to T32, it faced the mouth of the channel
+between the east banks (y = 158.5 to 170.3 um), through which the crossbar's lines reach the output
+stage, and their repeaters stood in front of its pins: on T30b 305 of the 761 cells 2 to 6 um in
+front of them were buffers, 171 of them on the crossbar's nets, 393 the scheduler's logic and only
+37 on the file's own nets (``scripts/regfile_front.tcl``). Global placement may also fill only
+half of the 15 um in front of its pins (``slot_table_front_window``). Probe T33 on this floorplan
+left 380 router markers in front of the file after the second pass, where T30 had 4,293.
 
 Placement rows exist only in the strips and the spine. The bank columns, with their channels and
 the 4.05 um margins above and below the banks, hold no rows, so the channels stay plain. Rows stop
@@ -105,8 +112,9 @@ reset registers of the spine and the east strip are inside the crossbar and the 
 so their fences hold them where their loads are. In T30 the release scheduler's cells packed at
 about 80 % in the 4 um in front of the slot table's pin edge, where 3,033 of the route's 3,268
 markers stood. Routability-driven placement and a lower stopping overflow were tried on it (probe
-T32) and changed nothing there, since most of those cells are the drivers and loads of the file's
-own pins; neither is used.
+T32) and changed nothing there; neither is used. (This chapter said first that most of those
+cells were the drivers and loads of the file's own pins; a count of them on T30b does not bear
+that out, see above.)
 
 The 512 fill spine registers (``u_crossbar/bank_fill_line``) are placed by the same hook in the
 middle of the spine before global placement, 22 to a row in every other row, and released to
