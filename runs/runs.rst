@@ -386,6 +386,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - not routed
      - n/a
      - :doc:`bank_route_floorplan`
+   * - B36
+     - hsp_bank
+     - B34's flow with the fill gate's port registers aimed 35 ps earlier by the tree stage (commit 691522f; fifteen router passes set in its checkout), B31's placement, cores 0 to 6 at seven threads; sign-off (not the record): SIGNOFF FAIL, 21 checks pass; slack and IR (0.224 %) pass; port skew at SS (46.5 ps, the fill registers now early), slew (11 pins), DRC (two M4.S.1), routing (117) and LVS (21 shorts) miss
+     - +3.96 (global route, after round 2), -22.69 (routed, flow's extraction), +10.17 (after the threshold ECO and at sign-off)
+     - 0.00 (after the threshold ECO)
+     - +15.04 (global route), +11.66 FF (routed and at sign-off)
+     - n/a
+     - 118 router markers after pass 14; sign-off: 21 LVS shorts, two M4.S.1
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank

@@ -48,12 +48,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set cts_sink_clustering {20 40}
 # port registers balanced to within 15 ps of their mean arrival, by gate and by leaf (port_clocks.tcl)
 set port_clock_window_ps 15
-# The routed tree puts the fill gate's 26 leaves, in the congested band above the data SRAMs,
-# after the port registers' mean by 12 to 45 ps in B33 and 28 to 51 ps in B34 (36 ps on average;
-# both on B31's placement, by the flow's extraction), where the tree stage had every port
-# register within 15 ps of its target, and sign-off's port-register skew then misses on them.
-# The tree stage aims that gate's registers 35 ps earlier than the others (B34's average).
-set port_clock_gate_offsets_ps {u_fill_gate.u_icg -35.0}
+# No gate is aimed off the target (port_clock_gate_offsets_ps). Once routed, the fill gate's 26
+# leaves came 12 to 45 ps after the port registers' mean in B33 and 28 to 51 ps in B34; aimed
+# 35 ps earlier by the tree stage (B36), they came 7 to 37 ps before it (27 ps on average), so
+# the shift after routing is not a constant of the gate, and port skew at SS still missed
+# (46.5 ps; B33 46.6 ps, B34 58.8 ps).
 # The port nets of the fill registers run 85 to 135 um from the east edge to the mouth blocks, and
 # after detailed routing 222 of their pins were over the 320 ps slew limit (run B24), so every net
 # gets a repeater each 60 um.
