@@ -16,11 +16,11 @@ The latest work (records "Runs B34, B34k and B35" in `runs/bank_route_floorplan.
 
 - Bank, B34 (B31's placement through the flow of commit 26ef611, not the record): hold repair now may use the kit's delay cells (852 hold buffers in the tree stage against B33's 1,846), global route repairs hold with 15 ps of margin, and the threshold ECO moves the drivers of nets over 288 ps of slew to a faster flavour. Its sign-off passes slack in both modes at every corner (hold +3.1 ps at FF, where B33 missed by 7.7 ps), DRC and IR (0.226 %), with 23 checks passing; it misses port skew (58.8 ps at SS, 47.6 ps at TT), slew (5 pins, worst 0.400 ns), routing (106 markers) and LVS (20 shorts). B31 stays the record (excerpt `runs/hsp_bank_b34_signoff.txt`).
 - The bank's markers sit above the second data channel and at its top corners (B33: 5,931 of 11,454 after the first pass, 45 of the last 47), where the band is the bank's densest. A second placement window there (B35) drew the release logic apart and failed the route gate (-40.3 ps); routing keep-outs at the SRAMs' top corners (B34k) crowded the corners further (518 markers there after pass 10 against 140). Both are dropped.
-- The port-skew miss has one cause in B33 and B34: once routed, the fill gate's 26 leaves arrive 12 to 51 ps after the port registers' mean, where the tree stage had them within 15 ps; on global-route parasitics they read early. The tree stage now aims the fill gate's registers 35 ps earlier (run B36).
+- The port-skew miss has one cause in B33 and B34: once routed, the fill gate's 26 leaves arrive 12 to 51 ps after the port registers' mean, where the tree stage had them within 15 ps; on global-route parasitics they read early. Aimed 35 ps earlier by the tree stage (B36), they came 7 to 37 ps early once routed, so the shift belongs to the tree's shape rather than the gate; B36's port skew at SS was 46.5 ps (B33: 46.6 ps) and it passed at TT. The offset is taken out again; B36 also passed slack and IR and missed slew (11 pins), DRC (two M4.S.1), routing (117) and LVS (21) (excerpt `runs/hsp_bank_b36_signoff.txt`).
 - The crowd in front of the slot table is not the file's own (an earlier figure here, 529 of 761 cells on its nets, was wrong): of the 761 cells 2 to 6 um in front of its pin edge on T30b, 37 sit on its nets, 393 are the release scheduler's logic and 305 are buffers, 171 of them repeaters on the crossbar's nets that pass through the channel between the east banks, whose mouth the file faces (`scripts/regfile_front.tcl`). Probe T33 moved the file 42 um below the centre line, out of that mouth, with a 50 % placement window in front of its pins: after the router's second pass 380 markers stood in front of the file against T30's 4,293, and 10,705 on the whole die against 14,451 (record T33 in `runs/top_placement.rst`; stopped there, not signed off). Both settings are now the top's own; no full top run has them yet.
 - The top's IR `tool:` row was tried again with signoff 1.6d on T30b: the same 3.5256 % at `u_bank2`'s centre node.
 
-Where the figures come from (README at the commit that carries this sentence and after): B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda and B34 by commit 26ef611 from B31's placement, B34k by 86d2026 (keep-outs set in its own checkout) on B34's global route, B35 by 26ef611 with a second window set in its own checkout; their sign-off runs are not the record. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
+Where the figures come from (README at the commit that carries this sentence and after): B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda, B34 by commit 26ef611 and B36 by 691522f (fifteen router passes set in its checkout) from B31's placement, B34k by 86d2026 (keep-outs set in its own checkout) on B34's global route, B35 by 26ef611 with a second window set in its own checkout; their sign-off runs are not the record. Probe T33 was made by commit 5b0cba1 with the slot table's two settings in its checkout, on T30's netlist and B31's views; the count in front of the slot table on T30b by `scripts/regfile_front.tcl` of that commit. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels; `.ci/run` passed in a fresh clone with an empty HOME on commit eee7675 (about 8 minutes on three cores beside a bank run; earlier on cf64e14 in 12.3 minutes); on 4937328 it failed, rightly, on a func SDC that held the scan ports to a full period (reverted).
+- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels; `.ci/run` passed in a fresh clone with an empty HOME on commit 8910e87 (79 minutes on one core at one thread, beside two runs; earlier on eee7675 in about 8 minutes on three cores); on 4937328 it failed, rightly, on a func SDC that held the scan ports to a full period (reverted).
 - RTL freeze at commit 64a0af3, with one change after it, called for by T27's global-route report: the east output stage of `hsp_line_out` (two output registers presented in turn, and the output multiplexer in eight slices with a copy of the pointer each, commits 85a25c4 and f3457f5; record "RTL change after freeze" in `runs/top_placement.rst`). The earlier changes were called for by runs and tests: the units' assertions are armed only after the minimum reset length (the last one, `hsp_data_array`, after the top's gate-level simulation failed on it), queue entries are written whenever an entry arrives at the write pointer (gate enables), and the crossbar's slot fields are split by a generate loop (Icarus). From here an RTL change needs a reason from a report, a review or a failing test.
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B31's final netlist (7,388 flops; B27's too) and through all 20 chains of the top's final netlist with the banks' chain models (44,364 flops, runs T30 and T30b; 44,355 in T22).
 - The bank's route (runs B20 to B31): detailed-route markers from 816 (B22) to 34 (B27) and 62 (B31, with the read registers 10 um in from the crossbar edge).
@@ -68,7 +68,7 @@ Open (every miss of the bank's run is in `signoff/pending` with its figure; so i
 - IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre, and its VDD figure is that node (T30: 3.53% at `u_bank2`'s centre, fed at the bump points; T22: 6.22%), so `drop/VDD` stands in `signoff/pending` as a `tool:` row, tried again with signoff 1.6d on T30, and `make check-ir` stands in for it. That check spreads each bank's current over the vias on its supply pins by the bank's own power map and each register file's over its pin vias. On T30, with the twice denser core grid (M5 every 2.7 um, M6 and M7 every 5.4 um a rail), it passes fed at the bump points: VDD 1.771% and VSS 2.037% against 3%, worst at the west read tracker's register file vias (T22 on the sparser grid: 4.34% and 4.14%). The drop inside a register file is not modelled.
 - Flat timing (`make check-flat`) of T30b on B31 misses in every session: setup -192.4 ps at SS, hold -49.4 ps at SS and -69.1 ps at FF (the top's own sign-off, which times the banks by their views against the budgets, reads -102.8 and -100.3 ps), every bank's input budgets and output max budget, and 5 drivers without parasitics (the open net's and a tie cell's net in each bank). The four banks' mean register arrivals now lie within 24.5 ps (T30: 137 ps). The top's clock report (`make check-clocks`) cannot run on T30 or T30b: the open net's driver has no parasitics in the flow's SPEF. The flat IR check was not run on T30b; its wires are T30's. Scan shift (20 chains, 44,364 flops) and the four-state reset simulation pass on T30b's netlist.
 - Bank routing (B31): 62 router markers (24 shorts), 46 of them along the data SRAMs' top and the last data SRAM's east edge (x = 79 to 85.5 um, as in B27) and 5 at the crossbar edge; sign-off traces 10 LVS shorts (VDD to one signal net, VSS to three at the crossbar edge) and no open net. No DRC marker (B27: 4). Every later run left its last markers in the same place, the band above the second data channel and that channel's top corners (B33: 47, B34: 106 at seven threads); neither a second placement window (B35) nor routing keep-outs at the corners (B34k) helped, and the cause at the corners is not settled.
-- Bank timing and power (B31): setup and hold are met at sign-off, setup by 10.3 ps only after the threshold ECO (the setup repair at global route, +30.0 ps, came out at -36.4 ps once routed). Port-register skew at SS is 54.3 ps against 44.45 ps (8 registers, the tag pipeline's write-back tags 54 ps early against a mean of 428.0 ps); 5 data pins exceed the slew limit at SS and 1 at TT (worst `release_commit_line[373]` at 0.511 ns, its driver `cell_30912` at 0.473 ns), and no stage after routing sizes cells; static IR drop is 0.540% on VDD against 0.5% at the first data SRAM's own clock buffer, 4 um from the nearest strap that fed its row (B27: 0.30%). Fixed since in the flow, shown by runs that are not the record: the IR drop (B33 0.244 %, B34 0.226 %), hold with margin at global route (B34 +3.1 ps at FF). Still open there: slew on routed nets that the router detoured (B34: 5 pins, worst 0.400 ns; the threshold ECO's flavour swaps do not mend the worst, which need a larger driver), and port skew from the fill gate's leaves, which come out late once routed (B34: 58.8 ps at SS, 47.6 ps at TT; the tree stage's 35 ps pre-compensation is tried in B36). The ECO round after routing does not converge on the bank (B32, above).
+- Bank timing and power (B31): setup and hold are met at sign-off, setup by 10.3 ps only after the threshold ECO (the setup repair at global route, +30.0 ps, came out at -36.4 ps once routed). Port-register skew at SS is 54.3 ps against 44.45 ps (8 registers, the tag pipeline's write-back tags 54 ps early against a mean of 428.0 ps); 5 data pins exceed the slew limit at SS and 1 at TT (worst `release_commit_line[373]` at 0.511 ns, its driver `cell_30912` at 0.473 ns), and no stage after routing sizes cells; static IR drop is 0.540% on VDD against 0.5% at the first data SRAM's own clock buffer, 4 um from the nearest strap that fed its row (B27: 0.30%). Fixed since in the flow, shown by runs that are not the record: the IR drop (B33 0.244 %, B34 0.226 %), hold with margin at global route (B34 +3.1 ps at FF). Still open there: slew on routed nets that the router detoured (B34: 5 pins, worst 0.400 ns; the threshold ECO's flavour swaps do not mend the worst, which need a larger driver), and port skew from the fill gate's leaves, which come out late or early once routed by up to 51 ps, as the tree's shape falls (B34: 58.8 ps at SS, 47.6 ps at TT; B36, aimed 35 ps earlier: 46.5 ps at SS); the port registers would need balancing on the routed tree, which no stage does. The ECO round after routing does not converge on the bank (B32, above).
 - The top's own logic is 44,657 cell instances at synthesis against a plan of 15,000, about 340 under the size bar of 45,000, since the output registers' change added about 2,650.
 - With the top's bench alone the bank's branch coverage is 88.0%, because the hold queue cannot be reached from the top's ports under the specified link order. Surviving mutants and their reasons are listed in `doc/verification.rst`.
 - `make finish-hsp_bank` in a build folder made by other stage scripts redoes every stage whose inputs' content changed, so runs were continued by their stage commands (records B24, T22). A failed global route leaves its database behind, and make then takes it as up to date (record B24).
