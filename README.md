@@ -12,7 +12,7 @@ The routed bank (run B31 in `runs/runs.rst`, M3 to M5 shown): the four data SRAM
 - The top's latest full run is T30b (sign-off on commit 8f25e13 with `--record`, which wrote the top's figures to `runs/signoff.csv`; excerpt in `runs/akola_hsp_t30b_signoff.txt`): T30's detailed route with a new threshold ECO that first balances the slices' clocks by making five clock buffers faster, then swaps 2,311 data cells. Setup at SS is -192.4 ps (T30: -286.5 ps), now worst at a clock gate's enable in the release scheduler; setup at TT passes; hold is -102.8 ps at SS and -100.3 ps at FF (T30: -179.8 and -125.0 ps); the banks' `scan_out` in func -86.7 ps (T30: -140.3 ps). Routing, DRC, LVS (63 shorts, one open net) and parasitics are T30's, since no wire changed. Port-register skew at SS is 49.8 ps against 44.45 ps (T30: 108.3 ps) and passes at TT. Lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, mutants, crossings, grid, placement, power, macros, corners, exceptions, constrained, sdc and goals pass (20); routing, drc, lvs, parasitics, ir, electrical and levels are open with their figures in `signoff/pending`. The verdict is SIGNOFF FAIL on two stale pending rows, both for items that now pass: setup at TT (T30's -58.2 ps) and port skew at TT (T30's 84.0 ps); slack and clocks also hold open items, and both rows are removed. T30 itself (commit 7ab6eaf) was SIGNOFF FAIL on two flow faults since fixed.
 - Every miss of both levels is in `signoff/pending` with its figure. The top's IR figure from the sign-off command is a `tool:` row: the command hangs each bank's whole current on one node at the bank's centre; the project's flat IR check stands in for it.
 
-The latest work (records "Runs B34, B34k and B35" in `runs/bank_route_floorplan.rst`, "What stands in front of the slot table" in `runs/top_placement.rst`):
+The latest work (records "Runs B34, B34k and B35" and "Run B36" in `runs/bank_route_floorplan.rst`, "What stands in front of the slot table" and "T33" in `runs/top_placement.rst`):
 
 - Bank, B34 (B31's placement through the flow of commit 26ef611, not the record): hold repair now may use the kit's delay cells (852 hold buffers in the tree stage against B33's 1,846), global route repairs hold with 15 ps of margin, and the threshold ECO moves the drivers of nets over 288 ps of slew to a faster flavour. Its sign-off passes slack in both modes at every corner (hold +3.1 ps at FF, where B33 missed by 7.7 ps), DRC and IR (0.226 %), with 23 checks passing; it misses port skew (58.8 ps at SS, 47.6 ps at TT), slew (5 pins, worst 0.400 ns), routing (106 markers) and LVS (20 shorts). B31 stays the record (excerpt `runs/hsp_bank_b34_signoff.txt`).
 - The bank's markers sit above the second data channel and at its top corners (B33: 5,931 of 11,454 after the first pass, 45 of the last 47), where the band is the bank's densest. A second placement window there (B35) drew the release logic apart and failed the route gate (-40.3 ps); routing keep-outs at the SRAMs' top corners (B34k) crowded the corners further (518 markers there after pass 10 against 140). Both are dropped.
