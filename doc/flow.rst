@@ -153,6 +153,9 @@ variable                                ``hsp_bank``                      use
                                                                           30 sinks and 50 um if not set)
 ``port_clock_window_ps``                15                                window of the port-register balancing
                                                                           (optional, no balancing if not set)
+``port_clock_gate_offsets_ps``          not set                           a gate's port registers aimed off the
+                                                                          target (optional; B36 aimed the fill gate
+                                                                          35 ps earlier and overshot once routed)
 ``max_wire_length_um``                  60                                longest net before a repeater, from the
                                                                           clock tree on (optional)
 ``global_route_setup_margin_ps``        30                                setup margin of repair at global route

@@ -50,7 +50,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels; `.ci/run` passed in a fresh clone with an empty HOME on commit 8910e87 (79 minutes on one core at one thread, beside two runs; earlier on eee7675 in about 8 minutes on three cores); on 4937328 it failed, rightly, on a func SDC that held the scan ports to a full period (reverted).
+- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels; `.ci/run` passed in a fresh clone with an empty HOME on commit 8f0c9e1 (12.5 minutes on seven cores; on 8910e87 in 79 minutes on one core; the commits after 8f0c9e1 change records, documents and one bank setting that only the tree stage reads, which CI does not run); on 4937328 it failed, rightly, on a func SDC that held the scan ports to a full period (reverted).
 - RTL freeze at commit 64a0af3, with one change after it, called for by T27's global-route report: the east output stage of `hsp_line_out` (two output registers presented in turn, and the output multiplexer in eight slices with a copy of the pointer each, commits 85a25c4 and f3457f5; record "RTL change after freeze" in `runs/top_placement.rst`). The earlier changes were called for by runs and tests: the units' assertions are armed only after the minimum reset length (the last one, `hsp_data_array`, after the top's gate-level simulation failed on it), queue entries are written whenever an entry arrives at the write pointer (gate enables), and the crossbar's slot fields are split by a generate loop (Icarus). From here an RTL change needs a reason from a report, a review or a failing test.
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B31's final netlist (7,388 flops; B27's too) and through all 20 chains of the top's final netlist with the banks' chain models (44,364 flops, runs T30 and T30b; 44,355 in T22).
 - The bank's route (runs B20 to B31): detailed-route markers from 816 (B22) to 34 (B27) and 62 (B31, with the read registers 10 um in from the crossbar edge).
