@@ -89,7 +89,7 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/stamps/eco
 vt_eco_source = $(or $(VT_ECO_SOURCE_$(1)),5_route)
 
 $(FLOW_BUILD)/%/stamps/vt_eco: $(FLOW_BUILD)/%/$$(call vt_eco_source,$$*).odb FORCE
-	$(call flow_stamp,$< flow/scripts/vt_eco.tcl flow/scripts/vt_eco_apply.tcl flow/scripts/slice_balance.tcl flow/scripts/clock_vt_balance.tcl $(call flow_stage_inputs,$*))
+	$(call flow_stamp,$< flow/scripts/vt_eco.tcl flow/scripts/vt_eco_apply.tcl flow/scripts/slice_balance.tcl flow/scripts/clock_vt_balance.tcl flow/scripts/port_vt_balance.tcl $(call flow_stage_inputs,$*))
 
 $(FLOW_BUILD)/%/5_2_vt_eco.odb: $(FLOW_BUILD)/%/stamps/vt_eco
 	@mkdir -p $(@D)/logs

@@ -1,35 +1,5 @@
-# registers on port paths, reached from each port through buffers and inverters
-set port_registers {}
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$term getName] in {clk scan_en}} continue
-    if {[$term getIoType] eq "INPUT"} {
-        set nets [list $net]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach inst_term [$net getITerms] {
-                if {[$inst_term isOutputSignal]} continue
-                set inst [$inst_term getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDFH* $master] && [[$inst_term getMTerm] getName] eq "D"} {
-                    dict set port_registers [$inst getName] $inst
-                } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-                    lappend nets [[$inst findITerm Y] getNet]
-                }
-            }
-        }
-        continue
-    }
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            dict set port_registers [$inst getName] $inst
-            break
-        }
-        if {![regexp {^(BUF|INV|HB)} $master] || [set net [[$inst findITerm A] getNet]] eq "NULL"} break
-    }
-}
+# registers on port paths, reached from each port through buffers and inverters (port_registers.tcl)
+source flow/hsp_bank/port_registers.tcl
 
 # The port budgets, and sign-off's window for port registers, count from the mean clock arrival
 # of all the bank's registers, so the port registers are balanced to that mean rather than to

@@ -72,6 +72,15 @@ set route_passes 20
 # the threshold ECO moves the drivers of nets whose pins are over this slew at SS to a faster
 # flavour (flow/scripts/vt_eco.tcl), 10 % under the kit's 320 ps limit
 set vt_eco_slew_target_ps 288
+# Port registers that the routed tree clocks late are made earlier by the threshold of the clock
+# cells above them (flow/scripts/port_vt_balance.tcl), to within this of the mean clock arrival
+# of all registers at SS: in B34 the fill gate's 26 leaves came 39 to 60 ps after that mean on
+# the flow's extraction, and sign-off read 58.8 ps against its 44.45 ps. The window is under half
+# of sign-off's, which also reads the typical and fast corners. On B34's routed database (run
+# B34p) five clock cells moved (the leaf above the fill gate twice, the fill tree's second
+# branch, one delay buffer and one fill leaf), and sign-off read 27.2 ps at SS, 21.1 ps at TT and
+# 25.4 ps at FF, with setup and hold as before.
+set vt_eco_port_balance_window_ps 20
 
 # ECO round (flow/scripts/eco.tcl), run on its own after the threshold ECO (ECO_SOURCE_LEVEL in
 # flow/flow.mk) and not part of the bank's flow: the SRAM clock buffers move beside a strap, the

@@ -41,6 +41,19 @@ if {[info exists vt_eco_clock_balance_window_ps]} {
     report_corner_slacks "vt eco, slices balanced"
 }
 
+# port registers that the routed tree clocks late made earlier by threshold, where a level asks
+# for it (flow/scripts/port_vt_balance.tcl, with the level's flow/LEVEL/port_registers.tcl)
+if {[info exists vt_eco_port_balance_window_ps]} {
+    source flow/$level/port_registers.tcl
+    source flow/scripts/port_vt_balance.tcl
+    protect_clock_tree 0
+    set port_swaps [port_vt_balance $port_registers $vt_eco_port_balance_window_ps]
+    set clock_cells [protect_clock_tree]
+    set clock_cell_masters [clock_masters $clock_cells]
+    puts "vt eco: [expr {[llength $port_swaps] / 2}] clock cells made faster for the port registers"
+    report_corner_slacks "vt eco, port registers balanced"
+}
+
 # Cells that drive a clock net are left alone, clock gates too: the timer's paths start at the
 # clock source, and the first form of this stage swapped two of the bank's clock gates
 # (u_tag_pipe.u_data_gate and u_read_gate) to LVT, which the tree's dont_touch mark, set on its
