@@ -81,9 +81,12 @@ script                              work, in order
                                     ``5_1_global_route.odb`` and guides
 ``flow/scripts/route.tcl``          detailed route, antenna check, ``5_route.odb``
 ``flow/scripts/vt_eco.tcl``         extraction, the latest slice's clock tree made faster by
-                                    threshold where the level asks for it, rounds of threshold
-                                    swaps on the failing setup paths, hold check at SS and FF,
-                                    ``5_2_vt_eco.odb``
+                                    threshold where the level asks for it, the port registers'
+                                    clock cells likewise, rounds of threshold swaps on the
+                                    failing setup paths and slew drivers, drivers sized up,
+                                    hold check at SS and FF; the second session makes the
+                                    changes on the routed database and routes again where
+                                    asked, ``5_2_vt_eco.odb``
 ``flow/scripts/eco.tcl``            extraction, clock-pin slew at TT, **hook**
                                     ``flow/LEVEL/port_clocks.tcl``, design, setup and hold
                                     repair, legalization of changed cells, detailed route of
@@ -175,6 +178,16 @@ variable                                ``hsp_bank``                      use
 ``route_passes``                        20                                detailed-router passes (optional, 12)
 ``vt_eco_slew_target_ps``               288                               slew above which the threshold ECO
                                                                           makes a net's driver faster (optional)
+``vt_eco_port_balance_window_ps``       20                                port registers' window about the mean
+                                                                          clock arrival on the routed tree
+                                                                          (optional, bank only)
+``vt_eco_slew_sizing``                  1                                 drivers sized up on the routed layout
+                                                                          where a flavour left a net over the
+                                                                          slew target (optional)
+``vt_eco_route_passes``                 see the bank's settings           detailed-router passes on the routed
+                                                                          database in the threshold ECO's second
+                                                                          session (optional; 5 where cells were
+                                                                          sized)
 ``synth_blackboxes``                    not set                           modules kept as black boxes, such as a
                                                                           hardened block (optional)
 ``scan_first_port``                     not set (0)                       index of the first scan port of the level's
@@ -1004,6 +1017,39 @@ them round the congested band to three times their half perimeter (``net13600``:
 120 um of it on M3), so no margin before routing would have caught them. On B33's routed
 database the rounds moved 19 drivers and took the worst pin from 466 ps to 352 ps: a flavour
 does not mend the worst of them, which need a larger cell.
+
+Where the level sets ``vt_eco_slew_sizing`` (the bank), the drivers of the nets still over the
+target after those rounds take the smallest larger cell of their family, inverter or buffer in
+the same flavour, that brings the net under the target on the stage's extraction
+(``flow/scripts/slew_size.tcl``), provided that the larger cell fits in free sites where it
+stands, grown to the right or to the left, so that no other cell moves; a size that opens a hold
+miss is taken back. Finishing adds the filler cells later, so the free sites are still empty
+here. The sizes and shifts go to ``5_2_vt_eco_sizes.txt``, and the second session makes them on
+the routed database and then runs the detailed router on it again, with the global route's
+guides (``vt_eco_route_passes`` passes, 5 by default). The router keeps the routed wires,
+reconnects the nets whose pins moved in its first pass, and works on the markers that it finds
+in the passes after it, with its search and repair schedule started afresh. A first trial on
+B34p's routed database sized four of B34's six slew drivers (INVx1 to INVx2; the two port
+buffers had no free site beside them); their pins came from 317 to 400 ps to 218 to 285 ps on the
+flow's extraction, and the five passes took the database from 106 markers to 60.
+
+Where the level sets ``vt_eco_port_balance_window_ps`` (the bank, 20 ps), the stage balances the
+port registers on the routed tree by the threshold of their clock cells
+(``flow/scripts/port_vt_balance.tcl``, with the level's ``flow/LEVEL/port_registers.tcl``,
+which the tree stage's balancing reads too). A round takes the port registers whose clock
+arrives more than the window after the mean clock arrival of all registers at SS, the origin of
+the port budgets and of sign-off's window, and for each the highest cell on its clock path
+(buffer, inverter or clock gate) below which every port register is more than half the window
+late; that cell moves one flavour faster. A round that leaves the furthest port register further
+from the mean, or the worst hold at SS or FF below zero and below where it started, is taken back
+and ends the balancing. Early registers can't be mended this way, since the tree has no slower
+flavour than RVT. The step exists because the routed tree moves the port registers against the
+tree stage's estimate by as much as 50 ps, one way or the other with the tree's shape (B33, B34,
+B36). On B34's routed database (run B34p) four rounds moved five clock cells, the leaf above the
+fill gate (to LVT, then SLVT), the fill tree's second branch, one delay buffer and one fill leaf,
+and took the furthest port register from 63.0 ps to 26.7 ps on the flow's extraction, with setup
+and hold unchanged; sign-off then read port skew at 27.2 ps at SS, 21.1 ps at TT and 25.4 ps at
+FF, against 58.8, 47.6 and under 44.45 ps on B34 (excerpt ``runs/hsp_bank_b34p_signoff.txt``).
 
 Where the level sets ``vt_eco_clock_balance_window_ps`` (the top, 15 ps), the stage first makes
 the latest slice's clock tree faster (``flow/scripts/clock_vt_balance.tcl``). It averages the

@@ -81,6 +81,16 @@ set vt_eco_slew_target_ps 288
 # branch, one delay buffer and one fill leaf), and sign-off read 27.2 ps at SS, 21.1 ps at TT and
 # 25.4 ps at FF, with setup and hold as before.
 set vt_eco_port_balance_window_ps 20
+# Drivers whose nets stay over the slew target after the flavour rounds are sized up where a
+# larger cell fits in free sites (flow/scripts/slew_size.tcl): B34's five slew misses were nets
+# that the router had taken round the band above the second data channel, four of them driven by
+# an INVx1 already at SLVT.
+set vt_eco_slew_sizing 1
+# The router runs again on the routed database after the ECO's changes (flow/scripts/vt_eco_apply.tcl).
+# On B34p's routed database, with four drivers sized, a first run of five passes took the markers
+# from 106 to 60, and a second one of twelve to 40, all of the 40 at the second data channel's top
+# corners; the detailed route's own passes 17 to 20 had held at 116 to 106.
+set vt_eco_route_passes 20
 
 # ECO round (flow/scripts/eco.tcl), run on its own after the threshold ECO (ECO_SOURCE_LEVEL in
 # flow/flow.mk) and not part of the bank's flow: the SRAM clock buffers move beside a strap, the

@@ -205,6 +205,33 @@ if {[info exists vt_eco_slew_target_ps]} {
     set left [slew_violator_drivers $vt_eco_slew_target_ps]
     puts "vt eco: [llength $left] nets over $vt_eco_slew_target_ps ps left (reports/5_2_vt_eco_slew.txt)"
 }
+# drivers sized up where a faster flavour was not enough, where a level asks for it
+# (vt_eco_slew_sizing, flow/scripts/slew_size.tcl); a size that opens a hold miss is taken back
+set slew_sizes {}
+if {[info exists vt_eco_slew_sizing] && $vt_eco_slew_sizing && [info exists vt_eco_slew_target_ps]} {
+    source flow/scripts/slew_size.tcl
+    set sized_from {}
+    foreach name [slew_violator_drivers $vt_eco_slew_target_ps] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { dict set sized_from $name [[$inst getMaster] getName] }
+    }
+    set slew_sizes [slew_size [dict keys $sized_from] $vt_eco_slew_target_ps $clock_drivers]
+    set hold_cells {}
+    dict for {scene floor_ps} $hold_floor_ps {
+        if {1e12 * [sta::worst_slack_scene $scene min] < $floor_ps} {
+            lappend hold_cells {*}[path_cells min $scene $floor_ps 1000]
+        }
+    }
+    foreach name [dict keys $slew_sizes] {
+        if {$name in $hold_cells} {
+            replace_cell $name [dict get $sized_from $name]
+            dict unset slew_sizes $name
+            puts "vt eco: the size of $name taken back for hold"
+        }
+    }
+    set left [slew_violator_drivers $vt_eco_slew_target_ps]
+    puts "vt eco: [dict size $slew_sizes] drivers sized up, [llength $left] nets over $vt_eco_slew_target_ps ps left (reports/5_2_vt_eco_slew.txt)"
+}
 report_clock_changes $clock_cells $clock_cell_masters
 dict for {name master} $clock_drivers {
     if {[[[$block findInst $name] getMaster] getName] ne $master} { error "vt eco: clock cell $name changed" }
@@ -219,9 +246,14 @@ report_corner_slacks "vt eco, after the swaps"
 set handle [open $out_dir/5_2_vt_eco_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $slew_sizes $name]} continue
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
         puts $handle [list $name [[$inst getMaster] getName]]
     }
 }
 close $handle
-exec openroad -no_init -exit -threads 1 flow/scripts/vt_eco_apply.tcl >@ stdout 2>@ stderr
+# the sizes, with the shift of each cell in its row, which the second session routes again
+set handle [open $out_dir/5_2_vt_eco_sizes.txt w]
+dict for {name size} $slew_sizes { puts $handle [list $name {*}$size] }
+close $handle
+exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/scripts/vt_eco_apply.tcl >@ stdout 2>@ stderr

@@ -1,7 +1,13 @@
 # Threshold ECO, second session: the swaps that flow/scripts/vt_eco.tcl chose are made on the
 # routed database as the router wrote it, with its patches, and nothing is extracted here. Each
-# cell keeps its footprint and pin shapes, so no wire changes.
+# cell keeps its footprint and pin shapes, so no wire changes. The drivers that it sized up
+# (flow/scripts/slew_size.tcl) take their new cell and shift in their row into free sites, and
+# the router then runs again on the routed database, which keeps its wires and routes the nets
+# whose pins moved.
 set out_dir $::env(FLOW_OUT)
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+if {![info exists clock_min_routing_layer]} { set clock_min_routing_layer M4 }
 read_db $out_dir/[expr {[info exists ::env(VT_ECO_SOURCE)] ? $::env(VT_ECO_SOURCE) : "5_route"}].odb
 set block [ord::get_db_block]
 set count 0
@@ -26,4 +32,31 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 puts "vt eco: $count swaps made on the routed database"
+
+set sizes 0
+set handle [open $out_dir/5_2_vt_eco_sizes.txt]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign $line name master_name shift
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "vt eco: cannot size $name to $master_name" }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    if {![$inst swapMaster $master]} { error "vt eco: swapMaster failed on $name" }
+    incr sizes
+}
+close $handle
+puts "vt eco: $sizes drivers sized up on the routed database"
+# The router runs again where cells were sized, or where a level asks for it (vt_eco_route_passes,
+# with its reason there). It keeps the routed wires and reconnects the sized cells' nets in its
+# first pass; the passes after it work on the markers that it finds, the detailed route's own
+# among them, with its search and repair schedule started afresh.
+if {$sizes || [info exists vt_eco_route_passes]} {
+    check_placement
+    read_guides $out_dir/5_1_global_route.guide
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+    set passes [expr {[info exists vt_eco_route_passes] ? $vt_eco_route_passes : 5}]
+    detailed_route -output_drc $out_dir/reports/5_2_vt_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
+}
 write_db $out_dir/5_2_vt_eco.odb
