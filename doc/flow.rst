@@ -1022,16 +1022,18 @@ Where the level sets ``vt_eco_slew_sizing`` (the bank), the drivers of the nets 
 target after those rounds take the smallest larger cell of their family, inverter or buffer in
 the same flavour, that brings the net under the target on the stage's extraction
 (``flow/scripts/slew_size.tcl``), provided that the larger cell fits in free sites where it
-stands, grown to the right or to the left, so that no other cell moves; a size that opens a hold
-miss is taken back. Finishing adds the filler cells later, so the free sites are still empty
-here. The sizes and shifts go to ``5_2_vt_eco_sizes.txt``, and the second session makes them on
-the routed database and then runs the detailed router on it again, with the global route's
-guides (``vt_eco_route_passes`` passes, 5 by default). The router keeps the routed wires,
-reconnects the nets whose pins moved in its first pass, and works on the markers that it finds
-in the passes after it, with its search and repair schedule started afresh. A first trial on
-B34p's routed database sized four of B34's six slew drivers (INVx1 to INVx2; the two port
-buffers had no free site beside them); their pins came from 317 to 400 ps to 218 to 285 ps on the
-flow's extraction, and the five passes took the database from 106 markers to 60.
+stands, grown to the right or to the left, or moved along its row by up to 80 sites (4.3 um), so
+that no other cell moves; where no cell meets the target, the one that gains most is taken if it
+gains a tenth, and a size that opens a hold miss is taken back. Finishing adds the filler cells
+later, so the free sites are still empty here. The sizes and shifts go to
+``5_2_vt_eco_sizes.txt``, and the second session makes them on the routed database and then runs
+the detailed router on it again, with the global route's guides (``vt_eco_route_passes`` passes,
+5 by default). The router keeps the routed wires, reconnects the nets whose pins moved in its
+first pass, and works on the markers that it finds in the passes after it, with its search and
+repair schedule started afresh. A first trial on B34p's routed database, in place only, sized
+four of B34's six slew drivers (INVx1 to INVx2; the two port buffers had no free site beside
+them); their pins came from 317 to 400 ps to 218 to 285 ps on the flow's extraction, and the
+five passes took the database from 106 markers to 60.
 
 Where the level sets ``vt_eco_port_balance_window_ps`` (the bank, 20 ps), the stage balances the
 port registers on the routed tree by the threshold of their clock cells

@@ -7,10 +7,13 @@
 # drivers SLVT. Here each such driver takes the smallest larger cell of its family (inverter or
 # buffer, same flavour) that brings its net under the target on this session's extraction,
 # provided that the larger cell fits in free sites where it stands, grown to the right or to the
-# left, so that no other cell moves. On B34p's routed database the four inverters fitted as INVx2
+# left, or moved along its row by up to slew_size_reach sites (80, 4.3 um), so that no other cell
+# moves.
+# Where no cell meets the target, the one that gains most is taken, if it gains a tenth. On B34p's routed database the four inverters fitted as INVx2
 # and their pins came to 218 to 285 ps (flow extraction), and the router's incremental pass
-# after it kept the database at its marker count (106, then 98 after five passes); the two port
-# buffers had no free site beside them.
+# after it took the database from 106 markers to 60 in five passes. The two port buffers had no
+# free site beside them; moved along the row, the worse (input13751, 360 ps) fits as a BUFx8
+# 3.1 um to the west and comes to 284 ps.
 # The sizes are made on the routed database by flow/scripts/vt_eco_apply.tcl, which routes the
 # changed nets again.
 
@@ -45,23 +48,33 @@ proc slew_size_room {inst master_name} {
     }
     if {$row_box eq ""} { return "" }
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    foreach shift [list 0 [expr {-$grow}] [expr {-($grow / $site / 2) * $site}]] {
+    # what stands in the row: other cells and placement blockages
+    set taken {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set bounds [$other getBBox]
+        if {[$bounds yMax] <= [$box yMin] || [$bounds yMin] >= [$box yMax]} continue
+        lappend taken [list [$bounds xMin] [$bounds xMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set bounds [$blockage getBBox]
+        if {[$bounds yMax] <= [$box yMin] || [$bounds yMin] >= [$box yMax]} continue
+        lappend taken [list [$bounds xMin] [$bounds xMax]]
+    }
+    # in place first, then moved along its row by up to slew_size_reach sites either way
+    set shifts [list 0 [expr {-$grow}] [expr {-($grow / $site / 2) * $site}]]
+    for {set step 1} {$step <= $::slew_size_reach} {incr step} {
+        lappend shifts [expr {$step * $site}] [expr {-$grow - $step * $site}]
+    }
+    foreach shift $shifts {
         set x0 [expr {[$box xMin] + $shift}]
         set x1 [expr {$x0 + $width}]
         if {$x0 < [$row_box xMin] || $x1 > [$row_box xMax]} continue
         set clear 1
-        foreach other [$block getInsts] {
-            if {$other eq $inst} continue
-            set bounds [$other getBBox]
-            if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1 || [$bounds yMax] <= [$box yMin] || [$bounds yMin] >= [$box yMax]} continue
+        foreach span $taken {
+            if {[lindex $span 1] <= $x0 || [lindex $span 0] >= $x1} continue
             set clear 0
             break
-        }
-        foreach blockage [$block getBlockages] {
-            if {!$clear} break
-            set bounds [$blockage getBBox]
-            if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1 || [$bounds yMax] <= [$box yMin] || [$bounds yMin] >= [$box yMax]} continue
-            set clear 0
         }
         if {$clear} { return $shift }
     }
@@ -81,6 +94,8 @@ proc slew_size_net_slew {name} {
     return $worst
 }
 
+if {![info exists slew_size_reach]} { set slew_size_reach 80 }
+
 # returns a dict of instance name to {master shift}
 proc slew_size {drivers target_ps skip} {
     set block [ord::get_db_block]
@@ -90,18 +105,20 @@ proc slew_size {drivers target_ps skip} {
         if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $skip $name]} continue
         set master [[$inst getMaster] getName]
         set before [slew_size_net_slew $name]
+        # the first cell that meets the target, else the one that gains most (a tenth at least)
         set chosen ""
         foreach candidate [slew_size_candidates $master] {
             set shift [slew_size_room $inst $candidate]
             if {$shift eq ""} continue
             replace_cell $name $candidate
             set now [slew_size_net_slew $name]
-            if {$now <= $target_ps} {
-                set chosen [list $candidate $shift $now]
-                break
-            }
             replace_cell $name $master
+            if {$now <= 0.9 * $before && ($chosen eq "" || $now < [lindex $chosen 2])} {
+                set chosen [list $candidate $shift $now]
+            }
+            if {$now <= $target_ps} break
         }
+        if {$chosen ne ""} { replace_cell $name [lindex $chosen 0] }
         if {$chosen eq ""} {
             puts [format "slew size: %s (%s) at %.1f ps, no larger cell fits or meets the target" $name $master $before]
             continue
