@@ -8,12 +8,11 @@
 # buffer, same flavour) that brings its net under the target on this session's extraction,
 # provided that the larger cell fits in free sites where it stands, grown to the right or to the
 # left, or moved along its row by up to slew_size_reach sites (80, 4.3 um), so that no other cell
-# moves.
-# Where no cell meets the target, the one that gains most is taken, if it gains a tenth. On B34p's routed database the four inverters fitted as INVx2
-# and their pins came to 218 to 285 ps (flow extraction), and the router's incremental pass
-# after it took the database from 106 markers to 60 in five passes. The two port buffers had no
-# free site beside them; moved along the row, the worse (input13751, 360 ps) fits as a BUFx8
-# 3.1 um to the west and comes to 284 ps.
+# moves. Where no cell meets the target, the one that gains most is taken, if it gains a tenth. On
+# B34p's routed database the four inverters fitted as INVx2 and their pins came to 218 to 285 ps
+# (flow extraction), and the router's incremental pass after it took the database from 106 markers
+# to 60 in five passes. The two port buffers had no free site beside them; moved along the row,
+# the worse (input13751, 360 ps) fits as a BUFx8 3.1 um to the west and comes to 284 ps.
 # The sizes are made on the routed database by flow/scripts/vt_eco_apply.tcl, which routes the
 # changed nets again.
 
