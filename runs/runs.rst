@@ -396,6 +396,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 118 router markers after pass 14; sign-off: 21 LVS shorts, two M4.S.1
      - util 0.61 (B31's placement)
      - :doc:`bank_route_floorplan`
+   * - B34p
+     - hsp_bank
+     - B34's routed database through the threshold ECO with the port registers balanced by the threshold of their clock cells (commit d1e2730's scripts), finish, views, cores 0 to 6 at seven threads; sign-off (not the record): SIGNOFF FAIL, 23 checks pass; port skew passes at every corner (27.2 ps at SS); slack, DRC and IR (0.226 %) pass; slew (5 pins), routing (106) and LVS (20 shorts) miss as in B34
+     - -24.42 (routed, flow's extraction), +10.33 (after the threshold ECO and at sign-off)
+     - 0.00 (after the threshold ECO)
+     - +3.10 FF (after the threshold ECO and at sign-off)
+     - 48 (B34's)
+     - 106 router markers (B34's wires); sign-off: 20 LVS shorts, no DRC marker
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
