@@ -35,7 +35,7 @@ $(FLOW_BUILD)/%/1_synth.v: $(FLOW_BUILD)/%/stamps/synth
 flow_views_akola_hsp = $(foreach view,hsp_bank.lef hsp_bank_SS.lib hsp_bank_FF.lib hsp_bank_TT.lib hsp_bank_clock_SS.txt,$(FLOW_BUILD)/hsp_bank/$(view))
 
 $(FLOW_BUILD)/%/stamps/floorplan: $(FLOW_BUILD)/%/1_synth.v FORCE
-	$(call flow_stamp,$< $(flow_views_$*) flow/scripts/floorplan.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_swap.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
+	$(call flow_stamp,$< $(flow_views_$*) flow/scripts/floorplan.tcl flow/scripts/pdn_thin.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_swap.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
 
 $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/stamps/floorplan
 	@mkdir -p $(@D)/logs

@@ -15,6 +15,8 @@ tapcell -distance $tap_distance_um \
 
 source flow/$level/pdn.tcl
 pdngen
+# supply via stacks thinned in the level's regions, where it asks for it (flow/scripts/pdn_thin.tcl)
+if {[info exists pdn_via_thinning]} { source flow/scripts/pdn_thin.tcl }
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
