@@ -111,7 +111,12 @@ The floorplan hook must create the die and the rows (``initialize_floorplan``) a
 the routing tracks (the kit's ``make_tracks.tcl``), and then place the macros and the
 pins and create any blockages. The power grid hook defines the global connections,
 the voltage domain and the grids. The stage script runs ``pdngen`` after it and fails
-on a grid that is not connected.
+on a grid that is not connected. Where the level sets ``pdn_via_thinning`` (regions in um), the
+core grid's via stacks from M2 to M5 inside those regions are kept on every other rail of each
+net only, alternately from strap to strap (``flow/scripts/pdn_thin.tcl``), so that each rail is
+still fed every 10.8 um and each strap pair has a gap a row high between its pads. In the bank,
+82 % of the router's markers after its sixth pass (B34) and 86 % after its thirteenth (B37) lay
+within 1 um of a strap pair's centre, where 37 % would for markers spread evenly.
 
 ``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, and Liberty
 of all three thresholds at SS) and gives the stages these procedures:
@@ -175,6 +180,12 @@ variable                                ``hsp_bank``                      use
 ``read_register_edge_gap_um``           10.0                              distance of the read output registers
                                                                           from the crossbar edge (bank only)
 ``global_route_critical_nets_percent``  not set                           nets given the upper layers first; the top: 10
+``global_route_corner_adjustment``      not set                           layers, share of tracks taken off, half
+                                                                          width and height (um) at the data
+                                                                          SRAMs' pin-side top corners, for global
+                                                                          route only (optional)
+``pdn_via_thinning``                    not set                           regions where the core grid's via stacks
+                                                                          stand on every other rail (optional)
 ``route_passes``                        20                                detailed-router passes (optional, 12)
 ``vt_eco_slew_target_ps``               288                               slew above which the threshold ECO
                                                                           makes a net's driver faster (optional)
@@ -817,7 +828,12 @@ way out of the three SRAM channels, whose mouths must pass about 520 nets each. 
 M5 carry no cell pins, and the bank's 1,024 line pins fill 77 % of the M4 tracks along
 their stretch of the edge. M2 is where the cells' pins are reached. Global routing has
 ten iterations and keeps whatever overflow is left (186 edges in run B21), since 50
-iterations left no less in run B18.
+iterations left no less in run B18. Where a level sets ``global_route_corner_adjustment``, the
+global router plans with fewer M2 and M4 tracks in a small area at each data SRAM's pin-side
+top corner (region adjustments in ``flow/scripts/global_route_settings.tcl``); the detailed
+router still sees every track there. In B37 (half the tracks, 4 um either side, 3 um high) no
+marker stood at the second channel's corners after the tenth pass, against 134 in B34, while
+the band above them held 313 against 176.
 
 Design repair and then setup and hold repair run on global-route parasitics at SS and FF,
 each round followed by legalization, an incremental global route and a new estimate.
