@@ -1044,9 +1044,12 @@ gains a tenth, and a size that opens a hold miss is taken back. Finishing adds t
 later, so the free sites are still empty here. The sizes and shifts go to
 ``5_2_vt_eco_sizes.txt``, and the second session makes them on the routed database and then runs
 the detailed router on it again, with the global route's guides (``vt_eco_route_passes`` passes,
-5 by default). The router keeps the routed wires, reconnects the nets whose pins moved in its
-first pass, and works on the markers that it finds in the passes after it, with its search and
-repair schedule started afresh. A first trial on B34p's routed database, in place only, sized
+5 by default). The sized cells' nets lose their wires first: kept, a wire may end where the new cell's pin no
+longer reaches, and the router, which mends spacing on kept wires, does not check that they
+connect (run B34r, where ``place9359``, BUFx2 to BUFx3 in place, was left open to one load). The
+router keeps every other wire, routes those nets from their guides in its first pass, and works
+on the markers that it finds in the passes after it, with its search and repair schedule
+started afresh; the stage fails if a sized cell's net has no wire after it. A first trial on B34p's routed database, in place only, sized
 four of B34's six slew drivers (INVx1 to INVx2; the two port buffers had no free site beside
 them); their pins came from 317 to 400 ps to 218 to 285 ps on the flow's extraction, and the
 five passes took the database from 106 markers to 60.

@@ -34,6 +34,7 @@ close $handle
 puts "vt eco: $count swaps made on the routed database"
 
 set sizes 0
+set unrouted 0
 set handle [open $out_dir/5_2_vt_eco_sizes.txt]
 foreach line [split [read $handle] \n] {
     if {[string trim $line] eq ""} continue
@@ -44,12 +45,22 @@ foreach line [split [read $handle] \n] {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $shift}] $y
     if {![$inst swapMaster $master]} { error "vt eco: swapMaster failed on $name" }
+    # The nets on the sized cell lose their wires, so that the router routes them again from
+    # their guides: kept, a wire can end on a spot that the new cell's pin no longer covers, and
+    # the router, which repairs spacing on kept wires, does not check that they connect (B34r:
+    # place9359, BUFx2 to BUFx3 in place, left its net open to one of its loads).
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
     incr sizes
 }
 close $handle
-puts "vt eco: $sizes drivers sized up on the routed database"
+puts "vt eco: $sizes drivers sized up on the routed database, $unrouted of their nets to route again"
 # The router runs again where cells were sized, or where a level asks for it (vt_eco_route_passes,
-# with its reason there). It keeps the routed wires and reconnects the sized cells' nets in its
+# with its reason there). It keeps the other routed wires and routes the sized cells' nets in its
 # first pass; the passes after it work on the markers that it finds, the detailed route's own
 # among them, with its search and repair schedule started afresh.
 if {$sizes || [info exists vt_eco_route_passes]} {
@@ -58,5 +69,15 @@ if {$sizes || [info exists vt_eco_route_passes]} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
     set passes [expr {[info exists vt_eco_route_passes] ? $vt_eco_route_passes : 5}]
     detailed_route -output_drc $out_dir/reports/5_2_vt_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
+    # every net of a sized cell has wires again
+    foreach line [split [read [set handle [open $out_dir/5_2_vt_eco_sizes.txt]]] \n] {
+        if {[string trim $line] eq ""} continue
+        foreach term [[$block findInst [lindex $line 0]] getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] eq "NULL"} { error "vt eco: net [$net getName] of [lindex $line 0] was not routed again" }
+        }
+    }
+    close $handle
 }
 write_db $out_dir/5_2_vt_eco.odb
