@@ -406,6 +406,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 106 router markers (B34's wires); sign-off: 20 LVS shorts, no DRC marker
      - util 0.61 (B31's placement)
      - :doc:`bank_route_floorplan`
+   * - B34r
+     - hsp_bank
+     - B34's routed database through the threshold ECO of commit b1ccbe0 (port balance, setup and slew rounds, five drivers sized in place, the router run again for twenty passes), finish, views, cores 0 to 6 at seven threads; sign-off (not the record): SIGNOFF FAIL, 22 checks pass; slack, port skew, IR and DRC pass; slew (1 pin), routing (80), LVS (7 shorts and 1 open net, a fault of that commit's ECO since mended) and parasitics (the open net) miss
+     - +10.38 (after the threshold ECO and at sign-off)
+     - 0.00
+     - +3.10 FF (at sign-off)
+     - 48 (B34's)
+     - rerun: 107 markers after its first pass, 37 after pass 16, 80 after pass 19; sign-off: 7 LVS shorts, 1 open net, no DRC marker
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
