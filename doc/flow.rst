@@ -1021,7 +1021,10 @@ routed wires stay as they are. Tree buffers keep their dont_touch mark and are l
 the stage errors if one changed. After each round, hold at SS and FF may not fall below zero or
 below where it started; where it does, the round's swaps on the cells of the failing hold paths
 are taken back. ``FINISH_SOURCE_hsp_bank=5_route`` finishes from the detailed route as it
-stands.
+stands. The timer names a bus bit plainly (``fill_line_in[260]_reg``) where the database holds
+it escaped, and until B37 the rounds looked the timer's names up in the database as they were,
+so that no register of a bus was ever swapped; B37's sign-off found such a register, RVT, driving
+two pins over the slew limit. The rounds now look each name up escaped as well.
 
 Where the level sets ``vt_eco_slew_target_ps`` (the bank, 288 ps, a tenth under the kit's
 320 ps), two more rounds follow for slew: the driver of each net with a pin over the target at
@@ -1035,8 +1038,8 @@ database the rounds moved 19 drivers and took the worst pin from 466 ps to 352 p
 does not mend the worst of them, which need a larger cell.
 
 Where the level sets ``vt_eco_slew_sizing`` (the bank), the drivers of the nets still over the
-target after those rounds take the smallest larger cell of their family, inverter or buffer in
-the same flavour, that brings the net under the target on the stage's extraction
+target after those rounds take the smallest larger cell of their family (the same name before
+the drive, the same flavour and pins; registers and clock gates keep theirs), that brings the net under the target on the stage's extraction
 (``flow/scripts/slew_size.tcl``), provided that the larger cell fits in free sites where it
 stands, grown to the right or to the left, or moved along its row by up to 80 sites (4.3 um), so
 that no other cell moves; where no cell meets the target, the one that gains most is taken if it

@@ -4,29 +4,34 @@
 # at about three times their half perimeter: four driven by an INVx1 over 45 to 55 um, two by the
 # input buffer of a port. Placement and global-route estimates put them at 60 to 160 ps, so no
 # repair before routing sees them, and the threshold ECO's slew rounds had already made their
-# drivers SLVT. Here each such driver takes the smallest larger cell of its family (inverter or
-# buffer, same flavour) that brings its net under the target on this session's extraction,
-# provided that the larger cell fits in free sites where it stands, grown to the right or to the
-# left, or moved along its row by up to slew_size_reach sites (80, 4.3 um), so that no other cell
-# moves. Where no cell meets the target, the one that gains most is taken, if it gains a tenth. On
-# B34p's routed database the four inverters fitted as INVx2 and their pins came to 218 to 285 ps
-# (flow extraction), and the router's incremental pass after it took the database from 106 markers
-# to 60 in five passes. The two port buffers had no free site beside them; moved along the row,
-# the worse (input13751, 360 ps) fits as a BUFx8 3.1 um to the west and comes to 284 ps.
+# drivers SLVT. Here each such driver takes the smallest larger cell of its family (same flavour,
+# same pins; registers and clock gates are left as they are) that brings its net under the target
+# on this session's extraction, provided that the larger cell fits in free sites where it stands,
+# grown to the right or to the left, or moved along its row by up to slew_size_reach sites (80,
+# 4.3 um), so that no other cell moves. Where no cell meets the target, the one that gains most is
+# taken, if it gains a tenth. On B34p's routed database the four inverters fitted as INVx2 and
+# their pins came to 218 to 285 ps (flow extraction), and the router's incremental pass after it
+# took the database from 106 markers to 60 in five passes. The two port buffers had no free site
+# beside them; moved along the row, the worse (input13751, 360 ps) fits as a BUFx8 3.1 um to the
+# west and comes to 284 ps.
 # The sizes are made on the routed database by flow/scripts/vt_eco_apply.tcl, which routes the
 # changed nets again.
 
-# larger cells of an inverter's or buffer's family in the same flavour, smallest first
+# larger cells of the driver's family in the same flavour, smallest drive first: the same name
+# before its drive (INVx1 to INVx2, BUFx2 to BUFx4f, AND2x2 to AND2x4) with the same pins
 proc slew_size_candidates {master_name} {
-    if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive suffix flavour]} { return {} }
+    if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive suffix flavour]} { return {} }
+    # registers, latches and clock gates keep their cells: the scan netlist's flops are SDFHx1
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $family]} { return {} }
     set old [[ord::get_db] findMaster $master_name]
+    set pins [lsort [lmap term [$old getMTerms] {$term getName}]]
     set found {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
             set name [$master getName]
-            if {![regexp "^${family}x(\\d+)(f?)_ASAP7_75t_${flavour}\$" $name -> other_drive other_suffix]} continue
-            if {$other_drive < $drive || ($other_drive == $drive && $other_suffix eq $suffix)} continue
-            if {$other_drive == $drive && $suffix eq "f"} continue
+            if {![regexp "^[string map {. \\.} $family]x(\\d+)(f?)_ASAP7_75t_${flavour}\$" $name -> other_drive other_suffix]} continue
+            if {$other_drive < $drive || ($other_drive == $drive && ($other_suffix eq $suffix || $suffix eq "f"))} continue
+            if {[lsort [lmap term [$master getMTerms] {$term getName}]] ne $pins} continue
             lappend found [list $name [$master getWidth] $other_drive]
         }
     }

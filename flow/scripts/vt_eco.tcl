@@ -83,6 +83,15 @@ foreach scene [list $slow $fast] {
     dict set hold_floor_ps $scene [expr {min(0.0, 1e12 * [sta::worst_slack_scene $scene min])}]
 }
 
+# the database's instance for a timer's name: the timer gives bus bits plain (fill_line_in[260]_reg),
+# where the database holds them escaped, so until B37 every register of a bus was skipped by the
+# rounds below (B37: fill_line_in[260]_reg, an RVT flop, drove two pins over the slew limit)
+proc db_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+    return $inst
+}
+
 proc faster_master {name} {
     if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} { return ${base}_ASAP7_75t_L }
     if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} { return ${base}_ASAP7_75t_SL }
@@ -108,7 +117,7 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
     if {$setup_ps >= $vt_eco_setup_margin_ps} break
     set swaps {}
     foreach name [path_cells max $slow $vt_eco_setup_margin_ps $vt_eco_paths] {
-        set inst [$block findInst $name]
+        set inst [db_inst $name]
         if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_drivers $name]} continue
         set master [[$inst getMaster] getName]
         set faster [faster_master $master]
@@ -177,7 +186,7 @@ if {[info exists vt_eco_slew_target_ps]} {
     for {set round 1} {$round <= 2} {incr round} {
         set swaps {}
         foreach name [slew_violator_drivers $vt_eco_slew_target_ps] {
-            set inst [$block findInst $name]
+            set inst [db_inst $name]
             if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_drivers $name]} continue
             set master [[$inst getMaster] getName]
             set faster [faster_master $master]
@@ -212,8 +221,8 @@ if {[info exists vt_eco_slew_sizing] && $vt_eco_slew_sizing && [info exists vt_e
     source flow/scripts/slew_size.tcl
     set sized_from {}
     foreach name [slew_violator_drivers $vt_eco_slew_target_ps] {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} { dict set sized_from $name [[$inst getMaster] getName] }
+        set inst [db_inst $name]
+        if {$inst ne "NULL"} { dict set sized_from [$inst getName] [[$inst getMaster] getName] }
     }
     set slew_sizes [slew_size [dict keys $sized_from] $vt_eco_slew_target_ps $clock_drivers]
     set hold_cells {}
