@@ -416,6 +416,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - rerun: 107 markers after its first pass, 37 after pass 16, 80 after pass 19; sign-off: 7 LVS shorts, 1 open net, no DRC marker
      - util 0.61 (B31's placement)
      - :doc:`bank_route_floorplan`
+   * - B37
+     - hsp_bank
+     - B34's tree-stage database through global route with half of M2's and M4's tracks taken off at the data SRAMs' top corners (route scripts of commit 5499871, the setting in its checkout), detailed route (20 passes), threshold ECO with a rerun of sixteen passes, finish and views of commit 0a5af3d, cores 7 to 13 at seven threads; sign-off (not the record): SIGNOFF FAIL, 22 checks pass; slack, port skew (33.9 ps) and IR (0.245 %) pass; routing (8), LVS (3 shorts), DRC (6 M4 bends at strap via stacks) and slew (5 pins at SS, 1 at TT and FF) miss
+     - +1.87 (global route, after round 3), -30.62 (routed, flow's extraction), +13.02 (after the threshold ECO and at sign-off)
+     - 0.00 (after the threshold ECO)
+     - +4.13 (global route), +1.53 FF (after the threshold ECO and at sign-off)
+     - 85 (before repair)
+     - 44 router markers after pass 20, 8 after the ECO's rerun; sign-off: 3 LVS shorts, 6 M4.AUX.3
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
