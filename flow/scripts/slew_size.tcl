@@ -70,13 +70,18 @@ proc slew_size_room {inst master_name} {
     for {set step 1} {$step <= $::slew_size_reach} {incr step} {
         lappend shifts [expr {$step * $site}] [expr {-$grow - $step * $site}]
     }
+    # An edge that moves keeps a site free beyond it: a cell grown against a neighbour took the
+    # router's access to that neighbour's pin (B40: DRT-1231 on a scan enable pin beside a sized
+    # inverter), so an edge may abut only where it stood before.
     foreach shift $shifts {
         set x0 [expr {[$box xMin] + $shift}]
         set x1 [expr {$x0 + $width}]
-        if {$x0 < [$row_box xMin] || $x1 > [$row_box xMax]} continue
+        set free0 [expr {$x0 == [$box xMin] ? $x0 : $x0 - $site}]
+        set free1 [expr {$x1 == [$box xMax] ? $x1 : $x1 + $site}]
+        if {$free0 < [$row_box xMin] || $free1 > [$row_box xMax]} continue
         set clear 1
         foreach span $taken {
-            if {[lindex $span 1] <= $x0 || [lindex $span 0] >= $x1} continue
+            if {[lindex $span 1] <= $free0 || [lindex $span 0] >= $free1} continue
             set clear 0
             break
         }
