@@ -12,15 +12,14 @@ The routed bank (run B31 in `runs/runs.rst`, M3 to M5 shown): the four data SRAM
 - The top's latest full run is T30b (sign-off on commit 8f25e13 with `--record`, which wrote the top's figures to `runs/signoff.csv`; excerpt in `runs/akola_hsp_t30b_signoff.txt`): T30's detailed route with a new threshold ECO that first balances the slices' clocks by making five clock buffers faster, then swaps 2,311 data cells. Setup at SS is -192.4 ps (T30: -286.5 ps), now worst at a clock gate's enable in the release scheduler; setup at TT passes; hold is -102.8 ps at SS and -100.3 ps at FF (T30: -179.8 and -125.0 ps); the banks' `scan_out` in func -86.7 ps (T30: -140.3 ps). Routing, DRC, LVS (63 shorts, one open net) and parasitics are T30's, since no wire changed. Port-register skew at SS is 49.8 ps against 44.45 ps (T30: 108.3 ps) and passes at TT. Lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, mutants, crossings, grid, placement, power, macros, corners, exceptions, constrained, sdc and goals pass (20); routing, drc, lvs, parasitics, ir, electrical and levels are open with their figures in `signoff/pending`. The verdict is SIGNOFF FAIL on two stale pending rows, both for items that now pass: setup at TT (T30's -58.2 ps) and port skew at TT (T30's 84.0 ps); slack and clocks also hold open items, and both rows are removed. T30 itself (commit 7ab6eaf) was SIGNOFF FAIL on two flow faults since fixed.
 - Every miss of both levels is in `signoff/pending` with its figure. The top's IR figure from the sign-off command is a `tool:` row: the command hangs each bank's whole current on one node at the bank's centre; the project's flat IR check stands in for it.
 
-The latest work (records "Runs B34, B34k and B35" and "Run B36" in `runs/bank_route_floorplan.rst`, "What stands in front of the slot table" and "T33" in `runs/top_placement.rst`):
+The latest work (records "Run B34p" to "Run B40" in `runs/bank_route_floorplan.rst`, the T33 note in `runs/top_placement.rst`):
 
-- Bank, B34 (B31's placement through the flow of commit 26ef611, not the record): hold repair now may use the kit's delay cells (852 hold buffers in the tree stage against B33's 1,846), global route repairs hold with 15 ps of margin, and the threshold ECO moves the drivers of nets over 288 ps of slew to a faster flavour. Its sign-off passes slack in both modes at every corner (hold +3.1 ps at FF, where B33 missed by 7.7 ps), DRC and IR (0.226 %), with 23 checks passing; it misses port skew (58.8 ps at SS, 47.6 ps at TT), slew (5 pins, worst 0.400 ns), routing (106 markers) and LVS (20 shorts). B31 stays the record (excerpt `runs/hsp_bank_b34_signoff.txt`).
-- The bank's markers sit above the second data channel and at its top corners (B33: 5,931 of 11,454 after the first pass, 45 of the last 47), where the band is the bank's densest. A second placement window there (B35) drew the release logic apart and failed the route gate (-40.3 ps); routing keep-outs at the SRAMs' top corners (B34k) crowded the corners further (518 markers there after pass 10 against 140). Both are dropped.
-- The port-skew miss has one cause in B33 and B34: once routed, the fill gate's 26 leaves arrive 12 to 51 ps after the port registers' mean, where the tree stage had them within 15 ps; on global-route parasitics they read early. Aimed 35 ps earlier by the tree stage (B36), they came 7 to 37 ps early once routed, so the shift belongs to the tree's shape rather than the gate; B36's port skew at SS was 46.5 ps (B33: 46.6 ps) and it passed at TT. The offset is taken out again; B36 also passed slack and IR and missed slew (11 pins), DRC (two M4.S.1), routing (117) and LVS (21) (excerpt `runs/hsp_bank_b36_signoff.txt`).
-- The crowd in front of the slot table is not the file's own (an earlier figure here, 529 of 761 cells on its nets, was wrong): of the 761 cells 2 to 6 um in front of its pin edge on T30b, 37 sit on its nets, 393 are the release scheduler's logic and 305 are buffers, 171 of them repeaters on the crossbar's nets that pass through the channel between the east banks, whose mouth the file faces (`scripts/regfile_front.tcl`). Probe T33 moved the file 42 um below the centre line, out of that mouth, with a 50 % placement window in front of its pins: after the router's second pass 380 markers stood in front of the file against T30's 4,293, and 10,705 on the whole die against 14,451 (record T33 in `runs/top_placement.rst`; stopped there, not signed off). Both settings are now the top's own; no full top run has them yet.
-- The top's IR `tool:` row was tried again with signoff 1.6d on T30b: the same 3.5256 % at `u_bank2`'s centre node.
+- Bank, port-register skew: the threshold ECO now balances the port registers on the routed tree by the threshold of their clock cells (`flow/scripts/port_vt_balance.tcl`), since the routed tree moves them against the tree stage's estimate by up to 50 ps, one way or the other with its shape. On B34's routed database (B34p) five clock cells moved and sign-off's port skew went from 58.8 to 27.2 ps at SS, passing at every corner; it passed in every later run too.
+- Bank, slew: drivers still over the target after the flavour rounds are sized up into free sites, moved along their row where needed (`flow/scripts/slew_size.tcl`), and the router runs again on the routed database (`vt_eco_route_passes`, sixteen passes; its pass 17 rips up more than the others and left B34r at 80 markers where pass 16 had 37). The nets of a sized cell are routed afresh: in B34r, the first trial, a kept wire left one net open. A fault found in B37: the ECO's rounds looked the timer's names up in the database unescaped, so no register of a bus was ever swapped; two RVT port registers drove four of B37's five slew misses. Fixed in commit 8df9342.
+- Bank, routing: the router's restart on the routed database takes markers off by itself (B34r: 107 to 37 in sixteen passes). Fewer global-route tracks at the data SRAMs' top corners (B37) cleared the corners, where every earlier run had left most of its last markers, and moved them into the band above; there, 82 to 86 % of the markers stood within 1 um of an M5 strap pair, whose via stacks drop onto every rail 0.54 um apart. Thinning those stacks to every other rail over the band (`flow/scripts/pdn_thin.tcl`) is run B40 (thinning alone) and B39 (thinning and the corner tracks).
+- Top: T33's worst setup paths at global route fail on 303 to 319 ps of skew between the slices' clock trees, not on their data (808 to 810 ps); one clock crossing over a bank column is a single BUFx12 stage of 287 ps, balanced by seven delay buffers on the tree stage's estimate. The top's next step is its clock distribution across the bank columns, before another full run.
 
-Where the figures come from (README at the commit that carries this sentence and after): B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda, B34 by commit 26ef611 and B36 by 691522f (fifteen router passes set in its checkout) from B31's placement, B34k by 86d2026 (keep-outs set in its own checkout) on B34's global route, B35 by 26ef611 with a second window set in its own checkout; their sign-off runs are not the record. Probe T33 was made by commit 5b0cba1 with the slot table's two settings in its checkout, on T30's netlist and B31's views; the count in front of the slot table on T30b by `scripts/regfile_front.tcl` of that commit. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
+Where the figures come from (README at the commit that carries this sentence and after): B34p was made by the threshold ECO of commit d1e2730 and B34r by that of b1ccbe0 on B34's routed database; B37 by the route scripts of 5499871 with the corner tracks set in its checkout and the threshold ECO of 0a5af3d on B34's tree-stage database; B39 and B40 by commits 5419f22 and 78b122e (settings in their checkouts) on the same database with the via thinning applied to it, B39's threshold ECO by aab59aa (no sizing, no rerun); B37e by commit e1ff146 on B37's detailed route. None of these sign-off runs is the record unless said below. B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda, B34 by commit 26ef611 and B36 by 691522f (fifteen router passes set in its checkout) from B31's placement, B34k by 86d2026 (keep-outs set in its own checkout) on B34's global route, B35 by 26ef611 with a second window set in its own checkout; their sign-off runs are not the record. Probe T33 was made by commit 5b0cba1 with the slot table's two settings in its checkout, on T30's netlist and B31's views; the count in front of the slot table on T30b by `scripts/regfile_front.tcl` of that commit. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -50,7 +49,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels; `.ci/run` passed in a fresh clone with an empty HOME on commit 8f0c9e1 (12.5 minutes on seven cores; on 8910e87 in 79 minutes on one core; the commits after 8f0c9e1 change records, documents and one bank setting that only the tree stage reads, which CI does not run); on 4937328 it failed, rightly, on a func SDC that held the scan ports to a full period (reverted).
+- RTL of both levels, the testbench with twelve runs and the reference model. The bench passes with every figure inside its bound, and coverage and mutants pass at both levels; `.ci/run` passed in a fresh clone with an empty HOME on commit a9d43c3 (97 minutes on one core, beside the flow runs; on 8f0c9e1 in 12.5 minutes on seven cores; the commits after a9d43c3 change the threshold ECO and the slew sizing, which CI does not run, the bank's global-route and threshold-ECO settings, records and documents); on 4937328 it failed, rightly, on a func SDC that held the scan ports to a full period (reverted).
 - RTL freeze at commit 64a0af3, with one change after it, called for by T27's global-route report: the east output stage of `hsp_line_out` (two output registers presented in turn, and the output multiplexer in eight slices with a copy of the pointer each, commits 85a25c4 and f3457f5; record "RTL change after freeze" in `runs/top_placement.rst`). The earlier changes were called for by runs and tests: the units' assertions are armed only after the minimum reset length (the last one, `hsp_data_array`, after the top's gate-level simulation failed on it), queue entries are written whenever an entry arrives at the write pointer (gate enables), and the crossbar's slot fields are split by a generate loop (Icarus). From here an RTL change needs a reason from a report, a review or a failing test.
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B31's final netlist (7,388 flops; B27's too) and through all 20 chains of the top's final netlist with the banks' chain models (44,364 flops, runs T30 and T30b; 44,355 in T22).
 - The bank's route (runs B20 to B31): detailed-route markers from 816 (B22) to 34 (B27) and 62 (B31, with the read registers 10 um in from the crossbar edge).
