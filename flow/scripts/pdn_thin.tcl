@@ -21,7 +21,10 @@ proc pdn_thin_vias {regions} {
         set stacks {}
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia]} continue
+                # a stack is its three vias and the M3 pad that pdngen draws with them (B39 kept
+                # the pads, and sign-off's grid check found 265 of them cut off on each net)
+                if {![$box isVia] && !([[$box getTechLayer] getName] eq "M3"
+                        && [$box xMax] - [$box xMin] < 200 && [$box yMax] - [$box yMin] < 200)} continue
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
                 set inside 0
@@ -30,9 +33,11 @@ proc pdn_thin_vias {regions} {
                     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1; break }
                 }
                 if {!$inside} continue
-                set via [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]}]
-                # the core grid's stacks only (M2 to M5), not the SRAM grid's M4 to M5 vias
-                if {![regexp {^VIA(23|34|45)} $via]} continue
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]}]
+                    # the core grid's stacks only (M2 to M5), not the SRAM grid's M4 to M5 vias
+                    if {![regexp {^VIA(23|34|45)} $via]} continue
+                }
                 dict lappend stacks "$x $y" $box
             }
         }
