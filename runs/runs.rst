@@ -426,6 +426,36 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 44 router markers after pass 20, 8 after the ECO's rerun; sign-off: 3 LVS shorts, 6 M4.AUX.3
      - util 0.61 (B31's placement)
      - :doc:`bank_route_floorplan`
+   * - B38
+     - hsp_bank
+     - B37's corner tracks over 2 um either side and 2 um high (commit d6a72c9), B34's tree-stage database, global route on one thread on core 14; stopped in global route, replaced by B39
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - :doc:`bank_route_floorplan`
+   * - B39
+     - hsp_bank
+     - B34's tree-stage database with the via stacks thinned over the band above the second channel (pads left behind), B37's corner tracks (commit 5419f22's settings), global route on one thread, detailed route at seven threads on cores 7 to 13, threshold ECO without sizing or rerun (aab59aa), finish, views; sign-off: SIGNOFF FAIL, 21 checks pass; slack and port skew (42.4 ps) pass; grid (265 pads cut off on each net), IR (could not run), routing (10), LVS (4 shorts) and slew (12 pins) miss
+     - +30.06 (global route, after round 3), -25.14 (routed, flow's extraction), +11.85 (after the threshold ECO and at sign-off)
+     - 0.00 (after the threshold ECO)
+     - +15.01 (global route), +4.67 FF (after the threshold ECO and at sign-off)
+     - 87 (before repair)
+     - 10 router markers after pass 20; sign-off: 4 LVS shorts
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
+   * - B40
+     - hsp_bank
+     - B34's tree-stage database with the via stacks thinned as in B39, no corner tracks (commit 78b122e's settings), global and detailed route at seven threads on cores 0 to 6; the threshold ECO's rerun stopped on DRT-1231, so not finished
+     - +1.26 (global route, after round 2), -43.53 (routed, flow's extraction)
+     - n/a
+     - +3.20 (global route)
+     - 29 (before repair)
+     - 24 router markers after pass 20 (23 at the second channel's corners)
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
