@@ -116,7 +116,11 @@ core grid's via stacks from M2 to M5 inside those regions are kept on every othe
 net only, alternately from strap to strap (``flow/scripts/pdn_thin.tcl``), so that each rail is
 still fed every 10.8 um and each strap pair has a gap a row high between its pads. In the bank,
 82 % of the router's markers after its sixth pass (B34) and 86 % after its thirteenth (B37) lay
-within 1 um of a strap pair's centre, where 37 % would for markers spread evenly.
+within 1 um of a strap pair's centre, where 37 % would for markers spread evenly. A stack is its
+three vias and the M3 pad that ``pdngen`` draws with them: B39's thinning left the pads, and
+sign-off's grid check found 265 of them cut off on each net (``check_power_grid``, which the stage
+runs after the thinning, fails on such a database). With thinning alone the router ended B40 at
+24 markers and, with the corner tracks, B39 at 10 (B34: 106); the bank does not set it yet.
 
 ``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, and Liberty
 of all three thresholds at SS) and gives the stages these procedures:

@@ -16,7 +16,7 @@ The latest work (records "Run B34p" to "Run B40" in `runs/bank_route_floorplan.r
 
 - Bank, port-register skew: the threshold ECO now balances the port registers on the routed tree by the threshold of their clock cells (`flow/scripts/port_vt_balance.tcl`), since the routed tree moves them against the tree stage's estimate by up to 50 ps, one way or the other with its shape. On B34's routed database (B34p) five clock cells moved and sign-off's port skew went from 58.8 to 27.2 ps at SS, passing at every corner; it passed in every later run too.
 - Bank, slew: drivers still over the target after the flavour rounds are sized up into free sites, moved along their row where needed (`flow/scripts/slew_size.tcl`), and the router runs again on the routed database (`vt_eco_route_passes`, sixteen passes; its pass 17 rips up more than the others and left B34r at 80 markers where pass 16 had 37). The nets of a sized cell are routed afresh: in B34r, the first trial, a kept wire left one net open. A fault found in B37: the ECO's rounds looked the timer's names up in the database unescaped, so no register of a bus was ever swapped; two RVT port registers drove four of B37's five slew misses. Fixed in commit 8df9342.
-- Bank, routing: the router's restart on the routed database takes markers off by itself (B34r: 107 to 37 in sixteen passes). Fewer global-route tracks at the data SRAMs' top corners (B37) cleared the corners, where every earlier run had left most of its last markers, and moved them into the band above; there, 82 to 86 % of the markers stood within 1 um of an M5 strap pair, whose via stacks drop onto every rail 0.54 um apart. Thinning those stacks to every other rail over the band (`flow/scripts/pdn_thin.tcl`) is run B40 (thinning alone) and B39 (thinning and the corner tracks).
+- Bank, routing: the router's restart on the routed database takes markers off by itself (B34r: 107 to 37 in sixteen passes). Fewer global-route tracks at the data SRAMs' top corners (B37) cleared the corners, where every earlier run had left most of its last markers, and moved them into the band above; there, 82 to 86 % of the markers stood within 1 um of an M5 strap pair, whose via stacks drop onto every rail 0.54 um apart. Thinning those stacks to every other rail over the band (`flow/scripts/pdn_thin.tcl`) took the router's own result from 106 markers (B34) to 24 (B40, thinning alone, all but one at the untreated corners) and 10 (B39, thinning and the corner tracks). Neither is signed off: the thinning of that time left each removed stack's M3 pad behind, which sign-off's grid check found cut off (265 on each net, so IR could not run in B39), and on B40 the router's restart stopped on `DRT-1231` (a scan-enable pin without an access point, also on the unchanged database; cause unknown). The thinning now removes the pads too, and the floorplan stage's `check_power_grid` passes on it; no run has it yet, and the bank's settings do not set it.
 - Top: T33's worst setup paths at global route fail on 303 to 319 ps of skew between the slices' clock trees, not on their data (808 to 810 ps); one clock crossing over a bank column is a single BUFx12 stage of 287 ps, balanced by seven delay buffers on the tree stage's estimate. The top's next step is its clock distribution across the bank columns, before another full run.
 
 Where the figures come from (README at the commit that carries this sentence and after): B34p was made by the threshold ECO of commit d1e2730 and B34r by that of b1ccbe0 on B34's routed database; B37 by the route scripts of 5499871 with the corner tracks set in its checkout and the threshold ECO of 0a5af3d on B34's tree-stage database; B39 and B40 by commits 5419f22 and 78b122e (settings in their checkouts) on the same database with the via thinning applied to it, B39's threshold ECO by aab59aa (no sizing, no rerun); B37e by commit e1ff146 on B37's detailed route. None of these sign-off runs is the record unless said below. B32 and B32v were made by commits 25028b9 to 0e714f5 on B31's threshold ECO, B33 by commit 4f69cda, B34 by commit 26ef611 and B36 by 691522f (fifteen router passes set in its checkout) from B31's placement, B34k by 86d2026 (keep-outs set in its own checkout) on B34's global route, B35 by 26ef611 with a second window set in its own checkout; their sign-off runs are not the record. Probe T33 was made by commit 5b0cba1 with the slot table's two settings in its checkout, on T30's netlist and B31's views; the count in front of the slot table on T30b by `scripts/regfile_front.tcl` of that commit. The bank's layout B31 was built from the bank RTL and netlist of commit ecb2cb9 (B29's synthesis and floorplan), placed, clock-tree built and routed by the stage scripts of commit 1bb2a95, its threshold ECO, finish and views by commit 05bc63d; its recorded sign-off run read commit 05bc63d. The top's layout T30 was built from the RTL of commit f3457f5 (44,657 cells at synthesis) by the stage scripts of commit 7b83087 with the spine's widths that the flow sets since b2b7576 (floorplan to global route), dc0b321 (detailed route and threshold ECO) and 608c424 (finish), on B31's final views with the abstract of d5fe476; its sign-off run read commit 7ab6eaf. T30b is T30's detailed route taken through the threshold ECO of commit 23f1bd4 (its second session and the finish by 8f25e13); its sign-off run read commit 8f25e13. The top's earlier recorded run T22 (commit 613953d) and the probes T28 to T29 are described in `runs/top_placement.rst`. The flat IR figures were made by the check of commit a78a3cc on T22's recorded run and on the grid probe; the flat timing and the project's other checks name their runs in `doc/signoff.rst`. Other figures name their runs in `runs/runs.rst`.
