@@ -66,6 +66,16 @@ set global_route_setup_margin_ps 30
 # scan links in the release registers (release_commit_line[384] to [388]), so hold is repaired
 # there with 15 ps
 set global_route_hold_margin_ps 15
+# Every run's last markers stand at the second data channel's top corners (B33: 35 of its last
+# 47 within half a um of them, B34 alike): end-of-line and cut spacing between wires that hug
+# the SRAM's top edge and wires that turn down to its top pins (ce_in, we_in and clk, within
+# 0.9 um of the corner). Routing keep-outs there crowded the corners instead (B34k), since the
+# router lost tracks that it needed for the pins, so global route alone plans with half of M2's
+# and M4's tracks in 4 um either side of each pin edge and 3 um above the SRAM's top
+# (flow/scripts/global_route_settings.tcl).
+# In B37 no marker stood at the corners after the tenth pass (B34: 134) and the router ended at
+# 44 markers (B34: 106), most of the rest at the strap pairs' via stacks in the band above.
+set global_route_corner_adjustment {{M2 M4} 0.5 4.0 3.0}
 # B24's router was still taking markers off when it stopped (163, 91 and 85 after passes 10 to 12),
 # at one to two minutes a pass
 set route_passes 20
