@@ -456,6 +456,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 24 router markers after pass 20 (23 at the second channel's corners)
      - util 0.61 (B31's placement)
      - :doc:`bank_route_floorplan`
+   * - B37e
+     - hsp_bank
+     - B37's detailed route through the threshold ECO of commit e1ff146 (bus registers found, sizing by family, the rerun of sixteen passes), finish, views, cores 0 to 6 at seven threads; sign-off with --record, the bank's record: 21 checks pass; slack, port skew (33.9 ps) and IR (0.245 %) pass; routing (9), LVS (4 shorts), DRC (6 M4 bends at strap via stacks) and slew (1 pin) miss
+     - -30.62 (routed, flow's extraction), +13.05 (after the threshold ECO), +13.06 (sign-off)
+     - 0.00
+     - +1.56 FF (after the threshold ECO), +1.53 FF (sign-off)
+     - 85 (B37's, before repair)
+     - rerun: 229 markers after its first pass, 9 after pass 16; sign-off: 4 LVS shorts, 6 M4.AUX.3
+     - util 0.61 (B31's placement)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank

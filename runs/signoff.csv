@@ -39,15 +39,15 @@ hsp_bank,bench_snoop_latency_bank2_cycles,9
 hsp_bank,bench_snoop_latency_bank3_cycles,9
 hsp_bank,bench_snoop_latency_cycles,9
 hsp_bank,bench_snoop_latency_spread_cycles,0
-hsp_bank,cell_area_um2,6608.05
+hsp_bank,cell_area_um2,6542.83
 hsp_bank,core_area_um2,22519.8
 hsp_bank,die_area_um2,23844.3
 hsp_bank,excepted_endpoints,0
 hsp_bank,exceptions,2
-hsp_bank,hold_slack_ns,0.000777
+hsp_bank,hold_slack_ns,0.001534
 hsp_bank,period_ns,0.889
-hsp_bank,power_mw,58.0636
-hsp_bank,setup_slack_ns,0.010251
+hsp_bank,power_mw,57.7924
+hsp_bank,setup_slack_ns,0.01306
 hsp_bank,synth_cells,32073
 hsp_bank,timed_endpoints,32250
-hsp_bank,wire_length_um,527730
+hsp_bank,wire_length_um,524883
