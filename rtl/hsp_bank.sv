@@ -177,9 +177,7 @@ module hsp_bank #(
     logic [3:0]             op_free;
     logic [3:0]             op_hold;
     logic [3:0]             op_unhold;
-    logic                   commit_valid;
-    logic                   commit_inval;
-    logic [5:0]             commit_set;
+    logic                   replay_waiting;
     logic                   commit_fetch_valid;
     logic [37:0]            commit_fetch_tag;
     logic [5:0]             commit_fetch_set;
@@ -251,6 +249,7 @@ module hsp_bank #(
         .candidate_inval    (candidate_inval),
         .candidate_uqid     (candidate_uqid),
         .candidate_take     (candidate_take),
+        .replay_waiting     (replay_waiting),
         .entry_count        (entry_count),
         .refetch_valid      (refetch_valid),
         .refetch_set        (refetch_set),
@@ -266,9 +265,6 @@ module hsp_bank #(
         .op_free            (op_free),
         .op_hold            (op_hold),
         .op_unhold          (op_unhold),
-        .commit_valid       (commit_valid),
-        .commit_inval       (commit_inval),
-        .commit_set         (commit_set),
         .commit_fetch_valid (commit_fetch_valid),
         .commit_fetch_tag   (commit_fetch_tag),
         .commit_fetch_set   (commit_fetch_set),
@@ -308,6 +304,7 @@ module hsp_bank #(
         .candidate_inval (candidate_inval),
         .candidate_uqid  (candidate_uqid),
         .candidate_take  (candidate_take),
+        .replay_waiting  (replay_waiting),
         .entry_count     (entry_count)
     );
 
@@ -406,8 +403,14 @@ module hsp_bank #(
         end
     end
 
-    // the line is read one cycle ahead of the check, so a fill, a tag op of
-    // the set or a release of the line committing in between cancels it
+    // the line is read one cycle ahead of the check, so a fill, a tag op that
+    // changes the line or a release of the line committing in between cancels it
+    logic [3:0] op_changed;
+    logic [3:0] op_invalidated;
+
+    assign op_changed = op_allocate | op_bind | op_slot_write | op_recall | op_free | op_hold | op_unhold;
+    assign op_invalidated = op_recall | op_free;
+
     always_ff @(posedge clk) begin
         release_read_set <= rel_set_in;
         release_read_way <= rel_way_in;
@@ -421,7 +424,7 @@ module hsp_bank #(
         release_data_held <= check_held;
         release_data_poison <= check_poison;
         release_data_disturbed <= (fill_valid_in && fill_set_in == release_read_set && fill_way_in == release_read_way) ||
-                                  (commit_valid && commit_set == release_read_set) ||
+                                  (op_set == release_read_set && op_changed[release_read_way]) ||
                                   (release_data_valid && release_data_set == release_read_set && release_data_way == release_read_way);
     end
 
@@ -429,7 +432,7 @@ module hsp_bank #(
     assign release_ok = release_data_filled && release_data_bound && release_data_slot_match &&
                         !release_data_held && !release_data_disturbed &&
                         !(fill_valid_in && fill_set_in == release_data_set && fill_way_in == release_data_way) &&
-                        !(commit_inval && commit_set == release_data_set);
+                        !(op_set == release_data_set && op_invalidated[release_data_way]);
     assign release_free = release_data_valid && release_ok;
     assign release_unreport = release_data_valid && !release_ok;
 

@@ -33,6 +33,7 @@ module hsp_hold_queue #(
     output logic                   candidate_inval,
     output logic [11:0]            candidate_uqid,
     input  logic                   candidate_take,
+    output logic                   replay_waiting,
 
     output logic [COUNT_WIDTH-1:0] entry_count
 );
@@ -122,6 +123,7 @@ module hsp_hold_queue #(
     assign pick_index = encode(lowest_one(eligible));
 
     assign candidate_load = pick_valid && !candidate_valid;
+    assign replay_waiting = pick_valid;
 
     always_ff @(posedge clk) begin
         if (!reset_n)

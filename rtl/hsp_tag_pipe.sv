@@ -54,6 +54,7 @@ module hsp_tag_pipe #(
     input  logic                   candidate_inval,
     input  logic [11:0]            candidate_uqid,
     output logic                   candidate_take,
+    input  logic                   replay_waiting,
     input  logic [COUNT_WIDTH-1:0] entry_count,
 
     input  logic                   refetch_valid,
@@ -71,10 +72,6 @@ module hsp_tag_pipe #(
     output logic [3:0]             op_free,
     output logic [3:0]             op_hold,
     output logic [3:0]             op_unhold,
-
-    output logic                   commit_valid,
-    output logic                   commit_inval,
-    output logic [5:0]             commit_set,
 
     output logic                   commit_fetch_valid,
     output logic [37:0]            commit_fetch_tag,
@@ -311,19 +308,36 @@ module hsp_tag_pipe #(
     assign hold_claimed = (COUNT_WIDTH+2)'(entry_count) + (COUNT_WIDTH+2)'(read_snoop) + (COUNT_WIDTH+2)'(data_snoop);
     assign hold_space = hold_claimed < (COUNT_WIDTH+2)'(HOLD_DEPTH);
 
+    // new snoops and lookups wait while a held snoop waits for the candidate register, so that
+    // a snoop to a line freed by a replay is not answered ahead of the line's next held snoop
     assign replay_request = candidate_valid && rsp_available &&
                             !set_busy(candidate_set, read_valid, read_set, data_valid, data_set);
-    assign snoop_request = snp_head_valid && rsp_available && hold_space &&
+    assign snoop_request = snp_head_valid && rsp_available && hold_space && !replay_waiting &&
                            !set_busy(snp_head_set, read_valid, read_set, data_valid, data_set);
     assign refetch_request = refetch_valid && fetch_available &&
                              !set_busy(refetch_set, read_valid, read_set, data_valid, data_set);
-    assign lookup_request = look_head_valid && fetch_available &&
+    assign lookup_request = look_head_valid && fetch_available && !replay_waiting &&
                             !set_busy(look_head_set, read_valid, read_set, data_valid, data_set);
 
+    // a snoop that wins over a waiting refetch or lookup gives way to it at the next contest
+    logic snoop_yield;
+    logic snoop_first;
+
+    assign snoop_first = snoop_request && !(snoop_yield && (refetch_request || lookup_request));
+
     assign grant_replay = !commit_writeback && replay_request;
-    assign grant_snoop = !commit_writeback && !replay_request && snoop_request;
-    assign grant_refetch = !commit_writeback && !replay_request && !snoop_request && refetch_request;
-    assign grant_lookup = !commit_writeback && !replay_request && !snoop_request && !refetch_request && lookup_request;
+    assign grant_snoop = !commit_writeback && !replay_request && snoop_first;
+    assign grant_refetch = !commit_writeback && !replay_request && !snoop_first && refetch_request;
+    assign grant_lookup = !commit_writeback && !replay_request && !snoop_first && !refetch_request && lookup_request;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            snoop_yield <= 1'b0;
+        else if (grant_snoop && (refetch_request || lookup_request))
+            snoop_yield <= 1'b1;
+        else if (grant_refetch || grant_lookup)
+            snoop_yield <= 1'b0;
+    end
     assign grant_any = grant_replay || grant_snoop || grant_refetch || grant_lookup;
 
     assign candidate_take = grant_replay;
@@ -540,10 +554,6 @@ module hsp_tag_pipe #(
     assign result_valid = data_replay;
     assign result_index = data_entry;
     assign result_stay = replay_stay;
-
-    assign commit_valid = data_valid;
-    assign commit_inval = (data_snoop || data_replay) && data_inval;
-    assign commit_set = data_set;
 
     // commit register
     logic writeback_clk;
