@@ -119,7 +119,7 @@ valid       the entry holds a snoop
 first       the oldest held snoop of its line
 last        the youngest held snoop of its line
 next        index of the next younger entry of the same line (while not last)
-go          the line has been filled since the snoop was held
+go          set at insertion unless the line is P with the fill-arriving flag, and on every entry of the line at the edge its fill commits
 busy        the entry is the replay candidate or in the tag pipeline
 =========== =================================================================
 
@@ -127,7 +127,7 @@ A snoop held on a line with no held snoop becomes first and last. A snoop held b
 
 The queue is probed beside the tag read. For the set in the read stage it registers, per way, which entry is the last of that way's line. At commit the hit way selects that probe: a line has held snoops when its way has a last entry, and a new held snoop is linked behind that entry. The probe sees every change that can concern its set. The only queue change between the probe and the commit is made by the op one stage ahead, which is of another set because of the set interlock, so the probe needs no correction at commit. An assertion checks that the read and data stages never hold the same set.
 
-A fill sets go on every entry of its line at the edge it commits. The replay picker takes the lowest entry that is valid, first, go and not busy into the replay candidate register, and the candidate enters the tag port with replay priority. The replay is evaluated at commit on its way's line like a new snoop to that line. If the line is P with the fill-arriving flag again, the snoop stays in the queue with go cleared until the next fill. With a host that keeps its rule of sending no data while its snoop is unanswered this does not occur, because a recall by an older snoop of the line leaves the line P without the flag. Otherwise it is answered, the entry is removed and the next entry of the line becomes first. When the removed entry was the last of its line, the line's held flag is cleared.
+The replay picker takes the lowest entry that is valid, first, go and not busy into the replay candidate register while the register is empty, and the candidate enters the tag port with replay priority. The candidate register is loaded again one edge after its replay enters the tag port at the earliest, so replays enter at most every other cycle. The replay is evaluated at commit on its way's line like a new snoop to that line. If the line is P with the fill-arriving flag again, the snoop stays in the queue with go cleared until the next fill. With a host that keeps its rule of sending no data while its snoop is unanswered this does not occur, because a recall by an older snoop of the line leaves the line P without the flag. Otherwise it is answered, the entry is removed and the next entry of the line becomes first. When the removed entry was the last of its line, the line's held flag is cleared.
 
 A line freed by an invalidating replay keeps its held flag until its last held snoop is answered. It cannot be taken by a lookup in that time, so the remaining snoops are answered as misses on the same address.
 
@@ -208,10 +208,10 @@ Credits
 ================ ========= ========================================================================
 Credit           Initial   Rule
 ================ ========= ========================================================================
-``look_credit``  4         returned by the bank, one pulse per lookup queue entry taken at the tag port
-``snp_credit``   4         returned by the bank, one pulse per snoop queue entry taken at the tag port
+``look_credit``  4         returned by the bank, one pulse per lookup queue entry, launched one edge after the tag port takes the entry
+``snp_credit``   4         returned by the bank, one pulse per snoop queue entry, launched one edge after the tag port takes the entry
 ``fetch_credit`` 0         given by the top, one taken per lookup or refetch at the tag port, returned at commit when no ``fetch_`` is sent
-``rsp_credit``   0         given by the top, one taken per snoop or replay at the tag port, returned at commit when the snoop is held
+``rsp_credit``   0         given by the top, one taken per snoop or replay at the tag port, returned at commit when the snoop or replay is held
 ================ ========= ========================================================================
 
 The bank returns its 4 initial credits of each kind as one pulse a cycle once its reset has ended. A credit owed at the same time as an initial credit waits for the next cycle.
@@ -219,7 +219,7 @@ The bank returns its 4 initial credits of each kind as one pulse a cycle once it
 Reset
 -----
 
-``rst_n`` from the top passes two bank reset registers. The second one is the synchronous reset of the bank. Every valid, line state and flag, queue pointer and count, hold queue entry flag, credit counter and credit return is cleared. Wide data registers (queue entry fields, tags, lines, slots, poison) have no reset, because each is written before it is read. While either reset register is low the bank captures no input and drives every output valid and credit low. The initial credits start in the first cycle after the second reset register rises, so a lookup or snoop may be captured in the cycle after its first credit returns.
+``rst_n`` from the top passes two bank reset registers. The second one is the synchronous reset of the bank. Every valid, line state and flag, queue pointer and count, hold queue entry flag, credit counter and credit return is cleared. Wide data registers (queue entry fields, tags, lines, slots, poison) have no reset, because each is written before it is read. At the edge that first samples ``rst_n`` low the bank still captures its inputs and launches its outputs as before the reset. From the next edge, while either reset register is low, it captures no input and every output valid and credit is low. The first initial credit pulse is launched at the second edge after the bank samples ``rst_n`` high, so a lookup or snoop may be captured in the cycle after its first credit returns.
 
 Registers
 ---------

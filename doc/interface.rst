@@ -85,12 +85,12 @@ Configuration registers
 ======== ================== ====== ========= ================================================================
 Register Name               Bits   Reset     Meaning
 ======== ================== ====== ========= ================================================================
-0x00     ``READ_LIMIT``     9      256       most D2H reads outstanding, 1 to 256; 0 is taken as 1 and values above 256 as 256
+0x00     ``READ_LIMIT``     9      256       most D2H reads outstanding, 1 to 256. The 32-bit value is clamped: 0 is taken as 1 and values above 256 as 256
 0x01     ``READ_OPCODE``    5      0x03      opcode sent in ``d2h_req_data[4:0]``
 0x02     ``DRAIN_CYCLES``   16     256       cycles after reset in which no read is issued
 ======== ================== ====== ========= ================================================================
 
-A write to any other register is ignored. Registers are write-only from the fabric. A write takes effect in the second cycle after the packet is taken. Lowering ``READ_LIMIT`` below the number of reads outstanding stops new reads until enough have completed. A write to ``DRAIN_CYCLES`` during the drain takes effect at once. Reset returns every register to its reset value.
+A write to any other register is ignored. Registers are write-only from the fabric. A write to ``READ_LIMIT`` or ``READ_OPCODE`` applies to reads launched at the third edge after the packet is taken and later. Lowering ``READ_LIMIT`` below the number of reads outstanding stops new reads until enough have completed. A write to ``DRAIN_CYCLES`` during the drain is compared with the cycles already counted. A value already passed ends the drain, and reads can then be launched from the fourth edge after the packet is taken. Reset returns every register to its reset value.
 
 D2H request
 ~~~~~~~~~~~
@@ -177,7 +177,7 @@ Every snoop taken results in exactly one response with its UQID. Responses need 
 Bank and set
 ~~~~~~~~~~~~
 
-The block stores each line in one of four banks, chosen by a hash of the address. The hash decides throughput only, not function, and is given here because a stream that keeps to one bank is limited to half a line per cycle.
+The block stores each line in one of four banks, chosen by a hash of the address. The hash decides throughput only, not function, and is given here because a stream of misses that keeps to one bank is limited to about 0.36 lines per cycle by the bank's four ``fetch_`` credits.
 
 * bank = A[7:6] ^ A[9:8] ^ ... ^ A[51:50], every two-bit group of A[51:6]
 * set = A[13:8] ^ A[19:14] ^ ... ^ A[49:44] ^ A[51:50], every six-bit group of A[51:8]
@@ -232,7 +232,7 @@ Reset
 
 ``rst_n`` is synchronous and must stay low for at least 8 cycles. The block has one reset and one clock.
 
-While ``rst_n`` is low, and until the block is ready again, ``sched_ready`` is low, no valid leaves the block and no credit is returned. Inputs are ignored. The block is ready within 4 cycles after ``rst_n`` rises, when ``sched_ready`` rises and the initial H2D credits start.
+From the edge that first samples ``rst_n`` low until the block is ready again, ``sched_ready``, every valid and every credit pulse are low. The block is ready within 4 cycles after ``rst_n`` rises, when ``sched_ready`` rises and the initial H2D credits start. Inputs are ignored until then, except ``d2h_req_credit`` and ``d2h_rsp_credit`` pulses, which are counted from the second edge after ``rst_n`` is sampled high.
 
 Reset clears every line held, every queue, all outstanding CQIDs and all credit counters, and returns the configuration registers to their reset values. The link layer sees its credits return from zero, as after power-up.
 

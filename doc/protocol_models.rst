@@ -143,7 +143,7 @@ The following rules were left open before the models and are needed for them to 
 2. Replay priority. A held snoop whose line no longer waits for its fill goes ahead of every new snoop and lookup at the tag port. Counterexample without it: two snoops to an unbound line are held, the fill commits, the first (SnpInv) replays and frees the line, and a third snoop to that address misses and is answered ahead of the second, which is still held.
 3. A way with a held snoop is never chosen for allocation, even when it is free. Counterexample without it: the replayed SnpInv above frees the way, a lookup to another address takes it, and the second held snoop is then matched to the wrong line.
 4. A held snoop whose line has become free or has gone back to P without the fill-arriving flag is answered as a miss (RspIHitI) on replay.
-5. Hold queue space. A snoop enters the tag port only when a hold entry is free that no snoop in flight has reserved. A held snoop keeps the response credit it took on entry, so its replay never waits for one.
+5. Hold queue space. A snoop enters the tag port only when a hold entry is free that no snoop in flight has reserved. A held snoop returns its response credit at commit, and its replay takes one again at the tag port.
 6. Victim choice. The lowest free way with no held snoop, else the lowest unbound filled way with no held snoop, else the lookup is refused.
 7. Tag write-back. Only a lookup that allocates a way writes the tag set back. The write takes the tag port on the edge after its commit, ahead of every read, and a replay reads the tags like any other op.
 8. Ready report. One report a cycle a bank, lowest way first, formed from the line state of the previous edge. A report may leave in the same edge as a recall of that line. The grant that follows is then cancelled at commit, and the refill reports again.

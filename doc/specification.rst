@@ -65,7 +65,7 @@ Clock gates (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) sit on every wid
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It passes two registers in the top and two more in each bank. It must stay low for at least 8 cycles, which covers the four reset registers and the credit counters on both sides of every bank edge. The first reset register gates every port valid and credit pulse, so nothing leaves the block while ``rst_n`` is low. The interface chapter states what reset clears and how the drain protects CQIDs.
+``rst_n`` is synchronous and active low. It passes two registers in the top and two more in each bank. It must stay low for at least 8 cycles, which covers the four reset registers and the credit counters on both sides of every bank edge. The first reset register gates every port valid, ``sched_ready`` and every credit pulse. The interface chapter states what is seen at the ports during reset, what reset clears and how the drain protects CQIDs.
 
 Latencies
 ---------

@@ -218,7 +218,7 @@ A counter starts at zero when the top's reset ends and counts every cycle. Reads
 Lookups and retries
 -------------------
 
-A FETCH or STAGE at the head of the schedule queue is sent to its bank when the bank holds a ``look_`` credit. The hash is computed as the packet is taken, so each queue entry holds the bank, set and tag. A FETCH also writes its tag and set into the slot table entry of its slot and clears the slot's ready bit. The configuration fields of the schedule channel are loaded into registers at the port in every cycle, and are used only with the CONFIG valid, which is registered as the packet is taken. The free queue entry also takes the port's packet in every cycle and counts it only once it is taken, so neither store waits for the handshake. The write passes the configuration spine register in the crossbar and reaches ``hsp_config`` two edges after the packet was taken, because the configuration registers sit in the west strip, across the die from the schedule port. In the queue the CONFIG packet is dropped like a reserved packet.
+A FETCH or STAGE at the head of the schedule queue is sent to its bank when the bank holds a ``look_`` credit. The hash is computed as the packet is taken, so each queue entry holds the bank, set and tag. A FETCH also writes its tag and set into the slot table entry of its slot and clears the slot's ready bit. The configuration fields of the schedule channel are loaded into registers at the port in every cycle, and are used only with the CONFIG valid, which is registered as the packet is taken. The free queue entry also takes the port's packet in every cycle and counts it only once it is taken, so neither store waits for the handshake. The write passes the configuration spine register in the crossbar and is written into ``hsp_config`` at the second edge after the packet was taken, because the configuration registers sit in the west strip, across the die from the schedule port. In the queue the CONFIG packet is dropped like a reserved packet.
 
 A refused FETCH comes back on ``retry_`` and sets the retry flag of its slot, and the slot keeps the number of the bank that refused it. A rotating priority over the 128 flags picks one slot, clears its flag, registers its bank and reads its slot table entry, and reads it again every cycle until the lookup register takes it. The registered bank decides the ``look_`` credit, so the slot table read only supplies tag and set. The lookup register takes either the retry or the head packet. When both can go, they take turns, so that neither new lookups nor retries are held back indefinitely.
 
@@ -237,12 +237,12 @@ A grant takes an output queue entry. Its line is in the east output register at 
 Throughput
 ----------
 
-The block is sized for one line in and one line out per cycle under the sustained workload. H2D data is never stalled, and its credits return two edges after it is registered, well inside the 8 credits. A ``look_`` credit is used again six edges after the lookup register took it when the bank returns it from its output register at the edge it takes the lookup, so four credits carry two lookups in three cycles to each bank, and the hash spreads sequential and power-of-two strides over the four banks. Each bank can have four reads waiting in the top, and 256 CQIDs cover one read a cycle over a host latency of 96 cycles with room to spare. The ready list holds every slot, so a grant is held back only by a full output queue or when every ready slot is in the bank vetoed by that cycle's fill. Snoops at one in four cycles need far less than the four ``snp_`` and ``rsp_`` credits of each bank.
+The block is sized for one line in and one line out per cycle under the sustained workload. H2D data is never stalled, and its credits return two edges after it is registered, well inside the 8 credits. The bank launches ``look_credit`` one edge after its tag port takes the lookup, so a ``look_`` credit is used again seven edges after the lookup register took it, and four credits carry four lookups in seven cycles to one bank (0.573 lookups a cycle measured to one bank, 0.999 over two). The hash spreads sequential and power-of-two strides over the four banks. Each bank can have four reads waiting in the top, and 256 CQIDs cover one read a cycle over a host latency of 96 cycles with room to spare. The ready list holds every slot, so a grant is held back only by a full output queue or when every ready slot is in the bank vetoed by that cycle's fill. Snoops at one in four cycles need far less than the four ``snp_`` and ``rsp_`` credits of each bank.
 
 Reset
 -----
 
-``rst_n`` passes through two registers in the top. The first gates every west and east valid, ``sched_ready`` and every credit pulse, so nothing leaves the block from the edge after ``rst_n`` is sampled low. The second resets the top's logic and drives ``rst_n`` of every bank, which passes it through two registers of its own. Two more registers in the top follow the banks' pair, so that the top knows when the banks are out of reset.
+``rst_n`` passes through two registers in the top. The first gates every west and east valid, ``sched_ready`` and every credit pulse, so nothing leaves the block from the edge that samples ``rst_n`` low. The second resets the top's logic and drives ``rst_n`` of every bank, which passes it through two registers of its own. Two more registers in the top follow the banks' pair, so that the top knows when the banks are out of reset.
 
 Each slice has its own copies of these registers, so that no reset net crosses the die within a cycle. The west strip's pair is in ``akola_hsp`` next to the ``rst_n`` pin. The release scheduler holds the east strip's pair and samples ``rst_n`` at the port like the west one, so the east outputs and the east units get their reset from registers in their own strip, together with a copy of the first bank-following register. The crossbar holds the spine's second register, fed from the west first register, which resets the spine registers and drives ``rst_n`` of the four banks. Every copy sees the same ``rst_n`` through the same number of registers, so all copies agree on every edge and the reset timing at the ports is the same as with one pair.
 
@@ -254,7 +254,7 @@ Edge Register low                   Effect
 3    second bank register           bank registers cleared from edge 4
 ==== ============================== ===============================================================
 
-Edges are counted from the edge that first samples ``rst_n`` low. When ``rst_n`` is low for L cycles, the top's registers are cleared at edges 2 to L + 1 and the banks' at edges 4 to L + 3. The minimum length of 8 cycles keeps every part of the block in reset together for six edges, so no part runs while another is being cleared. After ``rst_n`` is sampled high, ``sched_ready`` rises and the initial credits start three edges later, when the banks leave reset. Inputs are ignored until then, the top gives the banks their initial ``fetch_`` and ``rsp_`` credits only once they are out of reset, and the banks' ``look_`` and ``snp_`` credits reach counters that are already running.
+Edges are counted from the edge that first samples ``rst_n`` low. When ``rst_n`` is low for L cycles, the top's registers are cleared at edges 2 to L + 1 and the banks' at edges 4 to L + 3. The minimum length of 8 cycles keeps every part of the block in reset together for six edges, so no part runs while another is being cleared. After ``rst_n`` is sampled high, ``sched_ready`` rises and the initial credits start three edges later, when the banks leave reset. Inputs are ignored until then, except the ``d2h_req_credit`` and ``d2h_rsp_credit`` pulses. Their port registers are cleared by the second top register and do not wait for the banks, so these pulses are counted from the second edge after ``rst_n`` is sampled high. The top gives the banks their initial ``fetch_`` and ``rsp_`` credits only once they are out of reset, and the banks' ``look_`` and ``snp_`` credits reach counters that are already running.
 
 Reset clears every valid, queue pointer, credit counter, ready and retry flag, outstanding flag and configuration register. Data registers and register files are not reset, because a valid or a flag guards every use.
 

@@ -531,7 +531,7 @@ Not covered
 * How long a refused FETCH waits while new lookups keep arriving is bounded only in the turns scenario, for one retry against a STAGE in every cycle, and by the bench's own bound of 40 edges.
 * A grant without a ready report is seen only as a late probe in the stale ready scenario. In other runs the bank cancels it and it costs one cycle of grant and one output queue entry for a few cycles, which no check measures.
 * The data freshness of a line that waited in the output queue is checked against a bound taken from its FETCH, not from its release.
-* ``READ_LIMIT`` values above 511 are not written, so whether the block clamps the 32-bit value or its low 9 bits is not tested. More than 256 reads outstanding cannot occur with 256 CQIDs.
+* ``READ_LIMIT`` values above 511 are not written, so the clamp of bits [31:9] is not tested. More than 256 reads outstanding cannot occur with 256 CQIDs.
 * The fill veto (no release reads a bank in its fill's write cycle) is seen only through the line data check.
 * Scan shift and ``scan_out`` are not exercised by the bench, where ``scan_en`` is held low. The scan shift simulation covers them at gate level.
 * D2H credit pulses given while the block is not yet ready after a reset are never sent, since the interface specification says they are ignored.
