@@ -53,7 +53,7 @@ release          r                     read at r+1, data at r+2   checked and co
 Tag port
 --------
 
-One op a cycle uses the tag port. The arbiter grants in this order of priority:
+One op a cycle uses the tag port. The arbiter grants in this order of priority, with the one exception given below for snoops:
 
 1. the write-back of the op committed at the last edge
 2. a replay of a held snoop
@@ -61,7 +61,11 @@ One op a cycle uses the tag port. The arbiter grants in this order of priority:
 4. a refetch
 5. a lookup from the lookup input queue
 
-A replay and a snoop enter only while the bank holds an ``rsp_`` credit, and a snoop also needs a free hold queue place. Places are counted as the held entries plus the snoops in the read and data stages. A refetch and a lookup enter only while the bank holds a ``fetch_`` credit. The credit is taken at the tag port and given back at commit when the op sends nothing on that channel (a lookup that hits or is refused, a snoop that is held).
+A replay and a snoop enter only while the bank holds an ``rsp_`` credit, and a snoop also needs a free hold queue place. Places are counted as the held entries plus the snoops in the read and data stages. A refetch and a lookup enter only while the bank holds a ``fetch_`` credit. The credit is taken at the tag port and given back at commit when the op sends nothing on that channel (a lookup that hits or is refused, a snoop or replay that is held).
+
+A contest is a cycle in which no write-back or replay takes the port and both a snoop and a refetch or lookup can enter. A snoop that wins a contest sets a yield flag. While the flag is set, the next contest goes to the refetch or lookup, and the flag is cleared whenever a refetch or a lookup enters. Snoops therefore never win two contests in a row.
+
+Snoops and lookups from the input queues do not enter while the hold queue has an entry that may replay (valid, first, go and not busy) but is not yet in the replay candidate register. This keeps a snoop to a line that a replay has just freed from being answered ahead of the line's next held snoop.
 
 The lookup and snoop input queues have four entries each and are served in order. Their entries are written directly from the pins, so an op captured at edge 0 can be granted in the cycle after.
 
@@ -197,10 +201,10 @@ A release carries set, way and slot. Its data is read at r+1 and its line is che
 * the line is F and bound to the release's slot
 * no snoop is held on the line
 * no fill to its set and way was captured at r+1 or r+2
-* no tag pipeline op of its set committed at r+2, and no release of the same line committed at r+2
-* the tag pipeline op committing at r+3 is not an invalidating snoop or replay to the same set
+* no tag pipeline op that changes its line (an allocate, bind, slot write, recall, free, hold or unhold of its way) committed at r+2, and no release of the same line committed at r+2
+* no invalidating snoop or invalidating replay committing at r+3 recalls or frees its line
 
-Otherwise the release is cancelled, and ``rd_valid`` leaves with ``rd_cancel`` high. The last two conditions cover every change to the line that the registered read cannot see. They cancel a release that meets another op of its set whether or not that op touches its way, which keeps the release check off the tag compare. Every cancel clears the line's reported flag, so a line that is still ready is reported again and its slot is granted again. A cancel can therefore cause a second report of a slot that has already been reported, and the scheduler handles it like any stale report. ``rd_poison`` is the line's poison flag as read for the check.
+Otherwise the release is cancelled, and ``rd_valid`` leaves with ``rd_cancel`` high. The last three conditions cover every change to the line that the registered read cannot see. A tag pipeline op of the set that leaves the line unchanged (a refused lookup, a snoop to another line, a lookup that takes another way) does not cancel the release. Every cancel clears the line's reported flag, so a line that is still ready is reported again and its slot is granted again. A cancel can therefore cause a second report of a slot that has already been reported, and the scheduler handles it like any stale report. ``rd_poison`` is the line's poison flag as read for the check.
 
 Credits
 -------

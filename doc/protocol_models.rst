@@ -140,7 +140,7 @@ Rules fixed by the models
 The following rules were left open before the models and are needed for them to pass. They belong to the specification.
 
 1. Link order. H2D data that the host sent before a snoop must be taken by the block no later than that snoop. Where both arrive in one cycle the data is the older. Without this, a snoop to a P line is answered as a miss before its data arrives, and a line older than the host's write is released (fault ``BUG_SNOOP_PASSES_DATA``).
-2. Replay priority. A held snoop whose line no longer waits for its fill goes ahead of every new snoop and lookup at the tag port. Counterexample without it: two snoops to an unbound line are held, the fill commits, the first (SnpInv) replays and frees the line, and a third snoop to that address misses and is answered ahead of the second, which is still held.
+2. Replay priority. A held snoop whose line no longer waits for its fill goes ahead of every new snoop and lookup of its set at the tag port, except that a lookup may enter while the replay waits for a response credit. Counterexample without it: two snoops to an unbound line are held, the fill commits, the first (SnpInv) replays and frees the line, and a third snoop to that address misses and is answered ahead of the second, which is still held.
 3. A way with a held snoop is never chosen for allocation, even when it is free. Counterexample without it: the replayed SnpInv above frees the way, a lookup to another address takes it, and the second held snoop is then matched to the wrong line.
 4. A held snoop whose line has become free or has gone back to P without the fill-arriving flag is answered as a miss (RspIHitI) on replay.
 5. Hold queue space. A snoop enters the tag port only when a hold entry is free that no snoop in flight has reserved. A held snoop returns its response credit at commit, and its replay takes one again at the tag port.
