@@ -3,7 +3,7 @@ Verification
 
 The block is verified at its ports by one self-checking testbench, ``akola_hsp_tb`` (``tb/akola_hsp_tb.sv`` with the helpers in ``tb/hsp_tb_pkg.sv``). It places ``akola_hsp`` as ``dut`` and surrounds it with a model of the host on the west edge and a model of the fabric on the east edge. A scoreboard follows every transfer and checks it against the rules of the interface specification. The bench never looks inside ``dut``, so the bank partition ``hsp_bank`` is tested where it stands, as ``dut.u_bank0`` to ``dut.u_bank3``.
 
-The hold queue of the bank cannot be reached from the top's ports, so a second, smaller bench, ``hsp_bank_tb`` (``tb/hsp_bank_tb.sv``), places ``hsp_bank`` alone and drives its pins as the top would, with fill-arriving marks well ahead of their fills. It runs as an extra bench of the bank's sign-off configuration.
+The hold queue of the bank cannot be reached from the top's ports, so a second, smaller bench, ``hsp_bank_tb`` (``tb/hsp_bank_tb.sv``), places ``hsp_bank`` alone and drives its pins as the top would, with fill-arriving marks well ahead of their fills. It runs as an extra bench of the bank's sign-off configuration, in its coverage and mutant checks, with the runs ``holds``, ``refetch`` and ``order``.
 
 The directed tests are written as case files in ``tests/cases/``. They are generated, with their expected outcomes, by the reference model ``model/hsp_ref.py``:
 
@@ -319,10 +319,10 @@ Every finding of the design review and every counterexample of the protocol mode
      - ``workload``, ``directed_a`` (case 3)
      - the 64 KB and 1 MB strides keep the rates, and tag bits A[51:50] fold into the set
    * - rules 2 to 5 (held snoops)
-     - ``hsp_bank_tb`` (bank configuration)
-     - snoops held on unbound and bound lines replay in arrival order after the fill, a held SnpInv recalls a bound line and the snoop behind it misses, and snoops wait at the tag port while the hold queue is full
+     - ``hsp_bank_tb`` ``holds`` and ``order`` (bank configuration)
+     - snoops held on unbound and bound lines replay in arrival order after the fill, a held SnpInv recalls a bound line and the snoop behind it misses, snoops wait at the tag port while the hold queue is full, and a snoop captured 2, 3, 4 or 5 edges after the fill of a staged line is answered after the SnpData still held there behind a SnpInv
 
-The hold queue cannot be reached from the top's ports: a snoop that sees a fill-arriving mark always commits with or after that fill. It is driven at the bank pins by ``hsp_bank_tb``, which places ``hsp_bank`` alone and runs as an extra bench of the bank's sign-off configuration.
+The hold queue cannot be reached from the top's ports: a snoop that sees a fill-arriving mark always commits with or after that fill. It is driven at the bank pins by ``hsp_bank_tb``, which places ``hsp_bank`` alone and runs as an extra bench of the bank's sign-off configuration. Its ``refetch`` run keeps snoops to an absent line of one set queued at every credit while a bound line of that set and then one of another set are recalled. Each must be read again within 40 cycles of its recall's response and reported ready after its refill.
 
 Reference model
 ---------------

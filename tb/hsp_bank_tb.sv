@@ -400,8 +400,181 @@ module hsp_bank_tb;
     for (int i = 0; i < 7; i++) expect_before(20 + i, 23 + i);
   endtask
 
+  // snoops to one absent line at every chance the credits allow, with inserted snoops sent first
+  typedef struct {
+    bit inval;
+    logic [37:0] tag;
+    logic [5:0] set;
+    int uqid;
+  } snoop_item;
+
+  bit stream_on = 1'b0;
+  int stream_next = 0;
+  snoop_item stream_inserts [$];
+
+  task automatic snoop_stream(input logic [37:0] tag, input logic [5:0] set);
+    snoop_item item;
+    while (stream_on) begin
+      if (stream_inserts.size() != 0) begin
+        item = stream_inserts.pop_front();
+        snoop(item.inval, item.tag, item.set, item.uqid);
+      end else begin
+        snoop(1'b0, tag, set, stream_next);
+        stream_next++;
+      end
+    end
+  endtask
+
+  task automatic stream_insert(input bit inval, input logic [37:0] tag, input logic [5:0] set, input int uqid);
+    snoop_item item;
+    item.inval = inval;
+    item.tag = tag;
+    item.set = set;
+    item.uqid = uqid;
+    stream_inserts.push_back(item);
+  endtask
+
+  task automatic refill(input logic [5:0] set, input logic [1:0] way, input int slot, input int seed);
+    arrive(set, way);
+    wait_cycles(2);
+    fill(set, way, 1'b0, pattern(seed));
+    expect_ready(slot, set, way);
+  endtask
+
+  // take the fetch_ of a line from what the bank sent
+  function automatic bit take_fetch(input logic [37:0] tag, input logic [5:0] set, output logic [1:0] way);
+    foreach (fetch_seen[i]) begin
+      if (fetch_seen[i][45:2] == {tag, set}) begin
+        way = fetch_seen[i][1:0];
+        fetch_seen.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a recalled line of a set kept busy by snoops is still read again, and so is a recall behind it
+  task automatic refetch_starved();
+    localparam int BOUND = 40;
+    logic [1:0] way [2];
+    logic [1:0] again;
+    logic [37:0] tag [2] = '{38'h512, 38'h513};
+    logic [5:0] set [2] = '{6'd12, 6'd13};
+    int slot [2] = '{10, 11};
+    longint answered [2];
+    longint refetched [2];
+    int first_filler;
+    longint stream_start;
+    int waited;
+
+    for (int i = 0; i < 2; i++) begin
+      lookup(1'b1, tag[i], set[i], slot[i]);
+      wait_fetch(tag[i], set[i], way[i]);
+      refill(set[i], way[i], slot[i], 20 + i);
+    end
+
+    stream_next = 1000;
+    first_filler = stream_next;
+    stream_on = 1'b1;
+    stream_start = cycle;
+    fork
+      snoop_stream(38'h5ff, 6'd12);
+    join_none
+    wait_cycles(30);
+
+    // recall both lines, then watch for their responses and refetches edge by edge
+    stream_insert(1'b1, tag[0], set[0], 100);
+    stream_insert(1'b1, tag[1], set[1], 101);
+    answered = '{-1, -1};
+    refetched = '{-1, -1};
+    waited = 0;
+    while ((refetched[0] < 0 || refetched[1] < 0) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+      for (int i = 0; i < 2; i++) begin
+        if (answered[i] < 0 && rsp_code.exists(100 + i)) answered[i] = cycle;
+        if (answered[i] >= 0 && refetched[i] < 0 && take_fetch(tag[i], set[i], again)) begin
+          refetched[i] = cycle;
+          $display("refetch of set %0d way %0d %0d cycles after its recall was answered", set[i], again, cycle - answered[i]);
+          if (again != way[i]) report_error($sformatf("refetch of set %0d on way %0d, the line was on way %0d", set[i], again, way[i]));
+        end
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      expect_response(100 + i, RSP_IHITSE);
+      if (refetched[i] < 0 || refetched[i] - answered[i] > BOUND)
+        report_error($sformatf("no refetch of set %0d within %0d cycles of its recall, with snoops to set 12 waiting", set[i], BOUND));
+    end
+    expect_before(100, 101);
+
+    // refill both while the snoops go on
+    for (int i = 0; i < 2; i++) begin
+      if (refetched[i] >= 0) refill(set[i], way[i], slot[i], 30 + i);
+    end
+    wait_cycles(20);
+    stream_on = 1'b0;
+
+    // the set interlock lets one snoop of set 12 in every third cycle, and the stream must keep up
+    if (4 * (stream_next - first_filler) < cycle - stream_start)
+      report_error($sformatf("%0d snoops to set 12 in %0d cycles", stream_next - first_filler, cycle - stream_start));
+    wait_cycles(40);
+
+    // a starved refetch leaves once the snoops stop, and must still be refilled
+    for (int i = 0; i < 2; i++) begin
+      if (refetched[i] < 0) begin
+        wait_fetch(tag[i], set[i], again);
+        refill(set[i], way[i], slot[i], 30 + i);
+      end
+    end
+
+    for (int uqid = first_filler; uqid < stream_next; uqid++) expect_response(uqid, RSP_IHITI);
+    if (fetch_seen.size() != 0) report_error($sformatf("%0d fetch_ beyond one for each recall", fetch_seen.size()));
+    for (int i = 0; i < 2; i++) begin
+      release_line(set[i], way[i], slot[i]);
+      expect_line(slot[i], 1'b0, pattern(30 + i));
+    end
+  endtask
+
+  // SnpInv and SnpData held on a staged line, and a third snoop captured OFFSET edges after the fill that must follow the SnpData
+  task automatic held_order(input int offset);
+    logic [1:0] way;
+    logic [37:0] tag;
+    logic [5:0] set;
+    longint mark;
+    int uqid;
+    tag = 38'h600 + 38'(offset);
+    set = 6'(40 + offset);
+    uqid = 200 + 10 * offset;
+    lookup(1'b0, tag, set, 0);
+    wait_fetch(tag, set, way);
+    wait_cycles(10);
+
+    // edge m is the arrival mark, the snoops follow at m+1 and m+2 and the fill at m+8
+    mark = cycle + 1;
+    arrive(set, way);
+    snoop(1'b1, tag, set, uqid);
+    snoop(1'b0, tag, set, uqid + 1);
+    if (cycle != mark + 2) report_error($sformatf("held pair captured by m+%0d, planned m+2", cycle - mark));
+    wait_cycles(5);
+    expect_silent(uqid, "its line waits for its fill");
+    expect_silent(uqid + 1, "an older snoop of its line is held");
+    fill(set, way, 1'b0, pattern(40 + offset));
+    wait_cycles(offset - 1);
+    snoop(1'b0, tag, set, uqid + 2);
+    if (cycle != mark + 8 + offset) report_error($sformatf("third snoop captured at m+%0d, planned m+%0d", cycle - mark, 8 + offset));
+
+    expect_response(uqid, RSP_IHITSE);
+    expect_response(uqid + 1, RSP_IHITI);
+    expect_response(uqid + 2, RSP_IHITI);
+    expect_before(uqid, uqid + 1);
+    expect_before(uqid + 1, uqid + 2);
+    wait_cycles(10);
+  endtask
+
   initial begin
-    $display("test bank holds");
+    string test_name;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "holds";
+    $display("test bank %s", test_name);
     wait_cycles(2);
     rst_n <= 1'b0;
     wait_cycles(10);
@@ -412,10 +585,17 @@ module hsp_bank_tb;
     fetch_owed += 4;
     rsp_owed += 4;
     wait_cycles(8);
-    held_unbound();
-    held_bound();
-    held_recall();
-    hold_full();
+    case (test_name)
+      "holds": begin
+        held_unbound();
+        held_bound();
+        held_recall();
+        hold_full();
+      end
+      "refetch": refetch_starved();
+      "order": for (int offset = 2; offset <= 5; offset++) held_order(offset);
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
     wait_cycles(20);
     if (retry_seen.size() != 0) report_error($sformatf("%0d lookups refused", retry_seen.size()));
     if (rd_seen_slot.size() != 0) report_error($sformatf("%0d unexpected rd_", rd_seen_slot.size()));
