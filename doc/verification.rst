@@ -388,7 +388,7 @@ The survivors of the bank draw are the same as before:
    * - Mutant
      - Reason it survives
    * - ``hsp_line_state``, arrival bypass of the set view, arrival flag and hold flag of single lines
-     - Only held snoops use them. The top never holds a snoop, and the four scenarios of ``hsp_bank_tb`` do not reach these cases.
+     - Only held snoops use them. The top never holds a snoop, and the four scenarios of the ``holds`` run of ``hsp_bank_tb`` do not reach these cases. The draw was not run again with the ``refetch`` and ``order`` runs.
    * - ``hsp_line_state``, one inverter in a four-way choice of the refetch picker
      - The sweep's recalls now wait at every level of the picker at once, and planted faults at two levels are caught. A fault that lets the fourth member of a group be picked together with the first, when the two between are empty, passes every run, because no run leaves exactly that pattern of recalls waiting. The drawn mutant behaves as if it were one of these.
    * - ``hsp_tag_pipe``, set interlock of refetches
