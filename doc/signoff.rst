@@ -92,17 +92,23 @@ current over its supply vias:
   exist when a database is read. The net is fed over its M9 pin shapes, as in sign-off. Layer and
   via resistances per square are the kit's (``setRC.tcl``, per micron of a minimum-width wire,
   times that width); the kit gives none above M7, so M8 and M9 take M7's and V9 takes V8's.
-* The flat drop of a rail is the larger of the worst drop at the top's own cells (the register
-  files' vias among them) and the worst drop at a bank's vias plus the bank's own worst drop from
-  its sign-off run. It must be at most 3 %; the top's own share is 2.5 %.
+* Each rail is judged on two figures. The worst drop at the top's own cells (the register files'
+  vias among them) must be within the top's share, which the script reads as ``ir_drop_pct`` from
+  the top's limits (2.5 %). The flat drop at the banks, the worst drop at a bank's vias plus the
+  bank's own worst drop from its sign-off run, must be within the specification's 3 %. The check
+  fails if either is missed. ``--reports DIR`` judges the solver's reports of an earlier run
+  (``flat_ir_VDD.txt`` and ``flat_ir_VSS.txt``) without solving again.
 
 The total power solved equals the top's sign-off run (320.98 mW in T22). What the check leaves
 out: the drop inside a register file (its model has no grid), the bank's current is placed by its
 cells' origins and the SRAMs' outlines, not by their pins, and the bank's own drop is taken as its
-worst figure wherever the top's drop at its vias is worst.
+worst figure wherever the top's drop at its vias is worst. The top's drop at a bank's vias is held
+only through the flat figure, so with a bank below its 0.5 % share it can exceed the top's 2.5 %
+and still pass.
 
-The check fails (exit 2) on a sign-off report without an ir check or a measured drop on either rail,
-a top power file without instance and power columns, an instance of the top's power file that is
+The check fails (exit 2) on a top limits file without a numeric ``ir_drop_pct``, a sign-off report
+without an ir check or a measured drop on either rail, a solver report without both figures, a
+top power file without instance and power columns, an instance of the top's power file that is
 not in the database, a bank instance with power but no place in the bank's DEF, a macro without
 vias on its supply pins, an SRAM whose size is not in the kit's LEF, a map whose total differs from
 the power read, or an unparsed line of the solver's voltages.
@@ -132,6 +138,8 @@ SLVT share          netlist cut after its first 1,000 bytes                     
 SLVT share          a SPEF file given as the design                              cannot run, exit 2
 flat IR drop        top power file cut to its instance and cell columns          cannot run, no instance and total_w columns, exit 2
 flat IR drop        bank DEF without one data SRAM                               cannot run, the SRAM has power but no place, exit 2
+flat IR drop        T30's reports with the top cells' VDD drop at 2.800 %        MISS, 2.800 % against the top's 2.50 %, flat figures pass, exit 1
+flat IR drop        top limits without ``ir_drop_pct``                           cannot run, no ``limits.ir_drop_pct``, exit 2
 clock report        SPEF of another design                                       cannot run, drivers without parasitics, exit 2
 =================== ============================================================ =========================================================================================
 
@@ -164,9 +172,11 @@ clock report, top T30, SS and FF                cannot run (exit 2): the flow's 
                                                 ``max_cap2598/Y``, which drives the open net ``bank_fill_line[380]``
 flat timing, T30b on B31, four sessions         MISS in every session (exit 1), see below
 flat timing, T30 on B31, four sessions          MISS in every session (exit 1), see below
-flat IR drop, T30 on B31                        pass (exit 0), fed at the bump points: VDD 1.771 % at the west read tracker
-                                                register file's vias (banks' vias 1.149 % plus the bank's 0.540 %: 1.689 %),
-                                                VSS 2.037 % at the same register file's vias (banks' vias 1.322 %), against 3 %
+flat IR drop, T30 on B31                        pass (exit 0) with the check of commit 7ab6eaf, which held both figures to 3 %,
+                                                fed at the bump points: top cells VDD 1.771 % and VSS 2.037 %, both at the west
+                                                read tracker register file's vias, within the top's 2.5 %; flat at the banks
+                                                VDD 1.689 % (vias 1.149 % plus the bank's 0.540 %) and VSS 1.838 % (vias
+                                                1.322 % plus 0.516 %), within 3 %. Not run again with the present check.
 scan shift, bank B31, ``6_final``               pass: 4 chains of 1,847 flops, 7,388 flops shifted for 2,103 cycles (commit dba9589)
 SLVT share, bank B31                            5.6 % of 48,313 standard cells (commit dba9589)
 clock report, bank B31, SS                      utilization 61.6 %; insertion 361.3 / 427.6 / 508.1 ps, register skew 146.8 ps; SRAM clock pins 416.1 to 461.5 ps (commit dba9589, flow's SPEF)

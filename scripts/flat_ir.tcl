@@ -21,11 +21,13 @@
 #
 # The drop below a bank's supply pins is the bank's own (its sign-off run feeds it over those
 # pins), so the flat drop at a bank is the top's drop at its vias plus the bank's own figure.
+# The report gives that figure and the worst drop at the top's own cells, and
+# scripts/flat_ir_drop.py judges them.
 #
 # Settings (environment): ODB the top's final database, NET (VDD or VSS), POWER the top's
 # instances.tsv, BANK_MAP the bank's power map, BANK_DROP_PCT the bank's own drop on NET in
-# percent, LIMIT_PCT (3), REPORT the output file, SOURCES (optional) the sources table, and STEP
-# (build, then solve). Exit 0 when within the limit, 1 when not, 2 when the check cannot run.
+# percent, REPORT the output file, SOURCES (optional) the sources table, and STEP (build, then
+# solve). Exit 0 when both figures are written, 2 when the check cannot run.
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -42,7 +44,6 @@ set net_name [setting NET]
 set power_file [setting POWER]
 set bank_map [setting BANK_MAP]
 set bank_drop_pct [setting BANK_DROP_PCT]
-set limit_pct [setting LIMIT_PCT 3.0]
 set report [setting REPORT]
 set step [setting STEP build]
 set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : ""}]
@@ -178,18 +179,16 @@ if {$step eq "solve"} {
     if {!$rows} { fail "$voltages holds no node" }
     set top_pct [expr {100.0 * $worst_top / $supply_v}]
     set bank_pct [expr {100.0 * $worst_bank / $supply_v + $bank_drop_pct}]
-    set flat_pct [expr {max($top_pct, $bank_pct)}]
     set lines [list \
         "flat_ir: $net_name of $database, macros' current over their vias, fed at $feed" \
         [format "top cells       %6.3f %% (%.1f mV) at %s" $top_pct [expr {1e3 * $worst_top}] $worst_top_at] \
         [format "bank vias       %6.3f %% (%.1f mV) at %s, plus the bank's own %.3f %%: %.3f %%" \
-            [expr {100.0 * $worst_bank / $supply_v}] [expr {1e3 * $worst_bank}] $worst_bank_at $bank_drop_pct $bank_pct] \
-        [format "flat            %6.3f %% against %.2f %%: %s" $flat_pct $limit_pct [expr {$flat_pct <= $limit_pct ? "PASS" : "MISS"}]]]
+            [expr {100.0 * $worst_bank / $supply_v}] [expr {1e3 * $worst_bank}] $worst_bank_at $bank_drop_pct $bank_pct]]
     foreach line $lines { puts $line }
     set handle [open $report w]
     puts $handle [join $lines \n]
     close $handle
-    exit [expr {$flat_pct <= $limit_pct ? 0 : 1}]
+    exit 0
 }
 
 # the top's own instances

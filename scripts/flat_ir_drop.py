@@ -7,14 +7,16 @@ top cannot be added to the bank's own. This check solves the top's grid again wi
 current drawn through the top's vias on the bank's supply pins, apportioned by the bank's own
 power map, and each register file's current shared among the vias on its pins
 (scripts/flat_ir.tcl, in openroad), then adds the bank's own drop, which its sign-off run measures
-from those pins. For each rail the flat drop is the larger of the worst drop at the top's cells
-and the worst drop at a bank's vias plus the bank's own worst drop; it must be at most 3 %.
+from those pins. For each rail the worst drop at the top's own cells must be within the top's
+share (ir_drop_pct of signoff/akola_hsp.limits.toml), and the flat drop, the worst drop at a
+bank's vias plus the bank's own worst drop, within 3 %.
 
 The net is fed as the top's sign-off configuration feeds it: at the bump points of its sources
 table (--sources), else over its M9 pin shapes. Inputs are the two levels' sign-off run folders: the top's layout/final.odb and
-power/instances.tsv, the bank's layout/final.def, power/instances.tsv and report.json.
+power/instances.tsv, the bank's layout/final.def, power/instances.tsv and report.json. With
+--reports, the solver's reports of an earlier run are judged instead.
 
-Exit 0 when every rail is within the limit, 1 on a miss, 2 when the check cannot run.
+Exit 0 when every rail is within both limits, 1 on a miss, 2 when the check cannot run.
 """
 import argparse
 import json
@@ -22,8 +24,10 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 LIMIT_PCT = 3.0
+TOP_LIMITS = "signoff/akola_hsp.limits.toml"
 RAILS = ("VDD", "VSS")
 
 
@@ -65,6 +69,39 @@ def macro_mw(limits):
     return found
 
 
+def top_limit(path):
+    """The top's share of the static drop, ir_drop_pct of its limits, in percent."""
+    try:
+        with open(path, "rb") as handle:
+            value = tomllib.load(handle)["limits"]["ir_drop_pct"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        raise CannotRun(f"no limits.ir_drop_pct in {path}: {error!r}")
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise CannotRun(f"limits.ir_drop_pct of {path} is not a number: {value!r}")
+    return float(value)
+
+
+def judge(report, rail, top_limit_pct, flat_limit_pct):
+    """Print the solver's report of one rail with its two verdicts; True on a miss."""
+    try:
+        lines = open(report).read().splitlines()
+    except OSError as error:
+        raise CannotRun(f"no report for {rail}: {error!r}")
+    top = [found for found in (re.match(r"top cells\s+([0-9.]+) %", line) for line in lines) if found]
+    flat = [found for found in (re.match(r"bank vias\s.*: ([0-9.]+) %$", line) for line in lines) if found]
+    if len(top) != 1 or len(flat) != 1:
+        raise CannotRun(f"{report} gives no single top cells and bank vias figure")
+    top_pct = float(top[0].group(1))
+    flat_pct = float(flat[0].group(1))
+    for line in lines:
+        print(f"{rail}: {line}")
+    top_miss = top_pct > top_limit_pct
+    flat_miss = flat_pct > flat_limit_pct
+    print(f"{rail}: top cells {top_pct:.3f} % against the top's {top_limit_pct:.2f} %: {'MISS' if top_miss else 'PASS'}")
+    print(f"{rail}: flat at the banks {flat_pct:.3f} % against {flat_limit_pct:.2f} %: {'MISS' if flat_miss else 'PASS'}")
+    return top_miss or flat_miss
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", default="build/signoff/akola_hsp", help="the top's sign-off run folder")
@@ -73,11 +110,17 @@ def main():
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="highest flat drop in percent of the supply")
     parser.add_argument("--sources", default="", help="the sign-off configuration's sources table: feed at its bump points")
     parser.add_argument("--cpus", default="", help="CPU list for taskset")
+    parser.add_argument("--reports", default="", help="folder of an earlier run's flat_ir_RAIL.txt, judged instead of solving")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
 
     misses = 0
     try:
+        top_limit_pct = top_limit(TOP_LIMITS)
+        if args.reports:
+            for rail in RAILS:
+                misses += judge(os.path.join(args.reports, f"flat_ir_{rail}.txt"), rail, top_limit_pct, args.limit)
+            return 1 if misses else 0
+        os.makedirs(args.out, exist_ok=True)
         bank = drops(os.path.join(args.bank, "report.json"))
         missing = [rail for rail in RAILS if rail not in bank]
         if missing:
@@ -102,7 +145,7 @@ def main():
                 os.remove(report)
             environment = dict(os.environ, ODB=os.path.join(args.top, "layout/final.odb"), NET=rail,
                                POWER=os.path.join(args.top, "power/instances.tsv"), BANK_MAP=power_map,
-                               BANK_DROP_PCT=f"{bank[rail][0]}", LIMIT_PCT=f"{args.limit}", REPORT=report,
+                               BANK_DROP_PCT=f"{bank[rail][0]}", REPORT=report,
                                SOURCES=args.sources)
             command = ["openroad", "-no_init", "-no_splash", "-exit", "scripts/flat_ir.tcl"]
             if args.cpus:
@@ -114,14 +157,9 @@ def main():
                     code = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
                 if step == "build" and code != 0:
                     raise CannotRun(f"scripts/flat_ir.tcl on {rail} ({step}) ended with {code}; see {log.name}")
-            if code not in (0, 1) or not os.path.exists(report):
+            if code != 0 or not os.path.exists(report):
                 raise CannotRun(f"scripts/flat_ir.tcl on {rail} ended with {code}; see {log.name}")
-            lines = open(report).read().splitlines()
-            if not lines or not lines[-1].startswith("flat "):
-                raise CannotRun(f"{report} holds no verdict")
-            for line in lines[1:]:
-                print(f"{rail}: {line}")
-            misses += code == 1
+            misses += judge(report, rail, top_limit_pct, args.limit)
     except CannotRun as error:
         print(f"flat_ir_drop: cannot run: {error}")
         return 2
