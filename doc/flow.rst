@@ -816,8 +816,9 @@ The flow times ``scan_en`` as data only for hold from this stage on. Sign-off ho
 ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so it never times it as data. The
 clock gates, however, are clocked about 250 ps ahead of the registers, and their
 ``SE`` pins, reached through the ``scan_en`` buffer tree, cannot meet the crossbar
-input budget. The stages after placement set ``set_false_path -setup -from scan_en``
-for that reason, in the flow only.
+input budget. The repair and finishing stages after placement set
+``set_false_path -setup -from scan_en`` for that reason. The views stage leaves it out
+(Views for the top).
 
 Routing
 -------
@@ -1135,7 +1136,8 @@ misses at the top. Each session reads ``6_final.odb`` and ``6_final.spef`` and a
 run-time copy of the level's SDC without ``set_driving_cell``, because
 ``write_timing_model`` would count the clock port's driving cell into every arc. It
 writes ``LEVEL_CORNER.lib``, and the SS session also writes the LEF abstract
-``LEVEL.lef``. Each session also writes the level's mean register clock arrival at that corner
+``LEVEL.lef``. ``scan_en`` is left free, without case analysis or a false path, but
+``write_timing_model`` still writes only its hold arc (integration notes, Views). Each session also writes the level's mean register clock arrival at that corner
 (``LEVEL_clock_CORNER.txt``, from ``mean_clock_arrival clk``), from which its port budgets
 count, for the tree of the level above. The LEF is written by ``write_abstract_lef`` without bloating, and
 ``flow/scripts/abstract_pins.py`` then moves each obstruction that overlaps exactly one pin on

@@ -19,6 +19,13 @@ SPEF           extracted parasitics, one file for each corner
 SDC            the block's constraints for each mode
 ============== ===================================================================
 
+The Liberty views are written with no exception on ``scan_en``, yet ``write_timing_model`` gives
+it a hold arc only. Its worst setup paths end at the clock gates' enables, which are clock-gating
+checks, and the view written from the bank's placed database had no setup arc on ``scan_en``
+although the scan flops' ``SE`` pins have setup checks. Chip timing must therefore check
+``scan_en`` in shift against its 1.0 ns with the netlist, the SPEF and the hand-off SDC, not with
+the Liberty view.
+
 Ports and timing
 ----------------
 

@@ -15,8 +15,9 @@ set handle [open $sdc_file w]
 puts $handle [join $lines \n]
 close $handle
 
+# Unlike the repair stages, the views keep the setup arcs of scan_en, so that chip timing checks
+# it in shift like every other port.
 read_constraints_propagated
-set_false_path -setup -from [get_ports $scan_enable_port]
 
 # parasitics
 # a view written before routing, for the top to start early, takes placement estimates
