@@ -131,9 +131,17 @@ check-clocks:
 	exit $$status
 
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level
+# The SDC of each mode is written again for each corner with the mean clock arrival of the final
+# database as a number (flow/scripts/handoff_sdc.tcl), so that it reads without the sign-off installation.
+HANDOFF_CORNERS := SS TT FF
 handoff:
 	$(MAKE) finish-hsp_bank abstract-hsp_bank
 	$(MAKE) finish-akola_hsp abstract-akola_hsp
+	$(foreach level,$(LEVELS),for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	    $(call flow_env,$(level)) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_SOURCE=6_final $(call flow_run,$(level)) \
+	        openroad -no_init -exit flow/scripts/handoff_sdc.tcl > $(FLOW_BUILD)/$(level)/logs/8_handoff_sdc_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/$(level)/logs/8_handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done;)
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	    views=$(FLOW_BUILD)/$$level; \
@@ -141,7 +149,9 @@ handoff:
 	    cp $$views/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
 	    cp $$views/$$level.lef $$views/$${level}_SS.lib $$views/$${level}_TT.lib $$views/$${level}_FF.lib $(HANDOFF)/$$level/ && \
 	    cp $$views/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	    cp $$views/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	    cp $$views/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	    for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	        cp $$views/$${level}_$${mode}_$$corner.sdc $(HANDOFF)/$$level/ || exit 1; \
+	    done; done; \
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS

@@ -26,6 +26,18 @@ although the scan flops' ``SE`` pins have setup checks. Chip timing must therefo
 ``scan_en`` in shift against its 1.0 ns with the netlist, the SPEF and the hand-off SDC, not with
 the Liberty view.
 
+The SDC files stand alone. Each holds the level's constraints of one mode, with the clock
+propagated and every port delay written as a number for one corner. The flow's own constraints
+count the port delays from a reference register, the one nearest the mean clock arrival, which a
+helper of the sign-off installation finds, and the timer takes that register's late clock arrival
+for maximum delays and its early arrival for minimum delays. The hand-off files add those two
+arrivals, measured in the level's final database at the file's corner, to the input delays and
+take them from the output delays, and each file names its reference register.
+``flow/scripts/handoff_sdc.tcl`` writes them. On the bank's placed database, the port-path slacks
+with such a file agreed with those of the flow's own SDC within 0.05 ps. An SDC file is read with
+the netlist, the SPEF, the ASAP7 Liberty files of its corner and the fakeram and fakeregfile
+views, and the top's files also need the bank's Liberty view of the same corner.
+
 Ports and timing
 ----------------
 

@@ -121,7 +121,7 @@ Clock and utilization report
 Hand-off
 --------
 
-``make handoff`` builds both levels with their views and collects them in ``build/handoff/NAME/``: the GDS, the abstract LEF, the Liberty view of each corner (SS, TT, FF), the final netlist, the SPEF written by the finish stage and the SDC of each mode, with ``SHA256SUMS`` over all of them. ASAP7 has one set of extraction rules, so one SPEF serves every corner. The SDC files source the sign-off command's helper for the reference pin at the mean clock arrival, and integration needs that helper, or the reference pin written out, to read them.
+``make handoff`` builds both levels with their views and collects them in ``build/handoff/NAME/``: the GDS, the abstract LEF, the Liberty view of each corner (SS, TT, FF), the final netlist, the SPEF written by the finish stage and the SDC of each mode for each corner, with ``SHA256SUMS`` over all of them. ASAP7 has one set of extraction rules, so one SPEF serves every corner. The SDC files are written by ``flow/scripts/handoff_sdc.tcl`` from the level's final database, one session for each mode and corner, and read without the sign-off installation (integration notes, Views).
 
 Checks seen to fail
 -------------------
