@@ -6,18 +6,22 @@ Akola-HSP is delivered as a hard block, ``akola_hsp``, with the bank partition `
 Views
 -----
 
-The hand-off views of each level are written by the flow's finish and view stages from the routed database. Neither level is routed yet, so none of these views exists. The bank's abstract and timing views for the top are written today from its clock-tree database, as estimates.
+Both levels are routed to GDS. The top is built on the bank's routed views, its LEF abstract and
+its Liberty views for SS, TT and FF, which are written from the bank's final database with one
+corner in each session. ``make handoff`` writes the views of both levels from their final
+databases and collects them in ``build/handoff/LEVEL/``, with ``SHA256SUMS`` over every file.
 
-============== ===================================================================
-View           Content
-============== ===================================================================
-GDS            routed layout, cells and macros as instances
-LEF            abstract with pins and M1 to M7 obstructions (M8 and M9 carry power)
-Liberty        timing model, one file for each corner (SS, TT, FF), each written in a session with that corner alone
-Netlist        Verilog of the final netlist, scan included
-SPEF           extracted parasitics, one file for each corner
-SDC            the block's constraints for each mode
-============== ===================================================================
+============== ============================== ======================================================================
+View           File                           Content
+============== ============================== ======================================================================
+GDS            ``LEVEL.gds``                  routed layout, cells and macros as instances
+LEF            ``LEVEL.lef``                  abstract with pins and obstructions (the top: M1 to M7, with M8 and M9 for power)
+Liberty        ``LEVEL_SS.lib``, ``_TT.lib``, timing model of each corner, each written in a session with that corner alone
+               ``_FF.lib``
+Netlist        ``LEVEL.v``                    Verilog of the final netlist, scan included
+SPEF           ``LEVEL.spef``                 parasitics extracted by the finish stage, one file for every corner, since ASAP7 has one set of extraction rules
+SDC            ``LEVEL_MODE_CORNER.sdc``      constraints of each mode (``func``, ``shift``) for each corner (SS, TT, FF)
+============== ============================== ======================================================================
 
 The Liberty views are written with no exception on ``scan_en``, yet ``write_timing_model`` gives
 it a hold arc only. Its worst setup paths end at the clock gates' enables, which are clock-gating
