@@ -1136,8 +1136,8 @@ misses at the top. Each session reads ``6_final.odb`` and ``6_final.spef`` and a
 run-time copy of the level's SDC without ``set_driving_cell``, because
 ``write_timing_model`` would count the clock port's driving cell into every arc. It
 writes ``LEVEL_CORNER.lib``, and the SS session also writes the LEF abstract
-``LEVEL.lef``. ``scan_en`` is left free, without case analysis or a false path, but
-``write_timing_model`` still writes only its hold arc (integration notes, Views). Each session also writes the level's mean register clock arrival at that corner
+``LEVEL.lef``. ``scan_en`` is left free, without case analysis or a false path, so the view
+gives it a setup and a hold arc (integration notes, Views). Each session also writes the level's mean register clock arrival at that corner
 (``LEVEL_clock_CORNER.txt``, from ``mean_clock_arrival clk``), from which its port budgets
 count, for the tree of the level above. The LEF is written by ``write_abstract_lef`` without bloating, and
 ``flow/scripts/abstract_pins.py`` then moves each obstruction that overlaps exactly one pin on

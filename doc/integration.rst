@@ -23,12 +23,9 @@ SPEF           ``LEVEL.spef``                 parasitics extracted by the finish
 SDC            ``LEVEL_MODE_CORNER.sdc``      constraints of each mode (``func``, ``shift``) for each corner (SS, TT, FF)
 ============== ============================== ======================================================================
 
-The Liberty views are written with no exception on ``scan_en``, yet ``write_timing_model`` gives
-it a hold arc only. Its worst setup paths end at the clock gates' enables, which are clock-gating
-checks, and the view written from the bank's placed database had no setup arc on ``scan_en``
-although the scan flops' ``SE`` pins have setup checks. Chip timing must therefore check
-``scan_en`` in shift against its 1.0 ns with the netlist, the SPEF and the hand-off SDC, not with
-the Liberty view.
+The Liberty views are written with no exception on ``scan_en``, so it has a setup and a hold arc
+like every other input. Its setup arc is set by the clock gates' ``SE`` pins, which are clocked
+ahead of the registers.
 
 The SDC files stand alone. Each holds the level's constraints of one mode, with the clock
 propagated and every port delay written as a number for one corner. The flow's own constraints
