@@ -125,8 +125,8 @@ Runs
      - every way of every set of every bank staged, snooped, fetched in batches that fill the output queue, recalled with request credits held back, evicted by a fifth line per set, and snooped with response credits held back, with one fill in two poisoned
      - about 18,500
    * - ``+test=storm``
-     - 64 FETCHes refused because their lines are bound to other slots, released one by one in slot order, twice, then stale ready bits in all 128 slots and retries taking turns with new lookups
-     - about 8,600
+     - 64 FETCHes refused because their lines are bound to other slots, released one by one in slot order, twice, then stale ready bits in all 128 slots, retries taking turns with new lookups, and lookups and releases of one set under retries and snoops of that set
+     - about 10,000
 
 Every run checks the whole scoreboard. The random traffic offers FETCH (45%), STAGE (15%), ``READ_LIMIT`` writes (1%, values 0, 4, 64, 128, 256 and 300), reserved packets and writes to unused registers, one snoop in six cycles of every opcode including reserved codes, and random ``line_ready``. A quarter of the lines are drawn from the eight shared sets. In periods of 20 to 120 cycles the host gives no request credits, or only 2, or no response credits, or only 1, so that requests, responses and snoops queue inside the block.
 
@@ -164,7 +164,7 @@ The run fails if no snoop was presented again or no old fill was sent after a re
 Grant and lookup timing
 -----------------------
 
-The scoreboard checks what leaves the block, and the grant is inside it. Four coded scenarios therefore hold the release scheduler and the tag port to times that are visible at the ports. They use the fixed times of the interface specification (FETCH of a filled, unbound line to its line 18 edges, snoop 9 edges) and the rules of the top-level and bank design documents.
+The scoreboard checks what leaves the block, and the grant is inside it. Seven coded scenarios therefore hold the release scheduler and the tag port to times that are visible at the ports. They use the fixed times of the interface specification (FETCH of a filled, unbound line to its line 18 edges, snoop 9 edges) and the rules of the top-level and bank design documents.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +185,17 @@ The scoreboard checks what leaves the block, and the grant is inside it. Four co
    * - turns
      - ``storm``
      - A FETCH is refused because its line is bound to another slot, whose data the host sends 250 cycles later, while a STAGE that hits in another bank is offered in every cycle for 600 cycles. The refused FETCH's read must be launched within 40 edges of the line that blocked it. Then 32 refused FETCHes keep retries going for 400 cycles while more FETCHes are offered. Throughout the storm run no packet may wait 20 cycles at the schedule port, which it does only if retries hold the lookup register for many cycles in a row.
+   * - shared line
+     - ``storm``
+     - Five FETCHes of one absent line of bank 1, set 10, to slots 0, 3, 6, 9 and 12 are taken on consecutive cycles. The host registers each read's data 7 edges after the read is launched, and 31 and 61 edges in two more rounds. Slot 0 must get the first line, the line must be read once for each slot, and each line must be launched within 5 × (latency + 40) edges of its FETCH. The refused slots retry at every third edge and the report, grant and release loop is nine edges long, so a release cancelled by any tag op of its set, not only by one that changes its way, would be cancelled in every round.
+   * - release under set snoops
+     - ``storm``
+     - One FETCH of a line of bank 1, set 10, with the host data at 7 edges, then at 13 edges in a second round. From the edge the read is launched, a SnpData to another, absent line of the set is sent every 2 cycles (first round) or every 3 cycles (second round), and each must be answered RspIHitI. The line must be launched within latency + 100 edges of its FETCH, and at least one snoop in six edges must be answered between the fill and the line.
+   * - lookup under set snoops
+     - ``storm``
+     - SnpData to an absent line of bank 1, set 10, are queued at every chance, and the block answers one every 3 cycles. Thirty cycles later come a FETCH of another line of that set, six FETCHes to other sets of bank 1 and twelve to banks 2 and 3, with the host data at 6 to 12 edges. Each line must be read once and launched within 200 edges of its FETCH, with at least one snoop in six edges answered while slot 0 waits. A snoop that always won the tag port would hold the lookup of its set, then bank 1's four ``look_`` credits and ``sched_ready``, so the FETCHes to the other banks would not be taken either.
 
-The probe's delay in the stale ready scenario is the only effect of a grant without a report at the ports, because the bank cancels a release whose line is not bound to the granted slot. The bounds of 40 and 20 cycles are the bench's own. With turns taken, a retry waits at most one cycle for the lookup register, so a refused FETCH goes out within a retry round trip of about 10 edges. The design shows 6 edges and waits of at most 1 cycle. Like ``sweep``, these scenarios are coded in the bench and are not generated by the reference model, whose grant is oldest first with fixed delays.
+The probe's delay in the stale ready scenario is the only effect of a grant without a report at the ports, because the bank cancels a release whose line is not bound to the granted slot. Each round of the last three scenarios starts with a reset and a ``DRAIN_CYCLES`` write of 0, with ``line_ready`` high. The bounds of 40 and 20 cycles are the bench's own, and so are those of the last three scenarios, set with margin over the design's slowest lines: 140, 269 and 421 edges after the FETCH in the shared line rounds, 35 and 41 under snoops to the release, and 51 under snoops to the lookup. A scenario that misses its bound names the slots still waiting and the reads of their lines, then resets the block and lets the next scenario run. With turns taken, a retry waits at most one cycle for the lookup register, so a refused FETCH goes out within a retry round trip of about 10 edges. The design shows 6 edges and waits of at most 1 cycle. Like ``sweep``, these scenarios are coded in the bench and are not generated by the reference model, whose grant is oldest first with fixed delays.
 
 Directed tests
 --------------
@@ -529,6 +538,7 @@ Not covered
 * The choice of victim way and the internal delays are not checked, only their effect at the ports. The grant order is checked only in ``sweep``, in batches with no fill in flight. The grant and lookup timing scenarios fix the internal times only where they show at the ports without contention.
 * A SnpInv to a bound line answered RspIHitI instead of RspIHitSE, with the line read again afterwards, is caught only in the directed cases and ``sweep``, not in the random and workload runs.
 * How long a refused FETCH waits while new lookups keep arriving is bounded only in the turns scenario, for one retry against a STAGE in every cycle, and by the bench's own bound of 40 edges.
+* A release cancelled by tag ops that leave its line alone shows at the ports only when the cancels repeat in step with the release loop of nine edges. Of the host latencies from 4 to 70 edges, only those one more than a multiple of three keep the retries of the shared line rounds in that step, and the rounds use three of them. The snoop scenarios send one snoop every 2 or 3 cycles, and other rates are not run. A single stray cancel costs one loop and is not measured.
 * A grant without a ready report is seen only as a late probe in the stale ready scenario. In other runs the bank cancels it and it costs one cycle of grant and one output queue entry for a few cycles, which no check measures.
 * The data freshness of a line that waited in the output queue is checked against a bound taken from its FETCH, not from its release.
 * ``READ_LIMIT`` values above 511 are not written, so the clamp of bits [31:9] is not tested. More than 256 reads outstanding cannot occur with 256 CQIDs.

@@ -245,6 +245,10 @@ module akola_hsp_tb;
   int snoop_phase = 0;
   logic [45:0] pool [256];
   int credit_phase = 0;
+  bit set_snoops = 1'b0;
+  logic [45:0] set_snoop_line = '0;
+  int set_snoop_gap = 0;
+  longint set_snoop_next = 0;
 
   // measurement
   bit window_on = 1'b0;
@@ -1042,6 +1046,20 @@ module akola_hsp_tb;
     end
   endfunction
 
+  // SnpData to one line, one every set_snoop_gap cycles, or queued at every chance when the gap is 0
+  function automatic void generate_set_snoops();
+    int uqid;
+    bit [15:0] allowed;
+    if (set_snoop_gap == 0 && snoop_queue.size() != 0) return;
+    if (set_snoop_gap != 0 && cycle < set_snoop_next) return;
+    set_snoop_next = cycle + set_snoop_gap;
+    uqid = allocate_uqid();
+    allowed = '0;
+    allowed[RSP_IHITI] = 1'b1;
+    expect_code[uqid] = allowed;
+    push_snoop(SNP_DATA, set_snoop_line, uqid);
+  endfunction
+
   function automatic void apply_case_records();
     logic [127:0] record;
     longint at;
@@ -1149,6 +1167,7 @@ module akola_hsp_tb;
     if (rst_drive && !in_reset) begin
       if (gen_mode == 1) generate_workload();
       if (gen_mode == 2) generate_random();
+      if (set_snoops) generate_set_snoops();
     end
 
     drive_credits();
@@ -1232,6 +1251,7 @@ module akola_hsp_tb;
     ready_level = 1'b1;
     gen_mode = 0;
     gen_snoops = 1'b0;
+    set_snoops = 1'b0;
     credit_phase = 0;
   endtask
 
@@ -1822,6 +1842,7 @@ module akola_hsp_tb;
   // so that every slot in turn is the lowest one still waiting for its retry
   task automatic run_storm();
     logic [45:0] storm_line [128];
+    int shared_latency [3] = '{7, 31, 61};
     host_defaults();
     offer_wait_limit = 20;
     do_reset(10);
@@ -1845,6 +1866,10 @@ module akola_hsp_tb;
     wait_until_idle(3000, "stale ready staging");
     for (int group = 0; group < 16; group++) run_stale_group(group);
     run_turns();
+    foreach (shared_latency[i]) run_shared_line(shared_latency[i], 5 * (shared_latency[i] + 40));
+    run_set_snoops_release(2, 7, 107);
+    run_set_snoops_release(3, 13, 113);
+    run_set_snoops_lookup(200);
   endtask
 
   // retries and new lookups taking turns at the lookup register
@@ -1891,6 +1916,190 @@ module akola_hsp_tb;
     for (int k = 0; k < 32; k++) push_fetch(k, waiting[k]);
     for (int k = 0; k < 8; k++) push_fetch(32 + k, hits[k]);
     wait_until_idle(2000, "turns");
+  endtask
+
+  // lines of bank 1, set 10
+  function automatic logic [45:0] set_line(input int index);
+    return line_build(38'(64'h48000 + 64'(index)), 6'd10, 2'd1);
+  endfunction
+
+  // Wait until every slot of the mask has its line. Each slot has `bound` edges from its FETCH, or
+  // from `start` while the FETCH is not taken, and a miss names every slot still waiting.
+  task automatic wait_slots(input bit [SLOTS-1:0] slots, input longint start, input int bound, input string label, output bit met);
+    bit waiting;
+    bit late;
+    string missing;
+    int untaken;
+    longint slowest;
+    met = 1'b1;
+    do begin
+      @(negedge clk);
+      waiting = 1'b0;
+      late = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slots[slot] && (slot_used[slot] || slot_reserved[slot])) begin
+          waiting = 1'b1;
+          if (cycle - (slot_used[slot] ? slot_fetch[slot] : start) > bound) late = 1'b1;
+        end
+      end
+    end while (waiting && !late);
+    if (late) begin
+      missing = "";
+      untaken = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slots[slot] && (slot_used[slot] || slot_reserved[slot])) begin
+          missing = {missing, $sformatf(" %0d", slot)};
+          if (slot_used[slot]) missing = {missing, $sformatf(" (reads %0d)", case_reads.exists(slot_line[slot]) ? case_reads[slot_line[slot]] : 0)};
+          if (!slot_used[slot]) untaken++;
+        end
+      end
+      report_error($sformatf("%s: no line within %0d edges of the FETCH for slots%s (%0d of them not yet taken at the schedule port)", label, bound, missing, untaken));
+      met = 1'b0;
+      return;
+    end
+    slowest = 0;
+    for (int slot = 0; slot < SLOTS; slot++) if (slots[slot] && slot_launch[slot] - slot_fetch[slot] > slowest) slowest = slot_launch[slot] - slot_fetch[slot];
+    $display("%s: slowest line launched %0d edges after its FETCH, bound %0d", label, slowest, bound);
+  endtask
+
+  // a block left hung by a missed bound is reset, and the host's open traffic drained
+  task automatic recover(input string label);
+    dump_state();
+    set_snoops = 1'b0;
+    expect_version.delete();
+    do_reset(10);
+    quiesce(4000, label);
+  endtask
+
+  // SnpData to `line` answered from edge `first` to edge `last`
+  function automatic int answered_between(input logic [45:0] line, input longint first, input longint last);
+    int count;
+    count = 0;
+    for (int i = 0; i < UQIDS; i++) if (snp_line[i] == line && snp_s[i] != NONE && snp_s[i] >= first && snp_s[i] <= last) count++;
+    return count;
+  endfunction
+
+  // Five FETCHes of one absent line on consecutive cycles. The first binds the line, the others are
+  // refused and retried, and the line is read once for each slot, one after another.
+  task automatic run_shared_line(input int latency, input int bound);
+    logic [45:0] line;
+    bit [SLOTS-1:0] slots;
+    longint start;
+    bit met;
+    string label;
+    label = $sformatf("shared line, host latency %0d", latency);
+    line = set_line(0);
+    host_latency_min = latency;
+    host_latency_max = latency;
+    ready_level = 1'b1;
+    do_reset(10);
+    case_reads.delete();
+    delivered_order.delete();
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd0));
+    slots = '0;
+    for (int k = 0; k < 5; k++) begin
+      push_fetch(3 * k, line);
+      expect_version[3 * k] = 0;
+      slots[3 * k] = 1'b1;
+    end
+    start = cycle;
+    wait_slots(slots, start, bound, label, met);
+    if (!met) begin
+      recover(label);
+      return;
+    end
+    for (int k = 1; k < 5; k++) if (slot_fetch[3 * k] != slot_fetch[0] + k) report_error($sformatf("%s: bench took the FETCH of slot %0d at %0d, slot 0 at %0d", label, 3 * k, slot_fetch[3 * k], slot_fetch[0]));
+    if (delivered_order[0] != 0) report_error($sformatf("%s: first line went to slot %0d, slot 0 holds the line", label, delivered_order[0]));
+    check_reads(line, 5, label);
+    wait_until_idle(2000, label);
+  endtask
+
+  // One FETCH of a line, and SnpData to another line of its set from the line's read on. The release
+  // of the filled line must not be cancelled by snoops that leave its way alone.
+  task automatic run_set_snoops_release(input int gap, input int latency, input int bound);
+    logic [45:0] line;
+    bit [SLOTS-1:0] slots;
+    longint start;
+    longint fill;
+    bit met;
+    int answered;
+    int waited;
+    string label;
+    label = $sformatf("release under set snoops, snoop gap %0d, host latency %0d", gap, latency);
+    line = set_line(0);
+    host_latency_min = latency;
+    host_latency_max = latency;
+    ready_level = 1'b1;
+    do_reset(10);
+    case_reads.delete();
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd0));
+    push_fetch(0, line);
+    expect_version[0] = 0;
+    slots = '0;
+    slots[0] = 1'b1;
+    start = cycle;
+    waited = 0;
+    while (!case_reads.exists(line)) begin
+      @(negedge clk);
+      if (++waited > bound) break;
+    end
+    set_snoop_line = set_line(1);
+    set_snoop_gap = gap;
+    set_snoop_next = 0;
+    set_snoops = 1'b1;
+    wait_slots(slots, start, bound, label, met);
+    if (!met) begin
+      recover(label);
+      return;
+    end
+    fill = last_fill_d[line];
+    answered = answered_between(set_line(1), fill, slot_launch[0]);
+    $display("%s: %0d snoops answered between the fill and its line", label, answered);
+    if (answered < (slot_launch[0] - fill) / 6) report_error($sformatf("%s: only %0d snoops answered in the %0d edges from the fill to the line, the snoops did not go on", label, answered, slot_launch[0] - fill));
+    set_snoops = 1'b0;
+    check_reads(line, 1, label);
+    wait_until_idle(3000, label);
+  endtask
+
+  // SnpData to one set queued at every chance, then a FETCH of another line of that set, six FETCHes
+  // to other sets of its bank and twelve to two other banks
+  task automatic run_set_snoops_lookup(input int bound);
+    bit [SLOTS-1:0] slots;
+    longint start;
+    bit met;
+    int answered;
+    string label;
+    label = "lookup under set snoops";
+    host_latency_min = 6;
+    host_latency_max = 12;
+    ready_level = 1'b1;
+    do_reset(10);
+    case_reads.delete();
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd0));
+    set_snoop_line = set_line(1);
+    set_snoop_gap = 0;
+    set_snoops = 1'b1;
+    wait_cycles(30);
+    slots = '0;
+    push_fetch(0, set_line(0));
+    for (int k = 1; k <= 6; k++) push_fetch(k, line_build(38'(64'h48100 + 64'(k)), 6'(10 + 7 * k), 2'd1));
+    for (int k = 7; k <= 18; k++) push_fetch(k, line_build(38'(64'h48200 + 64'(k)), 6'(3 * k), 2'(2 + k % 2)));
+    for (int k = 0; k <= 18; k++) begin
+      expect_version[k] = 0;
+      slots[k] = 1'b1;
+    end
+    start = cycle;
+    wait_slots(slots, start, bound, label, met);
+    if (!met) begin
+      recover(label);
+      return;
+    end
+    answered = answered_between(set_line(1), slot_fetch[0], slot_launch[0]);
+    $display("%s: %0d snoops answered between the FETCH of slot 0 and its line", label, answered);
+    if (answered < (slot_launch[0] - slot_fetch[0]) / 6) report_error($sformatf("%s: only %0d snoops answered in the %0d edges slot 0 waited, the snoops did not go on", label, answered, slot_launch[0] - slot_fetch[0]));
+    set_snoops = 1'b0;
+    for (int k = 0; k <= 18; k++) check_reads(slot_line[k], 1, label);
+    wait_until_idle(3000, label);
   endtask
 
   // line_ready high for the takes from edge `first` on, for `count` edges or for good when it is 0
@@ -2121,7 +2330,7 @@ module akola_hsp_tb;
         run_random(9000, 1'b0);
       end
       "storm": begin
-        cycle_limit = 16000;
+        cycle_limit = 24000;
         run_storm();
       end
       "sweep": begin
