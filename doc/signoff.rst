@@ -92,9 +92,9 @@ current over its supply vias:
   exist when a database is read. The net is fed over its M9 pin shapes, as in sign-off. Layer and
   via resistances per square are the kit's (``setRC.tcl``, per micron of a minimum-width wire,
   times that width); the kit gives none above M7, so M8 and M9 take M7's and V9 takes V8's.
-* Each rail is judged on two figures. The worst drop at the top's own cells (the register files'
-  vias among them) must be within the top's share, which the script reads as ``ir_drop_pct`` from
-  the top's limits (2.5 %). The flat drop at the banks, the worst drop at a bank's vias plus the
+* Each rail is judged on two figures. The worst drop of the top's own grid, at its cells (the
+  register files' vias among them) and at the banks' vias, must be within the top's share, which
+  the script reads as ``ir_drop_pct`` from the top's limits (2.5 %). The flat drop at the banks, the worst drop at a bank's vias plus the
   bank's own worst drop from its sign-off run, must be within the specification's 3 %. The check
   fails if either is missed. ``--reports DIR`` judges the solver's reports of an earlier run
   (``flat_ir_VDD.txt`` and ``flat_ir_VSS.txt``) without solving again.
@@ -102,9 +102,7 @@ current over its supply vias:
 The total power solved equals the top's sign-off run (320.98 mW in T22). What the check leaves
 out: the drop inside a register file (its model has no grid), the bank's current is placed by its
 cells' origins and the SRAMs' outlines, not by their pins, and the bank's own drop is taken as its
-worst figure wherever the top's drop at its vias is worst. The top's drop at a bank's vias is held
-only through the flat figure, so with a bank below its 0.5 % share it can exceed the top's 2.5 %
-and still pass.
+worst figure wherever the top's drop at its vias is worst.
 
 The check fails (exit 2) on a top limits file without a numeric ``ir_drop_pct``, a sign-off report
 without an ir check or a measured drop on either rail, a solver report without both figures, a
@@ -138,7 +136,8 @@ SLVT share          netlist cut after its first 1,000 bytes                     
 SLVT share          a SPEF file given as the design                              cannot run, exit 2
 flat IR drop        top power file cut to its instance and cell columns          cannot run, no instance and total_w columns, exit 2
 flat IR drop        bank DEF without one data SRAM                               cannot run, the SRAM has power but no place, exit 2
-flat IR drop        T30's reports with the top cells' VDD drop at 2.800 %        MISS, 2.800 % against the top's 2.50 %, flat figures pass, exit 1
+flat IR drop        T30's reports with the top cells' VDD drop at 2.800 %        MISS, top grid 2.800 % against the top's 2.50 %, flat figures pass, exit 1
+flat IR drop        T30's reports with the bank vias' VDD drop at 2.600 %        MISS, top grid 2.600 % against the top's 2.50 %, flat 2.800 % (bank 0.200 %) passes, exit 1
 flat IR drop        top limits without ``ir_drop_pct``                           cannot run, no ``limits.ir_drop_pct``, exit 2
 clock report        SPEF of another design                                       cannot run, drivers without parasitics, exit 2
 =================== ============================================================ =========================================================================================

@@ -7,8 +7,9 @@ top cannot be added to the bank's own. This check solves the top's grid again wi
 current drawn through the top's vias on the bank's supply pins, apportioned by the bank's own
 power map, and each register file's current shared among the vias on its pins
 (scripts/flat_ir.tcl, in openroad), then adds the bank's own drop, which its sign-off run measures
-from those pins. For each rail the worst drop at the top's own cells must be within the top's
-share (ir_drop_pct of signoff/akola_hsp.limits.toml), and the flat drop, the worst drop at a
+from those pins. For each rail the worst drop of the top's own grid, at its cells and at the
+banks' vias, must be within the top's share (ir_drop_pct of signoff/akola_hsp.limits.toml), and
+the flat drop, the worst drop at a
 bank's vias plus the bank's own worst drop, within 3 %.
 
 The net is fed as the top's sign-off configuration feeds it: at the bump points of its sources
@@ -88,16 +89,20 @@ def judge(report, rail, top_limit_pct, flat_limit_pct):
     except OSError as error:
         raise CannotRun(f"no report for {rail}: {error!r}")
     top = [found for found in (re.match(r"top cells\s+([0-9.]+) %", line) for line in lines) if found]
-    flat = [found for found in (re.match(r"bank vias\s.*: ([0-9.]+) %$", line) for line in lines) if found]
+    flat = [found for found in (re.match(r"bank vias\s+([0-9.]+) %.*: ([0-9.]+) %$", line) for line in lines) if found]
     if len(top) != 1 or len(flat) != 1:
         raise CannotRun(f"{report} gives no single top cells and bank vias figure")
-    top_pct = float(top[0].group(1))
-    flat_pct = float(flat[0].group(1))
+    cells_pct = float(top[0].group(1))
+    vias_pct = float(flat[0].group(1))
+    flat_pct = float(flat[0].group(2))
     for line in lines:
         print(f"{rail}: {line}")
+
+    # the top's grid ends at the banks' vias, so its share holds there as at its own cells
+    top_pct = max(cells_pct, vias_pct)
     top_miss = top_pct > top_limit_pct
     flat_miss = flat_pct > flat_limit_pct
-    print(f"{rail}: top cells {top_pct:.3f} % against the top's {top_limit_pct:.2f} %: {'MISS' if top_miss else 'PASS'}")
+    print(f"{rail}: top grid {top_pct:.3f} % (cells {cells_pct:.3f} %, bank vias {vias_pct:.3f} %) against the top's {top_limit_pct:.2f} %: {'MISS' if top_miss else 'PASS'}")
     print(f"{rail}: flat at the banks {flat_pct:.3f} % against {flat_limit_pct:.2f} %: {'MISS' if flat_miss else 'PASS'}")
     return top_miss or flat_miss
 
