@@ -36,7 +36,7 @@ reason = "the port carries the link's 4-bit response opcode, and the three respo
 [[extra_bench]]
 top = "hsp_bank_tb"
 files = ["tb/hsp_bank_tb.sv"]
-plusargs = ["+test=holds", "+test=refetch", "+test=order"]
+plusargs = ["+test=holds", "+test=refetch", "+test=order", "+test=marks", "+test=picker"]
 timescale = "1ns/1ps"
 
 [[mode]]

@@ -145,6 +145,11 @@ module hsp_bank_tb;
   int rd_seen_slot [$];
   logic [511:0] rd_seen_line [$];
 
+  // edge of the first ready_ of a slot and fetch_ of a line since the scenario cleared it, and of each response
+  longint rsp_edge [int];
+  longint ready_edge [int];
+  longint fetch_edge [logic [45:0]];
+
   // the top returns a credit for every fetch_ and rsp_ it takes
   always @(posedge clk) begin
     cycle++;
@@ -152,15 +157,20 @@ module hsp_bank_tb;
     if (snp_credit) snp_credits++;
     if (fetch_valid) begin
       fetch_seen.push_back({fetch_tag, fetch_set, fetch_way});
+      if (!fetch_edge.exists({fetch_tag, fetch_set, fetch_way})) fetch_edge[{fetch_tag, fetch_set, fetch_way}] = cycle;
       fetch_owed++;
     end
     if (rsp_valid) begin
       if (rsp_code.exists(int'(rsp_uqid))) report_error($sformatf("second response for UQID %0d", rsp_uqid));
       rsp_code[int'(rsp_uqid)] = rsp_opcode;
       rsp_order.push_back(int'(rsp_uqid));
+      rsp_edge[int'(rsp_uqid)] = cycle;
       rsp_owed++;
     end
-    if (ready_valid) ready_seen.push_back({17'b0, ready_slot, ready_set, ready_way});
+    if (ready_valid) begin
+      ready_seen.push_back({17'b0, ready_slot, ready_set, ready_way});
+      if (!ready_edge.exists(int'(ready_slot))) ready_edge[int'(ready_slot)] = cycle;
+    end
     if (retry_valid) retry_seen.push_back(int'(retry_slot));
     if (rd_valid) begin
       rd_seen_cancel.push_back(rd_cancel);
@@ -170,9 +180,14 @@ module hsp_bank_tb;
     end
   end
 
+  // in manual mode the scenario gives fetch_ credits one by one
+  bit fetch_manual = 1'b0;
+
   always @(negedge clk) begin
-    fetch_credit <= fetch_owed > 0;
-    if (fetch_owed > 0) fetch_owed--;
+    if (!fetch_manual) begin
+      fetch_credit <= fetch_owed > 0;
+      if (fetch_owed > 0) fetch_owed--;
+    end
     rsp_credit <= rsp_owed > 0;
     if (rsp_owed > 0) rsp_owed--;
   end
@@ -571,6 +586,176 @@ module hsp_bank_tb;
     wait_cycles(10);
   endtask
 
+  // SnpData captured one edge ahead of its line's arrival mark, on every way of set 22, held until the fill
+  task automatic mark_behind();
+    logic [1:0] way [4];
+    longint edge_snoop;
+    for (int i = 0; i < 4; i++) begin
+      lookup(1'b1, 38'h716 + 38'(i), 6'd22, 30 + i);
+      wait_fetch(38'h716 + 38'(i), 6'd22, way[i]);
+      if (way[i] != 2'(i)) report_error($sformatf("miss %0d of set 22 took way %0d, the lowest free way was %0d", i, way[i], i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      edge_snoop = cycle + 1;
+      snoop(1'b0, 38'h716 + 38'(i), 6'd22, 300 + i);
+      arrive(6'd22, way[i]);
+      if (cycle != edge_snoop + 1) report_error($sformatf("mark captured %0d edges after its snoop, planned 1", cycle - edge_snoop));
+      wait_cycles(10);
+      expect_silent(300 + i, "its line waits for its fill");
+      ready_edge.delete(30 + i);
+      fill(6'd22, way[i], 1'b0, pattern(50 + i));
+      expect_response(300 + i, RSP_SHITSE);
+      expect_ready(30 + i, 6'd22, way[i]);
+      expect_report_after(30 + i, 300 + i);
+      release_line(6'd22, way[i], 30 + i);
+      expect_line(30 + i, 1'b0, pattern(50 + i));
+    end
+  endtask
+
+  // a line with a held snoop is not ready, so its report never leaves ahead of that snoop's response
+  function automatic void expect_report_after(input int slot, input int uqid);
+    if (!ready_edge.exists(slot) || !rsp_edge.exists(uqid))
+      report_error($sformatf("no ready report of slot %0d or no response for UQID %0d to order", slot, uqid));
+    else if (ready_edge[slot] < rsp_edge[uqid])
+      report_error($sformatf("slot %0d reported %0d edges before UQID %0d held on its line was answered", slot, rsp_edge[uqid] - ready_edge[slot], uqid));
+  endfunction
+
+  // the mark of every way of set 57 lasts until the fill, and the fill clears it, so a snoop after a recall misses
+  task automatic mark_kept();
+    logic [1:0] way [4];
+    logic [1:0] again;
+    logic [37:0] tag;
+    int slot;
+    int uqid;
+    for (int i = 0; i < 4; i++) begin
+      lookup(1'b1, 38'h739 + 38'(i), 6'd57, 40 + i);
+      wait_fetch(38'h739 + 38'(i), 6'd57, way[i]);
+      if (way[i] != 2'(i)) report_error($sformatf("miss %0d of set 57 took way %0d, the lowest free way was %0d", i, way[i], i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      tag = 38'h739 + 38'(i);
+      slot = 40 + i;
+      uqid = 400 + 10 * i;
+      arrive(6'd57, way[i]);
+      wait_cycles(8);
+      snoop(1'b0, tag, 6'd57, uqid);
+      wait_cycles(10);
+      expect_silent(uqid, "its line waits for its fill");
+      ready_edge.delete(slot);
+      fill(6'd57, way[i], 1'b0, pattern(60 + i));
+      expect_response(uqid, RSP_SHITSE);
+      expect_ready(slot, 6'd57, way[i]);
+      expect_report_after(slot, uqid);
+
+      // recall, then a SnpData ahead of the refetch's mark
+      snoop(1'b1, tag, 6'd57, uqid + 1);
+      expect_response(uqid + 1, RSP_IHITSE);
+      wait_fetch(tag, 6'd57, again);
+      if (again != way[i]) report_error($sformatf("refetch of set 57 on way %0d, the line was on way %0d", again, way[i]));
+      snoop(1'b0, tag, 6'd57, uqid + 2);
+      expect_response(uqid + 2, RSP_IHITI);
+      refill(6'd57, way[i], slot, 70 + i);
+      release_line(6'd57, way[i], slot);
+      expect_line(slot, 1'b0, pattern(70 + i));
+    end
+  endtask
+
+  task automatic give_fetch_credit();
+    if (fetch_owed == 0) begin
+      report_error("fetch_ credit given beyond those owed");
+      return;
+    end
+    fetch_owed--;
+    fetch_credit <= 1'b1;
+    @(negedge clk);
+    fetch_credit <= 1'b0;
+  endtask
+
+  // every pair of ways of set 53 is recalled while a refetch of set 52 waits for a credit, so the pair waits together
+  // in one group of the refetch picker, and that credit comes with a snoop of set 52 that the refetch must trail by 3 edges
+  task automatic recall_pairs();
+    logic [37:0] tag [4];
+    logic [1:0] way [4];
+    logic [37:0] other_tag;
+    logic [1:0] other_way;
+    logic [1:0] again;
+    longint edge_snoop;
+    int round;
+    int uqid;
+    other_tag = 38'h934;
+    for (int i = 0; i < 4; i++) begin
+      tag[i] = 38'h935 + 38'(i);
+      lookup(1'b1, tag[i], 6'd53, 50 + i);
+      wait_fetch(tag[i], 6'd53, way[i]);
+      if (way[i] != 2'(i)) report_error($sformatf("miss %0d of set 53 took way %0d, the lowest free way was %0d", i, way[i], i));
+      refill(6'd53, way[i], 50 + i, 80 + i);
+    end
+    lookup(1'b1, other_tag, 6'd52, 54);
+    wait_fetch(other_tag, 6'd52, other_way);
+    refill(6'd52, other_way, 54, 79);
+
+    // four misses of set 60 take the bank's last fetch_ credits, which are then given back one by one
+    @(posedge clk);
+    fetch_manual = 1'b1;
+    @(negedge clk);
+    fetch_credit <= 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      lookup(1'b0, 38'h960 + 38'(i), 6'd60, 0);
+      wait_fetch(38'h960 + 38'(i), 6'd60, again);
+    end
+
+    round = 0;
+    for (int first = 0; first < 3; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        uqid = 500 + 10 * round;
+        snoop(1'b1, other_tag, 6'd52, uqid);
+        expect_response(uqid, RSP_IHITSE);
+        snoop(1'b1, tag[first], 6'd53, uqid + 1);
+        snoop(1'b1, tag[second], 6'd53, uqid + 2);
+        expect_response(uqid + 1, RSP_IHITSE);
+        expect_response(uqid + 2, RSP_IHITSE);
+        wait_cycles(8);
+        if (take_fetch(other_tag, 6'd52, again)) report_error("refetch of set 52 sent without a fetch_ credit");
+
+        fetch_edge.delete({other_tag, 6'd52, other_way});
+        edge_snoop = cycle + 1;
+        fork
+          snoop(1'b0, 38'h9ff, 6'd52, uqid + 3);
+          give_fetch_credit();
+        join
+        if (cycle != edge_snoop) report_error($sformatf("snoop of set 52 captured %0d edges after its credit, planned 0", cycle - edge_snoop));
+        wait_fetch(other_tag, 6'd52, again);
+        if (again != other_way) report_error($sformatf("refetch of set 52 on way %0d, the line was on way %0d", again, other_way));
+        expect_response(uqid + 3, RSP_IHITI);
+        if (!fetch_edge.exists({other_tag, 6'd52, other_way}) || !rsp_edge.exists(uqid + 3))
+          report_error("no refetch of set 52 or no response of the snoop ahead of it to order");
+        else if (fetch_edge[{other_tag, 6'd52, other_way}] - rsp_edge[uqid + 3] < 3)
+          report_error($sformatf("refetch of set 52 launched %0d edges after the response of the snoop of set 52 ahead of it, at least 3 apart",
+                                 fetch_edge[{other_tag, 6'd52, other_way}] - rsp_edge[uqid + 3]));
+
+        // one credit each, so the lower way must leave first
+        give_fetch_credit();
+        wait_fetch(tag[first], 6'd53, again);
+        if (again != way[first]) report_error($sformatf("refetch of set 53 on way %0d, the line was on way %0d", again, way[first]));
+        give_fetch_credit();
+        wait_fetch(tag[second], 6'd53, again);
+        if (again != way[second]) report_error($sformatf("refetch of set 53 on way %0d, the line was on way %0d", again, way[second]));
+        wait_cycles(10);
+        if (fetch_seen.size() != 0) report_error($sformatf("%0d fetch_ beyond one for each recall of ways %0d and %0d", fetch_seen.size(), first, second));
+        fetch_seen.delete();
+
+        refill(6'd52, other_way, 54, 90 + round);
+        refill(6'd53, way[first], 50 + first, 100 + round);
+        refill(6'd53, way[second], 50 + second, 110 + round);
+        round++;
+      end
+    end
+
+    @(posedge clk);
+    fetch_manual = 1'b0;
+    @(negedge clk);
+  endtask
+
   initial begin
     string test_name;
     if (!$value$plusargs("test=%s", test_name)) test_name = "holds";
@@ -594,6 +779,11 @@ module hsp_bank_tb;
       end
       "refetch": refetch_starved();
       "order": for (int offset = 2; offset <= 5; offset++) held_order(offset);
+      "marks": begin
+        mark_behind();
+        mark_kept();
+      end
+      "picker": recall_pairs();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
