@@ -3,7 +3,7 @@ Verification
 
 The block is verified at its ports by one self-checking testbench, ``akola_hsp_tb`` (``tb/akola_hsp_tb.sv`` with the helpers in ``tb/hsp_tb_pkg.sv``). It places ``akola_hsp`` as ``dut`` and surrounds it with a model of the host on the west edge and a model of the fabric on the east edge. A scoreboard follows every transfer and checks it against the rules of the interface specification. The bench never looks inside ``dut``, so the bank partition ``hsp_bank`` is tested where it stands, as ``dut.u_bank0`` to ``dut.u_bank3``.
 
-The hold queue of the bank cannot be reached from the top's ports, so a second, smaller bench, ``hsp_bank_tb`` (``tb/hsp_bank_tb.sv``), places ``hsp_bank`` alone and drives its pins as the top would, with fill-arriving marks well ahead of their fills. It runs as an extra bench of the bank's sign-off configuration, in its coverage and mutant checks, with the runs ``holds``, ``refetch`` and ``order``.
+The hold queue of the bank cannot be reached from the top's ports, so a second, smaller bench, ``hsp_bank_tb`` (``tb/hsp_bank_tb.sv``), places ``hsp_bank`` alone and drives its pins as the top would, with fill-arriving marks well ahead of their fills. It runs as an extra bench of the bank's sign-off configuration, in its coverage and mutant checks, with the runs ``holds``, ``refetch``, ``order``, ``marks`` and ``picker``.
 
 The directed tests are written as case files in ``tests/cases/``. They are generated, with their expected outcomes, by the reference model ``model/hsp_ref.py``:
 
@@ -333,6 +333,10 @@ Every finding of the design review and every counterexample of the protocol mode
 
 The hold queue cannot be reached from the top's ports: a snoop that sees a fill-arriving mark always commits with or after that fill. It is driven at the bank pins by ``hsp_bank_tb``, which places ``hsp_bank`` alone and runs as an extra bench of the bank's sign-off configuration. Its ``refetch`` run keeps snoops to an absent line of one set queued at every credit while a bound line of that set and then one of another set are recalled. Each must be read again within 40 cycles of its recall's response and reported ready after its refill.
 
+The ``marks`` run holds a SnpData on each way of set 22 whose arrival mark is captured one edge after it, and a SnpData on each way of set 57 captured 8 edges after the mark. Each snoop must stay unanswered until its fill and then be answered RspSHitSE, and the slot of its line must not be reported ready ahead of that response. Each line of set 57 is then recalled, and a SnpData sent before the mark of its refetch must be answered RspIHitI, because the fill cleared the flag.
+
+The ``picker`` run gives the ``fetch_`` credits one at a time. Each pair of ways of set 53 is recalled while the refetch of a line of set 52 waits for a credit, so the two recalls wait together in one group of four of the refetch picker. The lower way must be read again first, and each recalled line exactly once, with its own tag and way. The first credit is captured with a snoop to an absent line of set 52, and the refetch of set 52 must launch its ``fetch_`` at least 3 edges after that snoop's response, which is the spacing that the set interlock gives two ops of one set.
+
 Reference model
 ---------------
 
@@ -356,15 +360,15 @@ Figure                              Result   Bound
 
 Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample, the 512 samples of the slot grid included. The rates depend on the state the block starts from.
 
-Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit 5534f90, the top and then the bank, and commit f4642e2 gave the same. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone. The draw is the default one. Before the grant and lookup timing scenarios and the snoop credit rounds, on commit f0789a6, the top caught 28 of 30 and 14 of 20.
+Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit 5534f90, the top and then the bank, and commit f4642e2 gave the same. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone. The draw is the default one. The bank's mutant rows are from ``signoff run signoff/hsp_bank.toml --only lock,design,coverage,mutants`` on commit 70ec591, with the ``marks`` and ``picker`` runs of ``hsp_bank_tb``, where coverage also passes. Before the grant and lookup timing scenarios and the snoop credit rounds, on commit f0789a6, the top caught 28 of 30 and 14 of 20.
 
 ================================= ======================= ======================= =====================================
 Check                             ``akola_hsp``           ``hsp_bank``            ``hsp_bank``, top-level bench alone
 ================================= ======================= ======================= =====================================
 lines                             96.0% (929 of 968)      99.6% (504 of 506)      92.3%
 branches                          93.5% (315 of 337)      99.4% (168 of 169)      87.0%
-mutants, all modules              29 of 30                27 of 30                26 of 30
-mutants, control logic            18 of 20                18 of 20                16 of 20
+mutants, all modules              29 of 30                30 of 30                26 of 30
+mutants, control logic            18 of 20                20 of 20                17 of 20
 ================================= ======================= ======================= =====================================
 
 Both levels pass coverage (at least 90% of lines and of branches) and mutants. The bank's branches reach only 87.0% with the top-level bench alone, which is below the bar that binds at a release, because the hold queue cannot be reached from the top's ports (see Not covered). No test at the top's ports can close this.
@@ -388,20 +392,7 @@ Every line and branch that the top-level runs miss is in the hold and replay pat
 
 The survivors that the grant and lookup timing scenarios and the snoop credit rounds now catch are the eligibility of slot 64 for a report from bank 0 (``latency``, slot grid), the ready bit of slot 123 kept by its FETCH (``storm``, stale ready bits), the lost reset of the snoop credit counter of bank 2 (``reset`` seed 1), the turn kept by retries for good (``storm``, schedule port wait) and the set interlock of snoops in bank 1 (``latency``, snoop pairs).
 
-The survivors of the bank draw are the same as before:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Mutant
-     - Reason it survives
-   * - ``hsp_line_state``, arrival bypass of the set view, arrival flag and hold flag of single lines
-     - Only held snoops use them. The top never holds a snoop, and the four scenarios of the ``holds`` run of ``hsp_bank_tb`` do not reach these cases. The draw was not run again with the ``refetch`` and ``order`` runs.
-   * - ``hsp_line_state``, one inverter in a four-way choice of the refetch picker
-     - The sweep's recalls now wait at every level of the picker at once, and planted faults at two levels are caught. A fault that lets the fourth member of a group be picked together with the first, when the two between are empty, passes every run, because no run leaves exactly that pattern of recalls waiting. The drawn mutant behaves as if it were one of these.
-   * - ``hsp_tag_pipe``, set interlock of refetches
-     - A refetch reads only its own way's tag, which no op of the same set ahead of it can change, so the interlock changes only when the refetch's read is issued, by a cycle or two.
+Every mutant of the bank draw is caught. The ``marks`` run of ``hsp_bank_tb`` catches three that only held snoops use. With the arrival bypass of the set view lost for way 2, or the arrival flag of line 231 (set 57, way 3) lost one edge after its mark, a SnpData to a line that waits for its fill is answered RspIHitI at once. With the hold flag of line 91 (set 22, way 3) never set, slot 33 is reported 4 edges before the snoop held on its line is answered. The ``picker`` run catches the refetch picker's choice in the group of set 53 that takes way 3 together with way 0 while ways 1 and 2 are empty, which reads way 3 twice and way 0 never. It also catches the set interlock of refetches without the data stage, with a refetch launched 2 edges after the response of a snoop of its set. That mutant changes no data, because a refetch reads only its own way's tag, which no op of the same set ahead of it can change. It shows only as a refetch that enters the tag port one cycle early, and the check holds the bank to the interlock's spacing as the bank specification states it.
 
 Planted faults
 --------------
@@ -445,8 +436,8 @@ The faults below stand for the mutants that survived the default draw on commit 
      - ``sweep`` with the batches of commit 5534f90 (a second read of a line while its first is outstanding), and all runs pass with the batches of commit f4642e2
    * - the same at the level of groups of four sets
      - ``sweep`` with the batches of commit 5534f90
-   * - refetch picker, lowest level, that inverter stuck at 1 in the fourth member's term only (a guess at bank mutant 25)
-     - none, all twelve runs of commit 5534f90 pass
+   * - refetch picker, lowest level, that inverter stuck at 1 in the fourth member's term only (bank mutant 25 is this fault in the group of set 53)
+     - none, all twelve runs of commit 5534f90 pass. The ``picker`` run of ``hsp_bank_tb`` catches bank mutant 25.
 
 Reset, scan and latency scripts
 -------------------------------
@@ -534,7 +525,8 @@ latency          log without bank 1's line                                      
 Not covered
 -----------
 
-* No snoop is held in the top-level runs. A fill registered at *d* commits at *d* + 6 in every bank, so a snoop that sees the fill-arriving mark commits in or after the fill's cycle and finds the line filled. The hold queue is reached only by ``hsp_bank_tb`` at the bank pins, where the mark can lead the fill by many cycles, and there only by four directed scenarios without a reference model.
+* No snoop is held in the top-level runs. A fill registered at *d* commits at *d* + 6 in every bank, so a snoop that sees the fill-arriving mark commits in or after the fill's cycle and finds the line filled. The hold queue is reached only by ``hsp_bank_tb`` at the bank pins, where the mark can lead the fill by many cycles, and there only by the directed scenarios of its ``holds``, ``order`` and ``marks`` runs, without a reference model.
+* The refetch picker is driven pair by pair only in the group of set 53 of the bank, by ``hsp_bank_tb`` ``picker``. Its other groups and its upper levels see only the recalls that ``sweep`` leaves waiting.
 * The choice of victim way and the internal delays are not checked, only their effect at the ports. The grant order is checked only in ``sweep``, in batches with no fill in flight. The grant and lookup timing scenarios fix the internal times only where they show at the ports without contention.
 * A SnpInv to a bound line answered RspIHitI instead of RspIHitSE, with the line read again afterwards, is caught only in the directed cases and ``sweep``, not in the random and workload runs.
 * How long a refused FETCH waits while new lookups keep arriving is bounded only in the turns scenario, for one retry against a STAGE in every cycle, and by the bench's own bound of 40 edges.
