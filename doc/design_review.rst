@@ -106,4 +106,4 @@ The architecture plan was reviewed before design work by reads of the requiremen
      - Found in verification, after the plan was fixed. With the snoop delay register of case 2.1, a snoop that can see a fill-arriving mark commits in the fill's own cycle, after the fill. Under the link order that the specification requires (data sent before a snoop is never presented after it), no snoop is ever held, and the hold queue and its replay path are unreachable.
      - low
      - The queue stays, because the requirements place a snoop hold queue in every bank and size the bank by its depth. The bank contract at its own pins still admits a fill that lags its arrival mark by one edge, and there the queue holds and replays snoops. The link order of the specification is not widened to reach it from the top.
-     - The bank-pin bench (``hsp_bank_tb``, ``+test=holds``) loads, replays and drains the queue, and gives the bank its coverage (99.6% lines, 99.4% branches). With the top's bench alone the bank's branches reach 87.0%, which is listed as a weakness in the verification chapter.
+     - The bank-pin bench (``hsp_bank_tb``, ``+test=holds``, ``order`` and ``marks``) loads, replays and drains the queue, and gives the bank its coverage (99.6% lines, 99.5% branches). With the top's bench alone the bank's branches reach 88.3%, which is listed as a weakness in the verification chapter.

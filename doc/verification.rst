@@ -345,13 +345,13 @@ Reference model
 Results
 -------
 
-Measured by ``signoff run signoff/akola_hsp.toml --only lock,design,bench,coverage,mutants`` on the sources of commit 5534f90, all twelve runs passing in 15 s of simulation together:
+Measured by ``signoff run signoff/akola_hsp.toml --only lock,design,bench,coverage,mutants`` on the sources of commit b1ac9fe (the CI run of that commit), all twelve runs passing in 17 s of simulation together:
 
 =================================== ======== =======
 Figure                              Result   Bound
 =================================== ======== =======
-``fill_lines_per_cycle``            0.990    >= 0.875
-``release_lines_per_cycle``         0.940    >= 0.875
+``fill_lines_per_cycle``            0.998    >= 0.875
+``release_lines_per_cycle``         0.968    >= 0.875
 ``snoop_latency_cycles``            9        <= 11
 ``release_latency_cycles``          8        <= 10
 ``snoop_latency_spread_cycles``     0        0
@@ -360,18 +360,18 @@ Figure                              Result   Bound
 
 Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample, the 512 samples of the slot grid included. The rates depend on the state the block starts from.
 
-Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit 5534f90, the top and then the bank, and commit f4642e2 gave the same. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone. The draw is the default one. The bank's mutant rows are from ``signoff run signoff/hsp_bank.toml --only lock,design,coverage,mutants`` on commit 70ec591, with the ``marks`` and ``picker`` runs of ``hsp_bank_tb``, where coverage also passes. Before the grant and lookup timing scenarios and the snoop credit rounds, on commit f0789a6, the top caught 28 of 30 and 14 of 20.
+Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit b1ac9fe for the top and the top-level bench alone. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone. The draw is the default one. The bank's mutant rows are from ``signoff run signoff/hsp_bank.toml --only lock,design,coverage,mutants`` on commit 70ec591, with the ``marks`` and ``picker`` runs of ``hsp_bank_tb``, where coverage also passes. Before the grant and lookup timing scenarios and the snoop credit rounds, on commit f0789a6, the top caught 28 of 30 and 14 of 20.
 
 ================================= ======================= ======================= =====================================
 Check                             ``akola_hsp``           ``hsp_bank``            ``hsp_bank``, top-level bench alone
 ================================= ======================= ======================= =====================================
-lines                             96.0% (929 of 968)      99.6% (504 of 506)      92.3%
-branches                          93.5% (315 of 337)      99.4% (168 of 169)      87.0%
+lines                             96.4% (1037 of 1076)    99.6% (538 of 540)      92.8%
+branches                          94.5% (376 of 398)      99.5% (187 of 188)      88.3%
 mutants, all modules              29 of 30                30 of 30                26 of 30
 mutants, control logic            18 of 20                20 of 20                17 of 20
 ================================= ======================= ======================= =====================================
 
-Both levels pass coverage (at least 90% of lines and of branches) and mutants. The bank's branches reach only 87.0% with the top-level bench alone, which is below the bar that binds at a release, because the hold queue cannot be reached from the top's ports (see Not covered). No test at the top's ports can close this.
+Both levels pass coverage (at least 90% of lines and of branches) and mutants. The bank's branches reach only 88.3% with the top-level bench alone, which is below the bar that binds at a release, because the hold queue cannot be reached from the top's ports (see Not covered). No test at the top's ports can close this.
 
 The two levels ran one after the other on three cores with ``-j 3``. The top took bench 235 s and coverage 248 s side by side, then mutants 991 s, and the bank bench and coverage 176 s each, side by side, then mutants 384 s. In an earlier run of commit 14b37e0, both levels side by side on two shared cores took 45 min, the top's mutants alone 2,723 s. The top's mutants set the time, and CI meets its aim of 20 minutes only on a machine with several times these cores.
 

@@ -32,7 +32,8 @@ names = ["rsp_opcode[1]", "rsp_opcode[3]"]
 reason = "the port carries the link's 4-bit response opcode, and the three responses a bank sends (0x1, 0x4, 0x5) all have bits 1 and 3 at zero"
 
 # the top never lets a fill lag its arrival mark by more than one edge, so held snoops are driven at the bank pins,
-# and so are the snoop streams against a refetch and the order of a held snoop against a new one
+# and so are the snoop streams against a refetch, the order of a held snoop against a new one, the marks
+# that hold a snoop and the refetch picker with its fetch_ credits held back
 [[extra_bench]]
 top = "hsp_bank_tb"
 files = ["tb/hsp_bank_tb.sv"]
