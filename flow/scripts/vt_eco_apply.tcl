@@ -68,6 +68,8 @@ if {$sizes || [info exists vt_eco_route_passes]} {
     read_guides $out_dir/5_1_global_route.guide
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
     set passes [expr {[info exists vt_eco_route_passes] ? $vt_eco_route_passes : 5}]
+    # a run that must end sooner bounds the passes from its environment, and its record says so
+    if {[info exists ::env(VT_ECO_ROUTE_PASSES)]} { set passes $::env(VT_ECO_ROUTE_PASSES) }
     detailed_route -output_drc $out_dir/reports/5_2_vt_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
     # every net of a sized cell has wires again
     foreach line [split [read [set handle [open $out_dir/5_2_vt_eco_sizes.txt]]] \n] {
