@@ -1052,7 +1052,7 @@ gains a tenth, and a size that opens a hold miss is taken back. Finishing adds t
 later, so the free sites are still empty here. The sizes and shifts go to
 ``5_2_vt_eco_sizes.txt``, and the second session makes them on the routed database and then runs
 the detailed router on it again, with the global route's guides (``vt_eco_route_passes`` passes,
-5 by default). The sized cells' nets lose their wires first: kept, a wire may end where the new cell's pin no
+5 by default, or ``VT_ECO_ROUTE_PASSES`` from the environment where a run must end sooner). The sized cells' nets lose their wires first: kept, a wire may end where the new cell's pin no
 longer reaches, and the router, which mends spacing on kept wires, does not check that they
 connect (run B34r, where ``place9359``, BUFx2 to BUFx3 in place, was left open to one load). The
 router keeps every other wire, routes those nets from their guides in its first pass, and works
