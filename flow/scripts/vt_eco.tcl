@@ -216,8 +216,10 @@ if {[info exists vt_eco_slew_target_ps]} {
 }
 # drivers sized up where a faster flavour was not enough, where a level asks for it
 # (vt_eco_slew_sizing, flow/scripts/slew_size.tcl); a size that opens a hold miss is taken back
+# VT_ECO_ROUTE_PASSES=0 in the environment leaves every wire as routed, so nothing is sized then
 set slew_sizes {}
-if {[info exists vt_eco_slew_sizing] && $vt_eco_slew_sizing && [info exists vt_eco_slew_target_ps]} {
+set no_rerun [expr {[info exists ::env(VT_ECO_ROUTE_PASSES)] && $::env(VT_ECO_ROUTE_PASSES) == 0}]
+if {[info exists vt_eco_slew_sizing] && $vt_eco_slew_sizing && [info exists vt_eco_slew_target_ps] && !$no_rerun} {
     source flow/scripts/slew_size.tcl
     set sized_from {}
     foreach name [slew_violator_drivers $vt_eco_slew_target_ps] {

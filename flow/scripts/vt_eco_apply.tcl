@@ -63,13 +63,15 @@ puts "vt eco: $sizes drivers sized up on the routed database, $unrouted of their
 # with its reason there). It keeps the other routed wires and routes the sized cells' nets in its
 # first pass; the passes after it work on the markers that it finds, the detailed route's own
 # among them, with its search and repair schedule started afresh.
-if {$sizes || [info exists vt_eco_route_passes]} {
+# A run that must end sooner bounds the passes from its environment, and its record says so; with
+# none, no cell is sized and the router does not run.
+set passes [expr {[info exists vt_eco_route_passes] ? $vt_eco_route_passes : 5}]
+if {[info exists ::env(VT_ECO_ROUTE_PASSES)]} { set passes $::env(VT_ECO_ROUTE_PASSES) }
+if {$sizes && !$passes} { error "vt eco: $sizes drivers sized with no router passes to route their nets" }
+if {$passes && ($sizes || [info exists vt_eco_route_passes])} {
     check_placement
     read_guides $out_dir/5_1_global_route.guide
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-    set passes [expr {[info exists vt_eco_route_passes] ? $vt_eco_route_passes : 5}]
-    # a run that must end sooner bounds the passes from its environment, and its record says so
-    if {[info exists ::env(VT_ECO_ROUTE_PASSES)]} { set passes $::env(VT_ECO_ROUTE_PASSES) }
     detailed_route -output_drc $out_dir/reports/5_2_vt_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
     # every net of a sized cell has wires again
     foreach line [split [read [set handle [open $out_dir/5_2_vt_eco_sizes.txt]]] \n] {
