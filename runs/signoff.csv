@@ -25,29 +25,29 @@ akola_hsp,setup_slack_ns,-0.192367
 akola_hsp,synth_cells,44657
 akola_hsp,timed_endpoints,66608
 akola_hsp,wire_length_um,1.89655e+06
-hsp_bank,bench_fill_lines_per_cycle,0.99
+hsp_bank,bench_fill_lines_per_cycle,0.998
 hsp_bank,bench_release_latency_bank0_cycles,8
 hsp_bank,bench_release_latency_bank1_cycles,8
 hsp_bank,bench_release_latency_bank2_cycles,8
 hsp_bank,bench_release_latency_bank3_cycles,8
 hsp_bank,bench_release_latency_cycles,8
 hsp_bank,bench_release_latency_spread_cycles,0
-hsp_bank,bench_release_lines_per_cycle,0.94
+hsp_bank,bench_release_lines_per_cycle,0.968
 hsp_bank,bench_snoop_latency_bank0_cycles,9
 hsp_bank,bench_snoop_latency_bank1_cycles,9
 hsp_bank,bench_snoop_latency_bank2_cycles,9
 hsp_bank,bench_snoop_latency_bank3_cycles,9
 hsp_bank,bench_snoop_latency_cycles,9
 hsp_bank,bench_snoop_latency_spread_cycles,0
-hsp_bank,cell_area_um2,6542.83
-hsp_bank,core_area_um2,22519.8
-hsp_bank,die_area_um2,23844.3
+hsp_bank,cell_area_um2,6538.62
+hsp_bank,core_area_um2,22536
+hsp_bank,die_area_um2,23859.1
 hsp_bank,excepted_endpoints,0
 hsp_bank,exceptions,2
-hsp_bank,hold_slack_ns,0.001534
+hsp_bank,hold_slack_ns,0.006982
 hsp_bank,period_ns,0.889
-hsp_bank,power_mw,57.7924
-hsp_bank,setup_slack_ns,0.01306
-hsp_bank,synth_cells,32073
-hsp_bank,timed_endpoints,32250
-hsp_bank,wire_length_um,524883
+hsp_bank,power_mw,57.5606
+hsp_bank,setup_slack_ns,0.010061
+hsp_bank,synth_cells,32480
+hsp_bank,timed_endpoints,32254
+hsp_bank,wire_length_um,524800
