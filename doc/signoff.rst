@@ -146,8 +146,10 @@ Status
 ------
 
 Both levels have a routed, finished layout and a full sign-off run. The bank's recorded run is
-B31 (sign-off on commit 05bc63d, SIGNOFF OPEN, 23 checks passing; record B31 in
-``runs/bank_route_floorplan.rst``). The top's latest full run is T30b (sign-off on commit 8f25e13,
+B41, the repaired bank RTL built from synthesis (sign-off on commit 5782864 with ``--record``, 22
+checks passing, and SIGNOFF OPEN on commit 7635e2a with its pending rows; record B41 in
+``runs/bank_route_floorplan.rst``). The top has not been rebuilt on
+it. The top's latest full run is T30b (sign-off on commit 8f25e13,
 record "T30b" in ``runs/top_placement.rst``): T30's route (sign-off on commit 7ab6eaf, record "T30
 routed") through a new threshold ECO, on B31's final views; its earlier recorded run was T22, on
 B27's views. On T30b, scan shift, the reset simulation and the SLVT share ran (commit 8f25e13),
@@ -156,11 +158,14 @@ B31's sign-off folders); the flat IR drop and the clock report were not run on i
 are T30's and only cells' thresholds changed, so their T30 rows below are the latest. Of the project's own
 checks below, those on T30 ran on commit 7ab6eaf
 on T30's and B31's files (the flow's ``6_final`` databases, and ``build/signoff/LEVEL`` of T30's
-and B31's sign-off runs), the bank's on B31 at commit dba9589, and the older rows on B27 and T22:
+and B31's sign-off runs), the bank's on B41 at commit 7635e2a and on B31 at commit dba9589, and the older rows on B27 and T22:
 
 =============================================== ===========================================================
 Check and input                                 Result
 =============================================== ===========================================================
+scan shift, bank B41, ``6_final``               pass: 4 chains of 1,847 and 1,848 flops, 7,389 flops shifted for 2,104 cycles (commit 7635e2a)
+reset simulation, bank (B41, 842b211 netlist)   pass: the 7 control outputs known from the end of an 8-cycle reset through 300 cycles after it (commit 7635e2a)
+SLVT share, bank B41, sign-off ``final.v``      7.8 % of 46,515 standard cells (LVT 5.8 %, commit 7635e2a)
 scan shift, top T30b, ``6_final``, bank models  pass: 20 chains of 44,364 flops shifted for 3,959 cycles, as on T30
 reset simulation, top (T30b, f3457f5 netlists)  pass: the 6 control outputs known from the end of an 8-cycle reset through 300 cycles after it
 SLVT share, top T30b, flow's ``6_final.v``      10.1 % of 71,541 standard cells (after its threshold ECO's 2,311 swaps; LVT 3.3 %)

@@ -466,6 +466,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - rerun: 229 markers after its first pass, 9 after pass 16; sign-off: 4 LVS shorts, 6 M4.AUX.3
      - util 0.61 (B31's placement)
      - :doc:`bank_route_floorplan`
+   * - B41
+     - hsp_bank
+     - the repaired bank RTL (commit 842b211) through the whole flow from synthesis (make abstract-hsp_bank), ten threads on cores 4 to 13; threshold ECO first with its rerun bounded to four passes (stopped on DRT-1231), then with VT_ECO_ROUTE_PASSES=0 (swaps only, commit 5782864), finish and views; sign-off with --record on 5782864, the bank's record: 22 checks pass; slack, port skew (36.1 ps) and IR (0.257 %) pass; clock slew at TT (159.1 ps), routing (133), LVS (22 shorts), DRC (20) and slew (2 pins at SS) miss; with those on the pending list, SIGNOFF OPEN on 7635e2a
+     - +9.50 (placement), -18.23 (tree), -127.35 (global route), +2.89 (after round 3), -23.34 (routed, flow's extraction), +10.06 (after the threshold ECO), +10.06 (sign-off)
+     - 0.00
+     - +6.98 FF (after the threshold ECO and at sign-off)
+     - 77 (before repair)
+     - 128 router markers after pass 20; sign-off: 133 violations, 22 LVS shorts, 20 DRC markers
+     - util 0.61 (sign-off)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
