@@ -536,4 +536,4 @@ Not covered
 * ``READ_LIMIT`` values above 511 are not written, so the clamp of bits [31:9] is not tested. More than 256 reads outstanding cannot occur with 256 CQIDs.
 * The fill veto (no release reads a bank in its fill's write cycle) is seen only through the line data check.
 * Scan shift and ``scan_out`` are not exercised by the bench, where ``scan_en`` is held low. The scan shift simulation covers them at gate level.
-* D2H credit pulses given while the block is not yet ready after a reset are never sent, since the interface specification says they are ignored.
+* D2H credit pulses given before the block is ready after a reset are never sent. The interface specification counts them from the second edge after ``rst_n`` is sampled high, and no run checks that count.
