@@ -42,7 +42,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit ca07fb3 (12 minutes on five cores, beside layout runs); the commit after it changes only this README.
+- RTL of both levels, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit ca07fb3 (12 minutes on five cores, beside layout runs); the commits after it change only this README and one sentence of the verification chapter.
 - RTL freeze at commit 64a0af3, with two changes after it, each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5, record "RTL change after freeze" in `runs/top_placement.rst`), and the bank repairs of commit 842b211 (record "Run B41" in `runs/bank_route_floorplan.rst`).
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B41's final netlist (7,389 flops, 2,104 cycles), and the four-state reset simulation passes on B41's RTL and synthesized netlist. The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
 - The bank's sign-off run B41 (commit 5782864; SIGNOFF OPEN on 7635e2a, 23 checks with `record`): lock, placement, size, design, structure, grid, equiv, parasitics, corners, slack (setup and hold in both modes at every corner), crossings, coverage, bench, macros, power, rtl, gatesim, IR, mutants (30 of 30 and 20 of 20), exceptions, constrained and sdc pass; routing, DRC, LVS, slew and clock slew are the misses on the pending list.
