@@ -63,7 +63,12 @@ One op a cycle uses the tag port. The arbiter grants in this order of priority, 
 
 A replay and a snoop enter only while the bank holds an ``rsp_`` credit, and a snoop also needs a free hold queue place. Places are counted as the held entries plus the snoops in the read and data stages. A refetch and a lookup enter only while the bank holds a ``fetch_`` credit. The credit is taken at the tag port and given back at commit when the op sends nothing on that channel (a lookup that hits or is refused, a snoop or replay that is held).
 
-A contest is a cycle in which no write-back or replay takes the port and both a snoop and a refetch or lookup can enter. A snoop that wins a contest sets a yield flag. While the flag is set, the next contest goes to the refetch or lookup, and the flag is cleared whenever a refetch or a lookup enters. Snoops therefore never win two contests in a row.
+Two yield flags bound the order of priority, so that no requester is held back indefinitely:
+
+- A snoop contest is a cycle in which no write-back or replay takes the port and both a snoop and a refetch or lookup can enter. A snoop that wins a snoop contest sets the snoop's yield flag. While the flag is set, the next snoop contest goes to the refetch or lookup, and the flag is cleared whenever a refetch or a lookup enters. Snoops therefore never win two snoop contests in a row.
+- A refetch contest is a cycle in which the refetch or lookup goes ahead of any snoop and both a refetch and a lookup can enter. A refetch that wins a refetch contest sets the refetch's yield flag. While the flag is set, the next refetch contest goes to the lookup, and the flag is cleared whenever a lookup enters. Refetches therefore never win two refetch contests in a row.
+
+Replays are bounded by the snoops held before them. A requester that was passed over keeps its claim until it enters, so an op that asks at most contests enters within a few of them, while ops of other sets go on.
 
 Snoops and lookups from the input queues do not enter while the hold queue has an entry that may replay (valid, first, go and not busy) but is not yet in the replay candidate register. This keeps a snoop to a line that a replay has just freed from being answered ahead of the line's next held snoop.
 

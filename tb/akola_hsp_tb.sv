@@ -249,6 +249,9 @@ module akola_hsp_tb;
   logic [45:0] set_snoop_line = '0;
   int set_snoop_gap = 0;
   longint set_snoop_next = 0;
+  bit recalls = 1'b0;
+  logic [45:0] recall_line [24];
+  longint recall_sent [24];
 
   // measurement
   bit window_on = 1'b0;
@@ -1046,6 +1049,16 @@ module akola_hsp_tb;
     end
   endfunction
 
+  // SnpInv to each recall line as soon as the data of its latest read has been sent, one for each read
+  function automatic void generate_recalls();
+    for (int k = 0; k < 24; k++) begin
+      if (last_fill_d.exists(recall_line[k]) && last_fill_d[recall_line[k]] <= cycle && last_fill_d[recall_line[k]] > recall_sent[k]) begin
+        recall_sent[k] = last_fill_d[recall_line[k]];
+        push_snoop(SNP_INV, recall_line[k], allocate_uqid());
+      end
+    end
+  endfunction
+
   // SnpData to one line, one every set_snoop_gap cycles, or queued at every chance when the gap is 0
   function automatic void generate_set_snoops();
     int uqid;
@@ -1168,6 +1181,7 @@ module akola_hsp_tb;
       if (gen_mode == 1) generate_workload();
       if (gen_mode == 2) generate_random();
       if (set_snoops) generate_set_snoops();
+      if (recalls) generate_recalls();
     end
 
     drive_credits();
@@ -1870,6 +1884,7 @@ module akola_hsp_tb;
     run_set_snoops_release(2, 7, 107);
     run_set_snoops_release(3, 13, 113);
     run_set_snoops_lookup(200);
+    run_refetch_lookup(300);
   endtask
 
   // retries and new lookups taking turns at the lookup register
@@ -1966,6 +1981,7 @@ module akola_hsp_tb;
   task automatic recover(input string label);
     dump_state();
     set_snoops = 1'b0;
+    recalls = 1'b0;
     expect_version.delete();
     do_reset(10);
     quiesce(4000, label);
@@ -2100,6 +2116,64 @@ module akola_hsp_tb;
     set_snoops = 1'b0;
     for (int k = 0; k <= 18; k++) check_reads(slot_line[k], 1, label);
     wait_until_idle(3000, label);
+  endtask
+
+  // 24 lines of bank 1 bound and filled, line_ready low, each recalled by a SnpInv as soon as the
+  // data of its latest read is sent, so that a refetch of the bank waits at almost every contest
+  // of its tag port; then a FETCH of bank 1, set 40, four more of bank 1 and twelve to banks 2
+  // and 3, each of which must be read within `bound` edges of the FETCH
+  task automatic run_refetch_lookup(input int bound);
+    logic [45:0] late_line [17];
+    longint start;
+    int waited;
+    int recalled;
+    string missing;
+    string label;
+    label = "lookup under refetches";
+    host_latency_min = 10;
+    host_latency_max = 10;
+    ready_level = 1'b0;
+    do_reset(10);
+    case_reads.delete();
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd0));
+    for (int k = 0; k < 24; k++) begin
+      recall_line[k] = line_build(38'(64'h4a000 + 64'(k)), 6'(k), 2'd1);
+      recall_sent[k] = 0;
+      push_fetch(k, recall_line[k]);
+    end
+    wait_cycles(120);
+    recalls = 1'b1;
+    wait_cycles(200);
+    recalled = 0;
+    for (int k = 0; k < 24; k++) recalled += case_reads.exists(recall_line[k]) ? case_reads[recall_line[k]] - 1 : 0;
+    $display("%s: %0d refetches of the 24 recalled lines before the FETCHes", label, recalled);
+    if (recalled < 24) report_error($sformatf("%s: only %0d refetches in the 200 cycles of recalls, the bank's refetches did not go on", label, recalled));
+    late_line[0] = line_build(38'(64'h4a100), 6'd40, 2'd1);
+    for (int k = 1; k <= 4; k++) late_line[k] = line_build(38'(64'h4a100 + 64'(k)), 6'(40 + k), 2'd1);
+    for (int k = 5; k < 17; k++) late_line[k] = line_build(38'(64'h4a200 + 64'(k)), 6'(3 * k), 2'(2 + k % 2));
+    for (int k = 0; k < 17; k++) push_fetch(100 + k, late_line[k]);
+    start = cycle;
+    waited = 0;
+    forever begin
+      bit all_read;
+      all_read = 1'b1;
+      for (int k = 0; k < 17; k++) if (!case_reads.exists(late_line[k])) all_read = 1'b0;
+      if (all_read || waited > bound) break;
+      @(negedge clk);
+      waited++;
+    end
+    missing = "";
+    for (int k = 0; k < 17; k++) if (!case_reads.exists(late_line[k])) missing = {missing, $sformatf(" %0d", 100 + k)};
+    if (missing != "") begin
+      report_error($sformatf("%s: no read within %0d edges of the FETCHes for slots%s, while the refetches went on", label, bound, missing));
+      recover(label);
+      return;
+    end
+    $display("%s: the 17 FETCHes read within %0d edges", label, waited);
+    recalls = 1'b0;
+    ready_level = 1'b1;
+    wait_until_idle(4000, label);
+    for (int k = 0; k < 17; k++) check_reads(late_line[k], 1, label);
   endtask
 
   // line_ready high for the takes from edge `first` on, for `count` edges or for good when it is 0
