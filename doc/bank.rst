@@ -68,7 +68,7 @@ Two yield flags bound the order of priority, so that no requester is held back i
 - A snoop contest is a cycle in which no write-back or replay takes the port and both a snoop and a refetch or lookup can enter. A snoop that wins a snoop contest sets the snoop's yield flag. While the flag is set, the next snoop contest goes to the refetch or lookup, and the flag is cleared whenever a refetch or a lookup enters. Snoops therefore never win two snoop contests in a row.
 - A refetch contest is a cycle in which the refetch or lookup goes ahead of any snoop and both a refetch and a lookup can enter. A refetch that wins a refetch contest sets the refetch's yield flag. While the flag is set, the next refetch contest goes to the lookup, and the flag is cleared whenever a lookup enters. Refetches therefore never win two refetch contests in a row.
 
-Replays are bounded by the snoops held before them. A requester that was passed over keeps its claim until it enters, so an op that asks at most contests enters within a few of them, while ops of other sets go on.
+Replays are bounded by the snoops held before them. A requester that was passed over keeps its claim until it enters, so an op that keeps asking enters within a few contests, while ops of other sets go on.
 
 Snoops and lookups from the input queues do not enter while the hold queue has an entry that may replay (valid, first, go and not busy) but is not yet in the replay candidate register. This keeps a snoop to a line that a replay has just freed from being answered ahead of the line's next held snoop.
 
