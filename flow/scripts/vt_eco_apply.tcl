@@ -72,7 +72,36 @@ if {$passes && ($sizes || [info exists vt_eco_route_passes])} {
     check_placement
     read_guides $out_dir/5_1_global_route.guide
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-    detailed_route -output_drc $out_dir/reports/5_2_vt_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
+    # On a routed block the router can stop with DRT-1231 on a pin without an access point, on a
+    # cell that the ECO did not touch (B41's rerun: fill_line_in[156]_reg/SE, in the first pass,
+    # with swaps alone and with sizes alone). The router writes nothing before it stops, so the
+    # nets of the cell that it names lose their wires and it runs again, up to
+    # vt_eco_route_attempts times. The error's own text is the message id alone, so the router's
+    # log is kept to find the pin.
+    set attempts [expr {[info exists vt_eco_route_attempts] ? $vt_eco_route_attempts : 8}]
+    set retry_nets {}
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $out_dir/reports/5_2_vt_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        set message [join [concat [list $message] [regexp -all -inline -line {^.*DRT-1231.*$} $route_log]] "; "]
+        set cleared 0
+        foreach {match inst_name} [regexp -all -inline {Pin (\S+)/[A-Za-z0-9_]+ does not have} $message] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+            if {$inst eq "NULL"} continue
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                lappend retry_nets $net
+                incr cleared
+            }
+        }
+        if {$attempt >= $attempts || ![string match *DRT-1231* $message] || !$cleared} { error "vt eco: detailed route failed: $message" }
+        puts "vt eco: detailed route stopped, attempt $attempt ($message), wires of $cleared nets destroyed"
+    }
     # every net of a sized cell has wires again
     foreach line [split [read [set handle [open $out_dir/5_2_vt_eco_sizes.txt]]] \n] {
         if {[string trim $line] eq ""} continue
@@ -83,5 +112,8 @@ if {$passes && ($sizes || [info exists vt_eco_route_passes])} {
         }
     }
     close $handle
+    foreach net $retry_nets {
+        if {[$net getWire] eq "NULL"} { error "vt eco: net [$net getName], unrouted for a retry, was not routed again" }
+    }
 }
 write_db $out_dir/5_2_vt_eco.odb
