@@ -28,6 +28,12 @@ proc row_above {y x0 x1} {
     return $best
 }
 
+# where the release's commit registers stand (commit_register_place in the settings): "mouth", in
+# the mouth blocks beside the read registers that feed them; "edge", beside the read output
+# register that each feeds at the crossbar edge; otherwise where the placer puts them
+set commit_place [expr {[info exists commit_register_place] ? $commit_register_place : "placer"}]
+set mouth_registers {fill_line_in release_data_line}
+if {$commit_place eq "mouth"} { lappend mouth_registers release_commit_line }
 set held {}
 set halo [ord::microns_to_dbu $macro_halo_um]
 set overhang [ord::microns_to_dbu $mouth_overhang_um]
@@ -42,7 +48,7 @@ foreach pair {0 1} {
     set members {}
     for {set bit 0} {$bit < 128} {incr bit} {
         foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-            foreach register {fill_line_in release_data_line} {
+            foreach register $mouth_registers {
                 set inst [$block findInst "${register}\\\[[expr {128 * $column + $bit}]\\\]_reg"]
                 if {$inst eq "NULL"} { error "global_place: no register ${register}\[[expr {128 * $column + $bit}]\]" }
                 lappend members $inst
@@ -98,6 +104,7 @@ foreach row [$block getRows] {
 }
 set edge_next {}
 set edge_registers 0
+set edge_commits 0
 set edge_depth 0
 foreach bterm [$block getBTerms] {
     if {![string match rd_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
@@ -133,11 +140,24 @@ foreach bterm [$block getBTerms] {
     $register setPlacementStatus FIRM
     lappend held $register
     dict set edge_next $row [expr {$x - $mouth_spacing_sites * $site}]
+    if {$commit_place eq "edge" && [regexp {^rd_line\\\[([0-9]+)\\\]_reg$} [$register getName] -> bit]} {
+        set commit [$block findInst "release_commit_line\\\[$bit\\\]_reg"]
+        if {$commit eq "NULL"} { error "global_place: no register release_commit_line\[$bit\]" }
+        set x [expr {[dict get $edge_next $row] - [[$commit getMaster] getWidth]}]
+        set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
+        $commit setOrient [$row getOrient]
+        $commit setLocation $x [[$row getBBox] yMin]
+        $commit setPlacementStatus FIRM
+        lappend held $commit
+        dict set edge_next $row [expr {$x - $mouth_spacing_sites * $site}]
+        incr edge_commits
+    }
     set edge_depth [expr {max($edge_depth, [[$row getBBox] xMax] - $x)}]
     incr edge_registers
 }
-puts [format "global_place: %d read output registers at the crossbar edge, up to %.1f um deep" $edge_registers \
-    [ord::dbu_to_microns $edge_depth]]
+if {$commit_place eq "edge" && $edge_commits != 512} { error "global_place: $edge_commits commit registers placed at the crossbar edge, expected 512" }
+puts [format "global_place: %d read output registers and %d commit registers at the crossbar edge, up to %.1f um deep" \
+    $edge_registers $edge_commits [ord::dbu_to_microns $edge_depth]]
 
 # congested windows (place_density_windows in the settings: x0 y0 x1 y1 in um, and the most
 # that the placer may fill of each, in %)
