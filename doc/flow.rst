@@ -1055,9 +1055,24 @@ the detailed router on it again, with the global route's guides (``vt_eco_route_
 5 by default, or ``VT_ECO_ROUTE_PASSES`` from the environment where a run must end sooner). The sized cells' nets lose their wires first: kept, a wire may end where the new cell's pin no
 longer reaches, and the router, which mends spacing on kept wires, does not check that they
 connect (run B34r, where ``place9359``, BUFx2 to BUFx3 in place, was left open to one load). The
-router keeps every other wire, routes those nets from their guides in its first pass, and works
+router starts from every other wire as routed, routes those nets from their guides in its first pass, and works
 on the markers that it finds in the passes after it, with its search and repair schedule
-started afresh; the stage fails if a sized cell's net has no wire after it. A first trial on B34p's routed database, in place only, sized
+started afresh; the stage fails if a sized cell's net has no wire after it. The router reads
+the global route's guides for every net, so its first pass works over the whole block: on B41's
+routed database (128 markers) with B41's swaps and sizes it left 731 markers, and the next
+thirteen passes took them only to 370 (probe in the record of B42), while on B37's route the
+rerun had gone from 229 after its first pass to 9 after its sixteenth. On a route like B41's the
+rerun therefore loses more than it mends, and a run that takes the threshold ECO without it sets
+``VT_ECO_ROUTE_PASSES=0`` and says so in its record. If the router stops with
+``DRT-1231`` (a pin without an access point), the wires of every net of the cell that its
+message names are destroyed and it runs again, up to ``vt_eco_route_attempts`` times (8 by
+default); the pin is read from the router's own output, kept by ``utl::teeStringBegin``, and the
+stage fails if such a net has no wire at the end. On B41's database the router stopped so at
+``fill_line_in[156]_reg/SE``, a flop 45 um from the nearest sized cell, with the swaps alone,
+with the sizes alone and with both, each time in its first pass between 80 and 90 % of the
+block, and the second attempt went on. With the guides cleared on every net that keeps its
+wires, as in the ECO round, it stopped on the same pin and its first pass left 1,067 markers, so
+the guides stay on every net. Its cause inside the router is not known. A first trial on B34p's routed database, in place only, sized
 four of B34's six slew drivers (INVx1 to INVx2; the two port buffers had no free site beside
 them); their pins came from 317 to 400 ps to 218 to 285 ps on the flow's extraction, and the
 five passes took the database from 106 markers to 60.
