@@ -42,7 +42,7 @@ $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/stamps/floorplan
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/floorplan.tcl > $(@D)/logs/2_floorplan.log 2>&1 || (tail -20 $(@D)/logs/2_floorplan.log; exit 1)
 
 $(FLOW_BUILD)/%/stamps/place: $(FLOW_BUILD)/%/2_floorplan.odb FORCE
-	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$*/*.tcl) $(wildcard constraints/$*_*.sdc))
+	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/setup.tcl flow/scripts/kit.tcl flow/scripts/scan_stitch.tcl $(wildcard flow/$*/*.tcl) $(wildcard flow/$*/*.places) $(wildcard constraints/$*_*.sdc))
 
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/stamps/place
 	@mkdir -p $(@D)/logs
@@ -139,6 +139,12 @@ $(foreach level,$(FLOW_LEVELS),vt_eco-$(level)): vt_eco-%: $(FLOW_BUILD)/%/5_2_v
 $(foreach level,$(FLOW_LEVELS),eco-$(level)): eco-%: $(FLOW_BUILD)/%/5_3_eco.odb
 $(foreach level,$(FLOW_LEVELS),finish-$(level)): finish-%: $(FLOW_BUILD)/%/6_final.odb
 $(foreach level,$(FLOW_LEVELS),abstract-$(level)): abstract-%: $(FLOW_BUILD)/%/$$*.lef
+
+# the register places of a placed database, for a level's register_seed_file (not a stage):
+# make register-places-LEVEL PLACES_ODB=... PLACES_RUN=... writes flow/LEVEL/registers.places
+.PHONY: $(foreach level,$(FLOW_LEVELS),register-places-$(level))
+$(foreach level,$(FLOW_LEVELS),register-places-$(level)): register-places-%:
+	env ODB=$(PLACES_ODB) OUT=flow/$*/registers.places SEED_RUN="$(PLACES_RUN)" openroad -no_init -exit flow/scripts/register_places.tcl
 
 # layout picture of one stage's database, such as PICTURE_SOURCE=3_place
 PICTURE_SOURCE ?= 6_final

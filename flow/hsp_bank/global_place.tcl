@@ -159,6 +159,34 @@ if {$commit_place eq "edge" && $edge_commits != 512} { error "global_place: $edg
 puts [format "global_place: %d read output registers and %d commit registers at the crossbar edge, up to %.1f um deep" \
     $edge_registers $edge_commits [ord::dbu_to_microns $edge_depth]]
 
+# registers held where a run that routed placed them (register_seed_file in the settings, written
+# by flow/scripts/register_places.tcl), with the reason in the settings; the cells placed above
+# keep their places, and a register that the file does not name is left to the placer
+if {[info exists register_seed_file]} {
+    set handle [open $register_seed_file]
+    set seeded 0
+    set missing 0
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { incr missing; continue }
+        if {[$inst getPlacementStatus] eq "FIRM"} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr seeded
+    }
+    close $handle
+    set unseeded 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} { incr unseeded }
+    }
+    if {!$seeded} { error "global_place: no register of $register_seed_file is in the netlist" }
+    puts "global_place: $seeded registers held at the places of $register_seed_file, $missing of its names not in the netlist, $unseeded registers left to the placer"
+}
+
 # congested windows (place_density_windows in the settings: x0 y0 x1 y1 in um, and the most
 # that the placer may fill of each, in %)
 foreach window $place_density_windows {
