@@ -476,6 +476,36 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 128 router markers after pass 20; sign-off: 133 violations, 22 LVS shorts, 20 DRC markers
      - util 0.61 (sign-off)
      - :doc:`bank_route_floorplan`
+   * - B42
+     - hsp_bank
+     - both tag port repairs (commit 323a38c) through B41's settings from synthesis, eight threads on cores 0 to 7; stopped at the route gate (hold -10.64 ps against -10 ps); a detailed route that a restarted make began on its database was stopped in its first pass
+     - -35.24 (placement), -13.09 (tree), -122.49 (global route), -23.08 (after round 3)
+     - -1.22 (after round 3)
+     - -10.64 FF (after round 3)
+     - 377 (before repair)
+     - n/a
+     - n/a
+     - :doc:`bank_route_floorplan`
+   * - B43p1
+     - hsp_bank
+     - probe: B42's RTL with the commit registers in the mouth blocks (commit caa24e3, ``commit_register_place mouth``), synthesis to global route at four threads on cores 0 to 3; misses the route gate
+     - +7.11 (placement), -25.98 (tree), -189.40 (global route), -75.00 (after round 3)
+     - -2.08 (after round 3)
+     - +15.03 FF (after round 3)
+     - 147 (before repair)
+     - n/a
+     - n/a
+     - :doc:`bank_route_floorplan`
+   * - B43p2
+     - hsp_bank
+     - probe: B42's RTL with the commit registers beside their read output registers at the crossbar edge (``commit_register_place edge``), synthesis to global route at four threads on cores 4 to 7; passes the route gate
+     - -10.27 (placement), -27.87 (tree), -158.12 (global route), -1.66 (after round 3)
+     - -0.002 (after round 3)
+     - +15.00 FF (after round 3)
+     - 273 (before repair)
+     - n/a
+     - n/a
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
@@ -845,5 +875,15 @@ One row for each implementation run that reached a stage worth recording. Timing
      - -9.24 (tree), -72.13 (global route)
      - 66
      - 42,611 and 10,705 markers after the first two passes (T30: 46,908 and 14,451); 380 in front of the slot table (T30: 4,293)
+     - n/a
+     - :doc:`top_placement`
+   * - T34
+     - akola_hsp
+     - the top of commit 954c25a (both tag port repairs) on B41's routed bank views, synthesis to global route at seven threads on cores 8 to 14, in a build folder of its own; to be routed on the next routed bank's abstract
+     - -33.11 (placement), +5.91 (tree), -287.05 (global route), -198.50 (after setup repair)
+     - -54.67 (after the hold fix)
+     - -139.37 (tree), -84.86 (after the hold fix)
+     - 48
+     - n/a
      - n/a
      - :doc:`top_placement`
