@@ -32,6 +32,8 @@ set place_density 0.62
 # B22's router left most of its markers in the window above the last data SRAM and the tag
 # channel's mouth, so the placer may fill it to 40 % only (flow/hsp_bank/global_place.tcl)
 set place_density_windows {{85 80 115 120 40}}
+set register_seed_file flow/hsp_bank/registers.places
+set pdn_via_thinning {{66 86 97 145}}
 set mouth_spacing_sites 4
 set mouth_overhang_um 8.0
 # the read output registers stand from this far in from the crossbar edge (global_place.tcl)
