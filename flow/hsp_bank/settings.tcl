@@ -32,7 +32,16 @@ set place_density 0.62
 # B22's router left most of its markers in the window above the last data SRAM and the tag
 # channel's mouth, so the placer may fill it to 40 % only (flow/hsp_bank/global_place.tcl)
 set place_density_windows {{85 80 115 120 40}}
+# Registers held at the places of B41's placement (flow/hsp_bank/registers.places, written by
+# flow/scripts/register_places.tcl): three placements of the bank with both tag port repairs
+# overflowed global routing on 147 to 377 edges (B41: 77) and missed the route gate or nearly, with
+# the release_read_way registers 40 um from their first loads; held at B41's places, the same
+# netlist overflowed 112 edges and passed the gate (-12.0 ps, +15.0 ps; probe B43p4)
 set register_seed_file flow/hsp_bank/registers.places
+# The core grid's via stacks are thinned over the band above the second data channel
+# (flow/scripts/pdn_thin.tcl, on every other rail), where B41 left 60 of its 128 markers (y up to
+# 140 um) and B34 and B37 most of theirs. On B34's placement the thinning took the router to 24
+# markers (B40) and, with the corner tracks, to 10 (B39), against 106 and 44 without it.
 set pdn_via_thinning {{66 86 97 145}}
 set mouth_spacing_sites 4
 set mouth_overhang_um 8.0
