@@ -120,7 +120,9 @@ within 1 um of a strap pair's centre, where 37 % would for markers spread evenly
 three vias and the M3 pad that ``pdngen`` draws with them: B39's thinning left the pads, and
 sign-off's grid check found 265 of them cut off on each net (``check_power_grid``, which the stage
 runs after the thinning, fails on such a database). With thinning alone the router ended B40 at
-24 markers and, with the corner tracks, B39 at 10 (B34: 106); the bank does not set it yet.
+24 markers and, with the corner tracks, B39 at 10 (B34: 106). The bank sets it from run B43,
+over x = 66 to 97 um, y = 86 to 145 um (641 of 1,282 stacks there removed), since B41 left 60 of
+its 128 markers at the strap pairs' stacks up to y = 140 um.
 
 ``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, and Liberty
 of all three thresholds at SS) and gives the stages these procedures:
@@ -188,8 +190,12 @@ variable                                ``hsp_bank``                      use
                                                                           width and height (um) at the data
                                                                           SRAMs' pin-side top corners, for global
                                                                           route only (optional)
-``pdn_via_thinning``                    not set                           regions where the core grid's via stacks
+``pdn_via_thinning``                    {{66 86 97 145}}                  regions where the core grid's via stacks
                                                                           stand on every other rail (optional)
+``register_seed_file``                  ``registers.places``              registers held at these places during
+                                                                          global placement (optional)
+``commit_register_place``               not set                           ``mouth`` or ``edge``: where the release's
+                                                                          commit registers stand (optional)
 ``route_passes``                        20                                detailed-router passes (optional, 12)
 ``vt_eco_slew_target_ps``               288                               slew above which the threshold ECO
                                                                           makes a net's driver faster (optional)
@@ -517,6 +523,28 @@ the last rows before the pins. Started 10 um in from the edge (``read_register_e
 probe B31, up to 14.5 um deep) they left 36, and the tree stage ended at -5.9 ps instead of
 -33.8 ps. The wire of about 100 um that they leave behind lies on the path from
 ``release_commit_line``, which has the whole cycle.
+
+Registers held at a routed run's places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the level names ``register_seed_file`` (the bank, from run B43), its global placement
+holds every register and clock gate that the file names at the file's place and orientation,
+after the mouth blocks and the read output registers are placed, and releases them to
+legalization and repair with those. A register that the file does not name is left to the placer.
+``flow/scripts/register_places.tcl`` (``make register-places-LEVEL PLACES_ODB=... PLACES_RUN=...``)
+writes the file from a placed database; the bank's ``flow/hsp_bank/registers.places`` holds the
+7,412 registers and clock gates of B41's placement, and the place stage hashes it. The bank with
+both tag port repairs, a netlist a few cells away from B41's, was placed three times without it
+(B42, B43p1, B43p2: 377, 147 and 273 overflowed edges in global routing against B41's 77), and
+its release check's worst paths ran from the two ``release_read_way`` registers, which the placer
+had put 40 um from their first loads. Held at B41's places, it overflowed 112 edges and passed the
+route gate at -12.0 ps and +15.0 ps (probe B43p4), and 132 edges with the via thinning (B43).
+
+``commit_register_place`` puts the release's commit registers in the mouth blocks beside the read
+registers that feed them (``mouth``) or beside the read output register that each feeds at the
+crossbar edge (``edge``); the bank does not set it. Probes on B42's netlist: ``mouth`` took the
+congestion off the ``release_data_line`` nets (1 congested window of 340, B42: 191 of 551) but
+ended global route at -75.0 ps; ``edge`` ended it at -1.7 ps with 273 overflowed edges.
 
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
