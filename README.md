@@ -6,13 +6,16 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The routed bank of run B41 (`runs/runs.rst`, M3 to M5 shown, as the finish stage draws it): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The routed top of runs T30 and T30b is in `runs/akola_hsp_t30_final.png`, the placed top in `runs/akola_hsp_place.png`.
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS. The figures below come from B41's sign-off on commit 5782864, the CI run on b1ac9fe and the earlier runs named with them; this README is at the commit that carries it.
+**Status: not signed off.** Neither level has a SIGNOFF PASS. The sign-off figures below come from B41's sign-off on commit 5782864 and T30b's on commit 8f25e13. The bank and top runs of the present RTL (B43, T34) have no sign-off yet. The bench, coverage and mutant figures come from the CI run on e0a0aac. This README is at the commit that carries it.
 
-- The bank's RTL was repaired for three faults (commit 842b211): a release could be cancelled for ever by tag ops of its set that did not touch its line, snoops of one set could starve a lookup or a refetch of that set (and then the schedule port), and a new snoop could be answered ahead of an older snoop still held on the same line. Each has a test that fails on the RTL before the repair (commit 7c883a5) and passes after it: three scenarios at the end of the top bench's `storm` run, and the bank-pin bench's `refetch` and `order` runs. The workload's release rate went from 0.94 to 0.968 lines a cycle, since fewer releases are cancelled. The bank chapter states the repaired rules (tag port, release check, hold queue).
-- The bank was rebuilt from the repaired RTL in run B41, from synthesis to its views by the flow (`make abstract-hsp_bank`), and signed off with `--record` on commit 5782864 (excerpt in `runs/hsp_bank_b41_signoff.txt`); with its misses on the pending list, a second run on commit 7635e2a gave SIGNOFF OPEN. Setup (+10.1 ps at SS) and hold (+7.0 ps at FF) are met in both modes at every corner, and port-register skew (36.1 ps at SS) and IR drop (0.257 %) pass, with 22 checks in all. It misses routing (133 violations, 69 of them shorts), LVS (22 shorts, VDD to VSS among them), DRC (20 markers in three M4 rules), slew (2 pins at SS, 0.362 ns) and clock slew at TT (159.1 ps on one leaf, whose net the router left shorted). B41's layout is worse than B37e's (9 markers, 4 shorts), the record before it, which was built on B31's placement of the RTL before the repair. No earlier layout database was used: B41 is not B31's placement, on which every bank run from B31 to B40 was built.
-- The top has not been rebuilt on the repaired bank. Its latest full run is T30b, on B31's views, whose bank RTL is the one before the repairs; its figures are given below as that run's. A full top run takes about eight hours from floorplan to sign-off (about 4.5 h of detailed route and 1 h 45 min of sign-off), and it needs B41's views first.
-- Hand-off: the bank's Liberty views are now written without the setup false path on `scan_en`, so they carry its setup arc, and `make handoff` now ships SDC files that stand alone, written for each level, mode and corner from the final database with every port delay as a number (`flow/scripts/handoff_sdc.tcl`). The SDC of the functional mode at SS written from B41's final database read in a session with the sign-off installation hidden and gave the same setup slack as the flow's constraints (+10.06 ps). `make handoff` itself has not been run end to end.
-- The flat IR check that stands in for the top's waived IR item now holds the top's own grid (at its cells and at the banks' vias) to the top's 2.5 % from its limits file, and the flat drop at the banks to 3 %; it was not run again on a top layout, since T30's database is not at hand.
+- The bank's tag port was repaired once more (commit 323a38c). A refetch won every contest against a lookup, so while the host's SnpInvs recalled a bank's lines as fast as they were refetched, a lookup of that bank never entered, and then the schedule port stopped. A refetch that wins over a waiting lookup now gives way to it at the next contest, as a snoop already did. The top bench's `storm` run has a new scenario, "lookup under refetches": it fails on b759e46 (17 FETCHes never read) and passes on 323a38c (all read within 42 edges). The bank chapter's Tag port section states both yield flags. Bench, coverage and mutants pass at both levels with the workload's figures unchanged.
+- The three bank repairs before it (commit 842b211: the release check, the snoop's yield flag, held-snoop order) are in B41's layout, which is signed off with its misses pending (below). The bank with all four repairs has no finished layout:
+  - B42 used B41's settings. Its global route stopped at the route gate, and three more placements of the same netlist overflowed global routing on 112 to 377 edges (B41: 77).
+  - B43 holds the registers at B41's places (`register_seed_file`, `flow/hsp_bank/registers.places`) and thins the strap pairs' via stacks over the band above the second data channel (`pdn_via_thinning`). It passed the gate at -3.0 ps setup and +15.0 ps hold, with 132 overflowed edges. Its detailed route was running when these figures were written. Record: "Runs B42 and B43" in `runs/bank_route_floorplan.rst`.
+- The top with the present RTL (T34) was taken to global route on B41's routed views: -198.5 ps setup and -84.9 ps hold after repair, 48 overflowed edges. Its detailed route has to read the routed bank's abstract (`REFRESH_BLOCK_VIEWS=1`), and none of that has run. The worst paths are T30's and T33's: data and clock wires across the bank columns, which no stage can repeat (record T34 in `runs/top_placement.rst`). The latest top sign-off is still T30b's, on the bank RTL before any repair.
+- The threshold ECO's rerun of the router now retries when the router stops with `DRT-1231`, after destroying the wires of the named cell's nets. On B41's route the retry gets past the stop, but sixteen passes left 370 markers against the 128 it started from, so the bank's runs take the ECO without the rerun (`VT_ECO_ROUTE_PASSES=0`).
+- Hand-off: the bank's Liberty views carry a setup arc on `scan_en` (B41's SS view: all 666 inputs), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). The functional SS file written from B41 gave the flow's +10.06 ps with the sign-off installation hidden. `make handoff` has not been run end to end, and no top view has been written from a top on the repaired bank.
+- The flat IR check that stands in for the top's waived IR item holds the top's own grid to 2.5 % and the flat drop at the banks to 3 %. It has not been run on a top layout of the repaired bank, since none is routed.
 
 ## Targets and results
 
@@ -20,15 +23,15 @@ The routed bank of run B41 (`runs/runs.rst`, M3 to M5 shown, as the finish stage
 |---|---|---|---|
 | Clock, func at SS | 889 ps | bank B41 routed, sign-off extraction: +10.1 ps, met in both modes at every corner (-23.3 ps routed, before the threshold ECO, by the flow's extraction); top T30b (banks before the repair, B31's views), sign-off: -192.4 ps (1,184 endpoints, 32.0 ns in all; worst a clock gate's enable in the release scheduler), met at TT; the banks' `scan_out` into the top's `scan_out` in func -86.7 ps | `signoff run` on each level (B41, T30b) |
 | Hold at SS, TT and FF | 0 ps | bank B41: +7.0 ps at FF, met in both modes at every corner; top T30b: -102.8 ps at SS, -102.1 ps at TT, -100.3 ps at FF (1,051 endpoints, 18.3 ns in all), all worst from `sched_valid` into `u_release_scheduler/config_valid` | `signoff run` on each level (B41, T30b) |
-| Fill lines per cycle, sustained workload | at least 0.875 | 0.998 (0.99 before the bank's repair) | bench `workload` (CI run on b1ac9fe) |
-| Release lines per cycle, sustained workload | at least 0.875 | 0.968 (0.94 before the bank's repair) | bench `workload` (CI run on b1ac9fe) |
+| Fill lines per cycle, sustained workload | at least 0.875 | 0.998 (0.99 before the bank's repair) | bench `workload` (CI run on e0a0aac) |
+| Release lines per cycle, sustained workload | at least 0.875 | 0.968 (0.94 before the bank's repair) | bench `workload` (CI run on e0a0aac) |
 | Snoop latency, worst bank | at most 11 | 9 in every bank | bench `latency`, `make bank-latency` |
 | Release latency, worst bank | at most 10 | 8 in every bank | bench `latency`, `make bank-latency` |
 | Latency spread across banks | 0 | 0 and 0 | bench `latency` |
-| Bank cells | ceiling 48,000 (planned 24,000) | 32,485 at synthesis, HOLD_DEPTH 8 (B41; 32,073 before the repair) | synthesis of B41, `signoff run` size |
+| Bank cells | ceiling 48,000 (planned 24,000) | 32,373 at synthesis with all four tag port repairs, HOLD_DEPTH 8 (B42 and B43; B41 32,485, 32,073 before the repairs) | synthesis of B43, `signoff run` size (B41) |
 | Top's own cells | size bar 1.5 x 30,000 at synthesis | 44,657 cell instances in the synthesized netlist of commit f3457f5, about 340 under the bar (planned 15,000) | synthesis of run T29 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18 (CI run on b1ac9fe); bank 30 and 20 with its bank-pin bench (commit 70ec591), 26 and 17 with the top's bench alone | `signoff run --only ...,coverage,mutants` on each level |
-| Coverage | 90% lines and branches | top 96.4% and 94.5% (CI run on b1ac9fe); bank 99.6% and 99.5% with its bank-pin bench, 92.8% and 88.3% with the top's bench alone | `signoff run` on each level |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18 (CI run on e0a0aac); bank 30 and 20 with its bank-pin bench (commit 70ec591), 26 and 17 with the top's bench alone | `signoff run --only ...,coverage,mutants` on each level |
+| Coverage | 90% lines and branches | top 96.4% and 94.5% (CI run on e0a0aac); bank 99.6% and 99.5% with its bank-pin bench, 92.8% and 88.3% with the top's bench alone | `signoff run` on each level |
 | SLVT share | at most 28% per level | bank B41 7.8% of 46,515 standard cells (`scripts/slvt_share.py` on its sign-off netlist); top 10.1% of 71,541 cells (T30b) | `scripts/slvt_share.py` on each level's final netlist |
 | Clock at the bank's registers | port-register skew at most 5% of the period | B41: 36.1 ps at SS, 27.1 ps at TT, 21.7 ps at FF, after the threshold ECO balanced the port registers on the routed tree; clock slew missed at TT (159.1 ps against 60 ps at 9 pins) | `signoff run` on the bank (B41) |
 | Static IR drop | 3% (0.5% bank, 2.5% top) | bank B41 0.255 % on VDD and 0.257 % on VSS (1.8 mV) against 0.5%; top T30 (fed at the bump points, `make check-ir` of commit 7ab6eaf): the top's own grid VDD 1.771% and VSS 2.037% (its cells, worst at the west read tracker's register file vias; the banks' vias 1.149% and 1.322%) against the top's 2.5%, and flat at the banks VDD 1.689% (vias plus B31's own 0.540%) and VSS 1.838% (1.322% plus 0.516%) against 3%; the present check, which judges the two against those two limits, has not been run on a top layout; the sign-off command's own top run reads VSS within the top's share and VDD 3.53% at a bank's centre node, where it hangs the bank's whole current (a `tool:` row) | `signoff run` on each level, `make check-ir` |
@@ -42,7 +45,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit ca07fb3 (12 minutes on five cores, beside layout runs); the commits after it change only this README and one sentence of the verification chapter.
+- RTL of both levels, with the tag port's second yield flag (commit 323a38c) and its test, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit e0a0aac (16.6 minutes on four cores, beside layout runs); the commits after it change flow settings and scripts that CI runs only through the bank's placement, records, documents and this README.
 - RTL freeze at commit 64a0af3, with two changes after it, each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5, record "RTL change after freeze" in `runs/top_placement.rst`), and the bank repairs of commit 842b211 (record "Run B41" in `runs/bank_route_floorplan.rst`).
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B41's final netlist (7,389 flops, 2,104 cycles), and the four-state reset simulation passes on B41's RTL and synthesized netlist. The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
 - The bank's sign-off run B41 (commit 5782864; SIGNOFF OPEN on 7635e2a, 23 checks with `record`): lock, placement, size, design, structure, grid, equiv, parasitics, corners, slack (setup and hold in both modes at every corner), crossings, coverage, bench, macros, power, rtl, gatesim, IR, mutants (30 of 30 and 20 of 20), exceptions, constrained and sdc pass; routing, DRC, LVS, slew and clock slew are the misses on the pending list.
