@@ -146,10 +146,12 @@ Status
 ------
 
 Both levels have a routed, finished layout and a full sign-off run. The bank's recorded run is
-B41, the repaired bank RTL built from synthesis (sign-off on commit 5782864 with ``--record``, 22
-checks passing, and SIGNOFF OPEN on commit 7635e2a with its pending rows; record B41 in
-``runs/bank_route_floorplan.rst``). The top has not been rebuilt on
-it. The top's latest full run is T30b (sign-off on commit 8f25e13,
+B43, the bank's present RTL (all four tag port repairs) with the flow and settings of commit
+7dc52f4 (sign-off with ``--record``: SIGNOFF FAIL, 20 checks passing, IR and the shift hold at FF
+failed; its misses are now the pending rows; record "Runs B42 and B43" in
+``runs/bank_route_floorplan.rst``). Before it, B41 (the RTL before the last repair) was signed off
+on commit 5782864 with 22 checks passing, and SIGNOFF OPEN on commit 7635e2a. The top has not been
+rebuilt on either: T34, the top of the present RTL, stands at global route on B41's views. The top's latest full run is T30b (sign-off on commit 8f25e13,
 record "T30b" in ``runs/top_placement.rst``): T30's route (sign-off on commit 7ab6eaf, record "T30
 routed") through a new threshold ECO, on B31's final views; its earlier recorded run was T22, on
 B27's views. On T30b, scan shift, the reset simulation and the SLVT share ran (commit 8f25e13),
@@ -163,6 +165,9 @@ and B31's sign-off runs), the bank's on B41 at commit 7635e2a and on B31 at comm
 =============================================== ===========================================================
 Check and input                                 Result
 =============================================== ===========================================================
+scan shift, bank B43, ``6_final``               pass: 4 chains of 1,847 and 1,848 flops, 7,390 flops shifted for 2,104 cycles (checkout of B43, flow of commit 7dc52f4)
+reset simulation, bank (B43, 323a38c netlist)   pass: the 7 control outputs known from the end of an 8-cycle reset through 300 cycles after it (the same checkout)
+SLVT share, bank B43, ``6_final.v``             9.2 % of 46,290 standard cells (LVT 5.6 %)
 scan shift, bank B41, ``6_final``               pass: 4 chains of 1,847 and 1,848 flops, 7,389 flops shifted for 2,104 cycles (commit 7635e2a)
 reset simulation, bank (B41, 842b211 netlist)   pass: the 7 control outputs known from the end of an 8-cycle reset through 300 cycles after it (commit 7635e2a)
 SLVT share, bank B41, sign-off ``final.v``      7.8 % of 46,515 standard cells (LVT 5.8 %, commit 7635e2a)

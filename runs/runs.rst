@@ -506,6 +506,26 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - n/a
      - :doc:`bank_route_floorplan`
+   * - B43p4
+     - hsp_bank
+     - probe: B42's RTL with the registers held at B41's places (commit f2bd987, ``register_seed_file``), synthesis to global route at four threads on cores 10 to 13; passes the route gate
+     - -13.79 (placement), -33.50 (tree), -120.85 (global route), -12.00 (after round 3)
+     - -0.08 (after round 3)
+     - +15.00 FF (after round 3)
+     - 112 (before repair)
+     - n/a
+     - n/a
+     - :doc:`bank_route_floorplan`
+   * - B43
+     - hsp_bank
+     - B42's RTL with the registers held at B41's places and the via stacks thinned over x = 66 to 97 um, y = 86 to 145 um (settings of commit 7dc52f4), synthesis to global route at four threads on cores 0 to 3, detailed route, threshold ECO without sizing or rerun (``VT_ECO_ROUTE_PASSES=0``), finish and views at fourteen threads on cores 0 to 13; sign-off with --record: SIGNOFF FAIL, 20 checks pass; setup (+12.0 ps) and port skew (41.1 ps) pass; IR (0.777 %) and shift hold at FF (-2.9 ps) fail; routing (138), LVS (18 shorts), DRC (10), slew (6 pins) and clock slew at TT (179.0 ps) miss
+     - -43.94 (placement), -26.74 (tree), -136.48 (global route), -3.04 (after round 3), -52.84 (routed, flow's extraction), +11.95 (after the threshold ECO), +11.96 (sign-off)
+     - 0.00
+     - +6.22 FF (after the threshold ECO); sign-off: func +4.9 FF, shift -2.9 FF
+     - 132 (before repair)
+     - 136 router markers after pass 20; sign-off: 138 violations, 18 LVS shorts, 10 DRC markers
+     - util 0.61 (sign-off)
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank

@@ -39,15 +39,15 @@ hsp_bank,bench_snoop_latency_bank2_cycles,9
 hsp_bank,bench_snoop_latency_bank3_cycles,9
 hsp_bank,bench_snoop_latency_cycles,9
 hsp_bank,bench_snoop_latency_spread_cycles,0
-hsp_bank,cell_area_um2,6538.62
+hsp_bank,cell_area_um2,6516.81
 hsp_bank,core_area_um2,22536
 hsp_bank,die_area_um2,23859.1
 hsp_bank,excepted_endpoints,0
 hsp_bank,exceptions,2
-hsp_bank,hold_slack_ns,0.006982
+hsp_bank,hold_slack_ns,-0.002867
 hsp_bank,period_ns,0.889
-hsp_bank,power_mw,57.5606
-hsp_bank,setup_slack_ns,0.010061
-hsp_bank,synth_cells,32480
-hsp_bank,timed_endpoints,32254
-hsp_bank,wire_length_um,524800
+hsp_bank,power_mw,57.3475
+hsp_bank,setup_slack_ns,0.011955
+hsp_bank,synth_cells,32368
+hsp_bank,timed_endpoints,32258
+hsp_bank,wire_length_um,519233
