@@ -41,8 +41,12 @@ set register_seed_file flow/hsp_bank/registers.places
 # The core grid's via stacks are thinned over the band above the second data channel
 # (flow/scripts/pdn_thin.tcl, on every other rail), where B41 left 60 of its 128 markers (y up to
 # 140 um) and B34 and B37 most of theirs. On B34's placement the thinning took the router to 24
-# markers (B40) and, with the corner tracks, to 10 (B39), against 106 and 44 without it.
-set pdn_via_thinning {{66 86 97 145}}
+# markers (B40) and, with the corner tracks, to 10 (B39), against 106 and 44 without it. Over
+# x = 66 to 97 um, y = 86 to 145 um (B43) it left 71 of the router's last 136 markers at the two
+# strap pairs just east of it (x = 100.9 and 106.3 um, y = 130 to 140 um), and sign-off's IR drop
+# missed at its south edge (0.777 % at x = 79.2 um, y = 87.8 um, where the rows between the SRAM
+# halos are fed only by the straps), so the region reaches x = 110 um and starts at y = 92 um.
+set pdn_via_thinning {{66 92 110 145}}
 set mouth_spacing_sites 4
 set mouth_overhang_um 8.0
 # the read output registers stand from this far in from the crossbar edge (global_place.tcl)
