@@ -148,7 +148,8 @@ Status
 Both levels have a routed, finished layout and a full sign-off run. The bank's recorded run is
 B43, the bank's present RTL (all four tag port repairs) with the flow and settings of commit
 7dc52f4 (sign-off with ``--record``: SIGNOFF FAIL, 20 checks passing, IR and the shift hold at FF
-failed; its misses are now the pending rows; record "Runs B42 and B43" in
+failed; its misses are now the pending rows, and a second run with them on commit 80199b3 gave
+SIGNOFF OPEN with 21 checks passing; record "Runs B42 and B43" in
 ``runs/bank_route_floorplan.rst``). Before it, B41 (the RTL before the last repair) was signed off
 on commit 5782864 with 22 checks passing, and SIGNOFF OPEN on commit 7635e2a. The top has not been
 rebuilt on either: T34, the top of the present RTL, stands at global route on B41's views. The top's latest full run is T30b (sign-off on commit 8f25e13,

@@ -48,7 +48,8 @@ Closed:
 - RTL of both levels, with the tag port's second yield flag (commit 323a38c) and its test, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit e0a0aac (16.6 minutes on four cores, beside layout runs); the commits after it change flow settings and scripts that CI runs only through the bank's placement, records, documents and this README.
 - RTL freeze at commit 64a0af3, with two changes after it, each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5, record "RTL change after freeze" in `runs/top_placement.rst`), and the bank repairs of commit 842b211 (record "Run B41" in `runs/bank_route_floorplan.rst`).
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B41's final netlist (7,389 flops, 2,104 cycles), and the four-state reset simulation passes on B41's RTL and synthesized netlist. The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
-- The bank's sign-off run B41 (commit 5782864; SIGNOFF OPEN on 7635e2a, 23 checks with `record`): lock, placement, size, design, structure, grid, equiv, parasitics, corners, slack (setup and hold in both modes at every corner), crossings, coverage, bench, macros, power, rtl, gatesim, IR, mutants (30 of 30 and 20 of 20), exceptions, constrained and sdc pass; routing, DRC, LVS, slew and clock slew are the misses on the pending list.
+- The bank's sign-off run B43 (the present RTL; flow and settings of commit 7dc52f4; SIGNOFF OPEN with its pending rows on commit 80199b3, 21 checks): lock, placement, size, design, structure, grid, equiv, parasitics, corners, crossings, coverage, bench, macros, power, rtl, gatesim, mutants, exceptions, constrained, sdc and record pass; routing, IR, DRC, LVS, shift hold, slew and clock slew are the misses on the pending list.
+- The bank's sign-off run B41 (the RTL before the last repair; commit 5782864; SIGNOFF OPEN on 7635e2a, 23 checks with `record`): lock, placement, size, design, structure, grid, equiv, parasitics, corners, slack (setup and hold in both modes at every corner), crossings, coverage, bench, macros, power, rtl, gatesim, IR, mutants (30 of 30 and 20 of 20), exceptions, constrained and sdc pass; routing, DRC, LVS, slew and clock slew are the misses on the pending list.
 - The top's sign-off run on T30b (commit 8f25e13): 20 checks pass; every miss stands on the pending list with T30b's figure.
 - Hand-off views: the bank's Liberty views carry a setup and a hold arc on every input, `scan_en` included (B41's SS view: all 666 inputs), and the hand-off SDC files stand alone.
 - Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift, SLVT share, clock insertion and skew, four-state reset simulation, per-bank latency, scan link length in the floorplan check, flat timing and flat IR drop (the top's grid against the top's 2.5 %, the flat drop against 3 %).
