@@ -77,7 +77,6 @@ These scripts are in the tree but in neither level's flow or CI; the commit name
 | Script | What it did | Last run |
 |---|---|---|
 | `flow/scripts/eco.tcl`, `flow/scripts/extract.tcl` | ECO round after routing (make stage `5_3_eco`, which no later stage reads): design, setup and hold repair on the routed database, then the router over the kept wires | commit 0e714f5 on B31's threshold ECO (B32, B32v); on T30b (T30c), stopped in its first router pass |
-| `flow/scripts/pdn_thin.tcl` | thins the M5 strap pairs' via stacks over a window (setting `pdn_via_thinning`, which the bank does not set) | commits 5419f22 (B39) and 78b122e (B40); pads removed since, shown by `check_power_grid` on the floorplan stage only |
 | `scripts/regfile_front.tcl` | counts the cells in front of the slot table's pin edge | commit 5b0cba1 on T30b |
 
 ## Layout of the repository
