@@ -526,6 +526,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 136 router markers after pass 20; sign-off: 138 violations, 18 LVS shorts, 10 DRC markers
      - util 0.61 (sign-off)
      - :doc:`bank_route_floorplan`
+   * - B44
+     - hsp_bank
+     - B43's flow with the via thinning over x = 66 to 110 um, y = 92 to 145 um (commit d8c3dbb), from synthesis at twelve threads on cores 0 to 11; stopped with the session in its global route's repair rounds
+     - -28.47 (placement), -97.39 (global route), +1.26 (after round 1's setup repair)
+     - n/a
+     - -62.28 (global route, before hold repair)
+     - 98 (before repair)
+     - n/a
+     - n/a
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank

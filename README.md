@@ -6,13 +6,13 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The routed bank of run B43, the bank's present RTL (`runs/runs.rst`, M3 to M5 shown, as the finish stage draws it; B41's is `runs/hsp_bank_final.png`): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The routed top of runs T30 and T30b is in `runs/akola_hsp_t30_final.png`, the placed top in `runs/akola_hsp_place.png`.
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS. The sign-off figures below come from B43's sign-off (the bank's present RTL, flow and settings of commit 7dc52f4), B41's on commit 5782864 (the bank before the last repair) and T30b's on commit 8f25e13 (the top, on banks before any repair). The top of the present RTL (T34) has no sign-off yet. The bench, coverage and mutant figures come from the CI runs on e0a0aac and d9a21bb, which gave the same figures. This README is at the commit that carries it.
+**Status: not signed off.** Neither level has a SIGNOFF PASS. The sign-off figures below come from B43's sign-off (the bank's present RTL, flow and settings of commit 7dc52f4), B41's on commit 5782864 (the bank before the last repair) and T30b's on commit 8f25e13 (the top, on banks before any repair). The top of the present RTL (T34) has no sign-off yet. The bench, coverage and mutant figures come from the CI runs on e0a0aac, d9a21bb and 03f3b41, which gave the same figures. This README is at the commit that carries it.
 
 - The bank's tag port was repaired once more (commit 323a38c). A refetch won every contest against a lookup, so while the host's SnpInvs recalled a bank's lines as fast as they were refetched, a lookup of that bank never entered, and then the schedule port stopped. A refetch that wins over a waiting lookup now gives way to it at the next contest, as a snoop already did. The top bench's `storm` run has a new scenario, "lookup under refetches": it fails on b759e46 (17 FETCHes never read) and passes on 323a38c (all read within 42 edges). The bank chapter's Tag port section states both yield flags. Bench, coverage and mutants pass at both levels with the workload's figures unchanged.
 - The three bank repairs before it (commit 842b211: the release check, the snoop's yield flag, held-snoop order) are in B41's layout as well. The bank with all four repairs was laid out in B43:
   - B42 used B41's settings. Its global route stopped at the route gate, and three more placements of the same netlist overflowed global routing on 112 to 377 edges (B41: 77).
   - B43 holds the registers at B41's places (`register_seed_file`, `flow/hsp_bank/registers.places`) and thins the strap pairs' via stacks over the band above the second data channel (`pdn_via_thinning`). It passed the gate at -3.0 ps setup and +15.0 ps hold, with 132 overflowed edges, and was routed, taken through the threshold ECO (swaps only), finished, given its views and signed off with `--record`: SIGNOFF FAIL with 20 checks passing; with its misses on the pending list (commit 80199b3), a second run gave SIGNOFF OPEN with 21. Setup (+12.0 ps at SS) and port-register skew (41.1 ps) pass. IR fails at 0.777 % on VDD (B41: 0.257 %), at the south edge of the thinned region, and hold in shift at FF fails by 2.9 ps on one scan link. Routing (138 violations), LVS (18 shorts), DRC (10), slew (6 pins) and clock slew at TT (179.0 ps) miss. B43 is not better than B41, and neither reaches B37e's figures. Record: "Runs B42 and B43" in `runs/bank_route_floorplan.rst`, excerpt in `runs/hsp_bank_b43_signoff.txt`.
-  - B44 (commit d8c3dbb) takes the thinning to x = 110 um and starts it at y = 92 um, for B43's markers east of it and its IR miss at its south edge. It was started from synthesis at the end of the session and has no result here.
+  - B44 (commit d8c3dbb) takes the thinning to x = 110 um and starts it at y = 92 um, for B43's markers east of it and its IR miss at its south edge. Its global route overflowed 98 edges before repair (B43: 132), and the session ended during its repair rounds.
 - The top with the present RTL (T34) was taken to global route on B41's routed views: -198.5 ps setup and -84.9 ps hold after repair, 48 overflowed edges. Its detailed route has to read the routed bank's abstract (`REFRESH_BLOCK_VIEWS=1`), and none of that has run. The worst paths are T30's and T33's: data and clock wires across the bank columns, which no stage can repeat (record T34 in `runs/top_placement.rst`). The latest top sign-off is still T30b's, on the bank RTL before any repair.
 - The threshold ECO's rerun of the router now retries when the router stops with `DRT-1231`, after destroying the wires of the named cell's nets. On B41's route the retry gets past the stop, but sixteen passes left 370 markers against the 128 it started from, so the bank's runs take the ECO without the rerun (`VT_ECO_ROUTE_PASSES=0`).
 - Hand-off: the bank's Liberty views carry a setup arc on `scan_en` (B41's SS view: all 666 inputs), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). The functional SS file written from B41 gave the flow's +10.06 ps with the sign-off installation hidden. `make handoff` has not been run end to end, and no top view has been written from a top on the repaired bank.
@@ -46,7 +46,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, with the tag port's second yield flag (commit 323a38c) and its test, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit d9a21bb (31.4 minutes on two cores, beside layout runs; on e0a0aac 16.6 minutes on four); the commits after it change records, documents, the pending rows, this README and the bank's via-thinning region, which CI runs only through the bank's placement.
+- RTL of both levels, with the tag port's second yield flag (commit 323a38c) and its test, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit 03f3b41 (on three cores, beside a layout run; on d9a21bb 31.4 minutes on two, on e0a0aac 16.6 minutes on four); the commits after it change only records and this README.
 - RTL freeze at commit 64a0af3, with two changes after it, each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5, record "RTL change after freeze" in `runs/top_placement.rst`), and the bank repairs of commit 842b211 (record "Run B41" in `runs/bank_route_floorplan.rst`).
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B41's final netlist (7,389 flops, 2,104 cycles), and the four-state reset simulation passes on B41's RTL and synthesized netlist. The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
 - The bank's sign-off run B43 (the present RTL; flow and settings of commit 7dc52f4; SIGNOFF OPEN with its pending rows on commit 80199b3, 21 checks): lock, placement, size, design, structure, grid, equiv, parasitics, corners, crossings, coverage, bench, macros, power, rtl, gatesim, mutants, exceptions, constrained, sdc and record pass; routing, IR, DRC, LVS, shift hold, slew and clock slew are the misses on the pending list.
