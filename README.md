@@ -46,7 +46,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, with the tag port's second yield flag (commit 323a38c) and its test, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit 03f3b41 (on three cores, beside a layout run; on d9a21bb 31.4 minutes on two, on e0a0aac 16.6 minutes on four); the commits after it change only records and this README.
+- RTL of both levels, with the tag port's second yield flag (commit 323a38c) and its test, the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels, and every mutant of the bank's draw is caught. `.ci/run` passed in a fresh clone with an empty HOME on commit 03f3b41 (22.9 minutes on three cores, beside a layout run; on d9a21bb 31.4 minutes on two, on e0a0aac 16.6 minutes on four); the commits after it change only records and this README.
 - RTL freeze at commit 64a0af3, with two changes after it, each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5, record "RTL change after freeze" in `runs/top_placement.rst`), and the bank repairs of commit 842b211 (record "Run B41" in `runs/bank_route_floorplan.rst`).
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B41's final netlist (7,389 flops, 2,104 cycles), and the four-state reset simulation passes on B41's RTL and synthesized netlist. The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
 - The bank's sign-off run B43 (the present RTL; flow and settings of commit 7dc52f4; SIGNOFF OPEN with its pending rows on commit 80199b3, 21 checks): lock, placement, size, design, structure, grid, equiv, parasitics, corners, crossings, coverage, bench, macros, power, rtl, gatesim, mutants, exceptions, constrained, sdc and record pass; routing, IR, DRC, LVS, shift hold, slew and clock slew are the misses on the pending list.
