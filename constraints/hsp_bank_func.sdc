@@ -37,8 +37,12 @@ set_output_delay {*}$outside -min -25 $crossbar_outputs
 set_output_delay {*}$outside -max 540 $read_outputs
 set_output_delay {*}$outside -min -25 $read_outputs
 
-# scan ports carry the crossbar budget here, so that the flow, which leaves scan_en free, times them
+# scan ports carry the crossbar budget here, so that the flow, which leaves scan_en free, times them;
+# the scan inputs' hold takes the shift mode's minimum input delay (0), the tighter of the two, so
+# that the flow's hold repair covers their shift paths (run B43 missed one at FF by 2.9 ps with 15
+# here); scan_en is held by case analysis in both sign-off modes
 set_input_delay {*}$outside -max 195 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$outside -min 15 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 15 [get_ports {scan_en}]
 set_output_delay {*}$outside -max 125 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min -25 [get_ports {scan_out*}]

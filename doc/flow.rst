@@ -205,10 +205,10 @@ variable                                ``hsp_bank``                      use
 ``vt_eco_slew_sizing``                  1                                 drivers sized up on the routed layout
                                                                           where a flavour left a net over the
                                                                           slew target (optional)
-``vt_eco_route_passes``                 see the bank's settings           detailed-router passes on the routed
+``vt_eco_route_passes``                 0 (bank)                          detailed-router passes on the routed
                                                                           database in the threshold ECO's second
                                                                           session (optional; 5 where cells were
-                                                                          sized)
+                                                                          sized; 0 sizes nothing)
 ``synth_blackboxes``                    not set                           modules kept as black boxes, such as a
                                                                           hardened block (optional)
 ``scan_first_port``                     not set (0)                       index of the first scan port of the level's
@@ -1090,8 +1090,9 @@ the global route's guides for every net, so its first pass works over the whole 
 routed database (128 markers) with B41's swaps and sizes it left 731 markers, and the next
 thirteen passes took them only to 370 (probe in the record of B42), while on B37's route the
 rerun had gone from 229 after its first pass to 9 after its sixteenth. On a route like B41's the
-rerun therefore loses more than it mends, and a run that takes the threshold ECO without it sets
-``VT_ECO_ROUTE_PASSES=0`` and says so in its record. If the router stops with
+rerun therefore loses more than it mends, and the bank takes the threshold ECO without it
+(``vt_eco_route_passes`` 0 in its settings, or ``VT_ECO_ROUTE_PASSES=0`` from the environment):
+flavour swaps only, nothing sized, no wire changed. If the router stops with
 ``DRT-1231`` (a pin without an access point), the wires of every net of the cell that its
 message names are destroyed and it runs again, up to ``vt_eco_route_attempts`` times (8 by
 default); the pin is read from the router's own output, kept by ``utl::teeStringBegin``, and the

@@ -319,15 +319,17 @@ module hsp_tag_pipe #(
     assign lookup_request = look_head_valid && fetch_available && !replay_waiting &&
                             !set_busy(look_head_set, read_valid, read_set, data_valid, data_set);
 
-    // a snoop that wins over a waiting refetch or lookup gives way to it at the next contest, and a
-    // refetch that wins over a waiting lookup gives way to the lookup at the next contest
-    logic snoop_yield;
+    // A requester that an op passes over at a contest keeps a claim until it enters: a snoop gives
+    // way to a refetch or lookup that holds a claim, and a refetch to a lookup that holds one.
+    // The refetch register and the lookup head leave only by entering, so a claim is always that
+    // of the op that was passed over, whatever ops of other sets enter between the contests.
+    logic refetch_claim;
+    logic lookup_claim;
     logic snoop_first;
-    logic refetch_yield;
     logic refetch_first;
 
-    assign snoop_first = snoop_request && !(snoop_yield && (refetch_request || lookup_request));
-    assign refetch_first = refetch_request && !(refetch_yield && lookup_request);
+    assign snoop_first = snoop_request && !(refetch_claim && refetch_request) && !(lookup_claim && lookup_request);
+    assign refetch_first = refetch_request && !(lookup_claim && lookup_request);
 
     assign grant_replay = !commit_writeback && replay_request;
     assign grant_snoop = !commit_writeback && !replay_request && snoop_first;
@@ -336,17 +338,17 @@ module hsp_tag_pipe #(
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            snoop_yield <= 1'b0;
-            refetch_yield <= 1'b0;
+            refetch_claim <= 1'b0;
+            lookup_claim <= 1'b0;
         end else begin
-            if (grant_snoop && (refetch_request || lookup_request))
-                snoop_yield <= 1'b1;
-            else if (grant_refetch || grant_lookup)
-                snoop_yield <= 1'b0;
-            if (grant_refetch && lookup_request)
-                refetch_yield <= 1'b1;
+            if (grant_snoop && refetch_request)
+                refetch_claim <= 1'b1;
+            else if (grant_refetch)
+                refetch_claim <= 1'b0;
+            if ((grant_snoop || grant_refetch) && lookup_request)
+                lookup_claim <= 1'b1;
             else if (grant_lookup)
-                refetch_yield <= 1'b0;
+                lookup_claim <= 1'b0;
         end
     end
     assign grant_any = grant_replay || grant_snoop || grant_refetch || grant_lookup;

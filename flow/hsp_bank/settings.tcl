@@ -116,8 +116,11 @@ set vt_eco_slew_sizing 1
 # from 106 to 60, and a second one of twelve to 40, all of the 40 at the second data channel's top
 # corners; the detailed route's own passes 17 to 20 had held at 116 to 106. The router's pass 17
 # rips up more than the others: in B34r's rerun of twenty passes it took the markers from 37 to
-# 111, and the last passes left 80, so the rerun stops after sixteen.
-set vt_eco_route_passes 16
+# 111, and the last passes left 80, so the rerun stopped after sixteen. On B41's routed database
+# the rerun's first pass took the markers from 128 to 731, and sixteen passes ended at 370, so the
+# bank takes the ECO without a rerun (run B43 on): flavour swaps only, nothing sized, no wire
+# changed.
+set vt_eco_route_passes 0
 
 # ECO round (flow/scripts/eco.tcl), run on its own after the threshold ECO (ECO_SOURCE_LEVEL in
 # flow/flow.mk) and not part of the bank's flow: the SRAM clock buffers move beside a strap, the

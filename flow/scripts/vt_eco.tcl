@@ -216,9 +216,12 @@ if {[info exists vt_eco_slew_target_ps]} {
 }
 # drivers sized up where a faster flavour was not enough, where a level asks for it
 # (vt_eco_slew_sizing, flow/scripts/slew_size.tcl); a size that opens a hold miss is taken back
-# VT_ECO_ROUTE_PASSES=0 in the environment leaves every wire as routed, so nothing is sized then
+# No rerun of the router (VT_ECO_ROUTE_PASSES=0 in the environment, or a level's
+# vt_eco_route_passes of 0, read as flow/scripts/vt_eco_apply.tcl reads them) leaves every wire as
+# routed, so nothing is sized then
 set slew_sizes {}
-set no_rerun [expr {[info exists ::env(VT_ECO_ROUTE_PASSES)] && $::env(VT_ECO_ROUTE_PASSES) == 0}]
+set no_rerun [expr {([info exists ::env(VT_ECO_ROUTE_PASSES)] ? $::env(VT_ECO_ROUTE_PASSES)
+                     : ([info exists vt_eco_route_passes] ? $vt_eco_route_passes : 5)) == 0}]
 if {[info exists vt_eco_slew_sizing] && $vt_eco_slew_sizing && [info exists vt_eco_slew_target_ps] && !$no_rerun} {
     source flow/scripts/slew_size.tcl
     set sized_from {}
