@@ -63,12 +63,15 @@ One op a cycle uses the tag port. The arbiter grants in this order of priority, 
 
 A replay and a snoop enter only while the bank holds an ``rsp_`` credit, and a snoop also needs a free hold queue place. Places are counted as the held entries plus the snoops in the read and data stages. A refetch and a lookup enter only while the bank holds a ``fetch_`` credit. The credit is taken at the tag port and given back at commit when the op sends nothing on that channel (a lookup that hits or is refused, a snoop or replay that is held).
 
-Two yield flags bound the order of priority, so that no requester is held back indefinitely:
+Two claim flags bound the order of priority, so that no requester is held back indefinitely:
 
-- A snoop contest is a cycle in which no write-back or replay takes the port and both a snoop and a refetch or lookup can enter. A snoop that wins a snoop contest sets the snoop's yield flag. While the flag is set, the next snoop contest goes to the refetch or lookup, and the flag is cleared whenever a refetch or a lookup enters. Snoops therefore never win two snoop contests in a row.
-- A refetch contest is a cycle in which the refetch or lookup goes ahead of any snoop and both a refetch and a lookup can enter. A refetch that wins a refetch contest sets the refetch's yield flag. While the flag is set, the next refetch contest goes to the lookup, and the flag is cleared whenever a lookup enters. Refetches therefore never win two refetch contests in a row.
+- The refetch's claim is set when a snoop enters while the refetch can enter too (the snoop passes over it), and it is cleared when the refetch enters.
+- The lookup's claim is set when a snoop or a refetch enters while the lookup at the head of its queue can enter too, and it is cleared when that lookup enters.
+- A snoop does not enter while a refetch or lookup that holds a claim can enter, and a refetch does not enter while a lookup that holds a claim can enter.
 
-Replays are bounded by the snoops held before them. A requester that was passed over keeps its claim until it enters, so an op that keeps asking enters within a few contests, while ops of other sets go on.
+The refetch candidate register and the head of the lookup queue change only when their op enters, so a claim always belongs to the op that was passed over. Ops of other sets that enter between two contests, while the claimant's set is interlocked, leave its claim in place.
+
+Replays are bounded by the snoops held before them. A requester that was passed over keeps its claim until it enters, so an op that keeps asking enters within a few contests, while ops of other sets go on: snoops never win two contests in a row against the same waiting refetch or lookup, nor refetches against the same waiting lookup.
 
 Snoops and lookups from the input queues do not enter while the hold queue has an entry that may replay (valid, first, go and not busy) but is not yet in the replay candidate register. This keeps a snoop to a line that a replay has just freed from being answered ahead of the line's next held snoop.
 

@@ -252,6 +252,9 @@ module akola_hsp_tb;
   bit recalls = 1'b0;
   logic [45:0] recall_line [24];
   longint recall_sent [24];
+  bit stage_stream = 1'b0;
+  logic [45:0] stream_line [4];
+  int stream_sent = 0;
 
   // measurement
   bit window_on = 1'b0;
@@ -1059,6 +1062,13 @@ module akola_hsp_tb;
     end
   endfunction
 
+  // STAGEs of the four stream lines in turn, one queued at every chance
+  function automatic void generate_stage_stream();
+    if (sched_queue.size() != 0) return;
+    sched_queue.push_back(stage_packet(stream_line[stream_sent % 4]));
+    stream_sent++;
+  endfunction
+
   // SnpData to one line, one every set_snoop_gap cycles, or queued at every chance when the gap is 0
   function automatic void generate_set_snoops();
     int uqid;
@@ -1182,6 +1192,7 @@ module akola_hsp_tb;
       if (gen_mode == 2) generate_random();
       if (set_snoops) generate_set_snoops();
       if (recalls) generate_recalls();
+      if (stage_stream) generate_stage_stream();
     end
 
     drive_credits();
@@ -1885,6 +1896,7 @@ module akola_hsp_tb;
     run_set_snoops_release(3, 13, 113);
     run_set_snoops_lookup(200);
     run_refetch_lookup(300);
+    run_refetch_set_snoops(300);
   endtask
 
   // retries and new lookups taking turns at the lookup register
@@ -1982,6 +1994,7 @@ module akola_hsp_tb;
     dump_state();
     set_snoops = 1'b0;
     recalls = 1'b0;
+    stage_stream = 1'b0;
     expect_version.delete();
     do_reset(10);
     quiesce(4000, label);
@@ -2174,6 +2187,92 @@ module akola_hsp_tb;
     ready_level = 1'b1;
     wait_until_idle(4000, label);
     for (int k = 0; k < 17; k++) check_reads(late_line[k], 1, label);
+  endtask
+
+  // 12 lines of bank 0 fill the east output queue (line_ready low), so that a line L of bank 1,
+  // set 10, stays bound once filled; four lines of bank 1 in sets 20 to 35 are staged. A SnpInv
+  // to L (RspIHitSE) leaves its refetch waiting while SnpData to an absent line of set 10 are
+  // queued at every chance and STAGEs of the four staged lines (hits) are sent at every chance.
+  // L must be read again within `bound` edges of the SnpInv's answer while both streams go on.
+  task automatic run_refetch_set_snoops(input int bound);
+    logic [45:0] east_line [12];
+    logic [45:0] l_line;
+    logic [45:0] stage_line [4];
+    bit [15:0] allowed;
+    longint answered_at;
+    int uqid;
+    int waited;
+    int answered;
+    int staged;
+    string label;
+    label = "refetch under set snoops and staging";
+    host_latency_min = 8;
+    host_latency_max = 8;
+    ready_level = 1'b0;
+    do_reset(10);
+    case_reads.delete();
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd0));
+    for (int k = 0; k < 12; k++) begin
+      east_line[k] = line_build(38'(64'h4c000 + 64'(k)), 6'(2 * k + 1), 2'd0);
+      push_fetch(1 + k, east_line[k]);
+    end
+    l_line = set_line(2);
+    push_fetch(0, l_line);
+    for (int k = 0; k < 4; k++) begin
+      stage_line[k] = line_build(38'(64'h4c100 + 64'(k)), 6'(20 + 5 * k), 2'd1);
+      sched_queue.push_back(stage_packet(stage_line[k]));
+    end
+    waited = 0;
+    forever begin
+      bit all_filled;
+      all_filled = last_fill_d.exists(l_line);
+      for (int k = 0; k < 12; k++) if (!last_fill_d.exists(east_line[k])) all_filled = 1'b0;
+      for (int k = 0; k < 4; k++) if (!last_fill_d.exists(stage_line[k])) all_filled = 1'b0;
+      if (all_filled) break;
+      @(negedge clk);
+      if (++waited > 1000) begin
+        report_error($sformatf("%s: lines not filled within 1000 edges", label));
+        recover(label);
+        return;
+      end
+    end
+    wait_cycles(40);
+    allowed = '0;
+    allowed[RSP_IHITSE] = 1'b1;
+    uqid = allocate_uqid();
+    expect_code[uqid] = allowed;
+    push_snoop(SNP_INV, l_line, uqid);
+    for (int k = 0; k < 4; k++) stream_line[k] = stage_line[k];
+    stream_sent = 0;
+    set_snoop_line = set_line(1);
+    set_snoop_gap = 0;
+    set_snoops = 1'b1;
+    stage_stream = 1'b1;
+    wait_response(uqid, 300, label);
+    answered_at = cycle;
+    expect_version[0] = line_version(l_line);
+    waited = 0;
+    while (!(case_reads.exists(l_line) && case_reads[l_line] >= 2) && waited <= bound) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(case_reads.exists(l_line) && case_reads[l_line] >= 2)) begin
+      report_error($sformatf("%s: L not read again within %0d edges of its RspIHitSE, while the snoops and STAGEs went on", label, bound));
+      recover(label);
+      return;
+    end
+    answered = answered_between(set_line(1), answered_at, cycle);
+    staged = stream_sent;
+    $display("%s: L read again %0d edges after its RspIHitSE; %0d snoops answered and %0d STAGEs queued since the SnpInv", label, waited, answered, staged);
+    if (answered < waited / 6) report_error($sformatf("%s: only %0d snoops answered in %0d edges, the snoops did not go on", label, answered, waited));
+    if (staged < waited / 4) report_error($sformatf("%s: only %0d STAGEs taken in %0d edges, the STAGEs did not go on", label, staged, waited));
+    set_snoops = 1'b0;
+    stage_stream = 1'b0;
+    ready_level = 1'b1;
+    wait_until_idle(4000, label);
+    check_reads(l_line, 2, label);
+    for (int k = 0; k < 12; k++) check_reads(east_line[k], 1, label);
+    for (int k = 0; k < 4; k++) check_reads(stage_line[k], 1, label);
   endtask
 
   // line_ready high for the takes from edge `first` on, for `count` edges or for good when it is 0
