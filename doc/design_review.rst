@@ -26,7 +26,7 @@ The architecture plan was reviewed before design work by reads of the requiremen
      - Every snoop needed a fetch credit because it might recall. With the read limit at 1, or D2H request credits held back, snoops wait on reads and the block deadlocks.
      - high
      - A recall sets a refetch-pending flag. The bank sends refetches whenever it holds a fetch credit, so a snoop needs only a response credit.
-     - ``directed_b`` (read limit 1, request credits held back, snoops arriving), and the message model
+     - ``directed_b`` (read limit 1, request credits held back, snoops arriving), the ``storm`` scenario "claim without fetch credit" (a refetch that holds a claim but no fetch credit does not hold back snoops), and the message model
    * - R4
      - Reset with reads open at the host. Old fills land on reissued CQIDs and release another address's data. Credit counters stay live for the two cycles of the reset pipeline.
      - high

@@ -1897,6 +1897,7 @@ module akola_hsp_tb;
     run_set_snoops_lookup(200);
     run_refetch_lookup(300);
     run_refetch_set_snoops(300);
+    run_claim_without_credit(200);
   endtask
 
   // retries and new lookups taking turns at the lookup register
@@ -2273,6 +2274,123 @@ module akola_hsp_tb;
     check_reads(l_line, 2, label);
     for (int k = 0; k < 12; k++) check_reads(east_line[k], 1, label);
     for (int k = 0; k < 4; k++) check_reads(stage_line[k], 1, label);
+  endtask
+
+  // Request credits held back, so that bank 1's four fetch credits stay spent on four misses. A FETCH
+  // M of an absent line of bank 1, set 10, and the refetch R of a bound line L of that set (after a
+  // SnpInv, RspIHitSE) wait for a fetch credit while SnpData to another absent line of set 10 are
+  // queued at every chance. One request credit then frees one fetch credit: a snoop passes over M
+  // and R, which both hold claims then, and M takes the credit, so that R holds a claim that it
+  // cannot use. Snoops must still be answered, at least one in six edges, for `bound` edges while
+  // the request credits stay held back; then every line must be read.
+  task automatic run_claim_without_credit(input int bound);
+    logic [45:0] east_line [12];
+    logic [45:0] drain_line [32];
+    logic [45:0] miss_line [4];
+    logic [45:0] l_line;
+    logic [45:0] m_line;
+    bit [15:0] allowed;
+    longint spent_at;
+    int drains;
+    int uqid;
+    int waited;
+    int answered;
+    string label;
+    label = "claim without fetch credit";
+    host_latency_min = 8;
+    host_latency_max = 8;
+    ready_level = 1'b0;
+    do_reset(10);
+    case_reads.delete();
+    sched_queue.push_back(config_packet(REG_DRAIN_CYCLES, 32'd0));
+    for (int k = 0; k < 12; k++) begin
+      east_line[k] = line_build(38'(64'h4d000 + 64'(k)), 6'(2 * k + 1), 2'd0);
+      push_fetch(1 + k, east_line[k]);
+    end
+    l_line = set_line(4);
+    push_fetch(0, l_line);
+    waited = 0;
+    forever begin
+      bit all_filled;
+      all_filled = last_fill_d.exists(l_line);
+      for (int k = 0; k < 12; k++) if (!last_fill_d.exists(east_line[k])) all_filled = 1'b0;
+      if (all_filled) break;
+      @(negedge clk);
+      if (++waited > 1000) begin
+        report_error($sformatf("%s: lines not filled within 1000 edges", label));
+        recover(label);
+        return;
+      end
+    end
+    wait_cycles(40);
+
+    // no new request credits; the block's own are spent on reads of banks 2 and 3
+    req_cap = 0;
+    drains = req_given;
+    if (drains > 32) drains = 32;
+    for (int k = 0; k < drains; k++) begin
+      drain_line[k] = line_build(38'(64'h4d100 + 64'(k)), 6'(k), 2'(2 + k % 2));
+      push_fetch(13 + k, drain_line[k]);
+    end
+    waited = 0;
+    while (req_given != 0 || open_reads != 0) begin
+      @(negedge clk);
+      if (++waited > 1000) begin
+        report_error($sformatf("%s: the block's %0d request credits not spent within 1000 edges", label, drains));
+        req_cap = 32;
+        recover(label);
+        return;
+      end
+    end
+    wait_cycles(20);
+
+    // bank 1's fetch credits spent on four misses, whose reads wait
+    for (int k = 0; k < 4; k++) begin
+      miss_line[k] = line_build(38'(64'h4d200 + 64'(k)), 6'(41 + k), 2'd1);
+      push_fetch(50 + k, miss_line[k]);
+    end
+    wait_cycles(40);
+    m_line = set_line(5);
+    push_fetch(54, m_line);
+    allowed = '0;
+    allowed[RSP_IHITSE] = 1'b1;
+    uqid = allocate_uqid();
+    expect_code[uqid] = allowed;
+    push_snoop(SNP_INV, l_line, uqid);
+    set_snoop_line = set_line(1);
+    set_snoop_gap = 0;
+    set_snoops = 1'b1;
+    wait_response(uqid, 300, label);
+    expect_version[0] = line_version(l_line);
+    wait_cycles(40);
+
+    // one request credit: one read of bank 1 goes out and bank 1 gets one fetch credit back
+    req_cap = 1;
+    @(negedge clk);
+    req_cap = 0;
+    waited = 0;
+    while (!(case_reads.exists(miss_line[0]) || case_reads.exists(miss_line[1]) || case_reads.exists(miss_line[2]) || case_reads.exists(miss_line[3]))) begin
+      @(negedge clk);
+      if (++waited > 100) begin
+        report_error($sformatf("%s: no read of bank 1 within 100 edges of the request credit", label));
+        break;
+      end
+    end
+    spent_at = cycle;
+    wait_cycles(bound);
+    answered = answered_between(set_line(1), spent_at, cycle);
+    $display("%s: %0d snoops answered in the %0d edges after the fetch credit, M read %0d times, L %0d", label, answered, bound,
+             case_reads.exists(m_line) ? case_reads[m_line] : 0, case_reads.exists(l_line) ? case_reads[l_line] : 0);
+    if (answered < bound / 6) report_error($sformatf("%s: only %0d snoops answered in the %0d edges after bank 1's fetch credit was spent, the snoops waited for request credits", label, answered, bound));
+    set_snoops = 1'b0;
+    req_cap = 32;
+    ready_level = 1'b1;
+    wait_until_idle(4000, label);
+    check_reads(l_line, 2, label);
+    check_reads(m_line, 1, label);
+    for (int k = 0; k < 4; k++) check_reads(miss_line[k], 1, label);
+    for (int k = 0; k < 12; k++) check_reads(east_line[k], 1, label);
+    for (int k = 0; k < drains; k++) check_reads(drain_line[k], 1, label);
   endtask
 
   // line_ready high for the takes from edge `first` on, for `count` edges or for good when it is 0
