@@ -1214,10 +1214,13 @@ writes the same LEF byte for byte as the cleaned copy that T30 was routed on.
 
 A database keeps the abstract that it was built with. OpenROAD does not take a master's
 obstructions out (``dbBox_destroy`` leaves them), nor reads a LEF into a library that exists.
-``flow/scripts/refresh_views.tcl`` (not a stage; the route stage sources it when
-``REFRESH_BLOCK_VIEWS=1``) reads each view LEF from a copy under a library name of its own and
-swaps every instance of the old master to the new one of the same name, which keeps its place,
-orientation, connections and the module hierarchy. T30's global-route database was routed so. A
+``flow/scripts/refresh_views.tcl`` (not a stage; the route and finish stages source it when
+``REFRESH_BLOCK_VIEWS=1``) reads each view LEF from a copy under a library name of its own, one
+that the database does not hold yet, and swaps every instance of the old master to the new one
+of the same name, which keeps its place, orientation, connections and the module hierarchy.
+T30's global-route database was routed so. Read again at finishing, it puts a block's final
+abstract into a top that was routed on an earlier one of the same floorplan and pins, and
+finishing then destroys the masters that no instance uses. A
 first form wrote the database as DEF and read it back on the new views; that loses the module
 hierarchy, so that names such as ``u_read_tracker/cell_0`` stand flat with a slash, and the flow's
 timer found none of the units' nets in its own SPEF (STA-1650 after that route, whose threshold

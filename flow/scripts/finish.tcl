@@ -20,6 +20,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "finish: dont_touch lifted from $lifted cells"
 
+# hardened blocks' abstracts read again where their final views came after the route
+# (flow/scripts/refresh_views.tcl, REFRESH_BLOCK_VIEWS=1)
+if {[info exists ::env(REFRESH_BLOCK_VIEWS)] && $::env(REFRESH_BLOCK_VIEWS)} { source flow/scripts/refresh_views.tcl }
+
 # masters that no instance uses, shadowed by a used master of the same name
 # After flow/scripts/refresh_views.tcl the database holds a hardened block's old abstract beside
 # the new one, under the same name. Sign-off's LEF check read the first, unused one and found five

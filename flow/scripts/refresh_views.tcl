@@ -6,7 +6,7 @@
 # each view LEF named in extra_lefs is read from a copy under a library name of its own, and every
 # instance of the old master is swapped to the new one of the same name, which keeps its place,
 # orientation, connections and the design's hierarchy. The route stage sources this file when
-# REFRESH_BLOCK_VIEWS is 1. The old master stays in the database until finishing destroys it
+# REFRESH_BLOCK_VIEWS is 1, and so does finishing. The old master stays in the database until finishing destroys it
 # (flow/scripts/finish.tcl), since sign-off's LEF check reads the first master of a name.
 # A first form wrote the database as DEF and read it back on the new views. That loses the
 # module hierarchy: names such as u_read_tracker/cell_0 then stand flat with a slash, and the
@@ -16,7 +16,12 @@ set block [ord::get_db_block]
 foreach lef $extra_lefs {
     # the copy stays out of the level's folder, whose LEF files KLayout reads beside the DEF
     file mkdir [file join $out_dir refreshed_views]
-    set copy [file join $out_dir refreshed_views [file rootname [file tail $lef]]_views.lef]
+    # a library name that the database does not hold yet, so that views can be read again at a
+    # later stage too (finishing, where a block's final views came after the top's route)
+    set base [file rootname [file tail $lef]]_views
+    set name $base
+    for {set index 2} {[$db findLib $name] ne "NULL"} {incr index} { set name ${base}_$index }
+    set copy [file join $out_dir refreshed_views $name.lef]
     file copy -force $lef $copy
     read_lef $copy
     set lib [$db findLib [file rootname [file tail $copy]]]
