@@ -1897,7 +1897,7 @@ module akola_hsp_tb;
     run_set_snoops_lookup(200);
     run_refetch_lookup(300);
     run_refetch_set_snoops(300);
-    run_claim_without_credit(200);
+    for (int bank = 0; bank < 4; bank++) run_claim_without_credit(bank, 200);
   endtask
 
   // retries and new lookups taking turns at the lookup register
@@ -2276,14 +2276,14 @@ module akola_hsp_tb;
     for (int k = 0; k < 4; k++) check_reads(stage_line[k], 1, label);
   endtask
 
-  // Request credits held back, so that bank 1's four fetch credits stay spent on four misses. A FETCH
-  // M of an absent line of bank 1, set 10, and the refetch R of a bound line L of that set (after a
-  // SnpInv, RspIHitSE) wait for a fetch credit while SnpData to another absent line of set 10 are
-  // queued at every chance. One request credit then frees one fetch credit: a snoop passes over M
-  // and R, which both hold claims then, and M takes the credit, so that R holds a claim that it
-  // cannot use. Snoops must still be answered, at least one in six edges, for `bound` edges while
-  // the request credits stay held back; then every line must be read.
-  task automatic run_claim_without_credit(input int bound);
+  // Request credits held back, so that the bank's four fetch credits stay spent on four misses. A
+  // FETCH M of an absent line of the bank's set 10, and the refetch R of a bound line L of that set
+  // (after a SnpInv, RspIHitSE) wait for a fetch credit while SnpData to another absent line of set
+  // 10 are queued at every chance. One request credit then frees one fetch credit: a snoop passes
+  // over M and R, which both hold claims then, and M takes the credit, so that R holds a claim that
+  // it cannot use. Snoops must still be answered, at least one in six edges, for `bound` edges
+  // while the request credits stay held back; then every line must be read.
+  task automatic run_claim_without_credit(input int bank, input int bound);
     logic [45:0] east_line [12];
     logic [45:0] drain_line [32];
     logic [45:0] miss_line [4];
@@ -2296,7 +2296,7 @@ module akola_hsp_tb;
     int waited;
     int answered;
     string label;
-    label = "claim without fetch credit";
+    label = $sformatf("claim without fetch credit, bank %0d", bank);
     host_latency_min = 8;
     host_latency_max = 8;
     ready_level = 1'b0;
@@ -2307,7 +2307,7 @@ module akola_hsp_tb;
       east_line[k] = line_build(38'(64'h4d000 + 64'(k)), 6'(2 * k + 1), 2'd0);
       push_fetch(1 + k, east_line[k]);
     end
-    l_line = set_line(4);
+    l_line = line_build(38'(64'h4d400 + 64'(bank)), 6'd10, 2'(bank));
     push_fetch(0, l_line);
     waited = 0;
     forever begin
@@ -2329,7 +2329,7 @@ module akola_hsp_tb;
     drains = req_given;
     if (drains > 32) drains = 32;
     for (int k = 0; k < drains; k++) begin
-      drain_line[k] = line_build(38'(64'h4d100 + 64'(k)), 6'(k), 2'(2 + k % 2));
+      drain_line[k] = line_build(38'(64'h4d100 + 64'(k)), 6'(k), 2'(bank + 1 + k % 3));
       push_fetch(13 + k, drain_line[k]);
     end
     waited = 0;
@@ -2346,18 +2346,18 @@ module akola_hsp_tb;
 
     // bank 1's fetch credits spent on four misses, whose reads wait
     for (int k = 0; k < 4; k++) begin
-      miss_line[k] = line_build(38'(64'h4d200 + 64'(k)), 6'(41 + k), 2'd1);
+      miss_line[k] = line_build(38'(64'h4d200 + 64'(k)), 6'(41 + k), 2'(bank));
       push_fetch(50 + k, miss_line[k]);
     end
     wait_cycles(40);
-    m_line = set_line(5);
+    m_line = line_build(38'(64'h4d500 + 64'(bank)), 6'd10, 2'(bank));
     push_fetch(54, m_line);
     allowed = '0;
     allowed[RSP_IHITSE] = 1'b1;
     uqid = allocate_uqid();
     expect_code[uqid] = allowed;
     push_snoop(SNP_INV, l_line, uqid);
-    set_snoop_line = set_line(1);
+    set_snoop_line = line_build(38'(64'h4d600 + 64'(bank)), 6'd10, 2'(bank));
     set_snoop_gap = 0;
     set_snoops = 1'b1;
     wait_response(uqid, 300, label);
@@ -2372,16 +2372,16 @@ module akola_hsp_tb;
     while (!(case_reads.exists(miss_line[0]) || case_reads.exists(miss_line[1]) || case_reads.exists(miss_line[2]) || case_reads.exists(miss_line[3]))) begin
       @(negedge clk);
       if (++waited > 100) begin
-        report_error($sformatf("%s: no read of bank 1 within 100 edges of the request credit", label));
+        report_error($sformatf("%s: no read of the bank within 100 edges of the request credit", label));
         break;
       end
     end
     spent_at = cycle;
     wait_cycles(bound);
-    answered = answered_between(set_line(1), spent_at, cycle);
+    answered = answered_between(set_snoop_line, spent_at, cycle);
     $display("%s: %0d snoops answered in the %0d edges after the fetch credit, M read %0d times, L %0d", label, answered, bound,
              case_reads.exists(m_line) ? case_reads[m_line] : 0, case_reads.exists(l_line) ? case_reads[l_line] : 0);
-    if (answered < bound / 6) report_error($sformatf("%s: only %0d snoops answered in the %0d edges after bank 1's fetch credit was spent, the snoops waited for request credits", label, answered, bound));
+    if (answered < bound / 6) report_error($sformatf("%s: only %0d snoops answered in the %0d edges after the bank's fetch credit was spent, the snoops waited for request credits", label, answered, bound));
     set_snoops = 1'b0;
     req_cap = 32;
     ready_level = 1'b1;
