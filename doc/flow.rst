@@ -147,6 +147,11 @@ variable                                ``hsp_bank``                      use
 ``sdc_file``                            constraints/hsp_bank_func.sdc     constraints of the flow
 ``flow_free_ports``                     scan_en                           ports whose case analysis the flow removes
 ``core_utilization``                    0.54                              starting utilization of the core
+``core_size_um``                        150.120 x 150.120 (bank)          fixed core outline, which the top's
+                                                                          floorplan was built on; the floorplan
+                                                                          stops if the cells fill more than
+                                                                          ``core_utilization`` plus
+                                                                          ``core_utilization_slack`` (0.02)
 ``core_margin_um``                      2.16                              die edge to core edge
 ``macro_halo_um``                       2.0                               rows cut around every macro
 ``tap_distance_um``                     25                                tap cell distance

@@ -34,9 +34,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set core_width [snap $core_side $site_width]
-set core_height [snap $core_side $row_height]
+if {[info exists core_size_um]} {
+    # a fixed outline (settings.tcl), held to the planned starting utilization
+    lassign $core_size_um core_width core_height
+    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+    puts [format "floorplan: fixed core, utilization %.3f (planned %.2f)" $utilization $core_utilization]
+    if {$utilization > $core_utilization + $core_utilization_slack} {
+        error [format "floorplan: the cells fill %.3f of the fixed core, more than %.2f + %.2f" $utilization $core_utilization $core_utilization_slack]
+    }
+} else {
+    set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+    set core_width [snap $core_side $site_width]
+    set core_height [snap $core_side $row_height]
+}
 set core_x $core_margin_um
 set core_y $core_margin_um
 set die_width [snap [expr {$core_width + 2 * $core_margin_um}] 0.048]

@@ -14,6 +14,14 @@ set flow_free_ports {scan_en}
 
 # floorplan
 set core_utilization 0.54
+# The bank's outline is fixed, since the top's floorplan places the banks and their pins: a core
+# sized from each synthesis moved with the netlist (B45's 1.5 um2 less cell area gave a core
+# 0.108 um narrower, a die 154.368 um wide against the 154.464 um that the top was built on). The
+# core is that of B41 to B44, sized at 0.54 from B41's netlist; the floorplan reports the
+# utilization that the cells give it and stops if that passes core_utilization by more than
+# core_utilization_slack.
+set core_size_um {150.120 150.120}
+set core_utilization_slack 0.02
 set block_tag_channel 1
 set core_margin_um 2.16
 set macro_halo_um 2.0
