@@ -536,6 +536,26 @@ One row for each implementation run that reached a stage worth recording. Timing
      - n/a
      - n/a
      - :doc:`bank_route_floorplan`
+   * - B45
+     - hsp_bank
+     - the RTL of commit 362f3a9 (the tag port's claims; scan inputs' shift hold in the flow's SDC; threshold ECO without rerun) through B44's settings, seven threads on cores 0 to 6, to views; not signed off, since its core, sized from its netlist, came out 96 nm narrower than the outline the top was built on
+     - -9.06 (placement), -25.72 (tree), -108.37 (global route), +4.94 (after round 3), -31.39 (routed, flow's extraction), +10.01 (after the threshold ECO)
+     - n/a
+     - +36.19 (placement), -17.51 (global route), +15.07 (after round 3), +5.31 FF (after the threshold ECO)
+     - 246 (before repair)
+     - 173 router markers after 20 passes (60 at the strap pairs at x = 79.4 and 84.8 um, 31 at the last data SRAM)
+     - 32,311 cells at synthesis; core 150.012 x 150.120 um
+     - :doc:`bank_route_floorplan`
+   * - B46
+     - hsp_bank
+     - B45 with the bank's core fixed at 150.120 x 150.120 um (commit afae5ec), thirteen threads on cores 0 to 12
+     - see the record
+     - n/a
+     - see the record
+     - see the record
+     - see the record
+     - core 150.120 x 150.120 um
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank
@@ -909,11 +929,11 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`top_placement`
    * - T34
      - akola_hsp
-     - the top of commit 954c25a (both tag port repairs) on B41's routed bank views, synthesis to global route at seven threads on cores 8 to 14, in a build folder of its own; to be routed on the next routed bank's abstract
+     - the top of commit 954c25a (both tag port repairs) on B41's routed bank views, synthesis to global route at seven threads on cores 8 to 14, in a build folder of its own; detailed route on B43's abstract (``REFRESH_BLOCK_VIEWS=1``, route script of 362f3a9), seven threads on cores 7 to 13, 2 h 8 min; threshold ECO and finishing wait for a bank view of the present RTL with the top's outline (B46)
      - -33.11 (placement), +5.91 (tree), -287.05 (global route), -198.50 (after setup repair)
      - -54.67 (after the hold fix)
      - -139.37 (tree), -84.86 (after the hold fix)
      - 48
-     - n/a
+     - 43,641, 11,630, 9,059, 1,241 and 531 router markers after passes 0 to 4 (378 in front of the slot table)
      - n/a
      - :doc:`top_placement`
