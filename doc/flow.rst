@@ -397,18 +397,22 @@ Floorplan of hsp_bank
 Outline
 ~~~~~~~
 
-The core is square, and its side follows from the cell area of the scan netlist, the macro
-area and the starting utilization of 0.54. Each flop of synthesis is counted as the
-``SDFHx1`` that replaces it at the floorplan, since scan adds about 540 um2, and a core
-sized from the synthesized area started at 57%.
+The core is square and fixed at 150.120 x 150.120 um (``core_size_um``), the outline on which the
+top's floorplan places the banks. It was sized from the cell area of the scan netlist, the macro
+area and the starting utilization of 0.54, as in the table below. Each flop of synthesis is
+counted as the ``SDFHx1`` that replaces it at the floorplan, since scan adds about 540 um2, and
+a core sized from the synthesized area started at 57%. A core sized so at every run moved with
+the netlist (B45: 96 nm narrower than the top's outline, from 1.5 um2 less cell area), so the
+floorplan now only reports the utilization that the cells give the fixed core, and stops if it
+passes 0.54 by more than 0.02 (B46: 0.539).
 
 =========================  =================================================
 item                       value
 =========================  =================================================
-cells, scan netlist        4,961 um2 (4,423 um2 synthesized, 7,388 flops)
+cells, scan netlist        4,977 um2 (B46's netlist)
 macros                     4 x 16.72 x 84.0 + 33.25 x 46.8 = 7,174 um2
-core side                  sqrt((4,961 + 7,174) / 0.54) = 149.9 um
-core                       149.958 x 150.120 um (2,777 sites, 556 rows)
+core side at 0.54          sqrt((4,977 + 7,174) / 0.54) = 150.0 um
+core (fixed)               150.120 x 150.120 um (2,780 sites, 556 rows)
 die                        core plus 2.16 um on each side, rounded up to the
                            48 nm track pitch
 =========================  =================================================
