@@ -67,6 +67,9 @@ proc drives_clock {inst} {
     }
     return 0
 }
+# keyed by the database's names, in which brackets are escaped; the timer's paths give names
+# without escapes, so the swap rounds look each cell up by its database name (the top's
+# u_line_out/g_entry[0].u_gate.u_icg was swapped on T34's route before they did)
 set clock_drivers {}
 foreach inst [$block getInsts] {
     if {[drives_clock $inst]} { dict set clock_drivers [$inst getName] [[$inst getMaster] getName] }
@@ -118,7 +121,7 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
     set swaps {}
     foreach name [path_cells max $slow $vt_eco_setup_margin_ps $vt_eco_paths] {
         set inst [db_inst $name]
-        if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_drivers $name]} continue
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_drivers [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         set faster [faster_master $master]
         if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} continue
@@ -187,7 +190,7 @@ if {[info exists vt_eco_slew_target_ps]} {
         set swaps {}
         foreach name [slew_violator_drivers $vt_eco_slew_target_ps] {
             set inst [db_inst $name]
-            if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_drivers $name]} continue
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_drivers [$inst getName]]} continue
             set master [[$inst getMaster] getName]
             set faster [faster_master $master]
             if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} continue
