@@ -369,13 +369,13 @@ Figure                              Result   Bound
 
 Each bank showed a snoop latency of 9 and a release latency of 8 cycles in every sample, the 512 samples of the slot grid included. The rates depend on the state the block starts from.
 
-Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit b1ac9fe for the top and the top-level bench alone. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone. The draw is the default one. The bank's mutant rows are from ``signoff run signoff/hsp_bank.toml --only lock,design,coverage,mutants`` on commit 70ec591, with the ``marks`` and ``picker`` runs of ``hsp_bank_tb``, where coverage also passes. Before the grant and lookup timing scenarios and the snoop credit rounds, on commit f0789a6, the top caught 28 of 30 and 14 of 20.
+Coverage and mutants are judged in CI: ``make function-akola_hsp`` and ``make function-hsp_bank`` run ``signoff run --only lock,design,bench,coverage,mutants`` on each sign-off configuration. The figures below are from that run on the sources of commit 56153b0 for the top (the RTL of the tag port's claims, commit 362f3a9) and on 280d46f, whose RTL is the same, for the bank; the column for the top-level bench alone is from commit b1ac9fe. The bank configuration adds ``hsp_bank_tb`` as an extra bench, which does not count at a release, so its figures are also given for the top-level bench alone. The draw is the default one. The bank's mutant rows are from the same run on 280d46f, with every run of ``hsp_bank_tb``. Before the grant and lookup timing scenarios and the snoop credit rounds, on commit f0789a6, the top caught 28 of 30 and 14 of 20.
 
 ================================= ======================= ======================= =====================================
 Check                             ``akola_hsp``           ``hsp_bank``            ``hsp_bank``, top-level bench alone
 ================================= ======================= ======================= =====================================
-lines                             96.4% (1037 of 1076)    99.6% (538 of 540)      92.8%
-branches                          94.5% (376 of 398)      99.5% (187 of 188)      88.3%
+lines                             96.4% (1043 of 1082)    99.6% (544 of 546)      92.8%
+branches                          94.5% (380 of 402)      99.5% (191 of 192)      88.3%
 mutants, all modules              29 of 30                30 of 30                26 of 30
 mutants, control logic            18 of 20                20 of 20                17 of 20
 ================================= ======================= ======================= =====================================
@@ -399,7 +399,7 @@ Every line and branch that the top-level runs miss is in the hold and replay pat
    * - ``hsp_release_scheduler``, the turn between a retry and a new lookup is lost in a cycle in which neither goes
      - After such a cycle a new lookup goes ahead of a waiting retry, and the retry goes in the next cycle. It changes one wait by one cycle, in a cycle that is not visible at the ports, and no rule at the ports fixes that order. The turns scenario catches the mutants that let either side wait for many cycles.
 
-The survivors that the grant and lookup timing scenarios and the snoop credit rounds now catch are the eligibility of slot 64 for a report from bank 0 (``latency``, slot grid), the ready bit of slot 123 kept by its FETCH (``storm``, stale ready bits), the lost reset of the snoop credit counter of bank 2 (``reset`` seed 1), the turn kept by retries for good (``storm``, schedule port wait) and the set interlock of snoops in bank 1 (``latency``, snoop pairs).
+The survivors that the grant and lookup timing scenarios and the snoop credit rounds now catch are the eligibility of slot 64 for a report from bank 0 (``latency``, slot grid), the ready bit of slot 123 kept by its FETCH (``storm``, stale ready bits), the lost reset of the snoop credit counter of bank 2 (``reset`` seed 1), the turn kept by retries for good (``storm``, schedule port wait) the set interlock of snoops in bank 1 (``latency``, snoop pairs), and a snoop that gives way to a refetch's claim while the refetch cannot enter, in bank 3 (``storm``, claim without fetch credit; it survived the draw on 280d46f).
 
 Every mutant of the bank draw is caught. The ``marks`` run of ``hsp_bank_tb`` catches three that only held snoops use. With the arrival bypass of the set view lost for way 2, or the arrival flag of line 231 (set 57, way 3) lost one edge after its mark, a SnpData to a line that waits for its fill is answered RspIHitI at once. With the hold flag of line 91 (set 22, way 3) never set, slot 33 is reported 4 edges before the snoop held on its line is answered. The ``picker`` run catches the refetch picker's choice in the group of set 53 that takes way 3 together with way 0 while ways 1 and 2 are empty, which reads way 3 twice and way 0 never. It also catches the set interlock of refetches without the data stage, with a refetch launched 2 edges after the response of a snoop of its set. That mutant changes no data, because a refetch reads only its own way's tag, which no op of the same set ahead of it can change. It shows only as a refetch that enters the tag port one cycle early, and the check holds the bank to the interlock's spacing as the bank specification states it.
 
