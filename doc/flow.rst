@@ -120,9 +120,12 @@ within 1 um of a strap pair's centre, where 37 % would for markers spread evenly
 three vias and the M3 pad that ``pdngen`` draws with them: B39's thinning left the pads, and
 sign-off's grid check found 265 of them cut off on each net (``check_power_grid``, which the stage
 runs after the thinning, fails on such a database). With thinning alone the router ended B40 at
-24 markers and, with the corner tracks, B39 at 10 (B34: 106). The bank sets it from run B43,
-over x = 66 to 97 um, y = 86 to 145 um (641 of 1,282 stacks there removed), since B41 left 60 of
-its 128 markers at the strap pairs' stacks up to y = 140 um.
+24 markers and, with the corner tracks, B39 at 10 (B34: 106). The bank sets it over x = 66 to
+110 um, y = 92 to 145 um (788 of 1,576 stacks there removed; runs B44 to B46), after B43's
+region (x = 66 to 97 um, y = 86 to 145 um) had moved 71 of its last 136 markers to the strap
+pairs just east of it and missed IR at its south edge. In B46, 74 of the router's last 101
+markers still stand around the strap pair at x = 84.8 um inside the region, and VSS's drop
+(0.505 %) misses the bank's 0.5 % there.
 
 ``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, and Liberty
 of all three thresholds at SS) and gives the stages these procedures:
@@ -195,7 +198,7 @@ variable                                ``hsp_bank``                      use
                                                                           width and height (um) at the data
                                                                           SRAMs' pin-side top corners, for global
                                                                           route only (optional)
-``pdn_via_thinning``                    {{66 86 97 145}}                  regions where the core grid's via stacks
+``pdn_via_thinning``                    {{66 92 110 145}}                  regions where the core grid's via stacks
                                                                           stand on every other rail (optional)
 ``register_seed_file``                  ``registers.places``              registers held at these places during
                                                                           global placement (optional)

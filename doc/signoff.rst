@@ -145,14 +145,14 @@ clock report        SPEF of another design                                      
 Status
 ------
 
-Both levels have a routed, finished layout and a full sign-off run. The bank's recorded run is
-B43, the bank's present RTL (all four tag port repairs) with the flow and settings of commit
-7dc52f4 (sign-off with ``--record``: SIGNOFF FAIL, 20 checks passing, IR and the shift hold at FF
-failed; its misses are now the pending rows, and a second run with them on commit 80199b3 gave
-SIGNOFF OPEN with 21 checks passing; record "Runs B42 and B43" in
-``runs/bank_route_floorplan.rst``). Before it, B41 (the RTL before the last repair) was signed off
-on commit 5782864 with 22 checks passing, and SIGNOFF OPEN on commit 7635e2a. The top has not been
-rebuilt on either: T34, the top of the present RTL, stands at global route on B41's views. The top's latest full run is T30b (sign-off on commit 8f25e13,
+Both levels have a routed, finished layout and a full sign-off run, but the top's is of the bank
+RTL before any repair. The bank's recorded run is B46, the bank's present RTL (the tag port's
+claims, commit 362f3a9) with the fixed outline and the flow and settings of commit afae5ec
+(sign-off with ``--record`` from a checkout of commit d564792: SIGNOFF FAIL, 20 checks passing, the one failure B43's pending row for the shift hold, which B46 meets; routing, LVS, DRC, IR on VSS, slew and clock slew are its misses, now the pending rows; record "Runs B45 and B46" in ``runs/bank_route_floorplan.rst``). Before it, B43
+(the RTL before the claims) was signed off on commit 80199b3 with 21 checks passing and SIGNOFF
+OPEN, and B41 (before the last two repairs) on commit 7635e2a. The top of the present RTL, T34, is
+routed on B43's abstract (the bank's fixed outline) and waits for its threshold ECO and finishing
+on B46's views. The top's latest full run is T30b (sign-off on commit 8f25e13,
 record "T30b" in ``runs/top_placement.rst``): T30's route (sign-off on commit 7ab6eaf, record "T30
 routed") through a new threshold ECO, on B31's final views; its earlier recorded run was T22, on
 B27's views. On T30b, scan shift, the reset simulation and the SLVT share ran (commit 8f25e13),
@@ -166,6 +166,9 @@ and B31's sign-off runs), the bank's on B41 at commit 7635e2a and on B31 at comm
 =============================================== ===========================================================
 Check and input                                 Result
 =============================================== ===========================================================
+scan shift, bank B46, ``6_final``               pass: 4 chains of 1,847 and 1,848 flops, 7,390 flops shifted for 2,104 cycles (checkout of B46, flow of commit afae5ec)
+reset simulation, bank (B46, 362f3a9 netlist)   pass: the 7 control outputs known from the end of an 8-cycle reset through 300 cycles after it, RTL and netlist (the same checkout)
+SLVT share, bank B46, ``6_final.v``             8.2 % of 45,506 standard cells (LVT 5.6 %)
 scan shift, bank B43, ``6_final``               pass: 4 chains of 1,847 and 1,848 flops, 7,390 flops shifted for 2,104 cycles (checkout of B43, flow of commit 7dc52f4)
 reset simulation, bank (B43, 323a38c netlist)   pass: the 7 control outputs known from the end of an 8-cycle reset through 300 cycles after it (the same checkout)
 SLVT share, bank B43, ``6_final.v``             9.2 % of 46,290 standard cells (LVT 5.6 %)

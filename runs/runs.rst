@@ -548,13 +548,13 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B46
      - hsp_bank
-     - B45 with the bank's core fixed at 150.120 x 150.120 um (commit afae5ec), thirteen threads on cores 0 to 12
-     - see the record
-     - n/a
-     - see the record
-     - see the record
-     - see the record
-     - core 150.120 x 150.120 um
+     - B45 with the bank's core fixed at 150.120 x 150.120 um (commit afae5ec), thirteen threads on cores 0 to 12, to views; sign-off with --record from a checkout of d564792: SIGNOFF FAIL on B43's stale shift-hold row (met now), 20 checks pass; routing (105), LVS (12 shorts), DRC (4), IR on VSS (0.505 %), slew (3 pins) and clock slew at TT (162.1 ps) miss
+     - -36.02 (placement), -9.97 (tree), -136.76 (global route), -24.75 (after round 3), -60.67 (routed, flow's extraction), +10.22 (after the threshold ECO), +10.2 (sign-off)
+     - 0.00 (sign-off)
+     - +36.22 (placement), +5.80 (tree), -50.65 (global route), +15.01 (after round 3), +5.12 FF (after the threshold ECO), +5.1 FF in both modes (sign-off)
+     - 69 (before repair)
+     - 101 router markers after 20 passes (74 around the strap pair at x = 84.8 um); sign-off: 12 LVS shorts, 4 DRC markers
+     - 32,311 cells at synthesis; SLVT 8.2 % of 45,506 cells; port skew 21.0 ps
      - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
@@ -929,11 +929,11 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`top_placement`
    * - T34
      - akola_hsp
-     - the top of commit 954c25a (both tag port repairs) on B41's routed bank views, synthesis to global route at seven threads on cores 8 to 14, in a build folder of its own; detailed route on B43's abstract (``REFRESH_BLOCK_VIEWS=1``, route script of 362f3a9), seven threads on cores 7 to 13, 2 h 8 min; threshold ECO and finishing wait for a bank view of the present RTL with the top's outline (B46)
-     - -33.11 (placement), +5.91 (tree), -287.05 (global route), -198.50 (after setup repair)
-     - -54.67 (after the hold fix)
-     - -139.37 (tree), -84.86 (after the hold fix)
+     - the top of commit 954c25a (both tag port repairs) on B41's routed bank views, synthesis to global route at seven threads on cores 8 to 14, in a build folder of its own; detailed route on B43's abstract (``REFRESH_BLOCK_VIEWS=1``, route script of 362f3a9), seven threads on cores 7 to 13, 2 h 8 min; threshold ECO on B46's views and finishing with B46's abstract read again (commit d564792, three threads on cores 10 to 12); not signed off
+     - -33.11 (placement), +5.91 (tree), -287.05 (global route), -198.50 (after setup repair), -219.99 (routed, flow's extraction), -87.87 (after the threshold ECO), -103.77 (finish's report)
+     - -54.67 (after the hold fix), -12.91 (finish's report)
+     - -139.37 (tree), -84.86 (after the hold fix), -72.46 FF (after the threshold ECO), -7.60 SS and -41.68 FF (finish's report)
      - 48
      - 43,641, 11,630, 9,059, 1,241 and 531 router markers after passes 0 to 4 (378 in front of the slot table)
-     - n/a
+     - 5,380 threshold swaps
      - :doc:`top_placement`

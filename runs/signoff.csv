@@ -25,29 +25,29 @@ akola_hsp,setup_slack_ns,-0.192367
 akola_hsp,synth_cells,44657
 akola_hsp,timed_endpoints,66608
 akola_hsp,wire_length_um,1.89655e+06
-hsp_bank,bench_fill_lines_per_cycle,0.998
+hsp_bank,bench_fill_lines_per_cycle,1
 hsp_bank,bench_release_latency_bank0_cycles,8
 hsp_bank,bench_release_latency_bank1_cycles,8
 hsp_bank,bench_release_latency_bank2_cycles,8
 hsp_bank,bench_release_latency_bank3_cycles,8
 hsp_bank,bench_release_latency_cycles,8
 hsp_bank,bench_release_latency_spread_cycles,0
-hsp_bank,bench_release_lines_per_cycle,0.968
+hsp_bank,bench_release_lines_per_cycle,0.965
 hsp_bank,bench_snoop_latency_bank0_cycles,9
 hsp_bank,bench_snoop_latency_bank1_cycles,9
 hsp_bank,bench_snoop_latency_bank2_cycles,9
 hsp_bank,bench_snoop_latency_bank3_cycles,9
 hsp_bank,bench_snoop_latency_cycles,9
 hsp_bank,bench_snoop_latency_spread_cycles,0
-hsp_bank,cell_area_um2,6516.81
+hsp_bank,cell_area_um2,6416.67
 hsp_bank,core_area_um2,22536
 hsp_bank,die_area_um2,23859.1
 hsp_bank,excepted_endpoints,0
 hsp_bank,exceptions,2
-hsp_bank,hold_slack_ns,-0.002867
+hsp_bank,hold_slack_ns,0.005117
 hsp_bank,period_ns,0.889
-hsp_bank,power_mw,57.3475
-hsp_bank,setup_slack_ns,0.011955
-hsp_bank,synth_cells,32368
+hsp_bank,power_mw,57.3165
+hsp_bank,setup_slack_ns,0.010224
+hsp_bank,synth_cells,32306
 hsp_bank,timed_endpoints,32258
-hsp_bank,wire_length_um,519233
+hsp_bank,wire_length_um,522381
