@@ -10,9 +10,9 @@ The routed bank of run B46, the bank's present RTL (`runs/runs.rst`, M3 to M5 sh
 
 - RTL: the bank's tag port gives every requester that an op passes over a claim that it keeps until it enters (commit 362f3a9), so that no requester of the tag port is held back indefinitely, whatever ops of other sets enter between the contests. The top bench's `storm` run has the scenarios "refetch under set snoops and staging" (fails on ae1ac11, passes on 362f3a9) and "claim without fetch credit" (in every bank; it catches the one mutant that the claims' draw left alive). Bench, coverage and mutants pass at both levels on the present RTL (top 29 of 30 and 18 of 20 on 56153b0; bank 30 and 20 on 280d46f).
 - Bank layout of the present RTL: B46 (commit afae5ec: the claims' RTL, the fixed outline, the scan inputs' shift hold in the flow's SDC, via thinning over x = 66 to 110 um, y = 92 to 145 um) was routed, taken through the threshold ECO (swaps only), finished, given its views and signed off with `--record`: SIGNOFF FAIL with 20 checks passing, the one failure a stale pending row (B43's shift hold, which B46 meets; the row is gone). Setup +10.2 ps, hold +5.1 ps at FF in both modes, port-register skew 21.0 ps and VDD's drop (0.471 %) pass. Routing (105 violations), LVS (12 shorts, VDD to VSS among them), DRC (4 markers), slew (3 pins), clock slew at TT (162.1 ps) and VSS's drop (0.505 % against 0.5 %) miss. B46 is better than B43 on every miss and meets B37e's DRC figure, but not B37e's routing (9), LVS (4 shorts), slew (1 pin), clock slew and IR. Record "Runs B45 and B46" in `runs/bank_route_floorplan.rst`, excerpt in `runs/hsp_bank_b46_signoff.txt`.
-- Top: T34, the top's present RTL, was routed in detail on B43's abstract (the bank's fixed outline and pins): 531 router markers after five passes (T30: 3,268), 378 of them in front of the slot table. Its threshold ECO ran on B46's views (commit d564792) and reached -87.9 ps setup at SS and -72.5 ps hold at FF; finishing read B46's abstract in again and reports -103.8 ps setup at SS and -41.7 ps hold at FF on its own extraction (record T34 in `runs/top_placement.rst`). T34 has not been signed off, and no top view of it has been written. The latest top sign-off is still T30b's, on the bank RTL before any repair.
+- Top: T34, the top's present RTL, was routed in detail on B43's abstract (the bank's fixed outline and pins): 531 router markers after five passes (T30: 3,268), 378 of them in front of the slot table. Its threshold ECO ran on B46's views (commit d564792) and reached -87.9 ps setup at SS and -72.5 ps hold at FF; finishing read B46's abstract in again and reports -103.8 ps setup at SS and -41.7 ps hold at FF on its own extraction (record T34 in `runs/top_placement.rst`). T34 has not been signed off; its views (LEF, Liberty at SS, TT and FF, one session a corner, with setup and hold arcs on `scan_en` as on its other inputs) were written from the finished database. The latest top sign-off is still T30b's, on the bank RTL before any repair.
 - The bank's outline is fixed at a 150.120 x 150.120 um core (commit afae5ec). Sized from each synthesis, B45's core came out 96 nm narrower than the outline the top was built on, so B45's views could not go into the top; B45 (same RTL) reached 173 router markers and was not signed off.
-- Hand-off: the views of both levels are written without a `scan_en` exception (the bank's Liberty views carry a setup and a hold arc on every input), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). `make handoff` has not been run end to end on the present RTL, since T34 has no sign-off and no views yet.
+- Hand-off: the views of both levels are written without a `scan_en` exception (the bank's Liberty views carry a setup and a hold arc on every input), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). `make handoff` has not been run end to end on the present RTL, since T34 has no sign-off; B46's SS view has a setup and a hold arc on each of its 666 inputs, and T34's 672 of each on its 708 input pins.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Open (every sign-off miss is in `signoff/pending` with its figure and run):
 
 - Bank B46 (the present RTL; its rows stand in `signoff/pending`): routing 105 violations (20 shorts), 74 of the router's last 101 markers around the M5 strap pair at x = 84.8 um inside the via thinning and 6 at the last data SRAM's pin column; LVS 12 shorts (VDD to VSS among them); DRC 4 M4 markers; slew 3 pins at SS (0.355 ns); clock slew at TT 162.1 ps at `release_commit_line[308]_reg/CLK` (9 pins, the leaf that missed in B41 and B43); IR on VSS 0.505 % against 0.5 % inside the thinned region.
 - The bank's layouts of this RTL and the one before (B41 to B46) all leave the router's last markers at the M5 strap pairs above the second data channel (x = 79 to 107 um) and at the last data SRAM's pin column and top corner, where the data SRAMs' address nets and the release commit nets cross; the via thinning (`pdn_via_thinning`) moves them between strap pairs but has not cleared them, and it raised the IR drop at its edge in B43. None of these runs reaches B37e's figures (routing 9, LVS 4 shorts, DRC 6, slew 1 pin, no clock slew miss), which the layout of the repaired bank must reach.
-- Top, not signed off on the repaired bank: T34 is routed (531 markers), taken through the threshold ECO on B46's views and finished (finish's report: -103.8 ps setup at SS, -41.7 ps hold at FF); its sign-off, views, flat checks (`make check-flat`, `check-ir`, `check-clocks`) and `make handoff` have not been run. T30b's sign-off figures stand for a top whose banks have the RTL before any repair: routing (3,268 markers), LVS (63 shorts, 1 open net), DRC and parasitics; setup -192.4 ps at SS, hold about -100 ps at every corner, traced to long clock and data wires across the bank columns; the banks' `scan_out` in func -86.7 ps; port-register skew at SS and FF; clock slew at TT; slew at 1,549 pins; levels.
+- Top, not signed off on the repaired bank: T34 is routed (531 markers), taken through the threshold ECO on B46's views and finished (finish's report: -103.8 ps setup at SS, -41.7 ps hold at FF); its sign-off, flat checks (`make check-flat`, `check-ir`, `check-clocks`) and `make handoff` have not been run. T30b's sign-off figures stand for a top whose banks have the RTL before any repair: routing (3,268 markers), LVS (63 shorts, 1 open net), DRC and parasitics; setup -192.4 ps at SS, hold about -100 ps at every corner, traced to long clock and data wires across the bank columns; the banks' `scan_out` in func -86.7 ps; port-register skew at SS and FF; clock slew at TT; slew at 1,549 pins; levels.
 - IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre (T30: 3.53% on VDD at `u_bank2`'s centre), so `drop/VDD` stands in `signoff/pending` as a `tool:` row and `make check-ir` stands in for it. It has not been tried again on a top of the present RTL, since T34 has not been signed off. The drop inside a register file is not modelled.
 - Flat timing (`make check-flat`) of T30b on B31 misses (setup -192.4 ps, hold -69.1 ps at FF, bank budgets); it has not been run on a top of the present RTL.
 - The top's own logic is 44,657 cell instances at synthesis against a plan of 15,000, about 340 under the size bar.
