@@ -40,7 +40,7 @@ flow-ci: place-hsp_bank
 	$(MAKE) early-akola_hsp
 
 ci:
-	$(MAKE) -j3 function-akola_hsp function-hsp_bank flow-ci
+	$(MAKE) -j3 function-akola_hsp function-hsp_bank flow-ci check-wires-selftest
 
 # own checks: reset and scan simulations, per-bank latency
 CHECK_OUT ?= build/checks
@@ -81,7 +81,7 @@ HANDOFF ?= build/handoff
 CHECK_CPUS ?=
 check_run = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 
-.PHONY: signoff check-flat check-slvt check-ir check-clocks handoff
+.PHONY: signoff check-flat check-slvt check-ir check-clocks check-wires check-wires-selftest handoff
 
 # the top reads the bank's views, so each level is built in its own make
 signoff:
@@ -92,7 +92,7 @@ signoff:
 	    signoff run signoff/$$level.toml --out $(SIGNOFF_FULL)/$$level || status=1; \
 	    grep -q '"verdict": "PASS"' $(SIGNOFF_FULL)/$$level/report.json || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
-	$(MAKE) -k SIGNOFF_RUNS=$(SIGNOFF_FULL) check-flat check-slvt check-ir check-clocks check-reset check-scan check-latency || status=1; \
+	$(MAKE) -k SIGNOFF_RUNS=$(SIGNOFF_FULL) check-flat check-slvt check-ir check-clocks check-wires check-reset check-scan check-latency || status=1; \
 	exit $$status
 
 # flat timing of the top with its four banks, one session for each mode and corner
@@ -129,6 +129,22 @@ check-clocks:
 	        > $(REPORT_OUT)/clocks_$${level}_$$corner.log 2>&1 || { tail -3 $(REPORT_OUT)/clocks_$${level}_$$corner.log; status=1; }; \
 	done; done; \
 	exit $$status
+
+# spacing and width of the routing layers over each level's whole GDS, the file that sign-off reads
+# (scripts/wire_drc.py): sign-off's deck runs on a sample of windows and leaves out gaps at short edges
+check-wires:
+	@mkdir -p $(REPORT_OUT)
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(check_run) python3 scripts/wire_drc.py $(FLOW_BUILD)/$$level/6_final.gds --top $$level \
+	        --json $(REPORT_OUT)/wires_$$level.json > $(REPORT_OUT)/wires_$$level.txt 2>&1; code=$$?; \
+	    cat $(REPORT_OUT)/wires_$$level.txt; [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# the wire check on inputs that it must refuse (scripts/wire_drc_selftest.py)
+check-wires-selftest:
+	python3 scripts/wire_drc_selftest.py --out $(CHECK_OUT)/wire_drc_selftest
 
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level
 # The SDC of each mode is written again for each corner with the mean clock arrival of the final

@@ -12,6 +12,7 @@ sign-off            ``signoff run signoff/NAME.toml``, bank first
 ``check-slvt``      SLVT share of each level (``scripts/slvt_share.py``)
 ``check-ir``        static IR drop across both levels (``scripts/flat_ir_drop.py``)
 ``check-clocks``    utilization, clock insertion delay and skew of each level (``scripts/clock_report.tcl``)
+``check-wires``     spacing and width of the routing layers over each level's whole GDS (``scripts/wire_drc.py``)
 ``check-reset``     four-state reset simulation
 ``check-scan``      scan shift simulation through every chain
 ``check-latency``   snoop and release latency of each bank
@@ -116,6 +117,41 @@ Clock and utilization report
 
 ``scripts/clock_report.tcl`` runs in ``openroad`` on one level's database at one corner. It reads the parasitics from a given SPEF, after checking that every connected driver is annotated, or else estimates them from placement. ``make check-clocks`` gives it the flow's final database and the SPEF of the flow's own extraction, which spell names alike; the sign-off SPEF writes the tree builder's flat names that hold a slash as paths into a unit, and left 2,073 of the top's drivers unannotated in T22. It prints core, cell and macro area and the utilization (cells, taps and macros over the core), then the insertion delay of ``clk`` at the register clock pins (minimum, mean and maximum, macros left out), their spread, the tool's own setup skew figure, and the insertion delay at macro clock pins (the SRAMs, and at the top the banks' ``clk`` pins). The tool's skew figure counts whole launch and capture paths with derates and reads several times the spread of the arrivals, so both are given. None of these figures is judged, since the sign-off command already judges the skew at port registers and the specification sets no bound on the others. The report serves the run table. It fails on a missing database, view or constraints file, an incompletely annotated SPEF, a clock that reaches no register, or an unparsed tool report.
 
+Wire check
+----------
+
+The sign-off command runs the flow's KLayout deck for ASAP7 on a sample of the die's 10 um
+windows (52 of the bank's 256, drawn by ``--seed``), and that deck's M2 and M3 spacing rules count
+a gap only between edges of one length class: its M3.S.1 (18 nm) leaves out every marker that
+touches an edge of 36 nm or less, and its M3.S.2 to M3.S.4-5 leave out those that touch an edge of
+the other class, as the rules' own text states. A wire that runs 3 or 9 nm from the 34 nm end of a
+supply via stack's M3 pad is therefore in no rule, and a marker outside the drawn windows is not
+seen. ``make check-wires`` runs ``scripts/wire_drc.py`` on each level's ``6_final.gds``, the file
+that sign-off reads, over the whole die:
+
+================ =====================================================================
+Rule             What is measured
+================ =====================================================================
+M2.S.1, M3.S.1   any two edges closer than 18 nm (Euclidean), whatever their lengths; the
+                 kit's other M2 and M3 spacings are all larger, so each marker breaks one
+M2.W.1, M3.W.1   width under 18 nm
+M4.W.1, M5.W.1   width across the wire under 24 nm
+M4.S.1, M4.S.2   vertical spacing under 24 nm, horizontal spacing under 40 nm
+M5.S.1, M5.S.2   horizontal spacing under 24 nm, vertical spacing under 40 nm
+V1.S.1 to V3.S.1 cuts closer than 18 nm (projection)
+V4.S.1-2-3       cuts closer than 33 nm (Euclidean)
+================ =====================================================================
+
+It does not measure M1 (the cells' own layer), the metal of the SRAM macros (the GDS has none;
+the router's checker, which sign-off runs afresh, covers wires against their pins) or the kit's
+tip-to-tip and parallel-run rules of M4 and M5. It prints each rule's count and first places,
+writes them to ``build/reports/wires_LEVEL.json``, and fails (exit 1) on any marker; it cannot run
+(exit 2) on a file that is not a GDS, without the named cell, or without shapes on one of the
+eight layers. ``make check-wires-selftest``, part of ``make ci``, writes six small GDS files
+(``scripts/wire_drc_selftest.py``) and holds the check to its result on each: a clean one passes;
+an M3 pad 90 x 34 nm with a wire 3 nm from its end, two M5 wires end to end 30 nm apart and two V4
+cuts 20 nm apart each fail on their one rule; a file without M4 and a text file cannot run.
+
 Hand-off
 --------
 
@@ -140,6 +176,10 @@ flat IR drop        T30's reports with the top cells' VDD drop at 2.800 %       
 flat IR drop        T30's reports with the bank vias' VDD drop at 2.600 %        MISS, top grid 2.600 % against the top's 2.50 %, flat 2.800 % (bank 0.200 %) passes, exit 1
 flat IR drop        top limits without ``ir_drop_pct``                           cannot run, no ``limits.ir_drop_pct``, exit 2
 clock report        SPEF of another design                                       cannot run, drivers without parasitics, exit 2
+wire check          M3 pad 90 x 34 nm, wire 3 nm from its end                    MISS, M3.S.1 1 marker, exit 1 (``make check-wires-selftest``, in CI)
+wire check          two M5 wires end to end 30 nm apart                          MISS, M5.S.2 1 marker, exit 1 (the same)
+wire check          two V4 cuts 20 nm apart                                      MISS, V4.S.1-2-3 1 marker, exit 1 (the same)
+wire check          GDS without M4; a text file                                  cannot run, exit 2 (the same)
 =================== ============================================================ =========================================================================================
 
 Status
