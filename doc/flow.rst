@@ -944,7 +944,20 @@ north banks, +6 nm for the south ones). Only y changes, so the top's vias stay o
 upright M5 supply pins. The register files' M4 pins lay 6 to 24 nm off the tracks too, and
 T30's first route stopped on three pins of the slot table (DRT-0255); since commit 576fd7b each
 register file moves by the least step in y that centres its pins on the tracks, with the V4 vias
-that join its M4 supply pins to the grid's M5 straps. The top's route runs five passes
+that join its M4 supply pins to the grid's M5 straps. The bank's ``pre_route.tcl`` guards the core
+grid's via stacks (``flow/scripts/pdn_guard.tcl``). Each stack draws an M3 pad 90 nm wide and an
+M4 pad 24 nm high, and neither lies on the routing grid: beside every M3 pad one M3 track runs
+3 nm (VSS) or 9 nm (VDD) from its edge, and beside every M4 pad one M4 track runs 12 nm (VSS) or
+18 nm (VDD) from it, against the kit's 18 nm and 24 nm. A wire on such a track may pass between
+two pads of a strap but not beside one. The router holds that rule and yet left such wires where
+it was crowded: B46's final database had 12 M3 spacing violations between VDD pads and signal
+wires 9 nm from them (x = 84.803 um and alike), one M4 violation 13 nm above a VDD pad, and whole-die
+M3.S.1 markers 3 nm from VSS pads (x = 84.707 and 79.306 um) and 9 nm from a VDD pad (x = 95.602 um),
+which sign-off's deck does not count since a pad's end is 34 nm long (Sign-off, Wire check). The
+stage therefore puts a routing obstruction on each such track, one wire wide, along the pad and the
+layer's spacing either side of it (8,756 on M3 and 8,731 on M4 in the bank, beside 8,756 stacks),
+so that the router never tries the place, and ``post_route.tcl`` removes them after detailed
+routing, so that no later stage, view or GDS carries them. The top's route runs five passes
 (``route_passes`` 4): in T22 the first pass took 50 minutes on twelve threads and the second
 went at the same pace, and in T30 the first two took 43 and 48 minutes and the next three 5 to
 8 minutes each (46,908 to 3,268 markers), so that five passes leave time for the GDS and the

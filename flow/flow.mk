@@ -65,7 +65,7 @@ $(FLOW_BUILD)/%/5_1_global_route.odb: $(FLOW_BUILD)/%/stamps/global_route
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/global_route.tcl > $(@D)/logs/5_1_global_route.log 2>&1 || (tail -20 $(@D)/logs/5_1_global_route.log; exit 1)
 
 $(FLOW_BUILD)/%/stamps/route: $(FLOW_BUILD)/%/5_1_global_route.odb FORCE
-	$(call flow_stamp,$< $(FLOW_BUILD)/$*/5_1_global_route.guide flow/scripts/route.tcl flow/scripts/refresh_views.tcl $(call flow_stage_inputs,$*))
+	$(call flow_stamp,$< $(FLOW_BUILD)/$*/5_1_global_route.guide flow/scripts/route.tcl flow/scripts/refresh_views.tcl flow/scripts/pdn_guard.tcl $(call flow_stage_inputs,$*))
 
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/stamps/route
 	@mkdir -p $(@D)/logs

@@ -2,3 +2,4 @@
 # view carries them
 foreach obstruction $corner_keepouts { odb::dbObstruction_destroy $obstruction }
 if {[llength $corner_keepouts]} { puts "post_route: [llength $corner_keepouts] routing keep-outs removed" }
+pdn_guard_remove $pdn_guards
