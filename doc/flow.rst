@@ -946,18 +946,23 @@ T30's first route stopped on three pins of the slot table (DRT-0255); since comm
 register file moves by the least step in y that centres its pins on the tracks, with the V4 vias
 that join its M4 supply pins to the grid's M5 straps. The bank's ``pre_route.tcl`` guards the core
 grid's via stacks (``flow/scripts/pdn_guard.tcl``). Each stack draws an M3 pad 90 nm wide and an
-M4 pad 24 nm high, and neither lies on the routing grid: beside every M3 pad one M3 track runs
-3 nm (VSS) or 9 nm (VDD) from its edge, and beside every M4 pad one M4 track runs 12 nm (VSS) or
-18 nm (VDD) from it, against the kit's 18 nm and 24 nm. A wire on such a track may pass between
-two pads of a strap but not beside one. The router holds that rule and yet left such wires where
-it was crowded: B46's final database had 12 M3 spacing violations between VDD pads and signal
-wires 9 nm from them (x = 84.803 um and alike), one M4 violation 13 nm above a VDD pad, and whole-die
-M3.S.1 markers 3 nm from VSS pads (x = 84.707 and 79.306 um) and 9 nm from a VDD pad (x = 95.602 um),
-which sign-off's deck does not count since a pad's end is 34 nm long (Sign-off, Wire check). The
-stage therefore puts a routing obstruction on each such track, one wire wide, along the pad and the
-layer's spacing either side of it (8,756 on M3 and 8,731 on M4 in the bank, beside 8,756 stacks),
-so that the router never tries the place, and ``post_route.tcl`` removes them after detailed
-routing, so that no later stage, view or GDS carries them. The top's route runs five passes
+M4 pad 24 nm high, and neither lies on the routing grid: the M3 tracks beside a pad overlap it by
+3 nm or pass 3 or 9 nm from it, and the M4 tracks beside one overlap it by 12 nm or pass 12 or
+18 nm from it, against the kit's 18 nm and 24 nm. A wire on such a track may pass between two pads
+of a strap but not beside one. The router holds those rules and yet left such wires where it was
+crowded: B46's final database had 12 M3 spacing violations between VDD pads and signal wires 9 nm
+from them (x = 84.803 um and alike) and an M4 one 13 nm above a VDD pad, and B47's had 22 shorts
+to the pads' edges, 18 of them wires on tracks that overlap a pad by 3 or 12 nm. The whole-die
+wire check measures the M3 ones as M3.S.1 markers, which sign-off's deck does not count since a
+pad's end is 34 nm long (Sign-off, Wire check). The stage therefore puts one routing obstruction
+for each pad and layer over the wires of every track that would touch the pad or come within the
+layer's spacing of it, along the pad and that spacing either side (8,756 on M3 and 8,756 on M4 in
+the bank), so that the router never tries the place; the tracks next to it stay free at exactly
+the spacing. ``post_route.tcl`` removes them after detailed routing, so that no later stage, view
+or GDS carries them. B47 ran with obstructions on the tracks that pass within the spacing only,
+not on those that overlap a pad; the present obstructions cover 18 of B47's 22 shorts to supply
+shapes (the other 4 are on the last data SRAM's M4 supply bars) and have not yet been through a
+routed run. The top's route runs five passes
 (``route_passes`` 4): in T22 the first pass took 50 minutes on twelve threads and the second
 went at the same pace, and in T30 the first two took 43 and 48 minutes and the next three 5 to
 8 minutes each (46,908 to 3,268 markers), so that five passes leave time for the GDS and the

@@ -32,7 +32,7 @@ if {[info exists sram_corner_keepout]} {
     puts "pre_route: [llength $corner_keepouts] routing keep-outs at the data SRAMs' top corners"
 }
 
-# routing obstructions beside the core grid's via-stack pads, on the M3 and M4 tracks that pass
+# routing obstructions beside the core grid's via-stack pads, on the M3 and M4 tracks that touch or pass
 # them closer than the kit's spacing (flow/scripts/pdn_guard.tcl); flow/hsp_bank/post_route.tcl
 # removes them after detailed routing
 source flow/scripts/pdn_guard.tcl

@@ -2,16 +2,16 @@
 # (pdn_guard_create before the detailed router, pdn_guard_remove after it)
 #
 # Each core strap drops a via stack (M2 to M3, M3 to M4, M4 to M5) onto the rails of its net, and
-# the stack draws an M3 pad 90 nm wide and an M4 pad 24 nm high. Neither pad lies on the routing
-# grid: beside every M3 pad one M3 track runs 3 nm (VSS) or 9 nm (VDD) from its edge, and beside
-# every M4 pad one M4 track runs 12 nm (VSS) or 18 nm (VDD) from it, against the kit's 18 nm and
-# 24 nm. A wire on such a track may pass between pads but not beside one. The router knows the
-# rule and yet left such wires where it was crowded: B46's final database had 12 M3 spacing
-# violations between VDD pads and signal wires on the track 9 nm from them (x = 84.803 um and
-# alike) and an M4 one 13 nm above a VDD pad (84.85, 120.70 um), and the whole-die wire check
-# (scripts/wire_drc.py) measures the M3 ones as M3.S.1 markers, which the flow's deck leaves out
-# because a pad's end is 34 nm long. These obstructions cover each such track along the pad and
-# the layer's spacing either side of it, so that the router never tries the place; they are
+# the stack draws an M3 pad 90 nm wide and an M4 pad 24 nm high. Neither lies on the routing grid:
+# the M3 tracks beside a pad overlap it by 3 nm or pass 3 or 9 nm from it, and the M4 tracks
+# beside one overlap it by 12 nm or pass 12 or 18 nm from it, against the kit's 18 nm and 24 nm.
+# A signal wire on such a track may pass between two pads of a strap but not beside one, and the
+# router left such wires where it was crowded: spacing violations and shorts to the pads' edges
+# (runs B46 and B47), which the whole-die wire check (scripts/wire_drc.py) measures as M3.S.1 and
+# which sign-off's deck does not count, since a pad's end is 34 nm long. One obstruction for
+# each pad and layer covers the wires of every track that would touch the pad or come within the
+# layer's spacing of it, along the pad and that spacing either side, so that the router never
+# tries the place; the tracks next to it stay free at exactly the spacing. The obstructions are
 # removed after detailed routing, so that no later stage, view or GDS carries them.
 
 proc pdn_guard_add {dict_name key layer x0 y0 x1 y1} {
@@ -91,25 +91,29 @@ proc pdn_guard_create {} {
             } else {
                 lassign [list $y0 $y1 $x0 $x1] low high along_low along_high
             }
-            set first [expr {max(0, int(floor(double($low - $spacing - $half - $origin) / $step)))}]
-            set last [expr {min($count - 1, int(ceil(double($high + $spacing + $half - $origin) / $step)))}]
-            for {set index $first} {$index <= $last} {incr index} {
+            # every track whose wire would touch the pad or come within the spacing of it
+            set first ""
+            set last ""
+            set index [expr {max(0, int(floor(double($low - $spacing - $half - $origin) / $step)))}]
+            set end [expr {min($count - 1, int(ceil(double($high + $spacing + $half - $origin) / $step)))}]
+            for {} {$index <= $end} {incr index} {
                 set track [expr {$origin + $index * $step}]
-                set wire_low [expr {$track - $half}]
-                set wire_high [expr {$track + $half}]
-                # a track over the pad is blocked by the pad itself
-                if {$wire_low < $high && $wire_high > $low} continue
-                set gap [expr {$wire_low >= $high ? $wire_low - $high : $low - $wire_high}]
-                if {$gap >= $spacing} continue
-                set a0 [expr {$along_low - $spacing}]
-                set a1 [expr {$along_high + $spacing}]
-                if {$vertical} {
-                    lappend guards [odb::dbObstruction_create $block $layer $wire_low $a0 $wire_high $a1]
-                } else {
-                    lappend guards [odb::dbObstruction_create $block $layer $a0 $wire_low $a1 $wire_high]
-                }
-                incr count_layer
+                if {$track + $half <= $low - $spacing || $track - $half >= $high + $spacing} continue
+                if {$first eq ""} { set first $track }
+                set last $track
             }
+            if {$first eq ""} continue
+            # one obstruction over those tracks' wires, along the pad and the spacing either side
+            set cross_low [expr {$first - $half}]
+            set cross_high [expr {$last + $half}]
+            set a0 [expr {$along_low - $spacing}]
+            set a1 [expr {$along_high + $spacing}]
+            if {$vertical} {
+                lappend guards [odb::dbObstruction_create $block $layer $cross_low $a0 $cross_high $a1]
+            } else {
+                lappend guards [odb::dbObstruction_create $block $layer $a0 $cross_low $a1 $cross_high]
+            }
+            incr count_layer
         }
         puts "pdn guard: $count_layer $layer_name obstructions beside [dict size $pads] via stacks"
         if {!$count_layer} { error "pdn guard: no $layer_name track passes a pad within $spacing" }
