@@ -186,13 +186,15 @@ Status
 ------
 
 Both levels have a routed, finished layout and a full sign-off run, but the top's is of the bank
-RTL before any repair. The bank's recorded run is B46, the bank's present RTL (the tag port's
-claims, commit 362f3a9) with the fixed outline and the flow and settings of commit afae5ec
-(sign-off with ``--record`` from a checkout of commit d564792: SIGNOFF FAIL, 20 checks passing, the one failure B43's pending row for the shift hold, which B46 meets; routing, LVS, DRC, IR on VSS, slew and clock slew are its misses, now the pending rows; record "Runs B45 and B46" in ``runs/bank_route_floorplan.rst``). Before it, B43
-(the RTL before the claims) was signed off on commit 80199b3 with 21 checks passing and SIGNOFF
-OPEN, and B41 (before the last two repairs) on commit 7635e2a. The top of the present RTL, T34, is
-routed on B43's abstract (the bank's fixed outline) and waits for its threshold ECO and finishing
-on B46's views. The top's latest full run is T30b (sign-off on commit 8f25e13,
+RTL before any repair. The bank's recorded run is B47, the bank's present RTL with the flow and
+settings of commit fd8befd (sign-off with ``--record`` from the same commit: SIGNOFF FAIL, 20 checks
+passing, setup at SS missed by 0.7 ps and the IR row, which no longer had a miss under it;
+routing, LVS, DRC, slew and clock slew are its misses, now the pending rows; record "Run B47" in
+``runs/bank_route_floorplan.rst``). Before it, B46 (the same RTL, commit afae5ec) was signed off
+from a checkout of commit d564792 with 20 checks passing, and B43 (the RTL before the claims) on
+commit 80199b3 with 21 and SIGNOFF OPEN. The top of the present RTL, T34, was
+routed on B43's abstract (the bank's fixed outline), taken through its threshold ECO and finished
+on B46's views, and not signed off; its build folder is no longer at hand. The top's latest full run is T30b (sign-off on commit 8f25e13,
 record "T30b" in ``runs/top_placement.rst``): T30's route (sign-off on commit 7ab6eaf, record "T30
 routed") through a new threshold ECO, on B31's final views; its earlier recorded run was T22, on
 B27's views. On T30b, scan shift, the reset simulation and the SLVT share ran (commit 8f25e13),
@@ -206,6 +208,9 @@ and B31's sign-off runs), the bank's on B41 at commit 7635e2a and on B31 at comm
 =============================================== ===========================================================
 Check and input                                 Result
 =============================================== ===========================================================
+wire check, bank B47, ``6_final.gds``           MISS (exit 1): 21 markers in 5 rules, M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3, each within 0.3 um of one of the router's last markers (script of commit c975a64)
+scan shift, bank B47, ``6_final``               pass: 4 chains of 1,847 and 1,848 flops, 7,390 flops shifted (commit fd8befd)
+SLVT share, bank B47, ``6_final.v``             8.8 % of 45,661 standard cells (LVT 6.0 %)
 scan shift, bank B46, ``6_final``               pass: 4 chains of 1,847 and 1,848 flops, 7,390 flops shifted for 2,104 cycles (checkout of B46, flow of commit afae5ec)
 reset simulation, bank (B46, 362f3a9 netlist)   pass: the 7 control outputs known from the end of an 8-cycle reset through 300 cycles after it, RTL and netlist (the same checkout)
 SLVT share, bank B46, ``6_final.v``             8.2 % of 45,506 standard cells (LVT 5.6 %)

@@ -556,6 +556,36 @@ One row for each implementation run that reached a stage worth recording. Timing
      - 101 router markers after 20 passes (74 around the strap pair at x = 84.8 um); sign-off: 12 LVS shorts, 4 DRC markers
      - 32,311 cells at synthesis; SLVT 8.2 % of 45,506 cells; port skew 21.0 ps
      - :doc:`bank_route_floorplan`
+   * - B47
+     - hsp_bank
+     - B46's RTL and settings with routing obstructions on the M3 and M4 tracks that pass within the spacing of a supply via stack's pad (commit fd8befd), from synthesis in a fresh build folder, thirteen threads on cores 0 to 12, to views; sign-off with --record from the same commit: SIGNOFF FAIL, 20 checks pass; setup at SS (-0.7 ps), routing (217), LVS (33 shorts), DRC (21 on the windows drawn), slew (3 pins) and clock slew at TT (150.1 ps) miss; IR passes
+     - -36.02 (placement), -9.97 (tree), -154.81 (global route), -31.06 (after round 3), -0.70 (after the threshold ECO), -0.7 (sign-off)
+     - -0.0007 (sign-off)
+     - +36.22 (placement), +5.80 (tree), -33.36 (global route), +15.01 (after round 3), +2.44 FF (after the threshold ECO), +2.4 FF in both modes (sign-off)
+     - 148 (total, before repair)
+     - 230 router markers after 20 passes (206 in the band x = 80 to 98 um, y = 105 to 140 um); sign-off: 33 LVS shorts, 21 DRC markers on the windows drawn; whole-die wire check 21 markers
+     - 32,311 cells at synthesis; SLVT 8.8 % of 45,661 cells; port skew 26.9 ps; IR 0.437 % and 0.457 %
+     - :doc:`bank_route_floorplan`
+   * - B48p1
+     - hsp_bank
+     - probe: B47's floorplan placed with a target density of 0.58 (one thread, core 13); placement only
+     - -21.19 (placement)
+     - n/a
+     - +36.22 (placement)
+     - n/a
+     - not routed
+     - the window's north edge keeps 58 to 64 % of each 5 um square
+     - :doc:`bank_route_floorplan`
+   * - B48p2
+     - hsp_bank
+     - probe: B47's floorplan placed with a second window {78 115 100 145 55} over the band of the router's last markers (one thread, core 14); tree and global route at two threads on cores 13 and 14, stopped in its repair rounds at the session's end; not routed
+     - -3.11 (placement), -26.30 (tree), -107.42 (global route, before repair)
+     - n/a
+     - +36.22 (placement), +5.83 (tree), -83.91 (global route, before repair)
+     - 123 (total, before repair)
+     - not routed
+     - the band's 5 um squares 34 to 50 % at placement
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank

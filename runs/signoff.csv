@@ -39,15 +39,15 @@ hsp_bank,bench_snoop_latency_bank2_cycles,9
 hsp_bank,bench_snoop_latency_bank3_cycles,9
 hsp_bank,bench_snoop_latency_cycles,9
 hsp_bank,bench_snoop_latency_spread_cycles,0
-hsp_bank,cell_area_um2,6416.67
+hsp_bank,cell_area_um2,6434.15
 hsp_bank,core_area_um2,22536
 hsp_bank,die_area_um2,23859.1
 hsp_bank,excepted_endpoints,0
 hsp_bank,exceptions,2
-hsp_bank,hold_slack_ns,0.005117
+hsp_bank,hold_slack_ns,0.002439
 hsp_bank,period_ns,0.889
-hsp_bank,power_mw,57.3165
-hsp_bank,setup_slack_ns,0.010224
+hsp_bank,power_mw,57.4017
+hsp_bank,setup_slack_ns,-0.000696
 hsp_bank,synth_cells,32306
 hsp_bank,timed_endpoints,32258
-hsp_bank,wire_length_um,522381
+hsp_bank,wire_length_um,522136

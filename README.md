@@ -2,38 +2,42 @@
 
 Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filtered staging cache between a CXL.cache host link (west edge) and the tensor engines' fabric (east edge). It reads lines from the host, keeps them coherent against host snoops while staged, and releases each line to its slot. It is built in ASAP7 for 1.125 GHz (889 ps) as a two-level hierarchy: the top `akola_hsp` and the bank partition `hsp_bank`, placed four times, with 23 SRAM macros.
 
-![routed bank](runs/hsp_bank_b46_final.png)
+![routed bank](runs/hsp_bank_b47_final.png)
 
-The routed bank of run B46, the bank's present RTL (`runs/runs.rst`, M3 to M5 shown, as the finish stage draws it; B43's is `runs/hsp_bank_b43_final.png`): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The finished top of the present RTL (T34, not signed off) is in `runs/akola_hsp_t34_final.png`, the routed top of runs T30 and T30b in `runs/akola_hsp_t30_final.png`.
+The routed bank of run B47, the bank's present RTL (`runs/runs.rst`, M3 to M5 shown, as the finish stage draws it; B46's is `runs/hsp_bank_b46_final.png`, B43's `runs/hsp_bank_b43_final.png`): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The finished top of the present RTL (T34, not signed off) is in `runs/akola_hsp_t34_final.png`, the routed top of runs T30 and T30b in `runs/akola_hsp_t30_final.png`.
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS. This README is at the commit that carries it; each figure names its run and commit.
+**Status: not signed off.** Neither level has a SIGNOFF PASS. This README is at the commit that carries it; each figure names its run and commit. The bank's latest run is B47 (flow of commit fd8befd); the flow has changed once since (commit 10fc16f, below), and that change has not been through a routed run.
 
 - RTL: the bank's tag port gives every requester that an op passes over a claim that it keeps until it enters (commit 362f3a9), so that no requester of the tag port is held back indefinitely, whatever ops of other sets enter between the contests. The top bench's `storm` run has the scenarios "refetch under set snoops and staging" (fails on ae1ac11, passes on 362f3a9) and "claim without fetch credit" (in every bank; it catches the one mutant that the claims' draw left alive). Bench, coverage and mutants pass at both levels on the present RTL (top 29 of 30 and 18 of 20 on 56153b0; bank 30 and 20 on 280d46f).
-- Bank layout of the present RTL: B46 (commit afae5ec: the claims' RTL, the fixed outline, the scan inputs' shift hold in the flow's SDC, via thinning over x = 66 to 110 um, y = 92 to 145 um) was routed, taken through the threshold ECO (swaps only), finished, given its views and signed off with `--record`: SIGNOFF FAIL with 20 checks passing, the one failure a stale pending row (B43's shift hold, which B46 meets; the row is gone). Setup +10.2 ps, hold +5.1 ps at FF in both modes, port-register skew 21.0 ps and VDD's drop (0.471 %) pass. Routing (105 violations), LVS (12 shorts, VDD to VSS among them), DRC (4 markers), slew (3 pins), clock slew at TT (162.1 ps) and VSS's drop (0.505 % against 0.5 %) miss. B46 is better than B43 on every miss and meets B37e's DRC figure, but not B37e's routing (9), LVS (4 shorts), slew (1 pin), clock slew and IR. Record "Runs B45 and B46" in `runs/bank_route_floorplan.rst`, excerpt in `runs/hsp_bank_b46_signoff.txt`.
-- Top: T34, the top's present RTL, was routed in detail on B43's abstract (the bank's fixed outline and pins): 531 router markers after five passes (T30: 3,268), 378 of them in front of the slot table. Its threshold ECO ran on B46's views (commit d564792) and reached -87.9 ps setup at SS and -72.5 ps hold at FF; finishing read B46's abstract in again and reports -103.8 ps setup at SS and -41.7 ps hold at FF on its own extraction (record T34 in `runs/top_placement.rst`). T34 has not been signed off; its views (LEF, Liberty at SS, TT and FF, one session a corner, with setup and hold arcs on `scan_en` as on its other inputs) were written from the finished database. The latest top sign-off is still T30b's, on the bank RTL before any repair.
+- Layout faults that the sign-off command's DRC does not show: B46's GDS broke M3.S.1 (gaps of 3 and 9 nm at (84.707, 109.080), (79.306, 118.260), (84.803, 121.770) and (95.602, 134.730) um), M5.S.2 and V4.S.1-2-3 (at (94.620, 134.148) um). The command runs the flow's deck on a sample of the die's windows (52 of the bank's 256), and the deck's M3.S.1 leaves out a gap at an edge of 36 nm or less. Two changes:
+  - `make check-wires` (`scripts/wire_drc.py`) measures the spacing and width rules of M2 to M5 and V1 to V4 over each level's whole GDS, whatever the edge lengths, and stands in where the command's DRC does not reach (Sign-off chapter, Wire check). `make check-wires-selftest`, in `make ci`, holds it to six samples, among them a wire 3 nm from a pad's 34 nm end, which it must refuse. It is in `make signoff`.
+  - All four M3 places were signal wires on the track beside a supply via stack's M3 pad, which lies off the routing grid. The bank's route stage now puts routing obstructions over the tracks beside every via stack's M3 and M4 pads and removes them after detailed routing (`flow/scripts/pdn_guard.tcl`). B47 ran with obstructions on the tracks that pass within the spacing of a pad (commit fd8befd): none of its 230 router markers stands inside one, but 19 stand on the tracks that overlap a pad by 3 or 12 nm, which it left free. Commit 10fc16f covers those tracks too; it has not been through a routed run.
+  - **Open:** B47's whole GDS still breaks the rules at 21 places (wire check: M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), all but one in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um, at the router's last markers. B46's places are not among them, since B47 is a new layout; B46's GDS was no longer at hand, so the wire check did not run on it.
+- Bank layout of the present RTL: B47 (commit fd8befd, run from synthesis in a fresh build folder at thirteen threads) was signed off with `--record`: SIGNOFF FAIL with 20 checks passing. Hold +2.4 ps at FF in both modes, port-register skew 26.9 ps and the IR drop (VDD 0.437 %, VSS 0.457 %) pass; IR's pending row, which no longer had a miss under it, is removed. Setup misses by 0.7 ps (one endpoint, whose 21 cells are all SLVT already); routing (217 violations, 63 shorts), LVS (33 shorts, VDD to VSS among them), DRC on the windows drawn (21 markers), slew (3 pins) and clock slew at TT (150.1 ps) miss. These are the bank's pending rows now; a second run of the missed checks and slack gave each OPEN. B47 is worse than B46 on routing, LVS, DRC and setup: its global route differed from B46's from its first report on, though placement and the tree gave B46's figures to the picosecond (cause not traced), so the run does not tell what the obstructions did to the count. The router's last markers of B41 to B47 stand along the north and west edges of the placement window over the last data SRAM, where the placed cells fill 56 to 70 % of each 5 um square after placement and up to 81 % after global route's repair, against 54 % overall; a probe placement with a second window over that band (B48p2, not routed) brought those squares to 34 to 50 % at placement. Record "Run B47" in `runs/bank_route_floorplan.rst`, excerpt in `runs/hsp_bank_b47_signoff.txt`.
+- Top: T34, the top's present RTL, was routed in detail on B43's abstract (the bank's fixed outline and pins): 531 router markers after five passes (T30: 3,268), 378 of them in front of the slot table. Its threshold ECO ran on B46's views (commit d564792; B47's differ, with a clock arrival of 403.6 ps at SS against B46's 359.1 ps) and reached -87.9 ps setup at SS and -72.5 ps hold at FF; finishing read B46's abstract in again and reports -103.8 ps setup at SS and -41.7 ps hold at FF on its own extraction (record T34 in `runs/top_placement.rst`). T34 has not been signed off, and its build folder, like B46's, was lost with the machine it ran on; its views (LEF, Liberty at SS, TT and FF, one session a corner, with setup and hold arcs on `scan_en` as on its other inputs) were written from the finished database. The latest top sign-off is still T30b's, on the bank RTL before any repair.
 - The bank's outline is fixed at a 150.120 x 150.120 um core (commit afae5ec). Sized from each synthesis, B45's core came out 96 nm narrower than the outline the top was built on, so B45's views could not go into the top; B45 (same RTL) reached 173 router markers and was not signed off.
-- Hand-off: the views of both levels are written without a `scan_en` exception (the bank's Liberty views carry a setup and a hold arc on every input), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). `make handoff` has not been run end to end on the present RTL, since T34 has no sign-off; B46's SS view has a setup and a hold arc on each of its 666 inputs, and T34's 672 of each on its 708 input pins.
+- Hand-off: the views of both levels are written without a `scan_en` exception (the bank's Liberty views carry a setup and a hold arc on every input), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). `make handoff` has not been run end to end on the present RTL, since the top has no sign-off on it; B46's SS view had a setup and a hold arc on each of its 666 inputs, and T34's 672 of each on its 708 input pins.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, func at SS | 889 ps | bank B46 routed, sign-off extraction: +10.2 ps, met in both modes at every corner (-60.7 ps routed, before the threshold ECO, by the flow's extraction; B43 +12.0 ps); top T34 (not signed off; finish's report on B46's views) -103.8 ps; top T30b (banks before the repair, B31's views), sign-off: -192.4 ps (1,184 endpoints, 32.0 ns in all; worst a clock gate's enable in the release scheduler), met at TT; the banks' `scan_out` into the top's `scan_out` in func -86.7 ps | `signoff run` on each level (B46, T30b), finish report (T34) |
-| Hold at SS, TT and FF | 0 ps | bank B46: +5.1 ps at FF, met in both modes at every corner (B43 missed shift at FF by 2.9 ps on `scan_in[0]`, whose hold the flow now repairs at the shift mode's input delay); top T34 (not signed off; finish's report) -7.6 ps at SS and -41.7 ps at FF; top T30b: -102.8 ps at SS, -102.1 ps at TT, -100.3 ps at FF (1,051 endpoints, 18.3 ns in all), all worst from `sched_valid` into `u_release_scheduler/config_valid` | `signoff run` on each level (B46, T30b), finish report (T34) |
+| Clock, func at SS | 889 ps | bank B47 routed, sign-off extraction: -0.7 ps at one endpoint (`release_read_way[1]_reg` to `release_data_slot_match_reg`, every cell SLVT), met at TT and FF and in shift (B46 +10.2 ps, B43 +12.0 ps); top T34 (not signed off; finish's report on B46's views) -103.8 ps; top T30b (banks before the repair, B31's views), sign-off: -192.4 ps (1,184 endpoints, 32.0 ns in all; worst a clock gate's enable in the release scheduler), met at TT; the banks' `scan_out` into the top's `scan_out` in func -86.7 ps | `signoff run` on each level (B47, T30b), finish report (T34) |
+| Hold at SS, TT and FF | 0 ps | bank B47: +2.4 ps at FF, met in both modes at every corner (B46 +5.1 ps); top T34 (not signed off; finish's report) -7.6 ps at SS and -41.7 ps at FF; top T30b: -102.8 ps at SS, -102.1 ps at TT, -100.3 ps at FF (1,051 endpoints, 18.3 ns in all), all worst from `sched_valid` into `u_release_scheduler/config_valid` | `signoff run` on each level (B47, T30b), finish report (T34) |
 | Fill lines per cycle, sustained workload | at least 0.875 | 1.0 with the tag port's claims (0.998 on e0a0aac) | bench `workload` (CI run on 72cfc3f) |
 | Release lines per cycle, sustained workload | at least 0.875 | 0.965 with the tag port's claims (0.968 on e0a0aac) | bench `workload` (CI run on 72cfc3f) |
 | Snoop latency, worst bank | at most 11 | 9 in every bank | bench `latency`, `make bank-latency` |
 | Release latency, worst bank | at most 10 | 8 in every bank | bench `latency`, `make bank-latency` |
 | Latency spread across banks | 0 | 0 and 0 | bench `latency` |
-| Bank cells | ceiling 48,000 (planned 24,000) | 32,311 at synthesis with the tag port's claims, HOLD_DEPTH 8 (B45 and B46; B43 32,373) | synthesis of B46 |
+| Bank cells | ceiling 48,000 (planned 24,000) | 32,311 at synthesis with the tag port's claims, HOLD_DEPTH 8 (B45 to B47; B43 32,373) | synthesis of B47 |
 | Top's own cells | size bar 1.5 x 30,000 at synthesis | 44,657 cell instances in the synthesized netlist of commit f3457f5, about 340 under the bar (planned 15,000) | synthesis of run T29 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 and 18 (56153b0); bank 30 and 20 with its bank-pin bench (280d46f), 26 and 17 with the top's bench alone (b1ac9fe) | `signoff run --only ...,coverage,mutants` on each level |
 | Coverage | 90% lines and branches | top 96.4% and 94.5% (56153b0); bank 99.6% and 99.5% with its bank-pin bench (280d46f), 92.8% and 88.3% with the top's bench alone (b1ac9fe) | `signoff run` on each level |
-| SLVT share | at most 28% per level | bank B46 8.2% of 45,506 standard cells (`scripts/slvt_share.py` on its final netlist; B43 9.2%); top 10.1% of 71,541 cells (T30b) | `scripts/slvt_share.py` on each level's final netlist |
-| Clock at the bank's registers | port-register skew at most 5% of the period | B46: 21.0 ps at SS, after the threshold ECO balanced the port registers on the routed tree (B43: 41.1 ps); clock slew missed at TT (B46 162.1 ps at 9 pins, B43 179.0 ps at 29, against 60 ps) | `signoff run` on the bank (B46) |
-| Static IR drop | 3% (0.5% bank, 2.5% top) | bank B46 0.471 % on VDD and 0.505 % on VSS against 0.5%, VSS missed inside its via thinning (B43 0.777 % and 0.582 %; B41, without thinning: 0.255 % and 0.257 %); top T30 (fed at the bump points, `make check-ir` of commit 7ab6eaf): the top's own grid VDD 1.771% and VSS 2.037% (its cells, worst at the west read tracker's register file vias; the banks' vias 1.149% and 1.322%) against the top's 2.5%, and flat at the banks VDD 1.689% (vias plus B31's own 0.540%) and VSS 1.838% (1.322% plus 0.516%) against 3%; the present check, which judges the two against those two limits, has not been run on a top layout; the sign-off command's own top run reads VSS within the top's share and VDD 3.53% at a bank's centre node, where it hangs the bank's whole current (a `tool:` row) | `signoff run` on each level, `make check-ir` |
-| Bank power | none | B46 57.3 mW (B43 57.3 mW) on the top's workload (typical Liberty only for the SRAMs) | `signoff run` on the bank (B46) |
-| Bank outline | near-square at 54% starting utilization | 150.120 x 150.120 um core, fixed (`core_size_um`); 53.9% at floorplan (B46) | floorplan stage, `make check-floorplan-hsp_bank` |
+| SLVT share | at most 28% per level | bank B47 8.8% of 45,661 standard cells (`scripts/slvt_share.py` on its final netlist; B46 8.2%); top 10.1% of 71,541 cells (T30b) | `scripts/slvt_share.py` on each level's final netlist |
+| Clock at the bank's registers | port-register skew at most 5% of the period | B47: 26.9 ps at SS, after the threshold ECO balanced the port registers on the routed tree (B46: 21.0 ps); clock slew missed at TT (B47 150.1 ps at 9 pins, B46 162.1 ps at 9, against 60 ps) | `signoff run` on the bank (B47) |
+| Static IR drop | 3% (0.5% bank, 2.5% top) | bank B47 0.437 % on VDD and 0.457 % on VSS against 0.5%, met (B46 0.471 % and 0.505 %, VSS missed inside its via thinning; B41, without thinning: 0.255 % and 0.257 %); top T30 (fed at the bump points, `make check-ir` of commit 7ab6eaf): the top's own grid VDD 1.771% and VSS 2.037% (its cells, worst at the west read tracker's register file vias; the banks' vias 1.149% and 1.322%) against the top's 2.5%, and flat at the banks VDD 1.689% (vias plus B31's own 0.540%) and VSS 1.838% (1.322% plus 0.516%) against 3%; the present check, which judges the two against those two limits, has not been run on a top layout; the sign-off command's own top run reads VSS within the top's share and VDD 3.53% at a bank's centre node, where it hangs the bank's whole current (a `tool:` row) | `signoff run` on each level, `make check-ir` |
+| Bank power | none | B47 57.4 mW (B46 57.3 mW) on the top's workload (typical Liberty only for the SRAMs) | `signoff run` on the bank (B47) |
+| Bank outline | near-square at 54% starting utilization | 150.120 x 150.120 um core, fixed (`core_size_um`); 53.9% at floorplan (B46), 54% at floorplan (B47) | floorplan stage, `make check-floorplan-hsp_bank` |
 | Top outline | 1.6:1, channels at most 12 um | 526.2 x 328.9 um die on the 154.3 um bank | run T11 |
 
 ## Closed and open
@@ -42,18 +46,20 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, with the tag port's claims (commit 362f3a9), the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels (top 29 of 30 and 18 of 20 on 56153b0, bank 30 and 20 on 280d46f). `.ci/run` passed in a fresh clone with an empty HOME on commit 72cfc3f (36.0 minutes on two cores, beside a layout run).
+- RTL of both levels, with the tag port's claims (commit 362f3a9), the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels (top 29 of 30 and 18 of 20 on 56153b0, bank 30 and 20 on 280d46f). `.ci/run` passed in a fresh clone with an empty HOME on commit fd8befd (41.9 minutes, beside a layout run).
 - RTL freeze at commit 64a0af3, with the changes after it each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5) and the bank's tag port and release repairs (842b211, 323a38c, 362f3a9), each with its record in `runs/`.
-- Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B46's final netlist (7,390 flops, 2,104 cycles), and the four-state reset simulation passes on the claims' RTL and B46's synthesized netlist. The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
-- The bank's sign-off run B46 (the present RTL; flow and settings of commit afae5ec, sign-off from d564792): lock, placement, size, design, structure, grid, equiv, parasitics, corners, slack (setup and hold in both modes at every corner), crossings, coverage, bench, macros, power, rtl, gatesim, mutants, exceptions, constrained and sdc pass; routing, IR (VSS), DRC, LVS, slew and clock slew are the misses on the pending list. A second run of the checks that missed and of slack (`--only lock,routing,ir,drc,lvs,slack,clocks,electrical`), with B46's misses as the pending rows, gave each miss OPEN and slack PASS (36 of 36 items): SIGNOFF PARTIAL, since it ran eight checks.
+- Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B47's final netlist (7,390 flops; B46's too), and the four-state reset simulation passes on the claims' RTL and B46's synthesized netlist, which B47's synthesis repeats (32,311 cells). The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
+- The bank's sign-off run B47 (the present RTL; flow, settings and sign-off of commit fd8befd): lock, placement, size, design, structure, grid, equiv, parasitics, corners, crossings, coverage, bench, macros, power, IR (both rails), rtl, gatesim, mutants, exceptions, constrained and sdc pass; slack passes in shift and at TT and FF, and misses setup at SS by 0.7 ps; routing, DRC, LVS, slew and clock slew are the misses on the pending list. A second run of the checks that missed and of slack (`--only lock,routing,ir,drc,lvs,slack,clocks,electrical`), with B47's misses as the pending rows, gave each miss OPEN.
 - The top's sign-off run on T30b (commit 8f25e13, banks before any repair): 20 checks pass; every miss stands on the pending list with T30b's figure.
-- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift, SLVT share, clock insertion and skew, four-state reset simulation, per-bank latency, scan link length in the floorplan check, flat timing and flat IR drop (the top's grid against the top's 2.5 %, the flat drop against 3 %).
+- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift, SLVT share, clock insertion and skew, four-state reset simulation, per-bank latency, scan link length in the floorplan check, flat timing, flat IR drop (the top's grid against the top's 2.5 %, the flat drop against 3 %) and the whole-die wire check (`make check-wires-selftest`, in CI).
 
 Open (every sign-off miss is in `signoff/pending` with its figure and run):
 
-- Bank B46 (the present RTL; its rows stand in `signoff/pending`): routing 105 violations (20 shorts), 74 of the router's last 101 markers around the M5 strap pair at x = 84.8 um inside the via thinning and 6 at the last data SRAM's pin column; LVS 12 shorts (VDD to VSS among them); DRC 4 M4 markers; slew 3 pins at SS (0.355 ns); clock slew at TT 162.1 ps at `release_commit_line[308]_reg/CLK` (9 pins, the leaf that missed in B41 and B43); IR on VSS 0.505 % against 0.5 % inside the thinned region.
-- The bank's layouts of this RTL and the one before (B41 to B46) all leave the router's last markers at the M5 strap pairs above the second data channel (x = 79 to 107 um) and at the last data SRAM's pin column and top corner, where the data SRAMs' address nets and the release commit nets cross; the via thinning (`pdn_via_thinning`) moves them between strap pairs but has not cleared them, and it raised the IR drop at its edge in B43. None of these runs reaches B37e's figures (routing 9, LVS 4 shorts, DRC 6, slew 1 pin, no clock slew miss), which the layout of the repaired bank must reach.
-- Top, not signed off on the repaired bank: T34 is routed (531 markers), taken through the threshold ECO on B46's views and finished (finish's report: -103.8 ps setup at SS, -41.7 ps hold at FF); its sign-off, flat checks (`make check-flat`, `check-ir`, `check-clocks`) and `make handoff` have not been run. T30b's sign-off figures stand for a top whose banks have the RTL before any repair: routing (3,268 markers), LVS (63 shorts, 1 open net), DRC and parasitics; setup -192.4 ps at SS, hold about -100 ps at every corner, traced to long clock and data wires across the bank columns; the banks' `scan_out` in func -86.7 ps; port-register skew at SS and FF; clock slew at TT; slew at 1,549 pins; levels.
+- Bank B47 (the present RTL; its rows stand in `signoff/pending`): setup -0.7 ps at SS at one endpoint; routing 217 violations (63 shorts), 206 of the router's last 230 markers in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um, 19 on tracks that overlap a supply via stack's pad (now obstructed by commit 10fc16f, not yet routed) and 4 on the last data SRAM's M4 supply bars; LVS 33 shorts (VDD to VSS among them); DRC 21 markers on the windows drawn; slew 3 pins at SS (0.3725 ns); clock slew at TT 150.1 ps at `release_commit_line[308]_reg/CLK` (9 pins, the leaf that missed in B41, B43 and B46).
+- Whole-die wire check (`make check-wires`) on B47's GDS: MISS, 21 markers in 5 rules (M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), all at the router's last markers; the sign-off command's DRC samples windows and leaves out gaps at short edges, so this check stands in for the whole die. It was not run on the top, whose present layout (T34) is no longer at hand.
+- The bank's layouts of this RTL and the one before (B41 to B47) all leave the router's last markers at the M5 strap pairs above the second data channel (x = 79 to 107 um), along the north and west edges of the placement window over the last data SRAM (`place_density_windows`), where placement is densest; the via thinning (`pdn_via_thinning`) moves them between strap pairs but has not cleared them. A second window over that band (probe B48p2, placed and through the tree, not routed) is the next run's candidate. None of these runs reaches B37e's figures (routing 9, LVS 4 shorts, DRC 6, slew 1 pin, no clock slew miss), which the layout of the repaired bank must reach.
+- The global route of B47 differed from B46's from its first report, though its inputs gave B46's placement and tree figures to the picosecond; not traced.
+- Top, not signed off on the repaired bank: T34 was routed (531 markers), taken through the threshold ECO on B46's views and finished, and is no longer at hand (finish's report: -103.8 ps setup at SS, -41.7 ps hold at FF); its sign-off, flat checks (`make check-flat`, `check-ir`, `check-clocks`) and `make handoff` have not been run. T30b's sign-off figures stand for a top whose banks have the RTL before any repair: routing (3,268 markers), LVS (63 shorts, 1 open net), DRC and parasitics; setup -192.4 ps at SS, hold about -100 ps at every corner, traced to long clock and data wires across the bank columns; the banks' `scan_out` in func -86.7 ps; port-register skew at SS and FF; clock slew at TT; slew at 1,549 pins; levels.
 - IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre (T30: 3.53% on VDD at `u_bank2`'s centre), so `drop/VDD` stands in `signoff/pending` as a `tool:` row and `make check-ir` stands in for it. It has not been tried again on a top of the present RTL, since T34 has not been signed off. The drop inside a register file is not modelled.
 - Flat timing (`make check-flat`) of T30b on B31 misses (setup -192.4 ps, hold -69.1 ps at FF, bank budgets); it has not been run on a top of the present RTL.
 - The top's own logic is 44,657 cell instances at synthesis against a plan of 15,000, about 340 under the size bar.
@@ -98,6 +104,7 @@ The flow uses the installed Yosys (with `read_slang`), OpenROAD, Verilator, Icar
 | `make ci` | the test command: bench, coverage and mutants at both levels, the bank through placement, the floorplan check, and `signoff run --early` on both levels |
 | `make checks` | the reset and scan simulations and the per-bank latency check |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
+| `make check-wires` | spacing and width of M2 to M5 and V1 to V4 over each level's whole `6_final.gds` (`check-wires-selftest`: the check on the inputs that it must refuse) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make place-hsp_bank`, `make place-akola_hsp` | synthesis, floorplan and placement of a level; `cts-`, `global_route-`, `route-`, `finish-` and `abstract-` go on from there |
 | `make register-places-hsp_bank PLACES_ODB=... PLACES_RUN=...` | writes `flow/hsp_bank/registers.places`, the register places that the bank's placement holds, from a placed database (the committed file is B41's) |
