@@ -961,8 +961,9 @@ the bank), so that the router never tries the place; the tracks next to it stay 
 the spacing. ``post_route.tcl`` removes them after detailed routing, so that no later stage, view
 or GDS carries them. B47 ran with obstructions on the tracks that pass within the spacing only,
 not on those that overlap a pad; the present obstructions cover 18 of B47's 22 shorts to supply
-shapes (the other 4 are on the last data SRAM's M4 supply bars) and have not yet been through a
-routed run. The top's route runs five passes
+shapes (the other 4 are on the last data SRAM's M4 supply bars), the router's pin access finds
+access points for all 155,037 cell pins with them on B47's global-route database, as without them,
+and they have not yet been through a routed run. The top's route runs five passes
 (``route_passes`` 4): in T22 the first pass took 50 minutes on twelve threads and the second
 went at the same pace, and in T30 the first two took 43 and 48 minutes and the next three 5 to
 8 minutes each (46,908 to 3,268 markers), so that five passes leave time for the GDS and the
