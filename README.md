@@ -12,9 +12,9 @@ The routed bank of run B47, the bank's present RTL (`runs/runs.rst`, M3 to M5 sh
 - Layout faults that the sign-off command's DRC does not show: B46's GDS broke M3.S.1 (gaps of 3 and 9 nm at (84.707, 109.080), (79.306, 118.260), (84.803, 121.770) and (95.602, 134.730) um), M5.S.2 and V4.S.1-2-3 (at (94.620, 134.148) um). The command runs the flow's deck on a sample of the die's windows (52 of the bank's 256), and the deck's M3.S.1 leaves out a gap at an edge of 36 nm or less. Two changes:
   - `make check-wires` (`scripts/wire_drc.py`) measures the spacing and width rules of M2 to M5 and V1 to V4 over each level's whole GDS, whatever the edge lengths, and stands in where the command's DRC does not reach (Sign-off chapter, Wire check). `make check-wires-selftest`, in `make ci`, holds it to six samples, among them a wire 3 nm from a pad's 34 nm end, which it must refuse. It is in `make signoff`.
   - All four M3 places were signal wires on the track beside a supply via stack's M3 pad, which lies off the routing grid. The bank's route stage now puts routing obstructions over the tracks beside every via stack's M3 and M4 pads and removes them after detailed routing (`flow/scripts/pdn_guard.tcl`). B47 ran with obstructions on the tracks that pass within the spacing of a pad (commit fd8befd): none of its 230 router markers stands inside one, but 19 stand on the tracks that overlap a pad by 3 or 12 nm, which it left free. Commit 10fc16f covers those tracks too; with it the router's pin access still finds access points for every cell pin on B47's global-route database, but it has not been through a routed run.
-  - **Open:** B47's whole GDS still breaks the rules at 21 places (wire check: M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), all but one in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um, at the router's last markers. B46's places are not among them, since B47 is a new layout; B46's GDS was no longer at hand, so the wire check did not run on it.
+  - **Open:** B47's GDS still breaks the kit's rules: the wire check finds 21 places over the whole die (M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), and sign-off's windows add 9 M4 bends (M4.AUX.3), a rule that the wire check does not measure; all but one in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um, at the router's last markers. B46's places are not among them, since B47 is a new layout; B46's GDS was no longer at hand, so the wire check did not run on it.
 - Bank layout of the present RTL: B47 (commit fd8befd, run from synthesis in a fresh build folder at thirteen threads) was signed off with `--record`: SIGNOFF FAIL with 20 checks passing. Hold +2.4 ps at FF in both modes, port-register skew 26.9 ps and the IR drop (VDD 0.437 %, VSS 0.457 %) pass; IR's pending row, which no longer had a miss under it, is removed. Setup misses by 0.7 ps (one endpoint, whose 21 cells are all SLVT already); routing (217 violations, 63 shorts), LVS (33 shorts, VDD to VSS among them), DRC on the windows drawn (21 markers), slew (3 pins) and clock slew at TT (150.1 ps) miss. These are the bank's pending rows now; a second run of the missed checks and slack gave each OPEN. B47 is worse than B46 on routing, LVS, DRC and setup: its global route differed from B46's from its first report on, though placement and the tree gave B46's figures to the picosecond (cause not traced), so the run does not tell what the obstructions did to the count. The router's last markers of B41 to B47 stand along the north and west edges of the placement window over the last data SRAM, where the placed cells fill 56 to 70 % of each 5 um square after placement and up to 81 % after global route's repair, against 54 % overall; a probe placement with a second window over that band (B48p2, not routed) brought those squares to 34 to 50 % at placement. Record "Run B47" in `runs/bank_route_floorplan.rst`, excerpt in `runs/hsp_bank_b47_signoff.txt`.
-- Top: T34, the top's present RTL, was routed in detail on B43's abstract (the bank's fixed outline and pins): 531 router markers after five passes (T30: 3,268), 378 of them in front of the slot table. Its threshold ECO ran on B46's views (commit d564792; B47's differ, with a clock arrival of 403.6 ps at SS against B46's 359.1 ps) and reached -87.9 ps setup at SS and -72.5 ps hold at FF; finishing read B46's abstract in again and reports -103.8 ps setup at SS and -41.7 ps hold at FF on its own extraction (record T34 in `runs/top_placement.rst`). T34 has not been signed off, and its build folder, like B46's, was lost with the machine it ran on; its views (LEF, Liberty at SS, TT and FF, one session a corner, with setup and hold arcs on `scan_en` as on its other inputs) were written from the finished database. The latest top sign-off is still T30b's, on the bank RTL before any repair.
+- Top: T34, the top's present RTL, was routed in detail on B43's abstract (the bank's fixed outline and pins): 531 router markers after five passes (T30: 3,268), 378 of them in front of the slot table. Its threshold ECO ran on B46's views (commit d564792; B47's differ, with a clock arrival of 403.6 ps at SS against B46's 359.1 ps) and reached -87.9 ps setup at SS and -72.5 ps hold at FF; finishing read B46's abstract in again and reports -103.8 ps setup at SS and -41.7 ps hold at FF on its own extraction (record T34 in `runs/top_placement.rst`). T34 has not been signed off, and its build folder, like B46's, is no longer at hand; its views (LEF, Liberty at SS, TT and FF, one session a corner, with setup and hold arcs on `scan_en` as on its other inputs) were written from the finished database. The latest top sign-off is still T30b's, on the bank RTL before any repair.
 - The bank's outline is fixed at a 150.120 x 150.120 um core (commit afae5ec). Sized from each synthesis, B45's core came out 96 nm narrower than the outline the top was built on, so B45's views could not go into the top; B45 (same RTL) reached 173 router markers and was not signed off.
 - Hand-off: the views of both levels are written without a `scan_en` exception (the bank's Liberty views carry a setup and a hold arc on every input), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). `make handoff` has not been run end to end on the present RTL, since the top has no sign-off on it; B46's SS view had a setup and a hold arc on each of its 666 inputs, and T34's 672 of each on its 708 input pins.
 
