@@ -38,8 +38,13 @@ set scan_enable_port scan_en
 # placement
 set place_density 0.62
 # B22's router left most of its markers in the window above the last data SRAM and the tag
-# channel's mouth, so the placer may fill it to 40 % only (flow/hsp_bank/global_place.tcl)
-set place_density_windows {{85 80 115 120 40}}
+# channel's mouth, so the placer may fill it to 40 % only (flow/hsp_bank/global_place.tcl).
+# The second window, at 55 %, covers the band x = 78 to 100 um, y = 115 to 145 um along the first
+# one's north-west corner, where the cells that the first window keeps out piled up: B47's
+# placement packed 56 to 70 % of each 5 um square there against 54 % overall, and its router left
+# 206 of its 230 last markers in that band. With both windows the band's squares carry 34 to 50 %
+# and the placement report gives -3.11 ps against -36.02 ps (probe B48p2).
+set place_density_windows {{85 80 115 120 40} {78 115 100 145 55}}
 # Registers held at the places of B41's placement (flow/hsp_bank/registers.places, written by
 # flow/scripts/register_places.tcl): three placements of the bank with both tag port repairs
 # overflowed global routing on 147 to 377 edges (B41: 77) and missed the route gate or nearly, with
