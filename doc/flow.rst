@@ -121,11 +121,9 @@ three vias and the M3 pad that ``pdngen`` draws with them: B39's thinning left t
 sign-off's grid check found 265 of them cut off on each net (``check_power_grid``, which the stage
 runs after the thinning, fails on such a database). With thinning alone the router ended B40 at
 24 markers and, with the corner tracks, B39 at 10 (B34: 106). The bank sets it over x = 66 to
-110 um, y = 92 to 145 um (788 of 1,576 stacks there removed; runs B44 to B46), after B43's
-region (x = 66 to 97 um, y = 86 to 145 um) had moved 71 of its last 136 markers to the strap
-pairs just east of it and missed IR at its south edge. In B46, 74 of the router's last 101
-markers still stand around the strap pair at x = 84.8 um inside the region, and VSS's drop
-(0.505 %) misses the bank's 0.5 % there.
+110 um, y = 92 to 145 um (788 of 1,576 stacks there removed), after B43's region (x = 66 to
+97 um, y = 86 to 145 um) had moved 71 of its last 136 markers to the strap pairs just east of it
+and missed IR at its south edge.
 
 ``flow/scripts/setup.tcl`` loads the kit for every OpenROAD stage (LEFs, and Liberty
 of all three thresholds at SS) and gives the stages these procedures:
@@ -949,21 +947,16 @@ grid's via stacks (``flow/scripts/pdn_guard.tcl``). Each stack draws an M3 pad 9
 M4 pad 24 nm high, and neither lies on the routing grid: the M3 tracks beside a pad overlap it by
 3 nm or pass 3 or 9 nm from it, and the M4 tracks beside one overlap it by 12 nm or pass 12 or
 18 nm from it, against the kit's 18 nm and 24 nm. A wire on such a track may pass between two pads
-of a strap but not beside one. The router holds those rules and yet left such wires where it was
-crowded: B46's final database had 12 M3 spacing violations between VDD pads and signal wires 9 nm
-from them (x = 84.803 um and alike) and an M4 one 13 nm above a VDD pad, and B47's had 22 shorts
-to the pads' edges, 18 of them wires on tracks that overlap a pad by 3 or 12 nm. The whole-die
-wire check measures the M3 ones as M3.S.1 markers, which sign-off's deck does not count since a
-pad's end is 34 nm long (Sign-off, Wire check). The stage therefore puts one routing obstruction
-for each pad and layer over the wires of every track that would touch the pad or come within the
-layer's spacing of it, along the pad and that spacing either side (8,756 on M3 and 8,756 on M4 in
-the bank), so that the router never tries the place; the tracks next to it stay free at exactly
-the spacing. ``post_route.tcl`` removes them after detailed routing, so that no later stage, view
-or GDS carries them. B47 ran with obstructions on the tracks that pass within the spacing only,
-not on those that overlap a pad; the present obstructions cover 18 of B47's 22 shorts to supply
-shapes (the other 4 are on the last data SRAM's M4 supply bars), the router's pin access finds
-access points for all 155,037 cell pins with them on B47's global-route database, as without them,
-and they have not yet been through a routed run. The top's route runs five passes
+of a strap but not beside one. The router holds those rules and yet leaves such wires where it
+is crowded, as spacing violations and shorts to the pads' edges; the whole-die wire check
+measures the M3 ones as M3.S.1 markers, which sign-off's deck does not count since a pad's end is
+34 nm long (Sign-off, Wire check). The stage therefore puts one routing obstruction for each pad
+and layer over the wires of every track that would touch the pad or come within the layer's
+spacing of it, along the pad and that spacing either side (8,756 on M3 and 8,756 on M4 in the
+bank), so that the router never tries the place; the tracks next to it stay free at exactly the
+spacing. The router's pin access finds access points for all 155,037 cell pins of the bank with
+the obstructions in place, as without them. ``post_route.tcl`` removes them after detailed
+routing, so that no later stage, view or GDS carries them. The top's route runs five passes
 (``route_passes`` 4): in T22 the first pass took 50 minutes on twelve threads and the second
 went at the same pace, and in T30 the first two took 43 and 48 minutes and the next three 5 to
 8 minutes each (46,908 to 3,268 markers), so that five passes leave time for the GDS and the

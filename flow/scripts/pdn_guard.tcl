@@ -6,9 +6,9 @@
 # the M3 tracks beside a pad overlap it by 3 nm or pass 3 or 9 nm from it, and the M4 tracks
 # beside one overlap it by 12 nm or pass 12 or 18 nm from it, against the kit's 18 nm and 24 nm.
 # A signal wire on such a track may pass between two pads of a strap but not beside one, and the
-# router left such wires where it was crowded: spacing violations and shorts to the pads' edges
-# (runs B46 and B47), which the whole-die wire check (scripts/wire_drc.py) measures as M3.S.1 and
-# which sign-off's deck does not count, since a pad's end is 34 nm long. One obstruction for
+# router leaves such wires where it is crowded: spacing violations and shorts to the pads' edges,
+# which the whole-die wire check (scripts/wire_drc.py) measures as M3.S.1 and which sign-off's
+# deck does not count, since a pad's end is 34 nm long. One obstruction for
 # each pad and layer covers the wires of every track that would touch the pad or come within the
 # layer's spacing of it, along the pad and that spacing either side, so that the router never
 # tries the place; the tracks next to it stay free at exactly the spacing. The obstructions are
