@@ -81,7 +81,7 @@ HANDOFF ?= build/handoff
 CHECK_CPUS ?=
 check_run = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 
-.PHONY: signoff check-flat check-slvt check-ir check-clocks check-wires check-wires-selftest handoff
+.PHONY: signoff check-flat check-slvt check-ir check-clocks check-wires check-wires-selftest drc-windows handoff
 
 # the top reads the bank's views, so each level is built in its own make
 signoff:
@@ -139,6 +139,28 @@ check-wires:
 	    $(check_run) python3 scripts/wire_drc.py $(FLOW_BUILD)/$$level/6_final.gds --top $$level \
 	        --json $(REPORT_OUT)/wires_$$level.json > $(REPORT_OUT)/wires_$$level.txt 2>&1; code=$$?; \
 	    cat $(REPORT_OUT)/wires_$$level.txt; [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# sign-off's DRC on further draws of each level's windows (--seed), and the windows that the
+# draws cover together with the markers that they found (scripts/drc_windows.py); the verdict on
+# each draw is the sign-off command's, in its folder
+DRC_SEEDS ?= 1 2 3 4
+DRC_JOBS ?= 4
+DRC_SEED_OUT ?= build/signoff/drc_seeds
+drc-windows:
+	@mkdir -p $(REPORT_OUT)
+	status=0; \
+	for level in $(LEVELS); do \
+	    runs=""; mkdir -p $(DRC_SEED_OUT)/$$level; \
+	    for seed in $(DRC_SEEDS); do \
+	        $(check_run) signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	            --out $(DRC_SEED_OUT)/$$level/seed$$seed > $(DRC_SEED_OUT)/$$level/seed$$seed.log 2>&1 || status=1; \
+	        tail -1 $(DRC_SEED_OUT)/$$level/seed$$seed.log; runs="$$runs $(DRC_SEED_OUT)/$$level/seed$$seed"; \
+	    done; \
+	    python3 scripts/drc_windows.py $$runs --json $(REPORT_OUT)/drc_windows_$$level.json \
+	        > $(REPORT_OUT)/drc_windows_$$level.txt 2>&1 || status=1; \
+	    cat $(REPORT_OUT)/drc_windows_$$level.txt; \
 	done; \
 	exit $$status
 
