@@ -58,7 +58,7 @@ $(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/stamps/cts
 	$(call flow_env,$*) $(call flow_run,$*) openroad -no_init -exit flow/scripts/cts.tcl > $(@D)/logs/4_cts.log 2>&1 || (tail -20 $(@D)/logs/4_cts.log; exit 1)
 
 $(FLOW_BUILD)/%/stamps/global_route: $(FLOW_BUILD)/%/4_cts.odb FORCE
-	$(call flow_stamp,$< flow/scripts/global_route.tcl flow/scripts/global_route_settings.tcl $(call flow_stage_inputs,$*))
+	$(call flow_stamp,$< flow/scripts/global_route.tcl flow/scripts/global_route_settings.tcl flow/scripts/pdn_guard.tcl $(call flow_stage_inputs,$*))
 
 $(FLOW_BUILD)/%/5_1_global_route.odb: $(FLOW_BUILD)/%/stamps/global_route
 	@mkdir -p $(@D)/logs

@@ -51,6 +51,12 @@ set place_density_windows {{85 80 115 120 40} {78 115 100 145 55}}
 # the release_read_way registers 40 um from their first loads; held at B41's places, the same
 # netlist overflowed 112 edges and passed the gate (-12.0 ps, +15.0 ps; probe B43p4)
 set register_seed_file flow/hsp_bank/registers.places
+# Global route and its repair rounds see the route stage's via-stack obstructions
+# (flow/scripts/pdn_guard.tcl, laid by flow/hsp_bank/pre_route.tcl). They take two to three M4
+# tracks at each rail crossing of a strap and about four M3 tracks at each pad; laid only for the
+# detailed router, after global route (run B48), its markers after pass 9 were 2,977 against
+# B47's 1,429, and 2,406 of them stood within 1 um of a strap pair's centre (B47: 827).
+set global_route_pdn_guard 1
 # The core grid's via stacks are thinned over the band above the second data channel
 # (flow/scripts/pdn_thin.tcl, on every other rail), where B41 left 60 of its 128 markers (y up to
 # 140 um) and B34 and B37 most of theirs. On B34's placement the thinning took the router to 24

@@ -10,6 +10,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set clock_cells [protect_clock_tree]
 set clock_cell_masters [clock_masters $clock_cells]
 
+# A level whose route stage guards the core grid's via stacks (global_route_pdn_guard,
+# flow/scripts/pdn_guard.tcl) lays the same obstructions here, so that global route and its repair
+# rounds count only the tracks that the detailed router may use beside the pads. They come out
+# before the database is written; the route stage lays them again.
+set gr_pdn_guards {}
+if {[info exists global_route_pdn_guard] && $global_route_pdn_guard} {
+    source flow/scripts/pdn_guard.tcl
+    set gr_pdn_guards [pdn_guard_create]
+}
+
 # global route (layer adjustments and the level's critical nets: flow/scripts/global_route_settings.tcl)
 source flow/scripts/global_route_settings.tcl
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/5_congestion.rpt -verbose {*}$route_args
@@ -76,6 +86,7 @@ if {[info exists global_route_hold_repair] && $global_route_hold_repair eq "endp
 report_clock_changes $clock_cells $clock_cell_masters
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $out_dir/reports/5_global_route_hold.txt
+if {[llength $gr_pdn_guards]} { pdn_guard_remove $gr_pdn_guards }
 write_db $out_dir/5_1_global_route.odb
 write_guides $out_dir/5_1_global_route.guide
 
