@@ -152,6 +152,23 @@ eight layers. ``make check-wires-selftest``, part of ``make ci``, writes six sma
 an M3 pad 90 x 34 nm with a wire 3 nm from its end, two M5 wires end to end 30 nm apart and two V4
 cuts 20 nm apart each fail on their one rule; a file without M4 and a text file cannot run.
 
+DRC windows
+-----------
+
+The deck's other rules (bends, tip-to-tip, parallel run, the cuts' enclosures) run only in the
+windows that a sign-off run draws. ``make drc-windows LEVELS=NAME`` runs the sign-off command's DRC
+alone on further draws (``signoff run signoff/NAME.toml --only drc --seed N``, for each ``N`` in
+``DRC_SEEDS``, 1 to 4 by default, each into ``build/signoff/drc_seeds/NAME/seedN``, at ``DRC_JOBS``
+jobs), and ``scripts/drc_windows.py`` then tallies the draws together: which windows of the die's
+grid of 10 um windows they cover, which they leave out, and each rule's markers counted once per
+place, with the draws whose report fails the rule (``build/reports/drc_windows_NAME.txt`` and
+``.json``). A folder of a full sign-off run may be given to the script too. It judges nothing: the
+verdict on each draw is the sign-off command's, and the target exits 1 when any draw fails. The
+script cannot run (exit 2) on a folder without clipped windows, a window that it cannot place on
+the grid, or a violations list or report that it cannot read. Draws favour the cell-dense part of
+the die, so a few draws leave most of the windows over the SRAMs out; the run record gives the
+windows covered.
+
 Hand-off
 --------
 
@@ -180,6 +197,7 @@ wire check          M3 pad 90 x 34 nm, wire 3 nm from its end                   
 wire check          two M5 wires end to end 30 nm apart                          MISS, M5.S.2 1 marker, exit 1 (the same)
 wire check          two V4 cuts 20 nm apart                                      MISS, V4.S.1-2-3 1 marker, exit 1 (the same)
 wire check          GDS without M4; a text file                                  cannot run, exit 2 (the same)
+DRC windows         a folder with an empty ``drc/``                              cannot run, no window, exit 2
 =================== ============================================================ =========================================================================================
 
 Status

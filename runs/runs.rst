@@ -586,6 +586,16 @@ One row for each implementation run that reached a stage worth recording. Timing
      - not routed
      - the band's 5 um squares 34 to 50 % at placement
      - :doc:`bank_route_floorplan`
+   * - B48
+     - hsp_bank
+     - the flow of commit 6288bca (second placement window; the via-stack obstructions of 10fc16f laid before detailed route only), from synthesis in a fresh build folder, thirteen threads on cores 0 to 12; ended with the session after the router's tenth pass, build folder lost; no sign-off
+     - -5.77 (placement), -19.24 (tree), -133.79 (global route), +19.41 (after round 3)
+     - n/a
+     - +36.22 (placement), +5.55 (tree), -47.59 (global route), -0.69 (after round 3)
+     - 111 (total, before repair)
+     - 2,977 router markers after 10 passes (B47: 1,429), 2,406 within 1 um of a strap pair's centre
+     - not finished
+     - :doc:`bank_route_floorplan`
    * - T1
      - akola_hsp
      - placement, placeholder bank

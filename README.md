@@ -105,6 +105,7 @@ The flow uses the installed Yosys (with `read_slang`), OpenROAD, Verilator, Icar
 | `make checks` | the reset and scan simulations and the per-bank latency check |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
 | `make check-wires` | spacing and width of M2 to M5 and V1 to V4 over each level's whole `6_final.gds` (`check-wires-selftest`: the check on the inputs that it must refuse) |
+| `make drc-windows LEVELS=NAME` | the sign-off command's DRC alone on further draws of a level's windows (`--seed`, `DRC_SEEDS`), and a tally of the windows that the draws cover and the markers they found (`scripts/drc_windows.py`, Sign-off chapter, DRC windows) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make place-hsp_bank`, `make place-akola_hsp` | synthesis, floorplan and placement of a level; `cts-`, `global_route-`, `route-`, `finish-` and `abstract-` go on from there |
 | `make register-places-hsp_bank PLACES_ODB=... PLACES_RUN=...` | writes `flow/hsp_bank/registers.places`, the register places that the bank's placement holds, from a placed database (the committed file is B41's) |
