@@ -955,7 +955,10 @@ and layer over the wires of every track that would touch the pad or come within 
 spacing of it, along the pad and that spacing either side (8,756 on M3 and 8,756 on M4 in the
 bank), so that the router never tries the place; the tracks next to it stay free at exactly the
 spacing. The router's pin access finds access points for all 155,037 cell pins of the bank with
-the obstructions in place, as without them. ``post_route.tcl`` removes them after detailed
+the obstructions in place, as without them. The global-route stage lays the same obstructions
+before global route and its repair rounds (``global_route_pdn_guard``) and removes them before it
+writes its database, so that the guides are planned on the tracks that the detailed router may
+use; global route counts them as 1.2 % of M3's and 1.3 % of M4's resources (run B49). ``post_route.tcl`` removes them after detailed
 routing, so that no later stage, view or GDS carries them. The top's route runs five passes
 (``route_passes`` 4): in T22 the first pass took 50 minutes on twelve threads and the second
 went at the same pace, and in T30 the first two took 43 and 48 minutes and the next three 5 to

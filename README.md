@@ -4,19 +4,15 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 ![routed bank](runs/hsp_bank_b47_final.png)
 
-The routed bank of run B47, the bank's present RTL (`runs/runs.rst`, M3 to M5 shown, as the finish stage draws it; B46's is `runs/hsp_bank_b46_final.png`, B43's `runs/hsp_bank_b43_final.png`): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The finished top of the present RTL (T34, not signed off) is in `runs/akola_hsp_t34_final.png`, the routed top of runs T30 and T30b in `runs/akola_hsp_t30_final.png`.
+The routed bank of run B47 (`runs/runs.rst`, M3 to M5 shown, as the finish stage draws it): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The finished top of the present RTL (T34, not signed off) is in `runs/akola_hsp_t34_final.png`.
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS. This README is at the commit that carries it; each figure names its run and commit. The bank's latest run is B47 (flow of commit fd8befd); the flow has changed once since (commit 10fc16f, below), and that change has not been through a routed run.
+**Status: not signed off.** Neither level has a SIGNOFF PASS. Each figure below names its run; the runs' commits are in `runs/runs.rst`.
 
-- RTL: the bank's tag port gives every requester that an op passes over a claim that it keeps until it enters (commit 362f3a9), so that no requester of the tag port is held back indefinitely, whatever ops of other sets enter between the contests. The top bench's `storm` run has the scenarios "refetch under set snoops and staging" (fails on ae1ac11, passes on 362f3a9) and "claim without fetch credit" (in every bank; it catches the one mutant that the claims' draw left alive). Bench, coverage and mutants pass at both levels on the present RTL (top 29 of 30 and 18 of 20 on 56153b0; bank 30 and 20 on 280d46f).
-- Layout faults that the sign-off command's DRC does not show: B46's GDS broke M3.S.1 (gaps of 3 and 9 nm at (84.707, 109.080), (79.306, 118.260), (84.803, 121.770) and (95.602, 134.730) um), M5.S.2 and V4.S.1-2-3 (at (94.620, 134.148) um). The command runs the flow's deck on a sample of the die's windows (52 of the bank's 256), and the deck's M3.S.1 leaves out a gap at an edge of 36 nm or less. Two changes:
-  - `make check-wires` (`scripts/wire_drc.py`) measures the spacing and width rules of M2 to M5 and V1 to V4 over each level's whole GDS, whatever the edge lengths, and stands in where the command's DRC does not reach (Sign-off chapter, Wire check). `make check-wires-selftest`, in `make ci`, holds it to six samples, among them a wire 3 nm from a pad's 34 nm end, which it must refuse. It is in `make signoff`.
-  - All four M3 places were signal wires on the track beside a supply via stack's M3 pad, which lies off the routing grid. The bank's route stage now puts routing obstructions over the tracks beside every via stack's M3 and M4 pads and removes them after detailed routing (`flow/scripts/pdn_guard.tcl`). B47 ran with obstructions on the tracks that pass within the spacing of a pad (commit fd8befd): none of its 230 router markers stands inside one, but 19 stand on the tracks that overlap a pad by 3 or 12 nm, which it left free. Commit 10fc16f covers those tracks too; with it the router's pin access still finds access points for every cell pin on B47's global-route database, but it has not been through a routed run.
-  - **Open:** B47's GDS still breaks the kit's rules: the wire check finds 21 places over the whole die (M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), and sign-off's windows add 9 M4 bends (M4.AUX.3), a rule that the wire check does not measure; all but one in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um, at the router's last markers. B46's places are not among them, since B47 is a new layout; B46's GDS was no longer at hand, so the wire check did not run on it.
-- Bank layout of the present RTL: B47 (commit fd8befd, run from synthesis in a fresh build folder at thirteen threads) was signed off with `--record`: SIGNOFF FAIL with 20 checks passing. Hold +2.4 ps at FF in both modes, port-register skew 26.9 ps and the IR drop (VDD 0.437 %, VSS 0.457 %) pass; IR's pending row, which no longer had a miss under it, is removed. Setup misses by 0.7 ps (one endpoint, whose 21 cells are all SLVT already); routing (217 violations, 63 shorts), LVS (33 shorts, VDD to VSS among them), DRC on the windows drawn (21 markers), slew (3 pins) and clock slew at TT (150.1 ps) miss. These are the bank's pending rows now; a second run of the missed checks and slack gave each OPEN. B47 is worse than B46 on routing, LVS, DRC and setup: its global route differed from B46's from its first report on, though placement and the tree gave B46's figures to the picosecond (cause not traced), so the run does not tell what the obstructions did to the count. The router's last markers of B41 to B47 stand along the north and west edges of the placement window over the last data SRAM, where the placed cells fill 56 to 70 % of each 5 um square after placement and up to 81 % after global route's repair, against 54 % overall; a probe placement with a second window over that band (B48p2, not routed) brought those squares to 34 to 50 % at placement. Record "Run B47" in `runs/bank_route_floorplan.rst`, excerpt in `runs/hsp_bank_b47_signoff.txt`.
-- Top: T34, the top's present RTL, was routed in detail on B43's abstract (the bank's fixed outline and pins): 531 router markers after five passes (T30: 3,268), 378 of them in front of the slot table. Its threshold ECO ran on B46's views (commit d564792; B47's differ, with a clock arrival of 403.6 ps at SS against B46's 359.1 ps) and reached -87.9 ps setup at SS and -72.5 ps hold at FF; finishing read B46's abstract in again and reports -103.8 ps setup at SS and -41.7 ps hold at FF on its own extraction (record T34 in `runs/top_placement.rst`). T34 has not been signed off, and its build folder, like B46's, is no longer at hand; its views (LEF, Liberty at SS, TT and FF, one session a corner, with setup and hold arcs on `scan_en` as on its other inputs) were written from the finished database. The latest top sign-off is still T30b's, on the bank RTL before any repair.
-- The bank's outline is fixed at a 150.120 x 150.120 um core (commit afae5ec). Sized from each synthesis, B45's core came out 96 nm narrower than the outline the top was built on, so B45's views could not go into the top; B45 (same RTL) reached 173 router markers and was not signed off.
-- Hand-off: the views of both levels are written without a `scan_en` exception (the bank's Liberty views carry a setup and a hold arc on every input), and `make handoff` ships stand-alone SDC files written from the final database (`flow/scripts/handoff_sdc.tcl`). `make handoff` has not been run end to end on the present RTL, since the top has no sign-off on it; B46's SS view had a setup and a hold arc on each of its 666 inputs, and T34's 672 of each on its 708 input pins.
+- Last finished layouts: the bank's is B47, at commit fd8befd (signed off with `--record`: SIGNOFF FAIL, 20 checks passing). The top's is T34 (RTL of commit f3457f5, finished on B46's views, not signed off, build folder no longer at hand); its last sign-off is T30b, at commit 8f25e13, on banks before the tag port's repairs.
+- The bank's present flow differs from B47's by three changes, none yet through a finished run: the via-stack obstructions cover the tracks that overlap a pad too (commit 10fc16f), a second placement density window covers the band of B47's last router markers (commit 6288bca), and global route lays the same obstructions as the detailed router (commit e88b910). Run B48 (the first two) ended with its session in detailed routing, with 2,977 router markers after ten passes against B47's 1,429, most at the strap pairs; run B49 (all three) is the bank's present run.
+- RTL: bench, coverage and mutants pass at both levels on the present RTL (top 29 of 30 and 18 of 20 on 56153b0; bank 30 and 20 on 280d46f).
+- The sign-off command's DRC runs the kit's deck on a sample of windows (52 of the bank's 256) and its M3.S.1 leaves out gaps at edges of 36 nm or less. Two own checks stand beside it: `make check-wires` measures the spacing and width rules of M2 to M5 and V1 to V4 over the whole die, and `make drc-windows` runs the command's DRC on further draws of windows and counts the windows covered (Sign-off chapter). On B47's GDS the wire check finds 21 markers (listed under `check-wires/hsp_bank` in `signoff/pending`); `make drc-windows` has not yet run on a bank GDS.
+- The top has no sign-off on the present RTL, and `make signoff` and `make handoff` have not been run end to end on it.
 
 ## Targets and results
 
@@ -46,27 +42,24 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, with the tag port's claims (commit 362f3a9), the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels (top 29 of 30 and 18 of 20 on 56153b0, bank 30 and 20 on 280d46f). `.ci/run` passed in a fresh clone with an empty HOME on commit 10fc16f (17.6 minutes) and on fd8befd (41.9 minutes, beside a layout run).
+- RTL of both levels, with the tag port's claims (commit 362f3a9), the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels (top 29 of 30 and 18 of 20 on 56153b0, bank 30 and 20 on 280d46f). `.ci/run` passed in a fresh clone with an empty HOME on commit 10fc16f (17.6 minutes).
 - RTL freeze at commit 64a0af3, with the changes after it each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5) and the bank's tag port and release repairs (842b211, 323a38c, 362f3a9), each with its record in `runs/`.
-- Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B47's final netlist (7,390 flops; B46's too), and the four-state reset simulation passes on the claims' RTL and B46's synthesized netlist, which B47's synthesis repeats (32,311 cells). The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
-- The bank's sign-off run B47 (the present RTL; flow, settings and sign-off of commit fd8befd): lock, placement, size, design, structure, grid, equiv, parasitics, corners, crossings, coverage, bench, macros, power, IR (both rails), rtl, gatesim, mutants, exceptions, constrained and sdc pass; slack passes in shift and at TT and FF, and misses setup at SS by 0.7 ps; routing, DRC, LVS, slew and clock slew are the misses on the pending list. A second run of the checks that missed and of slack (`--only lock,routing,ir,drc,lvs,slack,clocks,electrical`), with B47's misses as the pending rows, gave each miss OPEN.
-- The top's sign-off run on T30b (commit 8f25e13, banks before any repair): 20 checks pass; every miss stands on the pending list with T30b's figure.
-- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift, SLVT share, clock insertion and skew, four-state reset simulation, per-bank latency, scan link length in the floorplan check, flat timing, flat IR drop (the top's grid against the top's 2.5 %, the flat drop against 3 %) and the whole-die wire check (`make check-wires-selftest`, in CI).
+- Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B47's final netlist (7,390 flops), and the four-state reset simulation passes on the claims' RTL and B46's synthesized netlist, which B47's synthesis repeats (32,311 cells). The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
+- Of the bank's sign-off checks on B47: lock, placement, size, design, structure, grid, equiv, parasitics, corners, crossings, coverage, bench, macros, power, IR (both rails), rtl, gatesim, mutants, exceptions, constrained and sdc pass; slack passes in shift and at TT and FF, and hold everywhere.
+- The top's sign-off run on T30b (commit 8f25e13, banks before any repair): 20 checks pass.
+- Own checks (`doc/verification.rst`, `doc/signoff.rst`), each seen to fail on a bad input: scan shift, SLVT share, clock insertion and skew, four-state reset simulation, per-bank latency, scan link length in the floorplan check, flat timing, flat IR drop, the whole-die wire check (`make check-wires-selftest`, in CI) and the tally of DRC windows.
 
 Open (every sign-off miss is in `signoff/pending` with its figure and run):
 
-- Bank B47 (the present RTL; its rows stand in `signoff/pending`): setup -0.7 ps at SS at one endpoint; routing 217 violations (63 shorts), 206 of the router's last 230 markers in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um, 19 on tracks that overlap a supply via stack's pad (now obstructed by commit 10fc16f, not yet routed) and 4 on the last data SRAM's M4 supply bars; LVS 33 shorts (VDD to VSS among them); DRC 21 markers on the windows drawn; slew 3 pins at SS (0.3725 ns); clock slew at TT 150.1 ps at `release_commit_line[308]_reg/CLK` (9 pins, the leaf that missed in B41, B43 and B46).
-- Whole-die wire check (`make check-wires`) on B47's GDS: MISS, 21 markers in 5 rules (M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), all at the router's last markers; the sign-off command's DRC samples windows and leaves out gaps at short edges, so this check stands in for the whole die. It was not run on the top, whose present layout (T34) is no longer at hand.
-- The bank's layouts of this RTL and the one before (B41 to B47) all leave the router's last markers at the M5 strap pairs above the second data channel (x = 79 to 107 um), along the north and west edges of the placement window over the last data SRAM (`place_density_windows`), where placement is densest; the via thinning (`pdn_via_thinning`) moves them between strap pairs but has not cleared them. A second window over that band (probe B48p2, placed and through the tree, not routed) is the next run's candidate. None of these runs reaches B37e's figures (routing 9, LVS 4 shorts, DRC 6, slew 1 pin, no clock slew miss), which the layout of the repaired bank must reach.
-- The global route of B47 differed from B46's from its first report, though its inputs gave B46's placement and tree figures to the picosecond; not traced.
-- Top, not signed off on the repaired bank: T34 was routed (531 markers), taken through the threshold ECO on B46's views and finished, and is no longer at hand (finish's report: -103.8 ps setup at SS, -41.7 ps hold at FF); its sign-off, flat checks (`make check-flat`, `check-ir`, `check-clocks`) and `make handoff` have not been run. T30b's sign-off figures stand for a top whose banks have the RTL before any repair: routing (3,268 markers), LVS (63 shorts, 1 open net), DRC and parasitics; setup -192.4 ps at SS, hold about -100 ps at every corner, traced to long clock and data wires across the bank columns; the banks' `scan_out` in func -86.7 ps; port-register skew at SS and FF; clock slew at TT; slew at 1,549 pins; levels.
-- IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre (T30: 3.53% on VDD at `u_bank2`'s centre), so `drop/VDD` stands in `signoff/pending` as a `tool:` row and `make check-ir` stands in for it. It has not been tried again on a top of the present RTL, since T34 has not been signed off. The drop inside a register file is not modelled.
-- Flat timing (`make check-flat`) of T30b on B31 misses (setup -192.4 ps, hold -69.1 ps at FF, bank budgets); it has not been run on a top of the present RTL.
+- Bank, B47 (commit fd8befd): setup -0.7 ps at SS at one endpoint (21 cells, all SLVT); routing 217 violations (63 shorts), 206 of the router's last 230 markers in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um; LVS 33 shorts, VDD to VSS among them; DRC 21 markers on the windows drawn; slew 3 pins at SS (0.3725 ns); clock slew at TT 150.1 ps (9 pins). None of these reaches B37e's figures (routing 9, LVS 4 shorts, DRC 6, slew 1 pin, no clock slew miss).
+- Bank GDS against the kit's rules: the wire check on B47's GDS finds 21 markers in 5 rules (M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), all at the router's last markers. The deck's rules that the wire check does not measure (bends, tip-to-tip, parallel run) were run on 86 of the bank's 256 windows of B47 (its sign-off run and one more draw), so they are unmeasured over the rest of the die.
+- The bank's present flow (commits 10fc16f, 6288bca and e88b910) has not been through a finished run (B48 ended in detailed routing; B49 is the present run).
+- Top, not signed off on the present RTL: T34 was routed, taken through the threshold ECO on B46's views and finished (finish's report: -103.8 ps setup at SS, -41.7 ps hold at FF) and is no longer at hand; no top has been built on B47's views. Its sign-off, flat checks (`make check-flat`, `check-ir`, `check-clocks`), the wire check and `make handoff` have not been run on it. T30b's sign-off figures, which stand in `signoff/pending`, are of a top whose banks have the RTL before any repair: routing (3,268 markers), LVS (63 shorts, 1 open net), DRC and parasitics; setup -192.4 ps at SS, hold about -100 ps at every corner; the banks' `scan_out` in func -86.7 ps; port-register skew at SS and FF; clock slew at TT; slew at 1,549 pins.
+- IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre (T30: 3.53% on VDD at `u_bank2`'s centre), so `drop/VDD` stands in `signoff/pending` as a `tool:` row and `make check-ir` stands in for it; it has not been run on a top of the present RTL. The drop inside a register file is not modelled.
 - The top's own logic is 44,657 cell instances at synthesis against a plan of 15,000, about 340 under the size bar.
 - With the top's bench alone the bank's branch coverage is 88.3%, under the 90% that binds at a release, because the hold queue cannot be reached from the top's ports under the specified link order.
-- The ECO round after routing (`flow/scripts/eco.tcl`) converged on neither level (B32, T30c) and is in neither flow; the bank's threshold ECO makes flavour swaps only, so a slew miss that needs a larger driver or a repeater stays open. The threshold ECO's router rerun retries on `DRT-1231`, but on B41's route it ended at 370 markers from 128.
+- No stage after detailed routing sizes or adds a cell: the threshold ECO makes flavour swaps only, so a setup path whose cells are all SLVT, or a slew miss that needs a larger driver or a repeater, stays open. The ECO round after routing (`flow/scripts/eco.tcl`) converged on neither level (B32, T30c) and is in neither flow.
 - The single tie cell's net reaches the tag SRAM's 104 constant write-data pins and two constant ports unbuffered (8.1 ns in the flow's slew report of B41); sign-off does not judge it.
-- `make signoff` and `make handoff` have not been run end to end on the present RTL.
 - No locked limit was found to misstate the requirements.
 
 ## Scripts kept for earlier layouts
