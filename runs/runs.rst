@@ -598,12 +598,12 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B49
      - hsp_bank
-     - the flow of commit e88b910 (B48's, with the via-stack obstructions laid for global route too), from synthesis in a fresh build folder on a new machine, thirteen threads on cores 0 to 12
+     - the flow of commit e88b910 (B48's, with the via-stack obstructions laid for global route too), from synthesis in a fresh build folder on a new machine, thirteen threads on cores 0 to 12; routed in detail in 3 h 58 min; not finished or signed off in that session
      - -5.77 (placement), -19.24 (tree), -118.07 (global route), +1.30 (after round 3)
      - n/a
      - +36.22 (placement), +5.55 (tree), -26.90 (global route), +4.47 (after round 3)
      - 164 (total, before repair)
-     - 732 router markers after 20 passes (B47: 230), 361 in the square x = 100 to 110 um, y = 120 to 130 um between the two placement windows
+     - 662 router markers after 21 passes (B47: 230), 275 in the square x = 100 to 110 um, y = 120 to 130 um between the two placement windows
      - 32,311 cells at synthesis
      - :doc:`bank_route_floorplan`
    * - T1

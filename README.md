@@ -6,10 +6,10 @@ Akola-HSP is the coherent host streaming port of an AI accelerator: a snoop-filt
 
 The routed bank of run B47 (`runs/runs.rst`, M3 to M5 shown, as the finish stage draws it): the four data SRAMs in two mirrored pairs on the south edge, the tag SRAM in the south-east corner, and the crossbar pins on the east edge. The finished top of the present RTL (T34, not signed off) is in `runs/akola_hsp_t34_final.png`.
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS. Each figure below names its run; the runs' commits are in `runs/runs.rst`.
+**Status: not signed off.** Neither level has a SIGNOFF PASS. Each figure below names its run, and `runs/runs.rst` names each run's commit; the latest figures, B49's global and detailed route, come from commit e88b910.
 
 - Last finished layouts: the bank's is B47, at commit fd8befd (signed off with `--record`: SIGNOFF FAIL, 20 checks passing). The top's is T34 (RTL of commit f3457f5, finished on B46's views, not signed off, build folder no longer at hand); its last sign-off is T30b, at commit 8f25e13, on banks before the tag port's repairs.
-- The bank's present flow differs from B47's by three changes, none yet through a finished run: the via-stack obstructions cover the tracks that overlap a pad too (commit 10fc16f), a second placement density window covers the band of B47's last router markers (commit 6288bca), and global route lays the same obstructions as the detailed router (commit e88b910). Run B48 (the first two) ended with its session in detailed routing, with 2,977 router markers after ten passes against B47's 1,429, most at the strap pairs; run B49 (all three) is the bank's present run.
+- The bank's present flow differs from B47's by three changes: the via-stack obstructions cover the tracks that overlap a pad too (commit 10fc16f), a second placement density window covers the band of B47's last router markers (commit 6288bca), and global route lays the same obstructions as the detailed router (commit e88b910). Run B49 (commit e88b910, all three) has been routed in detail and has not yet been finished, signed off or wire-checked: its router left 662 markers after its last pass, against B47's 230, 275 of them in the 10 um square x = 100 to 110 um, y = 120 to 130 um, which lies between the two placement windows and takes the cells that both keep out (67 to 84 % of each 5 um square after global route's repair). Run B48 (the first two changes) ended with its session in detailed routing. Records "Run B48" and "Run B49" in `runs/bank_route_floorplan.rst`.
 - RTL: bench, coverage and mutants pass at both levels on the present RTL (top 29 of 30 and 18 of 20 on 56153b0; bank 30 and 20 on 280d46f).
 - The sign-off command's DRC runs the kit's deck on a sample of windows (52 of the bank's 256) and its M3.S.1 leaves out gaps at edges of 36 nm or less. Two own checks stand beside it: `make check-wires` measures the spacing and width rules of M2 to M5 and V1 to V4 over the whole die, and `make drc-windows` runs the command's DRC on further draws of windows and counts the windows covered (Sign-off chapter). On B47's GDS the wire check finds 21 markers (listed under `check-wires/hsp_bank` in `signoff/pending`); `make drc-windows` has not yet run on a bank GDS.
 - The top has no sign-off on the present RTL, and `make signoff` and `make handoff` have not been run end to end on it.
@@ -42,7 +42,7 @@ Closed:
 
 - Specification, interface and design review (`doc/`), with every review finding covered by a named run or model. Finding V1 is decided: the hold queue stays and is covered at the bank's pins.
 - Two Murphi models (`make model`): ten of eleven planted faults are caught. The one survivor, the hold-queue match correction, is redundant under the set interlock.
-- RTL of both levels, with the tag port's claims (commit 362f3a9), the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels (top 29 of 30 and 18 of 20 on 56153b0, bank 30 and 20 on 280d46f). `.ci/run` passed in a fresh clone with an empty HOME on commit 10fc16f (17.6 minutes).
+- RTL of both levels, with the tag port's claims (commit 362f3a9), the testbench with twelve runs, the bank-pin bench with five (`holds`, `refetch`, `order`, `marks`, `picker`) and the reference model. The benches pass with every figure inside its bound; coverage and mutants pass at both levels (top 29 of 30 and 18 of 20 on 56153b0, bank 30 and 20 on 280d46f). `.ci/run` passed in a fresh clone with an empty HOME on commit a1a9483 (42.5 minutes on two cores, beside a layout run; 17.6 minutes on 10fc16f).
 - RTL freeze at commit 64a0af3, with the changes after it each called for by a report or a failing test: the east output stage of `hsp_line_out` (commits 85a25c4 and f3457f5) and the bank's tag port and release repairs (842b211, 323a38c, 362f3a9), each with its record in `runs/`.
 - Scan: four chains in each bank and four of the top's own, stitched in band order. The scan shift simulation passes through the four chains of B47's final netlist (7,390 flops), and the four-state reset simulation passes on the claims' RTL and B46's synthesized netlist, which B47's synthesis repeats (32,311 cells). The scan shift simulation passed through all 20 chains of T30b's netlist with the banks' chain models (44,364 flops).
 - Of the bank's sign-off checks on B47: lock, placement, size, design, structure, grid, equiv, parasitics, corners, crossings, coverage, bench, macros, power, IR (both rails), rtl, gatesim, mutants, exceptions, constrained and sdc pass; slack passes in shift and at TT and FF, and hold everywhere.
@@ -53,7 +53,7 @@ Open (every sign-off miss is in `signoff/pending` with its figure and run):
 
 - Bank, B47 (commit fd8befd): setup -0.7 ps at SS at one endpoint (21 cells, all SLVT); routing 217 violations (63 shorts), 206 of the router's last 230 markers in the band x = 80 to 98 um, y = 105 to 140 um beside the strap pairs at x = 84.8 and 90.0 um; LVS 33 shorts, VDD to VSS among them; DRC 21 markers on the windows drawn; slew 3 pins at SS (0.3725 ns); clock slew at TT 150.1 ps (9 pins). None of these reaches B37e's figures (routing 9, LVS 4 shorts, DRC 6, slew 1 pin, no clock slew miss).
 - Bank GDS against the kit's rules: the wire check on B47's GDS finds 21 markers in 5 rules (M2.S.1 5, M3.S.1 4, M4.S.1 1, M4.S.2 8, V4.S.1-2-3 3), all at the router's last markers. The deck's rules that the wire check does not measure (bends, tip-to-tip, parallel run) were run on 86 of the bank's 256 windows of B47 (its sign-off run and one more draw), so they are unmeasured over the rest of the die.
-- The bank's present flow (commits 10fc16f, 6288bca and e88b910) has not been through a finished run (B48 ended in detailed routing; B49 is the present run).
+- The bank's present flow (commits 10fc16f, 6288bca and e88b910) has not been through a finished run: B49 was routed in detail with 662 router markers, worse than B47's 230, and its finishing, views, sign-off, wire check and further DRC draws have not been run. The crowding at the square between the two placement windows is the next run's cause to take off, at placement.
 - Top, not signed off on the present RTL: T34 was routed, taken through the threshold ECO on B46's views and finished (finish's report: -103.8 ps setup at SS, -41.7 ps hold at FF) and is no longer at hand; no top has been built on B47's views. Its sign-off, flat checks (`make check-flat`, `check-ir`, `check-clocks`), the wire check and `make handoff` have not been run on it. T30b's sign-off figures, which stand in `signoff/pending`, are of a top whose banks have the RTL before any repair: routing (3,268 markers), LVS (63 shorts, 1 open net), DRC and parasitics; setup -192.4 ps at SS, hold about -100 ps at every corner; the banks' `scan_out` in func -86.7 ps; port-register skew at SS and FF; clock slew at TT; slew at 1,549 pins.
 - IR drop, top: the sign-off command's top run hangs each bank's whole current on one node at the bank's centre (T30: 3.53% on VDD at `u_bank2`'s centre), so `drop/VDD` stands in `signoff/pending` as a `tool:` row and `make check-ir` stands in for it; it has not been run on a top of the present RTL. The drop inside a register file is not modelled.
 - The top's own logic is 44,657 cell instances at synthesis against a plan of 15,000, about 340 under the size bar.
