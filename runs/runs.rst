@@ -598,10 +598,10 @@ One row for each implementation run that reached a stage worth recording. Timing
      - :doc:`bank_route_floorplan`
    * - B49
      - hsp_bank
-     - the flow of commit e88b910 (B48's, with the via-stack obstructions laid for global route too), from synthesis in a fresh build folder on a new machine, thirteen threads on cores 0 to 12; routed in detail in 3 h 58 min; not finished or signed off in that session
-     - -5.77 (placement), -19.24 (tree), -118.07 (global route), +1.30 (after round 3)
+     - the flow of commit e88b910 (B48's, with the via-stack obstructions laid for global route too), from synthesis in a fresh build folder on a new machine, thirteen threads on cores 0 to 12; routed in detail in 3 h 58 min, to views; sign-off of routing, lvs, drc, slack, electrical, clocks and ir only: setup, hold, slew and IR met; routing (640), LVS (86 shorts), DRC (27 on the windows drawn) and clock slew at TT (116.1 ps) miss; whole-die wire check 66 markers
+     - -5.77 (placement), -19.24 (tree), -118.07 (global route), +1.30 (after round 3), -52.44 (routed, flow's extraction), +11.62 (after the threshold ECO), +11.6 (sign-off)
      - n/a
-     - +36.22 (placement), +5.55 (tree), -26.90 (global route), +4.47 (after round 3)
+     - +36.22 (placement), +5.55 (tree), -26.90 (global route), +4.47 (after round 3), +6.18 FF (after the threshold ECO), +6.2 FF in both modes (sign-off)
      - 164 (total, before repair)
      - 662 router markers after 21 passes (B47: 230), 275 in the square x = 100 to 110 um, y = 120 to 130 um between the two placement windows
      - 32,311 cells at synthesis
